@@ -1,0 +1,462 @@
+Plan of pcie_rxtl
+=================
+
+pcie_rxtl is hardened flat in ASAP7 as one level. TLPs arrive on the west edge at
+one 256-bit beat per lclk cycle (1.0 GHz), which is 256 Gb/s against the 252 Gb/s
+payload rate of a Gen5 x8 link. Posted and non-posted requests are queued as
+received. Completions are matched by tag to one of 256 outstanding reads,
+realigned into the read's 128-byte slot and sent on as one completion per read.
+The order engine merges the three classes and writes them into an asynchronous
+FIFO that the fabric reads on fclk (1.2 GHz) at the east edge. APB and scan sit on
+the south edge.
+
+What is seen at the ports and registers is specified in *Interface of pcie_rxtl*.
+What crosses between units, edge by edge, is fixed in *Units and their
+boundaries*. This note derives the sizes, budgets and margins behind both, and
+gives the floorplan, clocking, power and scan plans.
+
+Units and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Macros
+   * - ``rxtl_ingress``
+     - input register, decode, credit charge, realign by Lower Address
+     -
+   * - ``rxtl_tag_table``
+     - one 64-bit entry per tag, read-modify-write with forwarding, announce
+       queue
+     - 2 x 128x64 register file (even and odd tag)
+   * - ``rxtl_cpl_buffer``
+     - 256 slots of 128 bytes, two-line write buffer per bank
+     - 8 x 256x128 SRAM as 4 banks of 256 bits
+   * - ``rxtl_posted_buffer``
+     - data beats of posted (448) and non-posted (64) TLPs, two rings
+     - 4 x 256x128 SRAM as 2 banks of 256 bits
+   * - ``rxtl_header_queue``
+     - 128 posted and 128 non-posted headers of 128 bits
+     - 4 x 128x64 register file
+   * - ``rxtl_order_engine``
+     - slot map, finished-record cache, bypass window, head release, drain,
+       completion packing, credit and tag release, timeout
+     -
+   * - ``rxtl_egress_fifo``
+     - 64 rows of 256 bits in two regions, 16 order tokens, fclk skid buffer
+     - 4 x 64x64 register file, write lclk, read fclk
+   * - ``rxtl_apb_regs``
+     - APB3 slave on pclk, handshake to the lclk registers
+     -
+
+That is 12 SRAMs of 256x128, 6 register files of 128x64 and 4 of 64x64, 22 macros
+in all.
+
+Credits and buffer sizes
+------------------------
+
+Credits
+~~~~~~~
+
+We advertise PH 127 and NPH 127 because a receiver without scaled flow control
+may grant no more than 127 header credits. Completion credits are infinite, so a
+completion is never refused and the completion buffer is sized by the 256 tags
+instead.
+
+Data is stored as received, in whole beats, and a TLP with data is charged one
+data credit per 16 bytes. A TLP with *n* >= 1 payload DWs and an *h*-DW header
+(*h* <= 4 once the digest is removed) takes ceil((*h* + *n*)/8) beats. With
+*c* = ceil(*n*/4) credits we have *n* <= 4 *c*, so
+
+   (*h* + *n*)/8 <= (4 + 4 *c*)/8 = (*c* + 1)/2 <= *c*   for *c* >= 1,
+
+and the beats never exceed the credits. One data credit per stored beat is
+therefore safe, and the data credits bound the storage without a beat counter.
+Header-only TLPs store no beat at all, so 127 reads fit in the non-posted ring
+whatever its size.
+
+- PD 448 covers 28 posted writes of 256 bytes, 7,168 bytes, or 227 ns of traffic
+  at 252 Gb/s. That is the credit round trip (release on ``fc_pd``, the link
+  partner's flow control update, the next TLP back) that the posted path hides at
+  full rate.
+- NPD 64 covers 32 atomics of 32 bytes (CAS on 128-bit operands, 2 credits and
+  2 beats each) or 64 configuration and I/O writes.
+- 448 + 64 = 512 beats fill the posted buffer exactly.
+
+Buffers
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Size
+     - Organization
+     - Reason
+   * - posted buffer
+     - 512 x 256 bits
+     - 2 banks (even and odd beat) of 256 x 256, each two 256x128
+     - one row per data credit, posted ring 0 to 447, non-posted 448 to 511
+   * - completion buffer
+     - 256 slots x 128 bytes
+     - 4 banks of 256 x 256, each two 256x128, bank = (line + slot) mod 4
+     - one slot per tag, a read never exceeds 128 bytes
+   * - tag table
+     - 256 x 64 bits
+     - two 128x64, even and odd tag
+     - 63 bits of entry, see below
+   * - header queues
+     - 2 x 128 x 128 bits
+     - two 128x64 per queue
+     - 127 credits, a 4-DW header
+   * - egress FIFO
+     - 64 x 256 bits
+     - four 64x64, regions of 32 (requests, completions), 16 tokens
+     - pointer loop, see below
+
+The tag entry holds length (8 bits), remaining bytes (8), slot (8), start address
+(7), status (3), EP, RO and IDO (3), completer ID (16), posted stamp (8) and state
+(2), 63 bits in all. Splitting the table by tag parity lets an announce be written
+into one macro while a completion write-back uses the other.
+
+The posted buffer banks by beat address parity. Ingress writes and drain reads
+both step through consecutive beats, so after a write wins a conflict and the read
+waits one cycle, the two run in opposite banks. The ring boundary at 448 is even,
+so a wrap keeps the parity.
+
+The completion buffer puts line *k* of slot *s* in bank (*k* + *s*) mod 4, so the
+four lines of one read sit in four banks, and short reads to consecutive slots
+spread over the banks instead of all hitting bank 0.
+
+The egress FIFO must hide the pointer loop at full rate. A beat written at lclk
+edge *n* is published at the end of its TLP, reaches the fclk side within 3 fclk
+cycles, is read, and its read pointer returns through two lclk stages, about 8 ns
+in all. A region therefore needs the longest TLP (9 beats, a 256-byte write with a
+4-DW header) plus about 8 beats, so 17 rows. We give each region 32. The token
+loop is the same 8 ns, and single-beat TLPs at one per cycle need 8 tokens, so we
+give 16. The fclk side reads 1.2 beats per ns against at most one written, so the
+FIFO fills only under ``eg_ready`` back-pressure.
+
+Completion latency
+------------------
+
+The bound of 13 lclk edges from the last beat of the finishing completion (edge 0)
+to the egress macro write of the last beat of the reassembled completion is set in
+*Interface of pcie_rxtl*, section Completion latency. The drain starts when the
+head's finishing completion is seen on ``finish_*`` at edge 3, and reads each line
+as soon as it has been seen on ``line_*``. Lines from earlier completions of the
+read are already in the buffer.
+
+A 128-byte read leaves as a 3-DW header and 32 payload DWs, five beats. Egress beat
+*k* needs line *k* and the rest of line *k* - 1, so the packer keeps the previous
+line and reads each line once. The tightest case is a 128-byte read whose last
+bytes come in a single-beat completion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 1
+     - input register
+   * - 2
+     - decode, tag table read
+   * - 3
+     - byte-count update, finish decision (``finish_*``), realign (``line_*``)
+   * - 4
+     - head release decision, bank write register of the new line
+   * - 5
+     - bank read of line 0; the new line waits in the bank buffer if the banks
+       meet
+   * - 6
+     - capture line 0, read line 1
+   * - 7
+     - bank select line 0, read line 2
+   * - 8
+     - egress write register beat 0, read line 3
+   * - 9
+     - egress macro write of beat 0
+   * - 10 to 13
+     - egress macro writes of beats 1 to 4, the last one publishes the TLP
+
+This case meets the bound with no edge to spare, as does every read of 30 DWs or
+more, since it takes five beats. A request TLP that is still being written does not
+delay it, because completions have their own region of the egress FIFO. When a single 128-byte
+completion finishes the read, the lines arrive one per cycle behind the header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - On ``line_*``
+     - Bank write
+     - Bank read
+     - Egress macro write
+   * - 0
+     - 0
+     - 2
+     - 3
+     - 7
+   * - 1
+     - 1
+     - 3
+     - 4
+     - 8
+   * - 2
+     - 2
+     - 4
+     - 5
+     - 9
+   * - 3
+     - 3
+     - 5
+     - 6
+     - 10 (beat 3), 11 (beat 4)
+
+That leaves two edges. A read of 64 bytes or less needs three beats and leaves
+at least two edges in either case.
+
+If a wire stage has to be added on this path, line 0 of the head can be read and
+packed into the egress write register before the release decision, because that
+read changes no state. Without it, the 128-byte case above has no room.
+
+The slot done bit is set with the last line's write, not at the header, so a
+later head that reads the slot map never sees a slot whose lines are still in
+flight.
+
+Synchronization
+---------------
+
+The egress FIFO publishes a TLP by advancing the token write pointer, in Gray
+code, one step per TLP, with the macro write of the last beat. The pointer is the
+only signal that crosses to fclk:
+
+- fclk edge 1 takes the pointer into the first synchronizer stage,
+- edge 2 into the second stage,
+- edge 3 takes the read address of the first beat into the macro.
+
+That is the 3 fclk cycles allowed, counted from the first fclk edge that samples
+the new value. A pointer change that lands within the setup window of an fclk
+edge can be missed by that edge, which adds one fclk cycle. Read data then goes
+through the skid buffer to ``eg_``, two more fclk cycles.
+
+Region read pointers return to lclk in Gray code, one step per beat, through
+``rxtl_sync``.
+
+Clocking
+--------
+
+Each domain has a root mux (``rxtl_clock_mux``) that selects sclk in test mode.
+
+- lclk: the mux sits at the centroid of the lclk sinks and is fed from the west
+  pin by a trunk on M5 and M6. The tree uses SLVT clock buffers.
+- fclk: a small tree in the east strip, over the egress register files and the
+  skid buffer.
+- pclk: a small tree at the south edge.
+
+Insertion delay at SS, 0.63 V, 100 C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - lclk (ps)
+   * - root mux
+     - 20
+   * - trunk
+     - 50
+   * - tree
+     - 200
+   * - clock gate
+     - 35
+   * - total before derate
+     - 305
+   * - with 5% late derate
+     - 320
+   * - limit
+     - 350
+
+The margin is 30 ps. An LVT tree of the same size comes to about 300 ps alone, so
+SLVT clock buffers are needed. The fclk tree is much smaller and meets the same
+limit easily. The skew target is 80 ps over the flip-flops of each domain.
+
+Hold at the macros
+~~~~~~~~~~~~~~~~~~
+
+The macros have 3,088 input pins, 2,448 of them timed once the register-file
+write masks are tied off. With the macro clock at the same level as the flops, the
+macros' hold requirement of about 50 ps would need around 15,000 hold buffers,
+well over the 10% area limit. We therefore cut the macro clock pins off before
+CTS and rejoin them one tree level above the leaves, so each macro is clocked 40
+to 70 ps before its neighbouring flops. The early clock moves hold margin from the
+macro outputs, where the access time leaves plenty even at FF, to the inputs.
+
+Wide register groups (bank write and capture registers, window entries, slot map,
+egress write register) are clock gated with ``rxtl_clock_gate``, with the
+synchronous reset ORed into the enable.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 3:2 rectangle at 54% utilization:
+
+   core area = (standard-cell area after scan insertion + 19,475 um2) / 0.54
+
+The macros take 19,475 um2: 12 x 16.72 x 84 (256x128), 6 x 8.36 x 33.6 (128x64)
+and 4 x 8.36 x 28 (64x64). With the estimate of 7,000 um2 of standard cells, the
+core is 49,000 um2, about 272 x 181 um. This is an estimate. The outline is fixed
+at RTL freeze from the synthesized netlist after scan insertion.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+::
+
+    north +--------+--------+--------+----+--------+--------+
+          |        | cpl b0 | cpl b1 | KO | cpl b2 | cpl b3 |
+    west  | ingr.  | MY|ch|R0 MY|ch|R0 gap MY|ch|R0 MY|ch|R0 |  east
+    rx_   | tag RF +--------+--------+----+--------+--------+  eg_
+    rq_   | hdr RF    13 um routing channel, no cells       |  fclk
+    fc_   |        +--------+--------+   order engine  egr  |
+          |        | pst b0 | pst b1 |   drain         RF x4|
+    south +--------+--------+--------+----------------------+
+                 apb_, scan_*, pclk, sclk
+
+- Each 256-bit bank is two 256x128 macros face to face, MY on the left and R0 on
+  the right, around a 15 um channel that holds the bank's write and capture
+  registers, so no 256-bit bus leaves a bank unregistered. A bank is 48.4 um wide.
+- The four completion banks stand on the north edge. The posted banks stand on the
+  south edge under completion banks 0 and 1, with their channels open to the
+  south.
+- Two 84 um rows in a 181 um core leave a 13 um gap. A gap under 14 um gets no tap
+  cells, so it is a routing channel with a placement blockage. If the final
+  outline is under 181 um tall, the posted banks abut the completion row.
+- Macros are placed in R0 or MY only (pins on M4), flush with each other or at
+  least 14 um apart.
+- The tag table and header register files sit in the west column between the
+  ingress and the order engine. The egress register files stand near the east
+  edge with their pins facing east, so the fclk logic lies between them and the
+  ``eg_`` pins.
+
+The row of completion banks is 4 x 48.4 + 14 = 208 um wide, which leaves 64 um
+for the west column.
+
+Keep-out
+~~~~~~~~
+
+The thermal and process monitor needs a 12 x 12 um keep-out. It is placed in the
+14 um gap between completion banks 1 and 2, 6 um below the north edge, off
+centre. It takes no cells, and M1 to M4 are blocked over it.
+
+Pins
+~~~~
+
+- West: ``rx_*``, ``rq_*``, ``fc_*``, ``lclk``, ``lrst_n``
+- East: ``eg_*``, ``fclk``, ``frst_n``
+- South: ``apb_*``, ``pclk``, ``prst_n``, ``sclk``, ``scan_*``, ``test_mode``
+
+Power
+-----
+
+Signals route on M1 to M7, and M8 and M9 carry power.
+
+- M1 and M2 rails under the standard-cell rows
+- M5 straps over the macros, reaching their M4 pins
+- M8 and M9 mesh, stacked down through M6 and M7 vias
+- the M9 straps are the block's supply pins
+
+Macro power for IR analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - 256x128 SRAM
+     - 12
+     - 3
+     - 36
+   * - 128x64 register file
+     - 6
+     - 1.5
+     - 9
+   * - 64x64 register file, both ports active
+     - 4
+     - 2
+     - 8
+   * - all macros
+     - 22
+     -
+     - 53
+
+The standard cells add the power of the workload run. The limit is 2% static
+drop per rail. Both the macro figures and the drop rest on abstract SRAM models,
+so the IR results are estimates. At chip level this block's 2% is its share of
+the drop, since the drops of the levels add.
+
+Scan
+----
+
+- 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), about 775 flops each,
+  stitched by placement after global placement and balanced within 10%.
+- A chain that changes domain gets a lockup latch (DLLx1) at the change. At
+  least one chain crosses lclk, fclk and pclk.
+- No chain ends on a synchronizer's first stage, which would make ``scan_out`` a
+  path from an unsynchronized flop.
+- SDFHx1 has only QN, so every chain inverts.
+- In shift mode sclk enters each domain at its root mux, so the three trees of
+  different insertion delay meet on the cross-domain chains. The flow's SDC
+  leaves ``scan_en`` and ``test_mode`` free so that hold repair sees shift paths
+  through the clock gates, and the sign-off modes hold them by case analysis.
+
+Sizing parameter
+----------------
+
+``BYPASS_WINDOW`` is the number of oldest posted TLPs whose requester IDs are held
+in registers for the release decision. It is 64 in the plan and may be set from
+32 to 128. Each doubling adds about 1,100 flops and 3,000 cells. A smaller window
+lets fewer completions and requests pass posted writes but keeps the rate. It is
+set after the first synthesis, to come nearest 50,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells (synthesized)
+   * - ingress
+     - 1,400
+     - 4,000
+   * - tag table
+     - 600
+     - 3,000
+   * - completion buffer
+     - 2,100
+     - 4,000
+   * - posted buffer
+     - 1,000
+     - 2,000
+   * - header queue
+     - 500
+     - 1,200
+   * - order engine (window 64)
+     - 4,900
+     - 12,500
+   * - egress FIFO
+     - 1,300
+     - 2,800
+   * - APB registers
+     - 600
+     - 1,500
+   * - total (estimate)
+     - 12,400
+     - 30,800
+
+Repair, clock tree and hold buffers are expected to add 30% to 50%.
