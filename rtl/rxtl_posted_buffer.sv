@@ -1,0 +1,134 @@
+// Posted and non-posted payload beats in two single-port banks by beat parity.
+module rxtl_posted_buffer
+  import rxtl_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  input  logic               pb_wr_valid,
+  input  logic [8:0]         pb_wr_address,
+  input  logic [255:0]       pb_wr_data,
+
+  input  logic               pb_rd_valid,
+  input  logic [8:0]         pb_rd_address,
+  output logic               pb_rd_ready,
+  output logic               pb_rd_data_valid,
+  output logic [255:0]       pb_rd_data
+);
+
+  logic         reset;
+  logic [1:0]   write_hit;
+  logic [1:0]   read_hit;
+  logic [1:0]   bank_enable;
+  logic [7:0]   row [2];
+  logic [1:0]   pending;             // read taken at the last edge, by bank
+  logic [1:0]   capture_clk;
+  logic [255:0] bank_word [2];
+  logic [255:0] even_capture;
+  logic [255:0] odd_capture;
+  logic         capture_bank;
+
+  always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
+  // BANK ARBITRATION
+  // A write always wins, so the ingress never stalls; a read to the bank being
+  // written is refused and retried by the order engine.
+  assign pb_rd_ready = !reset && !(pb_wr_valid && (pb_wr_address[0] == pb_rd_address[0]));
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    assign write_hit[bank] = pb_wr_valid && !reset && (pb_wr_address[0] == bank[0]);
+    assign read_hit[bank] = pb_rd_valid && pb_rd_ready && (pb_rd_address[0] == bank[0]);
+    assign bank_enable[bank] = write_hit[bank] || read_hit[bank];
+    assign row[bank] = write_hit[bank] ? pb_wr_address[8:1] : pb_rd_address[8:1];
+  end
+
+  // EVEN BEATS
+  rxtl_ram_256x128 u_bank0_lo (
+    .clk        (clk),
+    .enable     (bank_enable[0]),
+    .write      (write_hit[0]),
+    .address    (row[0]),
+    .write_data (pb_wr_data[127:0]),
+    .read_data  (bank_word[0][127:0])
+  );
+
+  rxtl_ram_256x128 u_bank0_hi (
+    .clk        (clk),
+    .enable     (bank_enable[0]),
+    .write      (write_hit[0]),
+    .address    (row[0]),
+    .write_data (pb_wr_data[255:128]),
+    .read_data  (bank_word[0][255:128])
+  );
+
+  // ODD BEATS
+  rxtl_ram_256x128 u_bank1_lo (
+    .clk        (clk),
+    .enable     (bank_enable[1]),
+    .write      (write_hit[1]),
+    .address    (row[1]),
+    .write_data (pb_wr_data[127:0]),
+    .read_data  (bank_word[1][127:0])
+  );
+
+  rxtl_ram_256x128 u_bank1_hi (
+    .clk        (clk),
+    .enable     (bank_enable[1]),
+    .write      (write_hit[1]),
+    .address    (row[1]),
+    .write_data (pb_wr_data[255:128]),
+    .read_data  (bank_word[1][255:128])
+  );
+
+  // CAPTURE REGISTERS
+  rxtl_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (pending[0] || reset),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk[0])
+  );
+
+  rxtl_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (pending[1] || reset),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk[1])
+  );
+
+  always_ff @(posedge capture_clk[0]) begin
+    if (reset) begin
+      even_capture <= '0;
+    end else begin
+      even_capture <= bank_word[0];
+    end
+  end
+
+  always_ff @(posedge capture_clk[1]) begin
+    if (reset) begin
+      odd_capture <= '0;
+    end else begin
+      odd_capture <= bank_word[1];
+    end
+  end
+
+  // READ PENDING
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= '0;
+      pb_rd_data_valid <= 1'b0;
+      capture_bank <= 1'b0;
+    end else begin
+      pending <= read_hit;
+      pb_rd_data_valid <= |pending;
+      if (|pending) begin
+        capture_bank <= pending[1];
+      end
+    end
+  end
+
+  assign pb_rd_data = capture_bank ? odd_capture : even_capture;
+
+endmodule
