@@ -288,15 +288,17 @@ completion is not checked.
 - Unexpected: the tag is not outstanding (never announced, already finished,
   ended by error or timed out). The completion is dropped and counted in
   ``UNEXPECTED_CPL``.
-- Malformed: a completion with data whose payload (``Length`` DWs from Lower
-  Address) reaches beyond the bytes still expected. Its data is dropped, the read
-  ends with status CA (100b) and it is counted in ``MALFORMED_CPL``.
+- Malformed: a completion with data whose ``Length`` is more than
+  ceil(((Lower Address mod 4) + *R*) / 4) DWs, where *R* is the number of bytes
+  still expected. Its data is dropped, the read ends with status CA (100b) and it
+  is counted in ``MALFORMED_CPL``.
 - Error status: a completion with a status other than SC (000b) ends the read with
   that status. Any data it carries is dropped.
-- Normal: the payload is stored at its byte address within the read's 128-byte
-  slot (Lower Address bits 6:0), and the remaining byte count drops by the bytes
-  that it carries (its ``Byte Count`` field is not used). The read finishes when
-  the remaining count reaches zero.
+- A Cpl with status SC (no data) for a read that expects data is malformed too.
+- Normal: the payload is stored by its byte address within the read's 128-byte
+  slot (Lower Address bits 6:0), and *R* drops by
+  min(4 x ``Length`` - (Lower Address mod 4), *R*). The ``Byte Count`` field is not
+  used. The read finishes when *R* reaches zero.
 
 A completion for a read announced with length 0 finishes the read whatever it
 carries, with the completion's status.
