@@ -1,0 +1,1164 @@
+// Order engine: slot order, head release, and the request and completion drain.
+module rxtl_order_engine
+  import rxtl_pkg::*;
+#(
+  parameter int BYPASS_WINDOW = 64
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  output logic               fc_ph,
+  output logic [4:0]         fc_pd,
+  output logic               fc_nph,
+  output logic [1:0]         fc_npd,
+  output logic               rq_done_valid,
+  output logic [7:0]         rq_done_tag,
+
+  output logic               slot_available,
+  output logic [7:0]         next_slot,
+  input  logic               alloc_valid,
+  input  logic [7:0]         alloc_tag,
+
+  input  logic               finish_valid,
+  input  logic [7:0]         finish_slot,
+  input  head_record_t       finish_record,
+  input  logic [3:0]         finish_lines,
+
+  output logic               record_request_valid,
+  output logic [7:0]         record_request_tag,
+  input  logic               record_valid,
+  input  head_record_t       record,
+
+  output logic               expire_valid,
+  output logic [7:0]         expire_tag,
+
+  input  logic               arrive_valid,
+  input  logic               arrive_nonposted,
+  input  logic [15:0]        arrive_requester_id,
+
+  input  logic [3:0]         line_valid,
+  input  logic [3:0][7:0]    line_row,
+  input  logic               slot_done_valid,
+  input  logic [7:0]         slot_done_slot,
+
+  output logic [3:0]         cb_read_valid,
+  output logic [3:0][7:0]    cb_read_row,
+  input  logic [3:0]         cb_read_ready,
+  input  logic [3:0]         cb_read_data_valid,
+  input  logic [3:0][255:0]  cb_read_data,
+
+  output logic               pb_rd_valid,
+  output logic [8:0]         pb_rd_address,
+  input  logic               pb_rd_ready,
+  input  logic               pb_rd_data_valid,
+  input  logic [255:0]       pb_rd_data,
+
+  output logic               hq_rd_posted_valid,
+  output logic [6:0]         hq_rd_posted_index,
+  input  logic               hq_rd_posted_data_valid,
+  input  logic [127:0]       hq_rd_posted_data,
+  output logic               hq_rd_nonposted_valid,
+  output logic [6:0]         hq_rd_nonposted_index,
+  input  logic               hq_rd_nonposted_data_valid,
+  input  logic [127:0]       hq_rd_nonposted_data,
+
+  output logic               ef_wr_valid,
+  output logic               ef_wr_completion,
+  output logic [255:0]       ef_wr_data,
+  output logic               ef_wr_sop,
+  output logic               ef_wr_eop,
+  input  logic [1:0]         ef_wr_ready,
+  input  logic [1:0]         ef_sop_ready,
+
+  input  logic [15:0]        cfg_requester_id,
+  input  logic [23:0]        cfg_timeout,
+  output logic [8:0]         outstanding,
+  output logic               count_timeout
+);
+
+  localparam int WINDOW_BITS = $clog2(BYPASS_WINDOW);
+  localparam int CACHE_ENTRIES = 16;
+  localparam int QUEUE_ENTRIES = 3;
+  localparam int BEAT_ENTRIES = 3;
+
+  // Queued request header with the counts derived from it
+  typedef struct packed {
+    logic [127:0] header;
+    logic         has_data;
+    logic [3:0]   beats;
+    logic [4:0]   credits;
+    logic [7:0]   stamp;     // posted arrivals before a non-posted request
+  } request_entry_t;
+
+  // Released completion on its way through the read ring and the packer
+  typedef struct packed {
+    logic [7:0]  slot;
+    logic [95:0] header;
+    logic [1:0]  first_line;
+    logic [2:0]  lines;
+    logic [2:0]  beats;
+    logic [2:0]  shift;      // DW offset of the first beat in its lower line
+    logic        low_gap;    // beat 0 holds no line below the first
+    logic [1:0]  base;       // ring entry of the first line
+    logic [3:0]  pending;    // lines announced on finish but not yet readable
+    logic [2:0]  read_count;
+  } drain_job_t;
+
+  // LOCAL RESET
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
+  // DECLARATIONS
+  logic [7:0]   prescale;
+  logic [23:0]  tick_periods;
+  logic [2:0]   tick_now;
+  logic         timeout_enabled;
+
+  logic [8:0]   alloc_pointer;
+  logic [8:0]   head_pointer;
+  logic [8:0]   retire_pointer;
+  logic [8:0]   free_pointer;
+  logic [7:0]   head_slot;
+  logic [7:0]   free_slot;
+  logic         head_exists;
+
+  logic         slot_map_clk;
+  logic         slot_map_enable;
+  logic [7:0]   slot_tag [256];
+  logic [2:0]   slot_tick [256];
+  logic [255:0] slot_done;
+  logic [255:0] slot_expired;
+  logic [7:0]   head_tag;
+  logic [2:0]   head_age;
+  logic         head_done;
+  logic [2:0]   free_age;
+  logic         free_now;
+
+  logic [CACHE_ENTRIES-1:0] cache_valid;
+  logic [7:0]   cache_slot [CACHE_ENTRIES];
+  head_record_t cache_record [CACHE_ENTRIES];
+  logic [3:0]   cache_write_pointer;
+  logic         cache_hit;
+  logic [3:0]   cache_hit_index;
+  logic         cache_fill;
+  logic         cache_take;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  head_record_t head_record;       // finished flag not needed here
+  request_entry_t request_entry;   // beats and stamp are consumed at the pick
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         head_record_valid;
+  logic         head_early;
+  logic         head_expired;
+  logic         head_requesting;
+  logic [3:0]   head_pending;
+  logic [7:0]   head_request_tag;
+  logic [7:0]   timeout_stamp;
+  logic         finish_to_current;
+  logic         finish_to_next;
+  logic         record_take;
+  logic         request_start;
+  logic         expire_now;
+  logic         head_data_ok;
+  logic         release_completion;
+
+  logic [3:0]   line_event_valid;
+  logic [7:0]   line_event_row [4];
+  logic [3:0]   head_hits;
+  logic [3:0]   job_hits [2];
+
+  logic [7:0]   posted_arrivals;
+  logic [7:0]   posted_fetched;
+  logic [7:0]   posted_drained;
+  logic [7:0]   posted_held;
+  logic [7:0]   nonposted_arrivals;
+  logic [7:0]   nonposted_fetched;
+  logic [7:0]   nonposted_stamp [128];
+  logic         posted_arrive;
+  logic         posted_arrive_direct;
+  logic         posted_drain;
+
+  logic         window_clk;
+  logic         window_enable;
+  logic [15:0]  window_id [BYPASS_WINDOW];
+  logic [BYPASS_WINDOW-1:0] window_loaded;
+  logic         window_load;
+  logic [7:0]   load_offset;
+  logic [7:0]   refill_pointer;
+  logic [7:0]   refill_candidate;
+  logic [7:0]   refill_offset;
+  logic         refill_eligible;
+  logic         refill_issue;
+
+  logic         completion_ahead;
+  logic [7:0]   completion_distance;
+  logic         completion_all_drained;
+  logic         completion_in_window;
+  logic [BYPASS_WINDOW-1:0] completion_older;
+  logic [BYPASS_WINDOW-1:0] completion_blocked;
+  logic         completion_order_ok;
+  logic [7:0]   nonposted_distance;
+  logic         nonposted_all_drained;
+  logic         nonposted_in_window;
+  logic [BYPASS_WINDOW-1:0] nonposted_older;
+  logic [BYPASS_WINDOW-1:0] nonposted_blocked;
+  logic         nonposted_order_ok;
+
+  request_entry_t posted_queue [QUEUE_ENTRIES];
+  logic [QUEUE_ENTRIES-1:0] posted_queue_valid;
+  request_entry_t nonposted_queue [QUEUE_ENTRIES];
+  logic [QUEUE_ENTRIES-1:0] nonposted_queue_valid;
+  logic         posted_fetch;
+  logic         nonposted_fetch;
+  logic [1:0]   posted_fetch_pipe;
+  logic [1:0]   posted_refill_pipe;
+  logic [7:0]   posted_index_pipe [2];
+  logic [1:0]   nonposted_fetch_pipe;
+  logic [6:0]   nonposted_index_pipe [2];
+  logic         posted_landing;
+  logic         nonposted_landing;
+  request_entry_t posted_landing_entry;
+  request_entry_t nonposted_landing_entry;
+
+  logic         request_active;
+  logic         request_nonposted;
+  logic         request_first;
+  logic [3:0]   request_beats_left;
+  logic         prefer_nonposted;
+  logic [8:0]   posted_beat_pointer;
+  logic [5:0]   nonposted_beat_pointer;
+  logic         issue_ready;
+  logic         issue_taken;
+  logic         issue_last;
+  logic         pick_enable;
+  logic         posted_can_go;
+  logic         nonposted_can_go;
+  logic         pick;
+  logic         pick_nonposted;
+  logic         pick_posted;
+  logic         pick_nonposted_queue;
+
+  logic [255:0] beat_data [BEAT_ENTRIES];
+  logic [BEAT_ENTRIES-1:0] beat_filled;
+  logic [BEAT_ENTRIES-1:0] beat_sop;
+  logic [BEAT_ENTRIES-1:0] beat_eop;
+  logic [BEAT_ENTRIES-1:0] beat_posted;
+  logic [1:0]   beat_write_pointer;
+  logic [1:0]   beat_read_pointer;
+  logic [1:0]   beat_count;
+  logic         beat_space;
+  logic         beat_pop;
+  logic [1:0]   beat_fill_pipe;
+  logic [1:0]   beat_entry_pipe [2];
+
+  drain_job_t   job [2];
+  drain_job_t   new_job;
+  logic [1:0]   job_valid;
+  logic         job_space;
+  logic         job_pop;
+  logic [1:0]   ring_base_next;
+  logic         reader_job;
+  logic         reader_valid;
+  logic [1:0]   reader_line;
+  logic [1:0]   reader_entry;
+  logic [1:0]   reader_bank;
+  logic         read_wanted;
+  logic         read_taken;
+  logic [1:0]   read_pipe_valid;
+  logic [1:0]   read_pipe_entry [2];
+  logic [1:0]   read_pipe_bank [2];
+  logic         ring_landing;
+  logic         ring_clk;
+  logic [255:0] ring_data [4];
+  logic [3:0]   ring_busy;
+  logic [3:0]   ring_landed;
+
+  logic [2:0]   pack_beat;
+  logic [3:0]   pack_offset;
+  logic         pack_lower_needed;
+  logic         pack_upper_needed;
+  logic [1:0]   pack_lower_entry;
+  logic [1:0]   pack_upper_entry;
+  logic         pack_last;
+  logic         pack_ready;
+  logic [255:0] pack_lower;
+  logic [255:0] pack_upper;
+  logic [255:0] pack_data;
+  logic         completion_load;
+
+  logic         egress_clk;
+  logic         egress_enable;
+
+  // TIMEOUT TICK
+  // The tick period is cfg_timeout x 256 cycles exactly: an 8-bit prescaler
+  // counts quarters of the 1,024-cycle unit, so no rounding is involved.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prescale <= '0;
+      tick_periods <= 24'd1;
+      tick_now <= '0;
+      timeout_enabled <= 1'b0;
+    end else begin
+      timeout_enabled <= cfg_timeout != '0;
+      if (!timeout_enabled) begin
+        prescale <= '0;
+        tick_periods <= 24'd1;
+      end else begin
+        prescale <= prescale + 8'd1;
+        if (prescale == 8'hff) begin
+          if (tick_periods >= cfg_timeout) begin
+            tick_periods <= 24'd1;
+            tick_now <= tick_now + 3'd1;
+          end else begin
+            tick_periods <= tick_periods + 24'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // SLOT RING
+  assign head_slot = head_pointer[7:0];
+  assign free_slot = free_pointer[7:0];
+  assign head_exists = head_pointer != alloc_pointer;
+  assign outstanding = alloc_pointer - free_pointer;
+  assign slot_available = outstanding != 9'd256;
+  assign next_slot = alloc_pointer[7:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_pointer <= '0;
+      head_pointer <= '0;
+      retire_pointer <= '0;
+      free_pointer <= '0;
+      rq_done_valid <= 1'b0;
+      rq_done_tag <= '0;
+    end else begin
+      if (alloc_valid) begin
+        alloc_pointer <= alloc_pointer + 9'd1;
+      end
+      if (release_completion) begin
+        head_pointer <= head_pointer + 9'd1;
+      end
+      if (job_pop) begin
+        retire_pointer <= retire_pointer + 9'd1;
+      end
+      rq_done_valid <= free_now;
+      if (free_now) begin
+        free_pointer <= free_pointer + 9'd1;
+        rq_done_tag <= slot_tag[free_slot];
+      end
+    end
+  end
+
+  // SLOT MAP
+  assign slot_map_enable = alloc_valid || slot_done_valid || expire_now || reset;
+
+  rxtl_clock_gate u_slot_map_gate (
+    .clk         (clk),
+    .enable      (slot_map_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slot_map_clk)
+  );
+
+  always_ff @(posedge slot_map_clk) begin
+    if (reset) begin
+      slot_done <= '0;
+      slot_expired <= '0;
+    end else begin
+      if (slot_done_valid) begin
+        slot_done[slot_done_slot] <= 1'b1;
+      end
+      if (expire_now) begin
+        slot_expired[head_slot] <= 1'b1;
+      end
+      if (alloc_valid) begin
+        slot_done[next_slot] <= 1'b0;
+        slot_expired[next_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // An expired head is restamped, so its quarantine runs from the timeout.
+  always_ff @(posedge slot_map_clk) begin
+    if (alloc_valid) begin
+      slot_tag[next_slot] <= alloc_tag;
+      slot_tick[next_slot] <= tick_now;
+    end
+    if (expire_now) begin
+      slot_tick[head_slot] <= tick_now;
+    end
+  end
+
+  assign head_tag = slot_tag[head_slot];
+  assign head_age = tick_now - slot_tick[head_slot];
+  assign head_done = slot_done[head_slot];
+  assign free_age = tick_now - slot_tick[free_slot];
+
+  // Quarantine ends at once when the timeout is switched off, so no slot is held forever.
+  assign free_now = (free_pointer != retire_pointer)
+                    && (!slot_expired[free_slot] || !timeout_enabled || (free_age >= 3'd5));
+
+  // FINISHED-RECORD CACHE
+  always_comb begin
+    cache_hit = 1'b0;
+    cache_hit_index = '0;
+    for (int i = CACHE_ENTRIES - 1; i >= 0; i--) begin
+      if (cache_valid[i] && (cache_slot[i] == head_slot)) begin
+        cache_hit = 1'b1;
+        cache_hit_index = 4'(i);
+      end
+    end
+  end
+
+  // A record for the slot that becomes head at this edge is cached as well;
+  // the copy is never used and is dropped when the slot is allocated again.
+  assign cache_fill = finish_valid && !finish_to_current;
+  assign cache_take = cache_hit && head_exists && !head_record_valid && !head_expired
+                      && !finish_to_current;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cache_valid <= '0;
+      cache_write_pointer <= '0;
+    end else begin
+      for (int i = 0; i < CACHE_ENTRIES; i++) begin
+        if (alloc_valid && (cache_slot[i] == next_slot)) begin
+          cache_valid[i] <= 1'b0;
+        end
+      end
+      if (cache_take) begin
+        cache_valid[cache_hit_index] <= 1'b0;
+      end
+      if (cache_fill) begin
+        cache_valid[cache_write_pointer] <= 1'b1;
+        cache_write_pointer <= cache_write_pointer + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cache_fill) begin
+      cache_slot[cache_write_pointer] <= finish_slot;
+      cache_record[cache_write_pointer] <= finish_record;
+    end
+  end
+
+  // LINE EVENTS
+  // Lines seen on line_* are registered once and only then cleared from the
+  // pending masks, so a line is read no earlier than two edges after its bank write.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_event_valid <= '0;
+    end else begin
+      line_event_valid <= line_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      line_event_row[bank] <= line_row[bank];
+    end
+  end
+
+  always_comb begin
+    for (int line = 0; line < 4; line++) begin
+      head_hits[line] = line_event_valid[2'(line) + head_slot[1:0]]
+                        && (line_event_row[2'(line) + head_slot[1:0]] == head_slot);
+      for (int entry = 0; entry < 2; entry++) begin
+        job_hits[entry][line] = line_event_valid[2'(line) + job[entry].slot[1:0]]
+                                && (line_event_row[2'(line) + job[entry].slot[1:0]] == job[entry].slot);
+      end
+    end
+  end
+
+  // HEAD RECORD
+  assign finish_to_current = finish_valid && head_exists && !head_record_valid && !head_expired
+                             && (finish_slot == head_slot);
+  assign finish_to_next = finish_valid && release_completion && (finish_slot == head_slot + 8'd1);
+  assign record_take = record_valid && head_requesting && (record.tag == head_request_tag);
+  assign request_start = head_exists && !head_record_valid && !head_expired && !head_requesting
+                         && head_done && !cache_hit && !finish_to_current;
+  // Ages count tick boundaries, so five of them mean at least four whole ticks
+  // and a read ends between T and 1.25 T after its announce.
+  assign expire_now = timeout_enabled && head_exists && !head_record_valid && !head_expired
+                      && !head_done && !cache_hit && !finish_to_current && (head_age >= 3'd5);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_record_valid <= 1'b0;
+      head_early <= 1'b0;
+      head_expired <= 1'b0;
+      head_requesting <= 1'b0;
+      head_pending <= '0;
+      head_request_tag <= '0;
+      timeout_stamp <= '0;
+    end else if (release_completion) begin
+      head_record_valid <= finish_to_next;
+      head_early <= finish_to_next;
+      head_expired <= 1'b0;
+      head_requesting <= 1'b0;
+      head_pending <= finish_lines;
+    end else begin
+      head_pending <= head_pending & ~head_hits;
+      if (finish_to_current) begin
+        head_record_valid <= 1'b1;
+        head_early <= 1'b1;
+        head_pending <= finish_lines;
+      end else if (cache_take) begin
+        head_record_valid <= 1'b1;
+        head_early <= 1'b0;
+        head_pending <= '0;
+      end else if (record_take) begin
+        head_record_valid <= 1'b1;
+        head_early <= 1'b0;
+        head_pending <= '0;
+        head_requesting <= 1'b0;
+      end else if (request_start) begin
+        head_requesting <= 1'b1;
+        head_request_tag <= head_tag;
+      end else if (expire_now) begin
+        head_expired <= 1'b1;
+        head_requesting <= 1'b1;
+        head_request_tag <= head_tag;
+        timeout_stamp <= posted_arrivals;
+      end
+    end
+  end
+
+  // A timed-out read leaves as a Cpl that waits for the posted TLPs received before it timed out.
+  always_ff @(posedge clk) begin
+    if (finish_to_next || finish_to_current) begin
+      head_record <= finish_record;
+    end else if (cache_take) begin
+      head_record <= cache_record[cache_hit_index];
+    end else if (record_take) begin
+      head_record <= record;
+      if (head_expired) begin
+        head_record.status <= STATUS_TIMEOUT;
+        head_record.completer_id <= '0;
+        head_record.posted_stamp <= timeout_stamp;
+      end
+    end
+  end
+
+  assign record_request_valid = head_requesting;
+  assign record_request_tag = head_request_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      expire_valid <= 1'b0;
+      expire_tag <= '0;
+      count_timeout <= 1'b0;
+    end else begin
+      expire_valid <= expire_now;
+      count_timeout <= expire_now;
+      if (expire_now) begin
+        expire_tag <= head_tag;
+      end
+    end
+  end
+
+  // ARRIVALS
+  assign posted_arrive = arrive_valid && !arrive_nonposted;
+  assign posted_held = posted_arrivals - posted_drained;
+  assign posted_arrive_direct = posted_arrive
+                                && ((posted_held - 8'(posted_drain)) < 8'(BYPASS_WINDOW));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      posted_arrivals <= '0;
+      nonposted_arrivals <= '0;
+    end else if (arrive_valid) begin
+      if (arrive_nonposted) begin
+        nonposted_arrivals <= nonposted_arrivals + 8'd1;
+      end else begin
+        posted_arrivals <= posted_arrivals + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_valid && arrive_nonposted) begin
+      nonposted_stamp[nonposted_arrivals[6:0]] <= posted_arrivals;
+    end
+  end
+
+  // POSTED WINDOW
+  // Entry i holds the requester ID of the held posted TLP whose index is i
+  // modulo the window. Arrivals inside the window load it directly; the rest
+  // are loaded from the header queue when they move into the window.
+  assign load_offset = posted_index_pipe[1] - posted_drained;
+  assign window_load = (posted_fetch_pipe[1] || posted_refill_pipe[1]) && hq_rd_posted_data_valid
+                       && (load_offset < 8'(BYPASS_WINDOW));
+  assign window_enable = posted_arrive_direct || posted_drain || window_load || reset;
+
+  rxtl_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  // An arrival takes its entry over from a TLP that drains in the same cycle.
+  always_ff @(posedge window_clk) begin
+    if (reset) begin
+      window_loaded <= '0;
+    end else begin
+      if (window_load) begin
+        window_loaded[posted_index_pipe[1][WINDOW_BITS-1:0]] <= 1'b1;
+        window_id[posted_index_pipe[1][WINDOW_BITS-1:0]] <= hq_rd_posted_data[63:48];
+      end
+      if (posted_drain) begin
+        window_loaded[posted_drained[WINDOW_BITS-1:0]] <= 1'b0;
+      end
+      if (posted_arrive_direct) begin
+        window_loaded[posted_arrivals[WINDOW_BITS-1:0]] <= 1'b1;
+        window_id[posted_arrivals[WINDOW_BITS-1:0]] <= arrive_requester_id;
+      end
+    end
+  end
+
+  // WINDOW REFILL
+  // Refills start at the drain's fetch point: earlier headers are loaded by
+  // the drain's own read, before their credits can let the entry be overwritten.
+  assign refill_candidate = (refill_pointer - posted_fetched) > 8'd128 ? posted_fetched : refill_pointer;
+  assign refill_offset = refill_candidate - posted_drained;
+  assign refill_eligible = (refill_offset < 8'(BYPASS_WINDOW)) && (refill_offset < posted_held);
+  assign refill_issue = refill_eligible && !window_loaded[refill_candidate[WINDOW_BITS-1:0]]
+                        && !posted_fetch;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refill_pointer <= '0;
+    end else if (refill_eligible && (window_loaded[refill_candidate[WINDOW_BITS-1:0]] || refill_issue)) begin
+      refill_pointer <= refill_candidate + 8'd1;
+    end else begin
+      refill_pointer <= refill_candidate;
+    end
+  end
+
+  // BYPASS DECISIONS
+  // Each head is compared against every window entry in one cycle. An entry
+  // counts when its posted index lies between the drain point and the head's
+  // stamp; an entry not yet loaded counts as a requester ID match.
+  function automatic logic [BYPASS_WINDOW-1:0] older_entries(input logic [WINDOW_BITS-1:0] oldest,
+                                                             input logic [WINDOW_BITS-1:0] stamp);
+    logic [BYPASS_WINDOW-1:0] older;
+    for (int i = 0; i < BYPASS_WINDOW; i++) begin
+      if (stamp > oldest) begin
+        older[i] = (WINDOW_BITS'(i) >= oldest) && (WINDOW_BITS'(i) < stamp);
+      end else begin
+        older[i] = (WINDOW_BITS'(i) >= oldest) || (WINDOW_BITS'(i) < stamp);
+      end
+    end
+    return older;
+  endfunction
+
+  // A stamp ahead of the arrival count names posted TLPs whose arrive event
+  // has not been seen yet, so the head waits for them.
+  assign completion_ahead = (head_record.posted_stamp != posted_arrivals)
+                            && ((head_record.posted_stamp - posted_arrivals) < 8'd128);
+  assign completion_distance = head_record.posted_stamp - posted_drained;
+  assign completion_all_drained = !completion_ahead
+                                  && ((completion_distance == '0) || (completion_distance > posted_held));
+  assign completion_in_window = !completion_ahead && (completion_distance <= 8'(BYPASS_WINDOW));
+  assign completion_older = older_entries(posted_drained[WINDOW_BITS-1:0],
+                                          head_record.posted_stamp[WINDOW_BITS-1:0]);
+
+  assign nonposted_distance = nonposted_queue[0].stamp - posted_drained;
+  assign nonposted_all_drained = (nonposted_distance == '0) || (nonposted_distance > posted_held);
+  assign nonposted_in_window = nonposted_distance <= 8'(BYPASS_WINDOW);
+  assign nonposted_older = older_entries(posted_drained[WINDOW_BITS-1:0],
+                                         nonposted_queue[0].stamp[WINDOW_BITS-1:0]);
+
+  for (genvar i = 0; i < BYPASS_WINDOW; i++) begin : g_window_compare
+    assign completion_blocked[i] = completion_older[i]
+                                   && (!window_loaded[i] || (window_id[i] == head_record.completer_id));
+    assign nonposted_blocked[i] = nonposted_older[i]
+                                  && (!window_loaded[i] || (window_id[i] == nonposted_queue[0].header[63:48]));
+  end
+
+  assign completion_order_ok = completion_all_drained || head_record.ro
+                               || (head_record.ido && completion_in_window && !(|completion_blocked));
+  assign nonposted_order_ok = nonposted_all_drained
+                              || (nonposted_queue[0].header[18] && nonposted_in_window
+                                  && !(|nonposted_blocked));
+
+  // HEAD RELEASE
+  assign head_data_ok = head_record_valid && (head_early || head_done || head_expired);
+  assign job_space = !job_valid[1];
+  assign release_completion = head_exists && head_data_ok && completion_order_ok && job_space;
+
+  // HEADER FETCH
+  function automatic request_entry_t make_entry(input logic [127:0] header, input logic [7:0] stamp);
+    request_entry_t entry;
+    logic [10:0] dwords;
+    logic [10:0] length;
+    length = {1'b0, header[9:0]};
+    dwords = length + (header[29] ? 11'd4 : 11'd3);
+    entry.header = header;
+    entry.has_data = header[30];
+    entry.beats = 4'((dwords + 11'd7) >> 3);
+    entry.credits = 5'((length + 11'd3) >> 2);
+    entry.stamp = stamp;
+    return entry;
+  endfunction
+
+  assign posted_landing = posted_fetch_pipe[1] && hq_rd_posted_data_valid;
+  assign nonposted_landing = nonposted_fetch_pipe[1] && hq_rd_nonposted_data_valid;
+  assign posted_landing_entry = make_entry(hq_rd_posted_data, '0);
+  assign nonposted_landing_entry = make_entry(hq_rd_nonposted_data,
+                                              nonposted_stamp[nonposted_index_pipe[1]]);
+
+  // Three headers per class cover the two-cycle read, so one-beat TLPs follow back to back.
+  assign posted_fetch = (posted_fetched != posted_arrivals)
+                        && ((3'($countones(posted_queue_valid)) + 3'($countones(posted_fetch_pipe))
+                             - 3'(pick_posted)) < 3'(QUEUE_ENTRIES));
+  assign nonposted_fetch = (nonposted_fetched != nonposted_arrivals)
+                           && ((3'($countones(nonposted_queue_valid)) + 3'($countones(nonposted_fetch_pipe))
+                                - 3'(pick_nonposted_queue)) < 3'(QUEUE_ENTRIES));
+
+  assign hq_rd_posted_valid = posted_fetch || refill_issue;
+  assign hq_rd_posted_index = posted_fetch ? posted_fetched[6:0] : refill_candidate[6:0];
+  assign hq_rd_nonposted_valid = nonposted_fetch;
+  assign hq_rd_nonposted_index = nonposted_fetched[6:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      posted_fetched <= '0;
+      nonposted_fetched <= '0;
+      posted_fetch_pipe <= '0;
+      posted_refill_pipe <= '0;
+      nonposted_fetch_pipe <= '0;
+    end else begin
+      if (posted_fetch) begin
+        posted_fetched <= posted_fetched + 8'd1;
+      end
+      if (nonposted_fetch) begin
+        nonposted_fetched <= nonposted_fetched + 8'd1;
+      end
+      posted_fetch_pipe <= {posted_fetch_pipe[0], posted_fetch};
+      posted_refill_pipe <= {posted_refill_pipe[0], refill_issue};
+      nonposted_fetch_pipe <= {nonposted_fetch_pipe[0], nonposted_fetch};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    posted_index_pipe[0] <= posted_fetch ? posted_fetched : refill_candidate;
+    posted_index_pipe[1] <= posted_index_pipe[0];
+    nonposted_index_pipe[0] <= nonposted_fetched[6:0];
+    nonposted_index_pipe[1] <= nonposted_index_pipe[0];
+  end
+
+  // HEADER QUEUES
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      posted_queue_valid <= '0;
+      nonposted_queue_valid <= '0;
+    end else begin
+      if (pick_posted) begin
+        posted_queue_valid <= {1'b0, posted_queue_valid[QUEUE_ENTRIES-1:1]};
+      end
+      if (posted_landing) begin
+        posted_queue_valid[2'($countones(posted_queue_valid)) - 2'(pick_posted)] <= 1'b1;
+      end
+      if (pick_nonposted_queue) begin
+        nonposted_queue_valid <= {1'b0, nonposted_queue_valid[QUEUE_ENTRIES-1:1]};
+      end
+      if (nonposted_landing) begin
+        nonposted_queue_valid[2'($countones(nonposted_queue_valid)) - 2'(pick_nonposted_queue)] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_posted) begin
+      for (int i = 0; i < QUEUE_ENTRIES - 1; i++) begin
+        posted_queue[i] <= posted_queue[i + 1];
+      end
+    end
+    if (posted_landing) begin
+      posted_queue[2'($countones(posted_queue_valid)) - 2'(pick_posted)] <= posted_landing_entry;
+    end
+    if (pick_nonposted_queue) begin
+      for (int i = 0; i < QUEUE_ENTRIES - 1; i++) begin
+        nonposted_queue[i] <= nonposted_queue[i + 1];
+      end
+    end
+    if (nonposted_landing) begin
+      nonposted_queue[2'($countones(nonposted_queue_valid)) - 2'(pick_nonposted_queue)] <= nonposted_landing_entry;
+    end
+  end
+
+  // REQUEST ARBITER
+  assign beat_space = (beat_count != 2'(BEAT_ENTRIES)) || beat_pop;
+  assign issue_ready = request_active && beat_space;
+  assign pb_rd_valid = issue_ready && request_entry.has_data;
+  assign pb_rd_address = request_nonposted ? 9'(NONPOSTED_BEAT_BASE) + {3'b000, nonposted_beat_pointer}
+                                           : posted_beat_pointer;
+  assign issue_taken = issue_ready && (!request_entry.has_data || pb_rd_ready);
+  assign issue_last = issue_taken && (!request_entry.has_data || (request_beats_left == 4'd1));
+
+  assign pick_enable = !request_active || issue_last;
+  assign posted_can_go = posted_queue_valid[0];
+  assign nonposted_can_go = nonposted_queue_valid[0] && nonposted_order_ok;
+  assign pick = pick_enable && (posted_can_go || nonposted_can_go);
+  assign pick_nonposted = nonposted_can_go && (!posted_can_go || prefer_nonposted);
+  assign pick_posted = pick && !pick_nonposted;
+  assign pick_nonposted_queue = pick && pick_nonposted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_active <= 1'b0;
+      request_nonposted <= 1'b0;
+      request_first <= 1'b0;
+      request_beats_left <= '0;
+      prefer_nonposted <= 1'b0;
+      posted_beat_pointer <= '0;
+      nonposted_beat_pointer <= '0;
+    end else begin
+      if (issue_taken && request_entry.has_data) begin
+        if (request_nonposted) begin
+          nonposted_beat_pointer <= nonposted_beat_pointer + 6'd1;
+        end else if (posted_beat_pointer == 9'(POSTED_BEATS - 1)) begin
+          posted_beat_pointer <= '0;
+        end else begin
+          posted_beat_pointer <= posted_beat_pointer + 9'd1;
+        end
+      end
+      if (pick) begin
+        request_active <= 1'b1;
+        request_nonposted <= pick_nonposted;
+        request_first <= 1'b1;
+        request_beats_left <= pick_nonposted ? nonposted_queue[0].beats : posted_queue[0].beats;
+        prefer_nonposted <= !pick_nonposted;
+      end else if (issue_last) begin
+        request_active <= 1'b0;
+      end else if (issue_taken) begin
+        request_first <= 1'b0;
+        request_beats_left <= request_beats_left - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      request_entry <= pick_nonposted ? nonposted_queue[0] : posted_queue[0];
+    end
+  end
+
+  // CREDIT RELEASE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fc_ph <= 1'b0;
+      fc_pd <= '0;
+      fc_nph <= 1'b0;
+      fc_npd <= '0;
+    end else begin
+      fc_ph <= issue_last && !request_nonposted;
+      fc_nph <= issue_last && request_nonposted;
+      fc_pd <= (issue_last && !request_nonposted && request_entry.has_data) ? request_entry.credits : '0;
+      fc_npd <= (issue_last && request_nonposted && request_entry.has_data) ? request_entry.credits[1:0] : '0;
+    end
+  end
+
+  // REQUEST BEAT QUEUE
+  // An entry is reserved when its read is issued; a header-only TLP fills it
+  // at once, a stored beat when the posted buffer returns it.
+  assign beat_pop = (beat_count != '0) && beat_filled[beat_read_pointer] && !completion_load
+                    && ef_wr_ready[0] && (!beat_sop[beat_read_pointer] || ef_sop_ready[0]);
+  assign posted_drain = beat_pop && beat_sop[beat_read_pointer] && beat_posted[beat_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_filled <= '0;
+      beat_write_pointer <= '0;
+      beat_read_pointer <= '0;
+      beat_count <= '0;
+      beat_fill_pipe <= '0;
+      posted_drained <= '0;
+    end else begin
+      beat_fill_pipe <= {beat_fill_pipe[0], issue_taken && request_entry.has_data};
+      if (beat_fill_pipe[1] && pb_rd_data_valid) begin
+        beat_filled[beat_entry_pipe[1]] <= 1'b1;
+      end
+      if (beat_pop) begin
+        beat_filled[beat_read_pointer] <= 1'b0;
+        beat_read_pointer <= (beat_read_pointer == 2'(BEAT_ENTRIES - 1)) ? '0 : beat_read_pointer + 2'd1;
+      end
+      if (issue_taken) begin
+        beat_filled[beat_write_pointer] <= !request_entry.has_data;
+        beat_write_pointer <= (beat_write_pointer == 2'(BEAT_ENTRIES - 1)) ? '0 : beat_write_pointer + 2'd1;
+      end
+      beat_count <= beat_count + 2'(issue_taken) - 2'(beat_pop);
+      if (posted_drain) begin
+        posted_drained <= posted_drained + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_entry_pipe[0] <= beat_write_pointer;
+    beat_entry_pipe[1] <= beat_entry_pipe[0];
+    if (issue_taken) begin
+      beat_sop[beat_write_pointer] <= request_first;
+      beat_eop[beat_write_pointer] <= issue_last;
+      beat_posted[beat_write_pointer] <= !request_nonposted;
+    end
+    for (int entry = 0; entry < BEAT_ENTRIES; entry++) begin
+      if (beat_fill_pipe[1] && (beat_entry_pipe[1] == 2'(entry))) begin
+        beat_data[entry] <= pb_rd_data;
+      end else if (issue_taken && !request_entry.has_data && (beat_write_pointer == 2'(entry))) begin
+        beat_data[entry] <= {128'd0, request_entry.header};
+      end
+    end
+  end
+
+  // COMPLETION JOB
+  always_comb begin
+    logic        successful;
+    logic [1:0]  last_line;
+    logic [8:0]  length_dwords;
+    logic [2:0]  first_dword;
+    logic [11:0] byte_count;
+    successful = (head_record.status == STATUS_SC) && (head_record.length != '0);
+    last_line = 2'(({1'b0, head_record.address} + head_record.length - 8'd1) >> 5);
+    length_dwords = ({7'd0, head_record.address[1:0]} + {1'b0, head_record.length} + 9'd3) >> 2;
+    first_dword = head_record.address[4:2];
+    if (successful) begin
+      byte_count = {4'd0, head_record.length};
+    end else if (head_record.length == '0) begin
+      byte_count = '0;
+    end else begin
+      byte_count = {4'd0, head_record.remaining};
+    end
+    new_job.slot = head_slot;
+    new_job.header[31:29] = successful ? 3'b010 : 3'b000;
+    new_job.header[28:24] = 5'b01010;
+    new_job.header[23:19] = '0;
+    new_job.header[18] = head_record.ido;
+    new_job.header[17:15] = '0;
+    new_job.header[14] = head_record.ep;
+    new_job.header[13] = head_record.ro;
+    new_job.header[12:10] = '0;
+    new_job.header[9:0] = successful ? {1'b0, length_dwords} : '0;
+    new_job.header[63:48] = head_record.completer_id;
+    new_job.header[47:45] = head_record.status;
+    new_job.header[44] = 1'b0;
+    new_job.header[43:32] = byte_count;
+    new_job.header[95:80] = cfg_requester_id;
+    new_job.header[79:72] = head_record.tag;
+    new_job.header[71] = 1'b0;
+    new_job.header[70:64] = head_record.address;
+    new_job.first_line = head_record.address[6:5];
+    new_job.lines = successful ? 3'(last_line - head_record.address[6:5]) + 3'd1 : '0;
+    new_job.beats = successful ? 3'((length_dwords + 9'd10) >> 3) : 3'd1;
+    new_job.shift = first_dword - 3'd3;
+    new_job.low_gap = first_dword < 3'd3;
+    new_job.base = ring_base_next;
+    new_job.pending = head_early ? (head_pending & ~head_hits) : '0;
+    new_job.read_count = '0;
+  end
+
+  // COMPLETION JOBS
+  // Two jobs: the oldest is packed while its successor's lines are read.
+  assign job_pop = completion_load && pack_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_valid <= '0;
+      ring_base_next <= '0;
+    end else begin
+      if (release_completion) begin
+        ring_base_next <= ring_base_next + new_job.lines[1:0];
+      end
+      if (job_pop) begin
+        job_valid <= {1'b0, job_valid[1]};
+      end
+      if (release_completion) begin
+        job_valid[(job_valid[0] && !job_pop) ? 1 : 0] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_job_t updated [2];
+    for (int entry = 0; entry < 2; entry++) begin
+      updated[entry] = job[entry];
+      updated[entry].pending = job[entry].pending & ~job_hits[entry];
+      if (read_taken && (reader_job == entry[0])) begin
+        updated[entry].read_count = job[entry].read_count + 3'd1;
+      end
+    end
+    if (job_pop) begin
+      job[0] <= updated[1];
+    end else begin
+      job[0] <= updated[0];
+    end
+    job[1] <= updated[1];
+    if (release_completion) begin
+      job[(job_valid[0] && !job_pop) ? 1 : 0] <= new_job;
+    end
+  end
+
+  // LINE READS
+  // One line per cycle, in line order, into the next free ring entry.
+  always_comb begin
+    reader_job = 1'b0;
+    if (!job_valid[0] || (job[0].read_count == job[0].lines)) begin
+      reader_job = 1'b1;
+    end
+  end
+
+  assign reader_valid = job_valid[reader_job] && (job[reader_job].read_count != job[reader_job].lines);
+  assign reader_line = job[reader_job].first_line + job[reader_job].read_count[1:0];
+  assign reader_entry = job[reader_job].base + job[reader_job].read_count[1:0];
+  assign reader_bank = reader_line + job[reader_job].slot[1:0];
+  assign read_wanted = reader_valid && !job[reader_job].pending[reader_line] && !ring_busy[reader_entry];
+  assign read_taken = read_wanted && cb_read_ready[reader_bank];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      cb_read_valid[bank] = read_wanted && (reader_bank == 2'(bank));
+      cb_read_row[bank] = job[reader_job].slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pipe_valid <= '0;
+    end else begin
+      read_pipe_valid <= {read_pipe_valid[0], read_taken};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_pipe_entry[0] <= reader_entry;
+    read_pipe_entry[1] <= read_pipe_entry[0];
+    read_pipe_bank[0] <= reader_bank;
+    read_pipe_bank[1] <= read_pipe_bank[0];
+  end
+
+  // READ RING
+  assign ring_landing = read_pipe_valid[1] && cb_read_data_valid[read_pipe_bank[1]];
+
+  rxtl_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (ring_landing || reset),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_landing) begin
+      ring_data[read_pipe_entry[1]] <= cb_read_data[read_pipe_bank[1]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_busy <= '0;
+      ring_landed <= '0;
+    end else begin
+      if (completion_load && pack_lower_needed) begin
+        ring_busy[pack_lower_entry] <= 1'b0;
+        ring_landed[pack_lower_entry] <= 1'b0;
+      end
+      if (completion_load && pack_last && pack_upper_needed) begin
+        ring_busy[pack_upper_entry] <= 1'b0;
+        ring_landed[pack_upper_entry] <= 1'b0;
+      end
+      if (read_taken) begin
+        ring_busy[reader_entry] <= 1'b1;
+      end
+      if (ring_landing) begin
+        ring_landed[read_pipe_entry[1]] <= 1'b1;
+      end
+    end
+  end
+
+  // PACKING
+  // Beat j takes the DWs of lines j-1+k and j+k, funnel-shifted so that the
+  // payload starts right after the 3-DW header.
+  assign pack_offset = {1'b0, pack_beat} + 4'd1 - {3'd0, job[0].low_gap};
+  assign pack_lower_needed = (pack_offset != '0) && (pack_offset <= {1'b0, job[0].lines});
+  assign pack_upper_needed = pack_offset < {1'b0, job[0].lines};
+  assign pack_lower_entry = job[0].base + pack_offset[1:0] - 2'd1;
+  assign pack_upper_entry = job[0].base + pack_offset[1:0];
+  assign pack_last = pack_beat == (job[0].beats - 3'd1);
+  assign pack_ready = job_valid[0]
+                      && (!pack_lower_needed || ring_landed[pack_lower_entry])
+                      && (!pack_upper_needed || ring_landed[pack_upper_entry]);
+  assign pack_lower = ring_data[pack_lower_entry];
+  assign pack_upper = ring_data[pack_upper_entry];
+
+  always_comb begin
+    for (int dword = 0; dword < 8; dword++) begin
+      if ((dword + int'(job[0].shift)) < 8) begin
+        pack_data[32*dword +: 32] = pack_lower[32*(dword + int'(job[0].shift)) +: 32];
+      end else begin
+        pack_data[32*dword +: 32] = pack_upper[32*(dword + int'(job[0].shift) - 8) +: 32];
+      end
+    end
+    if (pack_beat == '0) begin
+      pack_data[95:0] = job[0].header;
+    end
+  end
+
+  assign completion_load = pack_ready && ef_wr_ready[1] && ((pack_beat != '0) || ef_sop_ready[1]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pack_beat <= '0;
+    end else if (completion_load) begin
+      pack_beat <= pack_last ? '0 : pack_beat + 3'd1;
+    end
+  end
+
+  // EGRESS WRITE REGISTER
+  // Completion beats win the register, so a completion never queues behind a request TLP.
+  assign egress_enable = completion_load || beat_pop || reset;
+
+  rxtl_clock_gate u_egress_gate (
+    .clk         (clk),
+    .enable      (egress_enable),
+    .test_enable (scan_en),
+    .gated_clk   (egress_clk)
+  );
+
+  always_ff @(posedge egress_clk) begin
+    if (reset) begin
+      ef_wr_data <= '0;
+    end else if (completion_load) begin
+      ef_wr_data <= pack_data;
+    end else begin
+      ef_wr_data <= beat_data[beat_read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ef_wr_valid <= 1'b0;
+      ef_wr_completion <= 1'b0;
+      ef_wr_sop <= 1'b0;
+      ef_wr_eop <= 1'b0;
+    end else begin
+      ef_wr_valid <= completion_load || beat_pop;
+      if (completion_load) begin
+        ef_wr_completion <= 1'b1;
+        ef_wr_sop <= pack_beat == '0;
+        ef_wr_eop <= pack_last;
+      end else if (beat_pop) begin
+        ef_wr_completion <= 1'b0;
+        ef_wr_sop <= beat_sop[beat_read_pointer];
+        ef_wr_eop <= beat_eop[beat_read_pointer];
+      end
+    end
+  end
+
+endmodule
