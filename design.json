@@ -33,12 +33,25 @@
   ],
   "bench": {
     "top": "pcie_rxtl_tb",
-    "files": ["tb/pcie_rxtl_tb.sv"],
+    "files": ["tb/rxtl_tb_pkg.sv", "tb/pcie_rxtl_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=latency",
+      "+test=errors",
+      "+test=credits",
+      "+test=bank_conflict",
+      "+test=timeout",
+      "+test=reset_l",
+      "+test=reset_f",
+      "+test=reset_p",
+      "+test=apb",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rxtl_model.py",

@@ -1,0 +1,135 @@
+Verification of pcie_rxtl
+=========================
+
+The block is verified at its ports by one self-checking testbench,
+``pcie_rxtl_tb``, written from the Interface of pcie_rxtl and not from the RTL.
+The design stands once as ``dut`` with its default ``BYPASS_WINDOW``. Every run
+builds the same bench under Verilator (``--binary --timing``) and picks its test
+with ``+test=NAME`` and an optional ``+seed=N``. The clocks run at the periods of
+the design description (lclk from ``+period_ns``, fclk 0.8333 ns, pclk 10 ns),
+``sclk``, ``test_mode``, ``scan_en`` and ``scan_in`` stay low.
+
+Testbench
+---------
+
+The bench has one process per clock domain. Stimulus and checks both work on
+port values sampled at the clock edge, so no check looks inside the design.
+
+- Link partner on ``rx_``. It sends posted, non-posted and completion TLPs
+  within the advertised credits, counting the releases on ``fc_*``, and drops
+  ``rx_valid`` between beats at random.
+- Transmit side on ``rq_``. Every request whose completion will arrive is
+  announced first (memory reads with their address and length, configuration and
+  I/O reads with address 0 and length 4, writes with length 0). Tags come from a
+  free list and return to it only on ``rq_done_valid``.
+- Completer. It answers each announce after a random delay, so completions of
+  different tags arrive in any order and pieces of one read in address order. A
+  read is split only at the 64-byte boundary. Pieces carry RO, IDO, EP and a
+  digest at random, and faults can be injected: an error status with or without
+  data, a second piece with CA, a piece one DW too long, a Cpl without data, and
+  a duplicate piece.
+- Fabric on ``eg_``. ``eg_ready`` is always high, always low, random, in bursts,
+  or stops after a chosen beat of the TLP on the port.
+- APB master on pclk. It abandons an access when ``prst_n`` is asserted.
+
+The scoreboard keeps one queue per class. A posted or non-posted TLP is expected
+exactly as sent, with TD cleared and the digest taken off. Each announce expects
+one reassembled completion, with the header of the table in Reassembled
+completion, and only the payload bytes inside the read are compared. A read that
+is not finished when its completion appears must have been ended by the timeout.
+
+Checks
+------
+
+- Every beat on ``eg_`` belongs to a TLP that starts with ``eg_sop`` and ends
+  with ``eg_eop`` on the beat that its header length gives.
+- Posted TLPs, non-posted requests and completions each leave in their own
+  order (arrival order, arrival order, announce order).
+- A completion or request that leaves ahead of a posted TLP received before it
+  must be allowed to pass it by the attributes in its own header. For a
+  completion, "received before" means before the completion that finished the
+  read. The bench accepts every allowed order and counts the passes.
+- Each ``fc_ph`` or ``fc_nph`` pulse carries the data credits of the oldest TLP
+  of its class in the same cycle, and the credits never rise above PH 127,
+  PD 448, NPH 127 and NPD 64.
+- ``rq_done_valid`` names only a tag whose read has ended, once per announce. A
+  timed-out tag is released no earlier than 2 *T* after its announce.
+- The counters and ``OUTSTANDING`` read over APB match the count the bench
+  kept.
+- A port that accepts transfers is closed while its domain is in reset (three
+  edges are allowed for the reset to arrive), ``rx_ready`` is high from 16 lclk
+  edges after ``lrst_n`` is released, and no control output is unknown after
+  power-on reset.
+
+Every run has a watchdog. Each mismatch prints its cause and raises ``$error``.
+The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Findings
+   * - ``workload``
+     - Sustained traffic of 256-byte writes, 128-byte read completions and a few
+       reads, ``rx_valid`` high in 99.7% of cycles and ``eg_ready`` high. Prints
+       ``FIGURE ingress_gbps`` and ``FIGURE egress_gbps`` over 2 to 12 us and fails
+       under 252 Gb/s.
+     - R3
+   * - ``ordering``
+     - A write then a read with RO from the same requester, a strict completion
+       behind a relaxed write, and IDO completions and requests behind a write
+       from a different and from the same requester, each behind a backlog, then
+       random traffic with RO and IDO.
+     - R1
+   * - ``latency``
+     - Completions that finish the head read, checked against 13 lclk and
+       5 fclk periods at the ports: a 128-byte completion, one behind a 256-byte
+       write, single-beat, split and IDO completions.
+     - R2, R11, case 5
+   * - ``errors``
+     - Unexpected, malformed, error-status, poisoned and duplicate completions,
+       configuration and I/O writes with length 0, configuration and I/O reads
+       with Lower Address 0, digests on every class, a completion in the cycle
+       after its announce and two on one tag in consecutive cycles.
+     - R5, R6, R14, case 2
+   * - ``credits``
+     - Fills NPH with reads, NPD with atomics that carry a digest, PH with
+       messages and PD with 256-byte writes while ``eg_ready`` is low, then
+       drains.
+     - R4, R6
+   * - ``bank_conflict``
+     - 4-byte reads at address 0 whose single-beat completions stream around the
+       completion of a 128-byte head read, for each slot phase. Then 64
+       single-beat completions out of order, with announces arriving meanwhile.
+     - R2, R3, case 1
+   * - ``timeout``
+     - Two groups of unanswered reads with a 1,024-cycle timeout. Each ends
+       between *T* and 1.25 *T* after its own announce, its tag comes back after
+       the quarantine, and late completions count as unexpected. Timeout 0
+       disables it.
+     - case 4
+   * - ``reset_l``
+     - ``lrst_n`` while a 9-beat write is held on ``eg_`` after each of its beat
+       positions, for 3, 5 and 40 cycles, with APB accesses during and right
+       after it and new ``rx_`` and ``rq_`` traffic in the first cycle after.
+     - R7, R12, case 3
+   * - ``reset_f``
+     - ``frst_n`` four times in mid-traffic, in the middle of a TLP on ``eg_``.
+       Only TLPs released before the reset ended may be lost.
+     - R8
+   * - ``reset_p``
+     - ``prst_n`` during an APB access in mid-traffic, then an access in the
+       first pclk cycle after it. The lclk registers keep their values.
+     -
+   * - ``apb``
+     - Reset values, every register, write-to-clear counters, ``pslverr`` on
+       unmapped and unaligned addresses.
+     - R12
+   * - ``backpressure``
+     - Random traffic of every class while ``eg_ready`` is random, in bursts, low
+       for 1 us and mostly high.
+     - R7, R8

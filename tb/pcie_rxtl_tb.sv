@@ -1,0 +1,2020 @@
+// Self-checking top-level testbench of the receive transaction layer.
+`timescale 1ns/1ps
+
+module pcie_rxtl_tb;
+  import rxtl_tb_pkg::*;
+
+  // CLOCKS
+  localparam real FCLK_PERIOD = 0.8333;
+  localparam real PCLK_PERIOD = 10.0;
+
+  real lclk_period = 1.0;
+
+  logic lclk = 1'b0;
+  logic fclk = 1'b0;
+  logic pclk = 1'b0;
+  logic sclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", lclk_period))
+      lclk_period = 1.0;
+    forever #(lclk_period / 2.0) lclk = ~lclk;
+  end
+
+  initial forever #(FCLK_PERIOD / 2.0) fclk = ~fclk;
+  initial forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+
+  // PORTS
+  logic          lrst_n = 1'b0;
+  logic          frst_n = 1'b0;
+  logic          prst_n = 1'b0;
+  logic          test_mode = 1'b0;
+  logic          scan_en = 1'b0;
+  logic [15:0]   scan_in = '0;
+  logic [15:0]   scan_out;
+
+  logic          rx_valid = 1'b0;
+  logic          rx_ready;
+  logic [255:0]  rx_data = '0;
+  logic          rx_sop = 1'b0;
+  logic          rx_eop = 1'b0;
+
+  logic          rq_valid = 1'b0;
+  logic          rq_ready;
+  logic [7:0]    rq_tag = '0;
+  logic [6:0]    rq_addr = '0;
+  logic [7:0]    rq_len = '0;
+  logic          rq_done_valid;
+  logic [7:0]    rq_done_tag;
+
+  logic          fc_ph;
+  logic [4:0]    fc_pd;
+  logic          fc_nph;
+  logic [1:0]    fc_npd;
+
+  logic          eg_valid;
+  logic          eg_ready = 1'b0;
+  logic [255:0]  eg_data;
+  logic          eg_sop;
+  logic          eg_eop;
+
+  logic          apb_psel = 1'b0;
+  logic          apb_penable = 1'b0;
+  logic          apb_pwrite = 1'b0;
+  logic [11:0]   apb_paddr = '0;
+  logic [31:0]   apb_pwdata = '0;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+
+  pcie_rxtl dut (.*);
+
+  // CONSTANTS
+  localparam int PH_INITIAL = 127;
+  localparam int PD_INITIAL = 448;
+  localparam int NPH_INITIAL = 127;
+  localparam int NPD_INITIAL = 64;
+
+  localparam logic [11:0] REG_REQUESTER_ID = 12'h000;
+  localparam logic [11:0] REG_CPL_TIMEOUT = 12'h004;
+  localparam logic [11:0] REG_OUTSTANDING = 12'h008;
+  localparam logic [11:0] REG_UNEXPECTED_CPL = 12'h00C;
+  localparam logic [11:0] REG_MALFORMED_CPL = 12'h010;
+  localparam logic [11:0] REG_TIMEOUT_COUNT = 12'h014;
+  localparam logic [23:0] CPL_TIMEOUT_RESET = 24'h00C350;
+
+  localparam int ENTRY_EDGES = 3;    // edges a raw reset may take to reach the port logic
+  localparam int READY_EDGES = 16;   // edges after lrst_n rises before rx_ready must be high
+
+  localparam int EG_HIGH = 0;
+  localparam int EG_LOW = 1;
+  localparam int EG_RANDOM = 2;
+  localparam int EG_BURSTS = 3;
+  localparam int EG_STOP = 4;
+
+  localparam logic [2:0] STATUS_SC = 3'b000;
+  localparam logic [2:0] STATUS_UR = 3'b001;
+  localparam logic [2:0] STATUS_CA = 3'b100;
+  localparam logic [2:0] STATUS_TIMEOUT = 3'b111;
+
+  // RANDOM NUMBERS
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned rnd();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    return low + int'(rnd() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rnd() % 32'd100) < percent;
+  endfunction
+
+  // ERRORS
+  int errors;
+
+  function automatic void mismatch(string text);
+    errors++;
+    $display("%0.3f ns  MISMATCH  %s", $realtime, text);
+    $display("BENCH FAIL");
+    $error("%s", text);
+  endfunction
+
+  // BENCH STATE
+  string test_name = "workload";
+  int seed = 1;
+  realtime watchdog_ns = 100000.0;
+  bit power_on_done;
+  longint lclk_cycles;
+
+  int ph_available = PH_INITIAL;
+  int pd_available = PD_INITIAL;
+  int nph_available = NPH_INITIAL;
+  int npd_available = NPD_INITIAL;
+  int nph_low_water = NPH_INITIAL;
+  int npd_low_water = NPD_INITIAL;
+  int ph_low_water = PH_INITIAL;
+  int pd_low_water = PD_INITIAL;
+  Tlp posted_charge[$];
+  Tlp nonposted_charge[$];
+
+  Tlp posted_expect[$];
+  Tlp nonposted_expect[$];
+  Read cpl_expect[$];
+  Read tag_owner[256];
+  int free_tags[$];
+  Read announce_q[$];
+  Read announce_cur;
+  int read_count;
+  int slot_count;
+
+  logic [15:0] requester_id_reg = '0;
+  logic [23:0] cpl_timeout_reg = CPL_TIMEOUT_RESET;
+  int expect_unexpected;
+  int expect_malformed;
+  int expect_timeout;
+
+  Tlp rx_q[$];
+  int rx_q_requests;
+  Tlp rx_cur;
+  int rx_beat;
+  int rx_gap_permille;
+  int rq_gap_percent;
+  longint rx_seq;
+  int tlp_number;
+
+  int eg_mode = EG_HIGH;
+  int eg_high_percent = 50;
+  int eg_run;
+  bit eg_state;
+  int eg_stop_beat;
+  bit eg_in_tlp;
+  int eg_taken;
+  int eg_expect_beats;
+  logic [31:0] eg_words[$];
+  tlp_class_t eg_kind;
+  Tlp eg_tlp;
+  Read eg_read;
+  realtime fclk_edge_now;
+  realtime fclk_edge_previous;
+  realtime eg_tlp_launch;
+  realtime eg_last_launch = -1.0;
+  realtime eg_last_eop = -1.0;
+  int eg_tlps;
+
+  int passes_cpl;
+  int passes_nonposted;
+  bit latency_watch;
+  int latency_checks;
+  realtime latency_max;
+  bit timeout_watch;
+  realtime line_time[$];
+  int line_bank[$];
+  int line_slot[$];
+
+  realtime window_start = -1.0;
+  realtime window_end = -1.0;
+  longint window_rx_beats;
+  longint window_eg_beats;
+
+  int lrst_low_edges;
+  int lrst_high_edges;
+  int frst_low_edges;
+  int prst_low_edges;
+  bit lrst_forgotten;
+  realtime frst_release_time = -1.0;
+
+  // TRAFFIC MIX
+  bit feed_on;
+  int mix_write_long = 0;
+  int mix_write_short = 0;
+  int mix_message = 0;
+  int mix_read_request = 0;
+  int mix_other_request = 0;
+  int mix_read = 0;
+  int mix_config = 0;
+  int request_ro_percent = 20;
+  int request_ido_percent = 20;
+  int request_digest_percent = 10;
+  bit reads_aligned;
+  int read_split_percent = 50;
+  int read_ro_percent = 20;
+  int read_ido_percent = 20;
+  int read_ep_percent = 0;
+  int read_digest_percent = 10;
+  realtime read_delay_min = 20.0;
+  realtime read_delay_max = 300.0;
+  int read_limit = 64;
+
+  localparam logic [15:0] REQUESTERS[4] = '{16'h0100, 16'h0200, 16'h0300, 16'h0400};
+
+  function automatic logic [15:0] pick_requester();
+    return REQUESTERS[rnd_range(0, 3)];
+  endfunction
+
+  // TLP BUILDERS
+  function automatic Tlp make_request(logic [2:0] format, logic [4:0] kind, int payload, int length_field,
+                                      logic [15:0] requester, bit relaxed, bit id_based, bit digest);
+    Tlp t = new;
+    logic [31:0] dw0;
+    tlp_number++;
+    dw0 = '0;
+    dw0[31:29] = format;
+    dw0[28:24] = kind;
+    dw0[22:20] = 3'(rnd());
+    dw0[18] = id_based;
+    dw0[15] = digest;
+    dw0[14] = chance(2);
+    dw0[13] = relaxed;
+    dw0[12] = 1'(rnd());
+    dw0[9:0] = 10'(length_field);
+    t.dw.push_back(dw0);
+    t.dw.push_back({requester, 8'(tlp_number), 8'hff});
+    if (format[0])
+      t.dw.push_back(32'(rnd_range(1, 15)));
+    t.dw.push_back({20'(tlp_number), 10'(rnd()), 2'b00});
+    repeat (payload)
+      t.dw.push_back(rnd());
+    if (digest)
+      t.dw.push_back(rnd());
+    t.kind = tlp_class(dw0);
+    t.hdr = format[0] ? 4 : 3;
+    t.pay = payload;
+    t.digest = digest;
+    return t;
+  endfunction
+
+  function automatic Tlp make_write(int dws, logic [15:0] requester, bit relaxed, bit id_based, bit digest);
+    return make_request(chance(30) ? 3'b011 : 3'b010, 5'b00000, dws, dws, requester, relaxed, id_based, digest);
+  endfunction
+
+  function automatic Tlp make_memory_read(logic [15:0] requester, bit relaxed, bit id_based, bit digest);
+    return make_request(chance(30) ? 3'b001 : 3'b000, chance(5) ? 5'b00001 : 5'b00000, 0, rnd_range(1, 64),
+                        requester, relaxed, id_based, digest);
+  endfunction
+
+  function automatic Tlp make_message(int dws, logic [15:0] requester, bit digest);
+    if (dws == 0)
+      return make_request(3'b001, 5'b10100, 0, 0, requester, 1'b0, 1'b0, digest);
+    return make_request(3'b011, 5'b10000 | 5'(rnd_range(0, 4)), dws, dws, requester, 1'b0, 1'b0, digest);
+  endfunction
+
+  function automatic Tlp make_atomic(logic [15:0] requester, bit digest);
+    int choice = rnd_range(0, 2);
+    int dws = (choice == 2) ? 2 * rnd_range(1, 4) : rnd_range(1, 2);
+    logic [4:0] kind = (choice == 0) ? 5'b01100 : (choice == 1) ? 5'b01101 : 5'b01110;
+    if (choice == 2 && dws == 6)
+      dws = 8;
+    return make_request(chance(50) ? 3'b011 : 3'b010, kind, dws, dws, requester, chance(request_ro_percent),
+                        chance(request_ido_percent), digest);
+  endfunction
+
+  function automatic Tlp make_other_request(logic [15:0] requester, bit digest);
+    case (rnd_range(0, 4))
+      0: return make_request(3'b000, 5'b00010, 0, 1, requester, 1'b0, 1'b0, digest);
+      1: return make_request(3'b010, 5'b00010, 1, 1, requester, 1'b0, 1'b0, digest);
+      2: return make_request(3'b000, 5'b00100, 0, 1, requester, 1'b0, 1'b0, digest);
+      3: return make_request(3'b010, 5'b00101, 1, 1, requester, 1'b0, 1'b0, digest);
+      default: return make_atomic(requester, digest);
+    endcase
+  endfunction
+
+  function automatic Tlp make_completion(Read rd, int start, int bytes, logic [2:0] status, bit with_data,
+                                         int extra_dws, bit poisoned, bit relaxed, bit id_based, bit digest);
+    Tlp t = new;
+    logic [31:0] dw0;
+    int lower = start & 127;
+    int length = with_data ? ((lower % 4) + bytes + 3) / 4 + extra_dws : 0;
+    dw0 = '0;
+    dw0[31:29] = with_data ? 3'b010 : 3'b000;
+    dw0[28:24] = rd.locked ? 5'b01011 : 5'b01010;
+    dw0[18] = id_based;
+    dw0[15] = digest;
+    dw0[14] = poisoned;
+    dw0[13] = relaxed;
+    dw0[9:0] = 10'(length);
+    t.dw.push_back(dw0);
+    t.dw.push_back({rd.completer_id, status, 1'b0, 12'(rd.address + rd.length - start)});
+    t.dw.push_back({16'(rnd()), 8'(rd.tag), 1'b0, 7'(lower)});
+    for (int j = 0; j < length; j++) begin
+      logic [31:0] word;
+      for (int b = 0; b < 4; b++) begin
+        int address = (lower & ~3) + 4 * j + b;
+        if (address >= rd.address && address < rd.address + rd.length && address < 128)
+          word[31 - 8 * b -: 8] = rd.data[address];
+        else
+          word[31 - 8 * b -: 8] = 8'(rnd());
+      end
+      t.dw.push_back(word);
+    end
+    if (digest)
+      t.dw.push_back(rnd());
+    t.kind = COMPLETION;
+    t.hdr = 3;
+    t.pay = length;
+    t.digest = digest;
+    return t;
+  endfunction
+
+  // QUEUEING
+  function automatic void push_rx(Tlp t);
+    rx_q.push_back(t);
+    if (t.kind != COMPLETION)
+      rx_q_requests++;
+  endfunction
+
+  function automatic Read new_read(int address, int length);
+    Read rd = new;
+    rd.number = read_count++;
+    rd.address = address;
+    rd.length = length;
+    rd.remaining = length;
+    rd.completer_id = pick_requester();
+    rd.split_pct = read_split_percent;
+    rd.ro_pct = read_ro_percent;
+    rd.ido_pct = read_ido_percent;
+    rd.ep_pct = read_ep_percent;
+    rd.digest_pct = read_digest_percent;
+    rd.delay_min = read_delay_min;
+    rd.delay_max = read_delay_max;
+    foreach (rd.data[i])
+      rd.data[i] = 8'(rnd());
+    return rd;
+  endfunction
+
+  // Takes a free tag and queues the announce; returns null when every tag is in use
+  function automatic Read request_read(int address, int length, bit respond);
+    Read rd;
+    if (free_tags.size() == 0)
+      return null;
+    rd = new_read(address, length);
+    rd.tag = free_tags.pop_front();
+    rd.respond = respond;
+    announce_q.push_back(rd);
+    return rd;
+  endfunction
+
+  // COMPLETER
+  function automatic void complete_read(Read rd, realtime when);
+    int starts[$];
+    int sizes[$];
+    Tlp last;
+    if (rd.length == 0) begin
+      push_completion(make_completion(rd, 0, 0, (rd.fault == FAULT_STATUS) ? STATUS_UR : STATUS_SC, 1'b0, 0,
+                                      1'b0, chance(rd.ro_pct), chance(rd.ido_pct), chance(rd.digest_pct)), when);
+      return;
+    end
+    if (rd.address < 64 && rd.address + rd.length > 64 && (chance(rd.split_pct) || rd.fault == FAULT_SECOND_STATUS)) begin
+      starts = '{rd.address, 64};
+      sizes = '{64 - rd.address, rd.address + rd.length - 64};
+    end else begin
+      starts = '{rd.address};
+      sizes = '{rd.length};
+    end
+    foreach (starts[i]) begin
+      logic [2:0] status = STATUS_SC;
+      bit with_data = 1'b1;
+      int extra = 0;
+      begin
+        if (i == 0 && rd.fault == FAULT_STATUS) begin
+          status = STATUS_UR;
+          with_data = 1'b0;
+        end
+        if (i == 0 && rd.fault == FAULT_STATUS_DATA)
+          status = STATUS_UR;
+        if (i == 1 && rd.fault == FAULT_SECOND_STATUS) begin
+          status = STATUS_CA;
+          with_data = 1'b0;
+        end
+        if (i == starts.size() - 1 && rd.fault == FAULT_TOO_LONG)
+          extra = 1;
+        if (i == 0 && rd.fault == FAULT_NO_DATA)
+          with_data = 1'b0;
+      end
+      last = make_completion(rd, starts[i], sizes[i], status, with_data, extra, chance(rd.ep_pct),
+                             chance(rd.ro_pct), chance(rd.ido_pct), chance(rd.digest_pct));
+      push_completion(last, when);
+      if (status != STATUS_SC || !with_data)
+        break;
+    end
+    if (rd.fault == FAULT_DUPLICATE) begin
+      Tlp copy = new;
+      copy.dw = last.dw;
+      copy.kind = COMPLETION;
+      copy.hdr = last.hdr;
+      copy.pay = last.pay;
+      copy.digest = last.digest;
+      push_completion(copy, when);
+    end
+  endfunction
+
+  function automatic void push_completion(Tlp t, realtime when);
+    t.not_before = when;
+    push_rx(t);
+  endfunction
+
+  // READ MODEL
+  function automatic void end_read(Read rd, Tlp t, int state, logic [2:0] status);
+    rd.state = state;
+    rd.status = status;
+    rd.end_remaining = rd.length == 0 ? 0 : rd.remaining;
+    rd.finish_seq = t.seq;
+    rd.end_completer_id = t.dw[1][31:16];
+    rd.requester_id = requester_id_reg;
+    t.ends = rd;
+  endfunction
+
+  function automatic void completion_received(Tlp t);
+    logic [7:0] tag = t.dw[2][15:8];
+    Read rd = tag_owner[tag];
+    logic [2:0] status = t.dw[1][15:13];
+    int lower = int'(t.dw[2][6:0]);
+    bit with_data = t.dw[0][30];
+    int used;
+    if (rd == null || rd.state != READ_OPEN) begin
+      expect_unexpected++;
+      return;
+    end
+    rd.ep_before = rd.ep;
+    rd.ro_before = rd.ro;
+    rd.ido_before = rd.ido;
+    rd.completions_before = rd.completions;
+    rd.ep |= t.dw[0][14];
+    rd.ro &= t.dw[0][13];
+    rd.ido &= t.dw[0][18];
+    rd.completions++;
+    if (rd.length == 0) begin
+      end_read(rd, t, READ_ENDED, status);
+    end else if (status != STATUS_SC) begin
+      end_read(rd, t, READ_ENDED, status);
+    end else if (!with_data || t.pay > ((lower % 4) + rd.remaining + 3) / 4) begin
+      expect_malformed++;
+      end_read(rd, t, READ_ENDED, STATUS_CA);
+    end else begin
+      used = 4 * t.pay - (lower % 4);
+      if (used > rd.remaining)
+        used = rd.remaining;
+      for (int line = lower / 32; line <= (lower + used - 1) / 32 && line < 4; line++) begin
+        line_time.push_back($realtime);
+        line_bank.push_back((line + rd.slot) % 4);
+        line_slot.push_back(rd.slot);
+      end
+      rd.remaining -= used;
+      if (rd.remaining == 0)
+        end_read(rd, t, READ_FINISHED, STATUS_SC);
+    end
+  endfunction
+
+  // Lines written to one completion bank near t0, beyond the two that its buffer holds
+  function automatic int bank_allowance(Read rd);
+    int worst = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      int count = 0;
+      foreach (line_time[i])
+        if (line_bank[i] == bank && line_slot[i] != rd.slot && line_time[i] > rd.t0 - 4.0 * lclk_period &&
+            line_time[i] <= rd.t0 + 13.0 * lclk_period)
+          count++;
+      if (count - 2 > worst)
+        worst = count - 2;
+    end
+    return worst;
+  endfunction
+
+  // A completion that finishes the head read with nothing to wait for gets the latency bound
+  function automatic void qualify(Read rd);
+    Read head;
+    bit ro = rd.ro && rd.ro_before;
+    bit ido = rd.ido && rd.ido_before;
+    rd.qualified = 1'b0;
+    if (!latency_watch || eg_mode != EG_HIGH)
+      return;
+    head = null;
+    foreach (cpl_expect[i])
+      if (!cpl_expect[i].lossable) begin
+        head = cpl_expect[i];
+        break;
+      end
+    if (head != rd)
+      return;
+    foreach (posted_expect[i]) begin
+      if (posted_expect[i].seq >= rd.finish_seq)
+        break;
+      if (!(ro || (ido && rd.end_completer_id != posted_expect[i].requester_id())))
+        return;
+    end
+    rd.qualified = 1'b1;
+    rd.bound = rd.t0 + 13.0 * lclk_period + 5.0 * FCLK_PERIOD;
+  endfunction
+
+  // RX AND RQ DRIVERS
+  function automatic void announce_taken();
+    Read rd = announce_cur;
+    rd.announce_time = $realtime;
+    rd.announce_seq = rx_seq;
+    rd.slot = slot_count % 256;
+    slot_count++;
+    tag_owner[rd.tag] = rd;
+    cpl_expect.push_back(rd);
+    announce_cur = null;
+    if (rd.respond)
+      complete_read(rd, $realtime + rd.delay_min + (rd.delay_max - rd.delay_min) * real'(rnd() % 1000) / 1000.0);
+  endfunction
+
+  function automatic void beat_taken();
+    if (rx_beat == 0) begin
+      rx_cur.seq = rx_seq;
+      rx_seq += 1;
+      case (rx_cur.kind)
+        POSTED: begin
+          posted_expect.push_back(rx_cur);
+          posted_charge.push_back(rx_cur);
+        end
+        NONPOSTED: begin
+          nonposted_expect.push_back(rx_cur);
+          nonposted_charge.push_back(rx_cur);
+        end
+        default: completion_received(rx_cur);
+      endcase
+    end
+    if ($realtime > window_start && $realtime <= window_end)
+      window_rx_beats += 1;
+    rx_beat++;
+    if (rx_beat == rx_cur.beats()) begin
+      if (rx_cur.ends != null) begin
+        rx_cur.ends.t0 = $realtime;
+        rx_cur.ends.finish_seen = 1'b1;
+        qualify(rx_cur.ends);
+      end
+      rx_cur = null;
+    end
+  endfunction
+
+  function automatic void pick_rx();
+    bit posted_blocked = 1'b0;
+    bit nonposted_blocked = 1'b0;
+    for (int i = 0; i < rx_q.size() && i < 64; i++) begin
+      Tlp t = rx_q[i];
+      if (t.not_before > $realtime)
+        continue;
+      if (t.kind == POSTED) begin
+        if (posted_blocked)
+          continue;
+        if (ph_available < 1 || pd_available < t.data_credits()) begin
+          posted_blocked = 1'b1;
+          continue;
+        end
+        ph_available--;
+        pd_available -= t.data_credits();
+        if (ph_available < ph_low_water)
+          ph_low_water = ph_available;
+        if (pd_available < pd_low_water)
+          pd_low_water = pd_available;
+      end else if (t.kind == NONPOSTED) begin
+        if (nonposted_blocked)
+          continue;
+        if (nph_available < 1 || npd_available < t.data_credits()) begin
+          nonposted_blocked = 1'b1;
+          continue;
+        end
+        nph_available--;
+        npd_available -= t.data_credits();
+        if (nph_available < nph_low_water)
+          nph_low_water = nph_available;
+        if (npd_available < npd_low_water)
+          npd_low_water = npd_available;
+      end
+      rx_q.delete(i);
+      if (t.kind != COMPLETION)
+        rx_q_requests--;
+      rx_cur = t;
+      rx_beat = 0;
+      return;
+    end
+  endfunction
+
+  function automatic void drive_rx();
+    if (rx_valid && !rx_ready)
+      return;
+    if (rx_cur == null)
+      pick_rx();
+    if (rx_cur == null || (rx_gap_permille > 0 && int'(rnd() % 1000) < rx_gap_permille)) begin
+      rx_valid <= 1'b0;
+      rx_data <= {8{rnd()}};
+      return;
+    end
+    for (int i = 0; i < 8; i++) begin
+      int index = 8 * rx_beat + i;
+      rx_data[32 * i +: 32] <= (index < rx_cur.dw.size()) ? rx_cur.dw[index] : rnd();
+    end
+    rx_valid <= 1'b1;
+    rx_sop <= rx_beat == 0;
+    rx_eop <= rx_beat == rx_cur.beats() - 1;
+  endfunction
+
+  function automatic void drive_rq();
+    if (rq_valid && !rq_ready)
+      return;
+    if (announce_cur == null && announce_q.size() > 0 && !chance(rq_gap_percent))
+      announce_cur = announce_q.pop_front();
+    if (announce_cur == null) begin
+      rq_valid <= 1'b0;
+      return;
+    end
+    rq_valid <= 1'b1;
+    rq_tag <= 8'(announce_cur.tag);
+    rq_addr <= 7'(announce_cur.address);
+    rq_len <= 8'(announce_cur.length);
+  endfunction
+
+  // TRAFFIC FEED
+  function automatic void feed();
+    int total = mix_write_long + mix_write_short + mix_message + mix_read_request + mix_other_request + mix_read +
+                mix_config;
+    int pick;
+    logic [15:0] requester = pick_requester();
+    bit digest = chance(request_digest_percent);
+    if (!feed_on || total == 0 || rx_q_requests >= 4)
+      return;
+    pick = rnd_range(0, total - 1);
+    if (pick < mix_write_long) begin
+      push_rx(make_write(64, requester, chance(request_ro_percent), chance(request_ido_percent), digest));
+      return;
+    end
+    pick -= mix_write_long;
+    if (pick < mix_write_short) begin
+      push_rx(make_write(rnd_range(1, 40), requester, chance(request_ro_percent), chance(request_ido_percent), digest));
+      return;
+    end
+    pick -= mix_write_short;
+    if (pick < mix_message) begin
+      push_rx(make_message(chance(50) ? 0 : rnd_range(1, 16), requester, digest));
+      return;
+    end
+    pick -= mix_message;
+    if (pick < mix_read_request) begin
+      push_rx(make_memory_read(requester, chance(request_ro_percent), chance(request_ido_percent), digest));
+      return;
+    end
+    pick -= mix_read_request;
+    if (pick < mix_other_request) begin
+      push_rx(make_other_request(requester, digest));
+      return;
+    end
+    pick -= mix_other_request;
+    if (cpl_expect.size() + announce_q.size() >= read_limit || announce_q.size() > 4)
+      return;
+    if (pick < mix_read) begin
+      int address = reads_aligned ? 0 : rnd_range(0, 127);
+      int length = reads_aligned ? 128 : rnd_range(1, 128 - address);
+      void'(request_read(address, length, 1'b1));
+      return;
+    end
+    void'(request_read(0, chance(50) ? 4 : 0, 1'b1));
+  endfunction
+
+  // LCLK SIDE
+  always @(posedge lclk) begin : lclk_side
+    lclk_cycles += 1;
+    if (lrst_n !== 1'b1) begin
+      lrst_low_edges++;
+      lrst_high_edges = 0;
+      if (lrst_low_edges > ENTRY_EDGES && (rx_ready !== 1'b0 || rq_ready !== 1'b0))
+        mismatch("rx_ready or rq_ready high while lrst_n is asserted");
+      if (lrst_low_edges > ENTRY_EDGES && (fc_ph !== 1'b0 || fc_pd !== '0 || fc_nph !== 1'b0 || fc_npd !== '0 ||
+                                           rq_done_valid !== 1'b0))
+        mismatch("credit or tag release while lrst_n is asserted");
+      rx_valid <= 1'b0;
+      rq_valid <= 1'b0;
+    end else begin
+      lrst_low_edges = 0;
+      lrst_high_edges++;
+      if (power_on_done) begin
+        if ($isunknown({rx_ready, rq_ready, fc_ph, fc_pd, fc_nph, fc_npd, rq_done_valid}))
+          mismatch("unknown value on an lclk control output");
+        if (lrst_high_edges > READY_EDGES && rx_ready !== 1'b1)
+          mismatch("rx_ready low out of reset");
+        credits_returned();
+        tag_released();
+      end
+      if (rq_valid && rq_ready && announce_cur != null)
+        announce_taken();
+      if (rx_valid && rx_ready && rx_cur != null)
+        beat_taken();
+      feed();
+      drive_rq();
+      drive_rx();
+    end
+  end
+
+  function automatic void credits_returned();
+    if (fc_ph) begin
+      if (posted_charge.size() == 0) begin
+        mismatch("fc_ph with no posted TLP held");
+      end else begin
+        Tlp t = posted_charge.pop_front();
+        if (int'(fc_pd) != t.data_credits())
+          mismatch($sformatf("fc_pd %0d for a posted TLP of %0d data credits", fc_pd, t.data_credits()));
+        t.released = 1'b1;
+        t.release_time = $realtime;
+      end
+      ph_available++;
+      pd_available += int'(fc_pd);
+    end else if (fc_pd != 0) begin
+      mismatch($sformatf("fc_pd %0d without fc_ph", fc_pd));
+    end
+    if (fc_nph) begin
+      if (nonposted_charge.size() == 0) begin
+        mismatch("fc_nph with no non-posted TLP held");
+      end else begin
+        Tlp t = nonposted_charge.pop_front();
+        if (int'(fc_npd) != t.data_credits())
+          mismatch($sformatf("fc_npd %0d for a non-posted TLP of %0d data credits", fc_npd, t.data_credits()));
+        t.released = 1'b1;
+        t.release_time = $realtime;
+      end
+      nph_available++;
+      npd_available += int'(fc_npd);
+    end else if (fc_npd != 0) begin
+      mismatch($sformatf("fc_npd %0d without fc_nph", fc_npd));
+    end
+    if (ph_available > PH_INITIAL || pd_available > PD_INITIAL || nph_available > NPH_INITIAL ||
+        npd_available > NPD_INITIAL)
+      mismatch($sformatf("credits above the advertised values (PH %0d PD %0d NPH %0d NPD %0d)", ph_available,
+                         pd_available, nph_available, npd_available));
+  endfunction
+
+  function automatic void tag_released();
+    Read rd;
+    realtime timeout_ns = real'(cpl_timeout_reg) * 1024.0 * lclk_period;
+    if (!rq_done_valid)
+      return;
+    rd = tag_owner[rq_done_tag];
+    if (rd == null) begin
+      mismatch($sformatf("rq_done_valid for tag 0x%02x, which is not outstanding", rq_done_tag));
+      return;
+    end
+    if (rd.state == READ_OPEN || rd.state == READ_TIMED_OUT) begin
+      if (cpl_timeout_reg == 0 || $realtime < rd.announce_time + 2.0 * timeout_ns)
+        mismatch($sformatf("tag 0x%02x released before its read finished or its quarantine ended", rq_done_tag));
+      else if (timeout_watch && $realtime > rd.announce_time + 2.5 * timeout_ns + 40.0 + 2.0 * rd.group_index)
+        mismatch($sformatf("tag 0x%02x released %0.1f ns after its announce, past 2.5 T", rq_done_tag,
+                           $realtime - rd.announce_time));
+      if (rd.state == READ_OPEN) begin
+        rd.state = READ_TIMED_OUT;
+        rd.status = STATUS_TIMEOUT;
+        rd.end_remaining = rd.remaining;
+        rd.end_completer_id = '0;
+        rd.requester_id = requester_id_reg;
+        expect_timeout++;
+      end
+    end
+    rd.released = 1'b1;
+    rd.release_time = $realtime;
+    tag_owner[rq_done_tag] = null;
+    free_tags.push_back(int'(rq_done_tag));
+  endfunction
+
+  // LCLK RESET
+  always @(negedge lrst_n) begin
+    if (power_on_done)
+      forget_lclk_state();
+  end
+
+  // Everything held on the lclk side is lost, and what was published may still leave
+  function automatic void forget_lclk_state();
+    foreach (posted_expect[i])
+      posted_expect[i].lossable = !posted_expect[i].must_appear;
+    foreach (nonposted_expect[i])
+      nonposted_expect[i].lossable = 1'b1;
+    foreach (cpl_expect[i])
+      cpl_expect[i].lossable = 1'b1;
+    posted_charge.delete();
+    nonposted_charge.delete();
+    ph_available = PH_INITIAL;
+    pd_available = PD_INITIAL;
+    nph_available = NPH_INITIAL;
+    npd_available = NPD_INITIAL;
+    rx_q.delete();
+    rx_q_requests = 0;
+    rx_cur = null;
+    foreach (announce_q[i])
+      free_tags.push_back(announce_q[i].tag);
+    announce_q.delete();
+    if (announce_cur != null)
+      free_tags.push_back(announce_cur.tag);
+    announce_cur = null;
+    for (int tag = 0; tag < 256; tag++)
+      if (tag_owner[tag] != null) begin
+        tag_owner[tag].released = 1'b1;
+        tag_owner[tag] = null;
+        free_tags.push_back(tag);
+      end
+    slot_count = 0;
+    requester_id_reg = '0;
+    cpl_timeout_reg = CPL_TIMEOUT_RESET;
+    expect_unexpected = 0;
+    expect_malformed = 0;
+    expect_timeout = 0;
+    lrst_forgotten = 1'b1;
+  endfunction
+
+  // FCLK RESET
+  always @(posedge frst_n) begin
+    if (power_on_done)
+      frst_release_time = $realtime;
+  end
+
+  // TLPs written toward the fabric before frst_n ended may have been discarded
+  function automatic void mark_frst_losses(realtime release_limit);
+    foreach (posted_expect[i])
+      if (posted_expect[i].released && posted_expect[i].release_time <= release_limit)
+        posted_expect[i].lossable = 1'b1;
+    foreach (nonposted_expect[i])
+      if (nonposted_expect[i].released && nonposted_expect[i].release_time <= release_limit)
+        nonposted_expect[i].lossable = 1'b1;
+    foreach (cpl_expect[i])
+      if (cpl_expect[i].released && cpl_expect[i].release_time <= release_limit)
+        cpl_expect[i].lossable = 1'b1;
+  endfunction
+
+  // EGRESS
+  function automatic void drive_eg_ready();
+    case (eg_mode)
+      EG_HIGH: eg_ready <= 1'b1;
+      EG_LOW: eg_ready <= 1'b0;
+      EG_RANDOM: eg_ready <= chance(eg_high_percent);
+      EG_BURSTS: begin
+        if (eg_run <= 0) begin
+          eg_state = !eg_state;
+          eg_run = eg_state ? rnd_range(1, 48) : rnd_range(1, 32);
+        end
+        eg_run--;
+        eg_ready <= eg_state;
+      end
+      default: eg_ready <= (eg_in_tlp ? eg_taken : 0) < eg_stop_beat;
+    endcase
+  endfunction
+
+  function automatic bit header_matches(Tlp t, logic [31:0] words[8]);
+    logic [31:0] first = t.dw[0];
+    first[15] = 1'b0;
+    if (words[0] !== first)
+      return 1'b0;
+    for (int i = 1; i < t.hdr; i++)
+      if (words[i] !== t.dw[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void start_tlp(logic [31:0] words[8]);
+    logic [31:0] dw0 = words[0];
+    eg_kind = tlp_class(dw0);
+    eg_tlp = null;
+    eg_read = null;
+    eg_expect_beats = (header_dws(dw0) + payload_dws(dw0) + 7) / 8;
+    if (dw0[15])
+      mismatch($sformatf("TD set on eg_ (DW0 0x%08x)", dw0));
+    case (eg_kind)
+      POSTED: begin
+        while (posted_expect.size() > 0 && posted_expect[0].lossable && !header_matches(posted_expect[0], words))
+          void'(posted_expect.pop_front());
+        if (posted_expect.size() == 0 || !header_matches(posted_expect[0], words)) begin
+          mismatch($sformatf("posted TLP on eg_ out of order or not sent (DW0 0x%08x DW1 0x%08x)", dw0, words[1]));
+          return;
+        end
+        eg_tlp = posted_expect.pop_front();
+        eg_tlp.seen = 1'b1;
+      end
+      NONPOSTED: begin
+        while (nonposted_expect.size() > 0 && nonposted_expect[0].lossable &&
+               !header_matches(nonposted_expect[0], words))
+          void'(nonposted_expect.pop_front());
+        if (nonposted_expect.size() == 0 || !header_matches(nonposted_expect[0], words)) begin
+          mismatch($sformatf("non-posted TLP on eg_ out of order or not sent (DW0 0x%08x DW1 0x%08x)", dw0,
+                             words[1]));
+          return;
+        end
+        eg_tlp = nonposted_expect.pop_front();
+        eg_tlp.seen = 1'b1;
+        foreach (posted_expect[i]) begin
+          Tlp posted = posted_expect[i];
+          if (posted.seq >= eg_tlp.seq)
+            break;
+          if (posted.lossable)
+            continue;
+          if (eg_tlp.id_based() && eg_tlp.requester_id() != posted.requester_id())
+            passes_nonposted++;
+          else
+            mismatch($sformatf("request (DW0 0x%08x requester 0x%04x) passed an earlier posted TLP from 0x%04x",
+                               dw0, eg_tlp.requester_id(), posted.requester_id()));
+        end
+      end
+      default: begin
+        logic [7:0] tag = words[2][15:8];
+        longint limit;
+        while (cpl_expect.size() > 0 && cpl_expect[0].lossable && cpl_expect[0].tag != int'(tag))
+          void'(cpl_expect.pop_front());
+        if (cpl_expect.size() == 0 || cpl_expect[0].tag != int'(tag)) begin
+          mismatch($sformatf("completion for tag 0x%02x on eg_ out of slot order or not expected", tag));
+          return;
+        end
+        eg_read = cpl_expect.pop_front();
+        limit = (eg_read.state == READ_OPEN) ? eg_read.announce_seq : eg_read.finish_seq;
+        foreach (posted_expect[i]) begin
+          Tlp posted = posted_expect[i];
+          if (posted.seq >= limit)
+            break;
+          if (posted.lossable)
+            continue;
+          if (dw0[13] || (dw0[18] && words[1][31:16] != posted.requester_id()))
+            passes_cpl++;
+          else
+            mismatch($sformatf("completion for tag 0x%02x (RO %0d IDO %0d completer 0x%04x) passed a posted TLP from 0x%04x",
+                               tag, dw0[13], dw0[18], words[1][31:16], posted.requester_id()));
+        end
+        if (eg_read.qualified)
+          check_latency(eg_read);
+      end
+    endcase
+  endfunction
+
+  function automatic void check_latency(Read rd);
+    realtime bound = rd.bound + real'(bank_allowance(rd)) * lclk_period;
+    realtime latency = eg_tlp_launch - rd.t0;
+    latency_checks++;
+    if (latency > latency_max)
+      latency_max = latency;
+    if (eg_tlp_launch <= bound + 0.001)
+      return;
+    if (eg_last_launch <= bound && eg_last_eop >= bound - FCLK_PERIOD &&
+        fclk_edge_now - eg_last_eop <= FCLK_PERIOD * 1.01)
+      return;
+    mismatch($sformatf("completion for tag 0x%02x presented %0.3f ns after its last beat, bound %0.3f ns",
+                       rd.tag, latency, bound - rd.t0));
+  endfunction
+
+  function automatic void end_tlp();
+    if (eg_tlp != null) begin
+      for (int i = 0; i < eg_tlp.hdr + eg_tlp.pay; i++) begin
+        logic [31:0] expected = eg_tlp.dw[i];
+        if (i == 0)
+          expected[15] = 1'b0;
+        if (i >= eg_words.size() || eg_words[i] !== expected) begin
+          mismatch($sformatf("TLP with DW1 0x%08x differs at DW %0d: 0x%08x, expected 0x%08x", eg_tlp.dw[1], i,
+                             (i < eg_words.size()) ? eg_words[i] : 32'hx, expected));
+          break;
+        end
+      end
+    end
+    if (eg_read != null)
+      check_completion(eg_read);
+  endfunction
+
+  function automatic void check_completion(Read rd);
+    realtime timeout_ns = real'(cpl_timeout_reg) * 1024.0 * lclk_period;
+    logic [31:0] dw0 = eg_words[0];
+    logic [31:0] dw1 = eg_words[1];
+    logic [31:0] dw2 = eg_words[2];
+    bit success;
+    bit loose_attributes;
+    int dws;
+    if (rd.state == READ_OPEN) begin
+      if (cpl_timeout_reg == 0 || eg_tlp_launch < rd.announce_time + timeout_ns) begin
+        mismatch($sformatf("completion for tag 0x%02x before its read finished", rd.tag));
+        return;
+      end
+      if (timeout_watch && eg_tlp_launch > rd.announce_time + 1.25 * timeout_ns + 30.0 + 2.0 * rd.group_index)
+        mismatch($sformatf("tag 0x%02x timed out %0.1f ns after its announce, past 1.25 T", rd.tag,
+                           eg_tlp_launch - rd.announce_time));
+      rd.state = READ_TIMED_OUT;
+      rd.status = STATUS_TIMEOUT;
+      rd.end_remaining = rd.remaining;
+      rd.end_completer_id = '0;
+      rd.requester_id = requester_id_reg;
+      expect_timeout++;
+    end
+    rd.emitted = 1'b1;
+    rd.emit_time = $realtime;
+    success = rd.state == READ_FINISHED;
+    dws = success ? (rd.address % 4 + rd.length + 3) / 4 : 0;
+    loose_attributes = (rd.state == READ_ENDED && rd.completions_before == 0) ||
+                       (rd.state == READ_TIMED_OUT && rd.completions == 0);
+    if (dw0[31:24] !== {success ? 3'b010 : 3'b000, 5'b01010} || dw0[22:20] !== 3'b000 || dw0[17:15] !== 3'b000 ||
+        dw0[12:10] !== 3'b000 || int'(dw0[9:0]) != dws)
+      mismatch($sformatf("completion for tag 0x%02x has DW0 0x%08x (format, type, zero fields or length %0d)",
+                         rd.tag, dw0, dws));
+    if (!(dw0[14] === rd.ep || (rd.state == READ_ENDED && dw0[14] === rd.ep_before)))
+      mismatch($sformatf("completion for tag 0x%02x has EP %0d", rd.tag, dw0[14]));
+    if (!loose_attributes &&
+        !({dw0[18], dw0[13]} === {rd.ido, rd.ro} ||
+          (rd.state == READ_ENDED && {dw0[18], dw0[13]} === {rd.ido_before, rd.ro_before})))
+      mismatch($sformatf("completion for tag 0x%02x has IDO %0d RO %0d, expected %0d %0d", rd.tag, dw0[18], dw0[13],
+                         rd.ido, rd.ro));
+    if (dw1 !== {rd.end_completer_id, rd.status, 1'b0, 12'(success ? rd.length : rd.end_remaining)})
+      mismatch($sformatf("completion for tag 0x%02x has DW1 0x%08x, expected 0x%08x", rd.tag, dw1,
+                         {rd.end_completer_id, rd.status, 1'b0, 12'(success ? rd.length : rd.end_remaining)}));
+    if ({dw2[31:8], dw2[6:0]} !== {rd.requester_id, 8'(rd.tag), 7'(rd.address)})
+      mismatch($sformatf("completion for tag 0x%02x has DW2 0x%08x", rd.tag, dw2));
+    if (!success)
+      return;
+    for (int j = 0; j < dws; j++)
+      for (int b = 0; b < 4; b++) begin
+        int address = (rd.address & ~3) + 4 * j + b;
+        if (address >= rd.address && address < rd.address + rd.length)
+          if (eg_words[3 + j][31 - 8 * b -: 8] !== rd.data[address]) begin
+            mismatch($sformatf("completion for tag 0x%02x has byte 0x%02x at address %0d, expected 0x%02x",
+                               rd.tag, eg_words[3 + j][31 - 8 * b -: 8], address, rd.data[address]));
+            return;
+          end
+      end
+  endfunction
+
+  function automatic void egress_beat();
+    logic [31:0] words[8];
+    for (int i = 0; i < 8; i++)
+      words[i] = eg_data[32 * i +: 32];
+    if ($realtime > window_start && $realtime <= window_end)
+      window_eg_beats += 1;
+    if (!eg_in_tlp) begin
+      if (!eg_sop) begin
+        mismatch("beat on eg_ outside a TLP without eg_sop");
+        return;
+      end
+      eg_in_tlp = 1'b1;
+      eg_taken = 0;
+      eg_words.delete();
+      eg_tlp_launch = fclk_edge_previous;
+      eg_tlps++;
+      start_tlp(words);
+    end else if (eg_sop) begin
+      mismatch("eg_sop inside a TLP");
+    end
+    foreach (words[i])
+      eg_words.push_back(words[i]);
+    eg_taken++;
+    if (eg_eop != (eg_taken == eg_expect_beats))
+      mismatch($sformatf("eg_eop %0d on beat %0d of a TLP of %0d beats", eg_eop, eg_taken, eg_expect_beats));
+    if (eg_eop || eg_taken == eg_expect_beats) begin
+      end_tlp();
+      eg_in_tlp = 1'b0;
+      eg_tlp = null;
+      eg_read = null;
+      eg_last_launch = eg_tlp_launch;
+      eg_last_eop = fclk_edge_now;
+    end
+  endfunction
+
+  always @(posedge fclk) begin : fclk_side
+    fclk_edge_previous = fclk_edge_now;
+    fclk_edge_now = $realtime;
+    if (frst_n !== 1'b1) begin
+      frst_low_edges++;
+      if (frst_low_edges > ENTRY_EDGES && eg_valid !== 1'b0)
+        mismatch("eg_valid high while frst_n is asserted");
+      eg_in_tlp = 1'b0;
+      eg_tlp = null;
+      eg_read = null;
+    end else begin
+      frst_low_edges = 0;
+      if (power_on_done && $isunknown(eg_valid))
+        mismatch("unknown eg_valid");
+      if (eg_valid === 1'b1 && eg_ready)
+        egress_beat();
+    end
+    drive_eg_ready();
+  end
+
+  // PCLK SIDE
+  always @(posedge pclk) begin : pclk_side
+    if (prst_n !== 1'b1) begin
+      prst_low_edges++;
+      if (prst_low_edges > ENTRY_EDGES && apb_pready !== 1'b0)
+        mismatch("apb_pready high while prst_n is asserted");
+    end else begin
+      prst_low_edges = 0;
+      if (power_on_done && $isunknown(apb_pready))
+        mismatch("unknown apb_pready");
+    end
+  end
+
+  // APB MASTER
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output bit abandoned);
+    int waited = 0;
+    read_data = 'x;
+    error = 1'b0;
+    abandoned = 1'b0;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write_data;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (prst_n !== 1'b1) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited > 300) begin
+        mismatch($sformatf("APB access to 0x%03x without apb_pready", address));
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit error;
+    bit abandoned;
+    apb_access(1'b1, address, data, unused, error, abandoned);
+    if (abandoned)
+      return;
+    if (error !== expect_error)
+      mismatch($sformatf("APB write to 0x%03x: pslverr %0d, expected %0d", address, error, expect_error));
+    if (error)
+      return;
+    case (address)
+      REG_REQUESTER_ID: requester_id_reg = data[15:0];
+      REG_CPL_TIMEOUT: cpl_timeout_reg = data[23:0];
+      REG_UNEXPECTED_CPL: expect_unexpected = 0;
+      REG_MALFORMED_CPL: expect_malformed = 0;
+      REG_TIMEOUT_COUNT: expect_timeout = 0;
+      default: ;
+    endcase
+  endtask
+
+  task automatic apb_check(logic [11:0] address, logic [31:0] expected, bit expect_error = 1'b0);
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    apb_access(1'b0, address, '0, data, error, abandoned);
+    if (abandoned)
+      return;
+    if (error !== expect_error)
+      mismatch($sformatf("APB read of 0x%03x: pslverr %0d, expected %0d", address, error, expect_error));
+    else if (!error && data !== expected)
+      mismatch($sformatf("APB read of 0x%03x returned 0x%08x, expected 0x%08x", address, data, expected));
+  endtask
+
+  task automatic check_counters();
+    apb_check(REG_UNEXPECTED_CPL, 32'(expect_unexpected > 65535 ? 65535 : expect_unexpected));
+    apb_check(REG_MALFORMED_CPL, 32'(expect_malformed > 65535 ? 65535 : expect_malformed));
+    apb_check(REG_TIMEOUT_COUNT, 32'(expect_timeout > 65535 ? 65535 : expect_timeout));
+    apb_check(REG_OUTSTANDING, 32'(outstanding_slots()));
+  endtask
+
+  function automatic int outstanding_slots();
+    int count = 0;
+    for (int tag = 0; tag < 256; tag++)
+      if (tag_owner[tag] != null)
+        count++;
+    return count;
+  endfunction
+
+  // WAITS
+  task automatic wait_lclk(int cycles);
+    repeat (cycles) @(posedge lclk);
+  endtask
+
+  task automatic wait_ns(realtime ns);
+    #(ns);
+  endtask
+
+  function automatic int pending_expectations();
+    int count = 0;
+    foreach (posted_expect[i])
+      if (!posted_expect[i].lossable)
+        count++;
+    foreach (nonposted_expect[i])
+      if (!nonposted_expect[i].lossable)
+        count++;
+    foreach (cpl_expect[i])
+      if (!cpl_expect[i].lossable)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit settled();
+    return rx_q.size() == 0 && rx_cur == null && announce_q.size() == 0 && announce_cur == null && !eg_in_tlp &&
+           pending_expectations() == 0 && outstanding_slots() == 0 && ph_available == PH_INITIAL &&
+           pd_available == PD_INITIAL && nph_available == NPH_INITIAL && npd_available == NPD_INITIAL;
+  endfunction
+
+  // Stops the feed and waits until every TLP, credit and tag has come back
+  task automatic drain(realtime limit_ns);
+    realtime stop = $realtime + limit_ns;
+    feed_on = 1'b0;
+    while (!settled() && $realtime < stop)
+      wait_lclk(16);
+    if (!settled()) begin
+      mismatch($sformatf("not drained: %0d TLPs expected on eg_, %0d reads outstanding, %0d TLPs to send, credits PH %0d PD %0d NPH %0d NPD %0d",
+                         pending_expectations(), outstanding_slots(), rx_q.size(), ph_available, pd_available,
+                         nph_available, npd_available));
+      return;
+    end
+    wait_ns(200.0);
+    posted_expect.delete();
+    nonposted_expect.delete();
+    cpl_expect.delete();
+  endtask
+
+  task automatic wait_announced(Read rd);
+    while (tag_owner[rd.tag] != rd && !rd.released)
+      @(posedge lclk);
+  endtask
+
+  task automatic wait_emitted(Read rd, realtime limit_ns);
+    realtime stop = $realtime + limit_ns;
+    while (!rd.emitted && $realtime < stop)
+      @(posedge lclk);
+  endtask
+
+  // Test-driven completion of a read whose completer stays silent
+  task automatic answer(Read rd);
+    wait_announced(rd);
+    complete_read(rd, $realtime);
+  endtask
+
+  // RESETS
+  task automatic power_on();
+    lrst_n = 1'b0;
+    frst_n = 1'b0;
+    prst_n = 1'b0;
+    #(45.0);
+    lrst_n = 1'b1;
+    frst_n = 1'b1;
+    prst_n = 1'b1;
+    wait_lclk(READY_EDGES + 2);
+    power_on_done = 1'b1;
+  endtask
+
+  // TESTS
+  task automatic use_full_mix();
+    mix_write_long = 3;
+    mix_write_short = 3;
+    mix_message = 1;
+    mix_read_request = 2;
+    mix_other_request = 2;
+    mix_read = 4;
+    mix_config = 1;
+    request_ro_percent = 30;
+    request_ido_percent = 30;
+    request_digest_percent = 15;
+    reads_aligned = 1'b0;
+    read_split_percent = 50;
+    read_ro_percent = 30;
+    read_ido_percent = 30;
+    read_ep_percent = 3;
+    read_digest_percent = 15;
+    read_delay_min = 20.0;
+    read_delay_max = 400.0;
+    rx_gap_permille = 100;
+    rq_gap_percent = 20;
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    realtime span;
+    real ingress_gbps;
+    real egress_gbps;
+    watchdog_ns = 25000.0;
+    eg_mode = EG_HIGH;
+    rx_gap_permille = 3;
+    mix_write_long = 6;
+    mix_read = 3;
+    mix_read_request = 1;
+    request_ro_percent = 10;
+    request_ido_percent = 10;
+    request_digest_percent = 0;
+    reads_aligned = 1'b1;
+    read_split_percent = 0;
+    read_ro_percent = 10;
+    read_ido_percent = 10;
+    read_digest_percent = 0;
+    read_delay_min = 100.0;
+    read_delay_max = 400.0;
+    read_limit = 96;
+    window_start = 2000.0;
+    window_end = 12000.0;
+    feed_on = 1'b1;
+    wait_ns(window_end + 50.0 - $realtime);
+    drain(5000.0);
+    span = window_end - window_start;
+    ingress_gbps = real'(window_rx_beats) * 256.0 / span;
+    egress_gbps = real'(window_eg_beats) * 256.0 / span;
+    $display("FIGURE ingress_gbps %0.2f", ingress_gbps);
+    $display("FIGURE egress_gbps %0.2f", egress_gbps);
+    if (ingress_gbps < 252.0)
+      mismatch($sformatf("ingress rate %0.2f Gb/s under 252", ingress_gbps));
+    if (egress_gbps < 252.0)
+      mismatch($sformatf("egress rate %0.2f Gb/s under 252", egress_gbps));
+    check_counters();
+  endtask
+
+  // ORDERING
+  task automatic test_ordering();
+    watchdog_ns = 30000.0;
+    for (int round = 0; round < 36; round++) begin
+      int kind = round % 6;
+      Read rd = null;
+      eg_mode = EG_LOW;
+      if (kind >= 1 && kind <= 3) begin
+        rd = request_read(rnd_range(0, 127), 1, 1'b0);
+        rd.length = rnd_range(1, 128 - rd.address);
+        rd.remaining = rd.length;
+        rd.ro_pct = 0;
+        rd.ido_pct = (kind == 1) ? 0 : 100;
+        rd.completer_id = (kind == 2) ? 16'h0400 : 16'h0300;
+        wait_announced(rd);
+      end
+      repeat (rnd_range(2, 8))
+        push_rx(make_write(rnd_range(4, 64), chance(50) ? 16'h0500 : 16'h0600, chance(30), chance(30), 1'b0));
+      case (kind)
+        0: begin
+          push_rx(make_write(16, 16'h0100, 1'b0, 1'b0, 1'b0));
+          push_rx(make_memory_read(16'h0100, 1'b1, 1'b0, 1'b0));
+        end
+        1: begin
+          push_rx(make_write(16, 16'h0200, 1'b1, 1'b0, 1'b0));
+          answer(rd);
+        end
+        2, 3: begin
+          push_rx(make_write(16, 16'h0300, 1'b0, 1'b0, 1'b0));
+          answer(rd);
+        end
+        4: begin
+          push_rx(make_write(16, 16'h0100, 1'b0, 1'b0, 1'b0));
+          push_rx(make_memory_read(16'h0200, 1'b0, 1'b1, 1'b0));
+        end
+        default: begin
+          push_rx(make_write(16, 16'h0100, 1'b0, 1'b0, 1'b0));
+          push_rx(make_memory_read(16'h0100, 1'b1, 1'b1, 1'b0));
+        end
+      endcase
+      repeat (rnd_range(0, 3))
+        push_rx(make_write(rnd_range(1, 16), 16'h0500, 1'b0, 1'b0, 1'b0));
+      wait_ns(real'(rnd_range(100, 300)));
+      eg_mode = (round % 2 == 0) ? EG_HIGH : EG_BURSTS;
+      drain(4000.0);
+    end
+    use_full_mix();
+    request_ro_percent = 50;
+    request_ido_percent = 50;
+    read_ro_percent = 40;
+    read_ido_percent = 50;
+    eg_mode = EG_BURSTS;
+    feed_on = 1'b1;
+    wait_ns(5000.0);
+    drain(8000.0);
+    check_counters();
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    watchdog_ns = 20000.0;
+    eg_mode = EG_HIGH;
+    latency_watch = 1'b1;
+    for (int round = 0; round < 40; round++) begin
+      int kind = round % 5;
+      Read rd;
+      case (kind)
+        2: begin
+          rd = request_read(4 * rnd_range(0, 31), 4, 1'b0);
+        end
+        3: begin
+          int address = rnd_range(0, 63);
+          rd = request_read(address, rnd_range(65 - address, 128 - address), 1'b0);
+          rd.split_pct = 100;
+        end
+        default: begin
+          rd = request_read(0, 128, 1'b0);
+          rd.split_pct = 0;
+        end
+      endcase
+      rd.ro_pct = (kind == 1) ? 100 : 0;
+      rd.ido_pct = (kind == 4) ? 100 : 0;
+      rd.completer_id = 16'h0400;
+      rd.digest_pct = (kind == 0) ? 50 : 0;
+      wait_announced(rd);
+      wait_ns(real'(rnd_range(20, 60)));
+      if (kind == 1 || kind == 4)
+        push_rx(make_write(64, (kind == 4) ? 16'h0100 : pick_requester(), 1'b0, 1'b0, 1'b0));
+      answer(rd);
+      wait_emitted(rd, 1000.0);
+      wait_ns(real'(rnd_range(30, 80)));
+    end
+    drain(3000.0);
+    $display("FIGURE cpl_latency_ns %0.3f", latency_max);
+    if (latency_checks < 40)
+      mismatch($sformatf("only %0d of 40 completions were checked against the latency bound", latency_checks));
+    check_counters();
+  endtask
+
+  // BANK CONFLICTS
+  task automatic test_bank_conflict();
+    Read short_reads[$];
+    Read head;
+    realtime bound;
+    watchdog_ns = 20000.0;
+    eg_mode = EG_HIGH;
+    latency_watch = 1'b1;
+    rx_gap_permille = 0;
+    read_digest_percent = 0;
+    read_ro_percent = 0;
+    read_ido_percent = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      repeat (phase)
+        void'(request_read(0, 4, 1'b1));
+      drain(2000.0);
+      head = request_read(0, 128, 1'b0);
+      head.split_pct = 0;
+      short_reads.delete();
+      repeat (48)
+        short_reads.push_back(request_read(0, 4, 1'b0));
+      wait_announced(short_reads[47]);
+      for (int i = 0; i < 24; i++)
+        complete_read(short_reads[i], $realtime);
+      complete_read(head, $realtime);
+      for (int i = 24; i < 48; i++)
+        complete_read(short_reads[i], $realtime);
+      wait_emitted(short_reads[47], 2000.0);
+      bound = head.t0 + 13.0 * lclk_period + 5.0 * FCLK_PERIOD + 1.25 * 53.0 * lclk_period;
+      if (short_reads[47].emit_time > bound)
+        mismatch($sformatf("49 completions behind the head took until %0.1f ns, %0.1f ns past one beat per cycle",
+                           short_reads[47].emit_time, short_reads[47].emit_time - bound));
+    end
+    drain(2000.0);
+    if (latency_checks < 4)
+      mismatch($sformatf("only %0d of 4 head completions were checked against the latency bound", latency_checks));
+    short_reads.delete();
+    repeat (64)
+      short_reads.push_back(request_read(0, 4, 1'b0));
+    wait_announced(short_reads[63]);
+    begin
+      Read order[$] = short_reads;
+      realtime last_in;
+      realtime last_out = 0.0;
+      order.shuffle();
+      foreach (order[i])
+        complete_read(order[i], $realtime);
+      read_delay_min = 30.0;
+      read_delay_max = 120.0;
+      for (int i = 0; i < 32; i++)
+        void'(request_read(rnd_range(0, 127), 1, 1'b1));
+      foreach (short_reads[i])
+        wait_emitted(short_reads[i], 2000.0);
+      last_in = 0.0;
+      foreach (short_reads[i]) begin
+        if (short_reads[i].t0 > last_in)
+          last_in = short_reads[i].t0;
+        if (short_reads[i].emit_time > last_out)
+          last_out = short_reads[i].emit_time;
+      end
+      bound = last_in + 13.0 * lclk_period + 5.0 * FCLK_PERIOD + 1.25 * 64.0 * lclk_period;
+      if (last_out > bound)
+        mismatch($sformatf("64 single-beat completions out of order took until %0.1f ns, bound %0.1f ns", last_out,
+                           bound));
+    end
+    drain(3000.0);
+    check_counters();
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    Read rd;
+    Read stray;
+    watchdog_ns = 20000.0;
+    eg_mode = EG_HIGH;
+    read_digest_percent = 0;
+    read_split_percent = 50;
+
+    // unexpected tag
+    stray = new_read(0, 4);
+    stray.tag = free_tags[free_tags.size() - 1];
+    push_completion(make_completion(stray, 0, 4, STATUS_SC, 1'b1, 0, 1'b0, 1'b0, 1'b0, 1'b0), $realtime);
+
+    // completion after the read finished
+    rd = request_read(0, 4, 1'b1);
+    rd.fault = FAULT_DUPLICATE;
+
+    // malformed
+    rd = request_read(0, 16, 1'b1);
+    rd.fault = FAULT_TOO_LONG;
+    rd = request_read(3, 6, 1'b1);
+    rd = request_read(3, 6, 1'b1);
+    rd.fault = FAULT_TOO_LONG;
+    rd = request_read(8, 32, 1'b1);
+    rd.fault = FAULT_NO_DATA;
+    rd = request_read(40, 80, 1'b1);
+    rd.fault = FAULT_TOO_LONG;
+    rd.split_pct = 100;
+
+    // error status
+    rd = request_read(0, 64, 1'b1);
+    rd.fault = FAULT_STATUS;
+    rd = request_read(16, 100, 1'b1);
+    rd.fault = FAULT_SECOND_STATUS;
+    rd = request_read(4, 40, 1'b1);
+    rd.fault = FAULT_STATUS_DATA;
+
+    // poisoned
+    rd = request_read(0, 128, 1'b1);
+    rd.split_pct = 100;
+    rd.ep_pct = 50;
+    rd = request_read(5, 90, 1'b1);
+    rd.ep_pct = 100;
+
+    // configuration and I/O writes, then reads at non-zero register offsets
+    rd = request_read(0, 0, 1'b1);
+    rd = request_read(0, 0, 1'b1);
+    rd.fault = FAULT_STATUS;
+    rd = request_read(0, 0, 1'b1);
+    rd.ep_pct = 100;
+    rd = request_read(0, 4, 1'b1);
+    rd = request_read(0, 4, 1'b1);
+    rd.fault = FAULT_STATUS;
+    drain(3000.0);
+
+    // digests
+    push_rx(make_request(3'b010, 5'b00000, 5, 5, 16'h0100, 1'b0, 1'b0, 1'b1));
+    push_rx(make_request(3'b011, 5'b00000, 4, 4, 16'h0200, 1'b0, 1'b0, 1'b1));
+    push_rx(make_request(3'b011, 5'b00000, 64, 64, 16'h0300, 1'b0, 1'b0, 1'b1));
+    push_rx(make_message(0, 16'h0100, 1'b1));
+    push_rx(make_message(4, 16'h0100, 1'b1));
+    push_rx(make_memory_read(16'h0200, 1'b0, 1'b0, 1'b1));
+    push_rx(make_atomic(16'h0300, 1'b1));
+    push_rx(make_request(3'b010, 5'b01110, 8, 8, 16'h0300, 1'b0, 1'b0, 1'b1));
+    push_rx(make_request(3'b010, 5'b00100, 1, 1, 16'h0400, 1'b0, 1'b0, 1'b1));
+    rd = request_read(0, 20, 1'b1);
+    rd.digest_pct = 100;
+    rd = request_read(0, 128, 1'b1);
+    rd.digest_pct = 100;
+    rd.split_pct = 0;
+    rd = request_read(60, 8, 1'b1);
+    rd.digest_pct = 100;
+    rd.split_pct = 100;
+
+    // locked completion, completion in the cycle after its announce, two in consecutive cycles
+    rd = request_read(0, 32, 1'b1);
+    rd.locked = 1'b1;
+    drain(3000.0);
+    rd = request_read(12, 4, 1'b1);
+    rd.delay_min = 0.0;
+    rd.delay_max = 0.0;
+    rd = request_read(60, 8, 1'b1);
+    rd.split_pct = 100;
+    rd.delay_min = 0.0;
+    rd.delay_max = 0.0;
+    drain(3000.0);
+
+    // completion for a released tag
+    stray.tag = rd.tag;
+    push_completion(make_completion(stray, 0, 4, STATUS_SC, 1'b1, 0, 1'b0, 1'b0, 1'b0, 1'b0), $realtime);
+
+    // random faults in mixed traffic
+    use_full_mix();
+    eg_mode = EG_BURSTS;
+    for (int i = 0; i < 60; i++) begin
+      rd = request_read(rnd_range(0, 127), 1, 1'b1);
+      rd.length = rnd_range(1, 128 - rd.address);
+      rd.remaining = rd.length;
+      rd.fault = rnd_range(0, 6);
+      wait_lclk(rnd_range(5, 40));
+    end
+    feed_on = 1'b1;
+    wait_ns(2000.0);
+    drain(5000.0);
+    check_counters();
+  endtask
+
+  // CREDITS
+  task automatic test_credits();
+    watchdog_ns = 30000.0;
+    request_ro_percent = 0;
+    request_ido_percent = 0;
+
+    // non-posted headers
+    eg_mode = EG_LOW;
+    repeat (200)
+      push_rx(make_memory_read(pick_requester(), 1'b0, 1'b0, chance(50)));
+    repeat (8)
+      void'(request_read(rnd_range(0, 64), 32, 1'b1));
+    wait_until_credit(nph_low_water, 3000.0, "NPH");
+    eg_mode = EG_HIGH;
+    drain(5000.0);
+
+    // non-posted data, atomics carrying a digest
+    eg_mode = EG_LOW;
+    repeat (60)
+      push_rx(make_request(chance(50) ? 3'b011 : 3'b010, 5'b01110, 8, 8, pick_requester(), 1'b0, 1'b0, 1'b1));
+    wait_until_credit(npd_low_water, 3000.0, "NPD");
+    eg_mode = EG_HIGH;
+    drain(5000.0);
+
+    // posted headers
+    eg_mode = EG_LOW;
+    repeat (200)
+      push_rx(make_message(0, pick_requester(), chance(50)));
+    wait_until_credit(ph_low_water, 3000.0, "PH");
+    eg_mode = EG_HIGH;
+    drain(5000.0);
+
+    // posted data
+    eg_mode = EG_LOW;
+    repeat (40)
+      push_rx(make_write(64, pick_requester(), 1'b0, 1'b0, chance(50)));
+    wait_until_credit(pd_low_water, 3000.0, "PD");
+    eg_mode = EG_RANDOM;
+    eg_high_percent = 30;
+    drain(8000.0);
+    check_counters();
+  endtask
+
+  task automatic wait_until_credit(ref int low_water, input realtime limit_ns, input string name);
+    realtime stop = $realtime + limit_ns;
+    while (low_water > 0 && $realtime < stop)
+      wait_lclk(8);
+    if (low_water > 0)
+      mismatch($sformatf("%s credits never used up (%0d left)", name, low_water));
+    wait_ns(300.0);
+  endtask
+
+  // TIMEOUT
+  task automatic test_timeout();
+    Read group_a[$];
+    Read group_b[$];
+    Read rd;
+    watchdog_ns = 20000.0;
+    eg_mode = EG_HIGH;
+    timeout_watch = 1'b1;
+    apb_write(REG_CPL_TIMEOUT, 32'd1);
+    read_delay_min = 50.0;
+    read_delay_max = 150.0;
+    repeat (8)
+      void'(request_read(rnd_range(0, 64), rnd_range(1, 64), 1'b1));
+    for (int i = 0; i < 24; i++) begin
+      rd = request_read(rnd_range(0, 64), rnd_range(1, 64), 1'b0);
+      rd.group_index = i;
+      group_a.push_back(rd);
+    end
+    wait_ns(400.0);
+    for (int i = 0; i < 16; i++) begin
+      rd = request_read(rnd_range(0, 64), rnd_range(1, 64), 1'b0);
+      rd.group_index = i;
+      group_b.push_back(rd);
+    end
+    repeat (10)
+      push_rx(make_write(rnd_range(1, 64), pick_requester(), 1'b0, 1'b0, 1'b0));
+
+    // late completions during quarantine
+    wait_emitted(group_a[23], 3000.0);
+    for (int i = 0; i < 6; i++)
+      if (!group_a[i].released)
+        complete_read(group_a[i], $realtime);
+    drain(6000.0);
+
+    // timeout disabled
+    apb_write(REG_CPL_TIMEOUT, 32'd0);
+    rd = request_read(0, 64, 1'b0);
+    wait_ns(3000.0);
+    if (rd.emitted || rd.released)
+      mismatch("read ended while the completion timeout was disabled");
+    answer(rd);
+    drain(2000.0);
+    check_counters();
+  endtask
+
+  // RESETS
+  task automatic mark_presented();
+    logic [31:0] words[8];
+    if (eg_valid !== 1'b1 || eg_sop !== 1'b1 || eg_in_tlp)
+      return;
+    for (int i = 0; i < 8; i++)
+      words[i] = eg_data[32 * i +: 32];
+    foreach (posted_expect[i])
+      if (header_matches(posted_expect[i], words))
+        posted_expect[i].must_appear = 1'b1;
+  endtask
+
+  task automatic test_reset_l();
+    watchdog_ns = 30000.0;
+    eg_mode = EG_HIGH;
+    apb_write(REG_REQUESTER_ID, 32'h1234);
+    for (int beat = 0; beat < 9; beat++) begin
+      Tlp long_write;
+      int cycles;
+      realtime stop;
+      eg_mode = EG_LOW;
+      long_write = make_write(64, pick_requester(), 1'b0, 1'b0, 1'b0);
+      push_rx(long_write);
+      void'(request_read(0, 128, 1'b1));
+      repeat (4)
+        push_rx(make_write(rnd_range(1, 64), pick_requester(), 1'b0, 1'b0, 1'b0));
+      push_rx(make_memory_read(pick_requester(), 1'b0, 1'b0, 1'b0));
+      wait_ns(150.0);
+      eg_stop_beat = beat;
+      eg_mode = EG_STOP;
+      stop = $realtime + 300.0;
+      while ($realtime < stop && !(eg_valid === 1'b1 && (eg_in_tlp ? eg_taken : 0) == beat && !eg_ready))
+        @(posedge fclk);
+      if (!(eg_in_tlp && eg_tlp == long_write) && !(beat == 0 && eg_valid === 1'b1))
+        mismatch($sformatf("the long write was not held on eg_ at beat %0d", beat));
+      mark_presented();
+      push_rx(make_write(rnd_range(1, 64), pick_requester(), 1'b0, 1'b0, 1'b0));
+      wait_ns(0.1 + 0.1 * real'(beat % 7));
+      cycles = (beat % 3 == 0) ? 3 : (beat % 3 == 1) ? 5 : 40;
+      lrst_n = 1'b0;
+      if (cycles == 40) begin
+        fork
+          apb_check(REG_REQUESTER_ID, 32'h0, 1'b1);
+          wait_ns(real'(cycles) * lclk_period);
+        join
+      end else begin
+        wait_ns(real'(cycles) * lclk_period);
+      end
+      lrst_n = 1'b1;
+      push_rx(make_write(rnd_range(1, 64), pick_requester(), 1'b0, 1'b0, 1'b0));
+      void'(request_read(rnd_range(0, 64), 32, 1'b1));
+      if (cycles != 40)
+        apb_check(REG_REQUESTER_ID, 32'h0, 1'b1);
+      eg_mode = EG_HIGH;
+      drain(4000.0);
+      if (!long_write.seen && !eg_in_tlp && long_write.must_appear)
+        mismatch($sformatf("the long write held on eg_ at beat %0d never appeared", beat));
+      apb_check(REG_REQUESTER_ID, 32'h0);
+      apb_check(REG_CPL_TIMEOUT, 32'(CPL_TIMEOUT_RESET));
+      check_counters();
+      apb_write(REG_REQUESTER_ID, 32'h1234 + beat);
+    end
+    use_full_mix();
+    eg_mode = EG_BURSTS;
+    feed_on = 1'b1;
+    wait_ns(1500.0);
+    lrst_n = 1'b0;
+    wait_ns(7.3);
+    lrst_n = 1'b1;
+    apb_check(REG_OUTSTANDING, 32'h0, 1'b1);
+    feed_on = 1'b1;
+    wait_ns(1500.0);
+    drain(5000.0);
+    check_counters();
+  endtask
+
+  task automatic test_reset_f();
+    watchdog_ns = 30000.0;
+    use_full_mix();
+    eg_mode = EG_BURSTS;
+    apb_write(REG_REQUESTER_ID, 32'h00C0);
+    feed_on = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      realtime stop;
+      wait_ns(1200.0);
+      stop = $realtime + 500.0;
+      while ($realtime < stop && !(eg_in_tlp && eg_taken >= 1 + round))
+        @(posedge fclk);
+      wait_ns(0.2 + 0.15 * real'(round));
+      frst_n = 1'b0;
+      wait_ns(FCLK_PERIOD * real'(rnd_range(30, 60)));
+      frst_n = 1'b1;
+      eg_mode = EG_HIGH;
+      wait_ns(20.0);
+      mark_frst_losses(frst_release_time + 20.0);
+      wait_ns(200.0);
+      eg_mode = EG_BURSTS;
+    end
+    wait_ns(1000.0);
+    drain(8000.0);
+    check_counters();
+  endtask
+
+  task automatic test_reset_p();
+    watchdog_ns = 30000.0;
+    use_full_mix();
+    eg_mode = EG_BURSTS;
+    apb_write(REG_REQUESTER_ID, 32'hBEEF);
+    apb_write(REG_CPL_TIMEOUT, 32'h1000);
+    feed_on = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] unused;
+      bit error;
+      bit abandoned;
+      wait_ns(800.0);
+      fork
+        apb_access(1'b0, REG_OUTSTANDING, '0, unused, error, abandoned);
+        begin
+          repeat (1 + round) @(posedge pclk);
+          wait_ns(3.0);
+          prst_n = 1'b0;
+          wait_ns(PCLK_PERIOD * real'(4 + round));
+          prst_n = 1'b1;
+        end
+      join
+      if (!abandoned)
+        mismatch("APB access finished across prst_n");
+      apb_check(REG_REQUESTER_ID, 32'hBEEF);
+      apb_check(REG_CPL_TIMEOUT, 32'h1000);
+    end
+    wait_ns(500.0);
+    drain(8000.0);
+    check_counters();
+  endtask
+
+  // APB
+  task automatic test_apb();
+    Read reads[$];
+    Read stray;
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    logic [11:0] unmapped[7] = '{12'h018, 12'h01C, 12'h100, 12'h800, 12'hFFC, 12'h002, 12'h005};
+    watchdog_ns = 20000.0;
+    eg_mode = EG_HIGH;
+
+    // reset values
+    apb_check(REG_REQUESTER_ID, 32'h0);
+    apb_check(REG_CPL_TIMEOUT, 32'(CPL_TIMEOUT_RESET));
+    apb_check(REG_OUTSTANDING, 32'h0);
+    apb_check(REG_UNEXPECTED_CPL, 32'h0);
+    apb_check(REG_MALFORMED_CPL, 32'h0);
+    apb_check(REG_TIMEOUT_COUNT, 32'h0);
+
+    // read and write
+    apb_write(REG_REQUESTER_ID, 32'hFFFF_FFFF);
+    apb_check(REG_REQUESTER_ID, 32'h0000_FFFF);
+    apb_write(REG_REQUESTER_ID, 32'h0000_5A3C);
+    apb_check(REG_REQUESTER_ID, 32'h0000_5A3C);
+    apb_write(REG_CPL_TIMEOUT, 32'hFFFF_FFFF);
+    apb_check(REG_CPL_TIMEOUT, 32'h00FF_FFFF);
+    apb_write(REG_CPL_TIMEOUT, 32'h0012_3456);
+    apb_check(REG_CPL_TIMEOUT, 32'h0012_3456);
+    apb_write(REG_CPL_TIMEOUT, 32'(CPL_TIMEOUT_RESET));
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      apb_check(unmapped[i], 32'h0, 1'b1);
+      apb_write(unmapped[i], rnd(), 1'b1);
+    end
+
+    // slots in use
+    repeat (5)
+      reads.push_back(request_read(rnd_range(0, 64), rnd_range(1, 64), 1'b0));
+    wait_announced(reads[4]);
+    wait_ns(50.0);
+    apb_check(REG_OUTSTANDING, 32'd5);
+    apb_access(1'b1, REG_OUTSTANDING, 32'h0, data, error, abandoned);
+    apb_check(REG_OUTSTANDING, 32'd5);
+    foreach (reads[i])
+      answer(reads[i]);
+    drain(2000.0);
+    apb_check(REG_OUTSTANDING, 32'd0);
+
+    // completions carry the requester ID
+    apb_write(REG_REQUESTER_ID, 32'h0000_A5C3);
+    repeat (4)
+      void'(request_read(rnd_range(0, 127), 1, 1'b1));
+    drain(2000.0);
+
+    // unexpected completions
+    stray = new_read(0, 8);
+    for (int i = 0; i < 3; i++) begin
+      stray.tag = free_tags[free_tags.size() - 1 - i];
+      push_completion(make_completion(stray, 0, 8, STATUS_SC, 1'b1, 0, 1'b0, 1'b0, 1'b0, 1'b0), $realtime);
+    end
+    drain(2000.0);
+    apb_check(REG_UNEXPECTED_CPL, 32'd3);
+    apb_write(REG_UNEXPECTED_CPL, 32'h1234);
+    apb_check(REG_UNEXPECTED_CPL, 32'd0);
+
+    // malformed completions
+    for (int i = 0; i < 2; i++) begin
+      Read rd = request_read(0, 16, 1'b1);
+      rd.fault = FAULT_TOO_LONG;
+    end
+    drain(2000.0);
+    apb_check(REG_MALFORMED_CPL, 32'd2);
+    apb_write(REG_MALFORMED_CPL, 32'hFFFF_FFFF);
+    apb_check(REG_MALFORMED_CPL, 32'd0);
+
+    // timeouts
+    apb_write(REG_CPL_TIMEOUT, 32'd1);
+    repeat (2)
+      void'(request_read(0, 32, 1'b0));
+    drain(5000.0);
+    apb_check(REG_TIMEOUT_COUNT, 32'd2);
+    apb_write(REG_TIMEOUT_COUNT, 32'h0);
+    apb_check(REG_TIMEOUT_COUNT, 32'd0);
+    apb_write(REG_CPL_TIMEOUT, 32'(CPL_TIMEOUT_RESET));
+    check_counters();
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    watchdog_ns = 30000.0;
+    use_full_mix();
+    feed_on = 1'b1;
+    eg_mode = EG_RANDOM;
+    eg_high_percent = 50;
+    wait_ns(2000.0);
+    eg_mode = EG_BURSTS;
+    wait_ns(2000.0);
+    eg_mode = EG_RANDOM;
+    eg_high_percent = 10;
+    wait_ns(1500.0);
+    eg_mode = EG_LOW;
+    wait_ns(1000.0);
+    eg_mode = EG_HIGH;
+    wait_ns(500.0);
+    eg_mode = EG_RANDOM;
+    eg_high_percent = 90;
+    wait_ns(1500.0);
+    eg_mode = EG_BURSTS;
+    drain(8000.0);
+    check_counters();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    forever begin
+      #(1000.0);
+      if ($realtime > watchdog_ns) begin
+        $display("%0.3f ns  watchdog expired in test %s", $realtime, test_name);
+        mismatch("watchdog");
+        $finish;
+      end
+    end
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
+    for (int tag = 0; tag < 256; tag++)
+      free_tags.push_back(tag);
+    repeat (8)
+      void'(rnd());
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "latency": test_latency();
+      "errors": test_errors();
+      "credits": test_credits();
+      "bank_conflict": test_bank_conflict();
+      "timeout": test_timeout();
+      "reset_l": test_reset_l();
+      "reset_f": test_reset_f();
+      "reset_p": test_reset_p();
+      "apb": test_apb();
+      "backpressure": test_backpressure();
+      default: mismatch($sformatf("unknown test %s", test_name));
+    endcase
+    if (eg_in_tlp)
+      mismatch("run ended inside a TLP on eg_");
+    $display("test %s: %0d TLPs on eg_, %0d reads, %0d completion and %0d request passes of posted TLPs",
+             test_name, eg_tlps, read_count, passes_cpl, passes_nonposted);
+    $display("FIGURE cycles %0d", lclk_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
