@@ -1,0 +1,499 @@
+// Tag table of outstanding reads, with the announce queue and byte-count forwarding.
+module rxtl_tag_table
+  import rxtl_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  input  logic               rq_valid,
+  output logic               rq_ready,
+  input  logic [7:0]         rq_tag,
+  input  logic [6:0]         rq_addr,
+  input  logic [7:0]         rq_len,
+
+  input  logic               slot_available,
+  input  logic [7:0]         next_slot,
+  output logic               alloc_valid,
+  output logic [7:0]         alloc_tag,
+
+  input  logic               lookup_valid,
+  input  logic [7:0]         lookup_tag,
+
+  input  logic               cpl_valid,
+  input  logic [7:0]         cpl_tag,
+  input  logic [6:0]         cpl_lower_address,
+  input  logic [9:0]         cpl_length_dw,
+  input  logic               cpl_has_data,
+  input  logic [2:0]         cpl_status,
+  input  logic               cpl_ep,
+  input  logic               cpl_ro,
+  input  logic               cpl_ido,
+  input  logic [15:0]        cpl_completer_id,
+  input  logic [7:0]         cpl_posted_count,
+
+  output logic [7:0]         ctx_slot,
+  output logic               ctx_drop,
+  output logic               ctx_finish,
+
+  output logic               finish_valid,
+  output logic [7:0]         finish_slot,
+  output head_record_t       finish_record,
+  output logic [3:0]         finish_lines,
+
+  input  logic               record_request_valid,
+  input  logic [7:0]         record_request_tag,
+  output logic               record_valid,
+  output head_record_t       record,
+
+  input  logic               expire_valid,
+  input  logic [7:0]         expire_tag,
+
+  output logic               count_unexpected,
+  output logic               count_malformed
+);
+
+  // ENTRY FORMAT
+  // Outstanding state lives in a flop vector, so reset clears it without a sweep of
+  // the macros. The two top macro bits are written as zero.
+  typedef struct packed {
+    logic        finished;
+    logic [7:0]  posted_stamp;
+    logic [15:0] completer_id;
+    logic        ido;
+    logic        ro;
+    logic        ep;
+    logic [2:0]  status;
+    logic [6:0]  address;
+    logic [7:0]  slot;
+    logic [7:0]  remaining;
+    logic [7:0]  length;
+  } entry_t;
+
+  // RESET
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
+  // Scan enable has no use here, since this unit has no clock gate.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_scan_en;
+  assign unused_scan_en = scan_en;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ANNOUNCE QUEUE
+  logic [1:0]       queue_valid;
+  logic [1:0][7:0]  queue_tag;
+  logic [1:0][6:0]  queue_address;
+  logic [1:0][7:0]  queue_length;
+  logic [1:0][7:0]  queue_slot;
+  logic             queue_second_older;
+  logic             queue_target;
+  logic [1:0]       queue_written;
+  logic [1:0]       queue_cancel;
+  logic             announce;
+  entry_t [1:0]     queue_entry;
+
+  assign rq_ready = !reset_q && slot_available && !(&queue_valid);
+  assign announce = rq_valid && rq_ready;
+  assign alloc_valid = announce;
+  assign alloc_tag = rq_tag;
+  assign queue_target = queue_valid[0];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      queue_entry[i] = '0;
+      queue_entry[i].length = queue_length[i];
+      queue_entry[i].remaining = queue_length[i];
+      queue_entry[i].slot = queue_slot[i];
+      queue_entry[i].address = queue_address[i];
+      queue_entry[i].status = STATUS_SC;
+      queue_entry[i].ro = 1'b1;
+      queue_entry[i].ido = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (announce && queue_target == 1'(i)) begin
+        queue_tag[i] <= rq_tag;
+        queue_address[i] <= rq_addr;
+        queue_length[i] <= rq_len;
+        queue_slot[i] <= next_slot;
+      end
+    end
+    if (reset_q) begin
+      queue_valid <= 2'b00;
+      queue_second_older <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        queue_valid[i] <= (queue_valid[i] && !queue_written[i] && !queue_cancel[i]) || (announce && queue_target == 1'(i));
+      end
+      if (announce) begin
+        queue_second_older <= !queue_target;
+      end
+    end
+  end
+
+  // ANNOUNCE VISIBILITY
+  // The tag turns outstanding three edges after its announce, so a completion taken
+  // on rx_ in the announce cycle is unexpected and one taken a cycle later matches.
+  logic       announce_delay_valid [2];
+  logic [7:0] announce_delay_tag [2];
+
+  always_ff @(posedge clk) begin
+    announce_delay_tag[0] <= rq_tag;
+    announce_delay_tag[1] <= announce_delay_tag[0];
+    if (reset_q) begin
+      announce_delay_valid[0] <= 1'b0;
+      announce_delay_valid[1] <= 1'b0;
+    end else begin
+      announce_delay_valid[0] <= announce;
+      announce_delay_valid[1] <= announce_delay_valid[0];
+    end
+  end
+
+  // HEAD RECORD REQUESTS
+  logic       record_pending;
+  logic [7:0] record_tag;
+  logic       record_issue;
+  logic       record_issued;
+  logic [7:0] record_issued_tag;
+
+  assign record_issue = record_pending && !lookup_valid;
+
+  always_ff @(posedge clk) begin
+    if (record_request_valid) begin
+      record_tag <= record_request_tag;
+    end
+    record_issued_tag <= record_tag;
+    if (reset_q) begin
+      record_pending <= 1'b0;
+      record_issued <= 1'b0;
+    end else begin
+      record_pending <= record_request_valid || (record_pending && !record_issue);
+      record_issued <= record_issue;
+    end
+  end
+
+  // MACROS
+  logic [1:0]       read_enable;
+  logic [6:0]       read_address;
+  logic [1:0][63:0] read_data;
+  logic [1:0]       write_enable;
+  logic [1:0][6:0]  write_address;
+  entry_t [1:0]     write_entry;
+
+  assign read_address = lookup_valid ? lookup_tag[7:1] : record_tag[7:1];
+  assign read_enable[0] = lookup_valid ? !lookup_tag[0] : record_issue && !record_tag[0];
+  assign read_enable[1] = lookup_valid ? lookup_tag[0] : record_issue && record_tag[0];
+
+  rxtl_rf_128x64 u_rf_even (
+    .write_clk     (clk),
+    .write_enable  (write_enable[0]),
+    .write_address (write_address[0]),
+    .write_data    ({2'b00, write_entry[0]}),
+    .read_clk      (clk),
+    .read_enable   (read_enable[0]),
+    .read_address  (read_address),
+    .read_data     (read_data[0])
+  );
+
+  rxtl_rf_128x64 u_rf_odd (
+    .write_clk     (clk),
+    .write_enable  (write_enable[1]),
+    .write_address (write_address[1]),
+    .write_data    ({2'b00, write_entry[1]}),
+    .read_clk      (clk),
+    .read_enable   (read_enable[1]),
+    .read_address  (read_address),
+    .read_data     (read_data[1])
+  );
+
+  // WRITE PORT ARBITRATION
+  // Write-backs always win. Each queued announce goes to its own macro when that
+  // port is free, the older one first.
+  logic        writeback_valid;
+  logic [7:0]  writeback_tag;
+  entry_t      writeback_entry;
+  logic [1:0]  writeback_port;
+  logic [1:0][1:0] queue_pick;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      logic [1:0] candidate;
+      writeback_port[port] = writeback_valid && (writeback_tag[0] == 1'(port));
+      for (int i = 0; i < 2; i++) begin
+        candidate[i] = queue_valid[i] && (queue_tag[i][0] == 1'(port)) && !writeback_port[port];
+      end
+      queue_pick[port][0] = candidate[0] && !(candidate[1] && queue_second_older);
+      queue_pick[port][1] = candidate[1] && !queue_pick[port][0];
+      write_enable[port] = writeback_port[port] || candidate[0] || candidate[1];
+      write_address[port] = ({7{writeback_port[port]}} & writeback_tag[7:1])
+                          | ({7{queue_pick[port][0]}} & queue_tag[0][7:1])
+                          | ({7{queue_pick[port][1]}} & queue_tag[1][7:1]);
+      write_entry[port] = ({$bits(entry_t){writeback_port[port]}} & writeback_entry)
+                        | ({$bits(entry_t){queue_pick[port][0]}} & queue_entry[0])
+                        | ({$bits(entry_t){queue_pick[port][1]}} & queue_entry[1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      queue_written[i] = queue_pick[0][i] || queue_pick[1][i];
+    end
+  end
+
+  // LAST WRITE PER MACRO
+  // A read in the same cycle as a write to that address returns the old word, so
+  // the word written at the previous edge is forwarded as well.
+  logic [1:0]      written_valid;
+  logic [1:0][6:0] written_address;
+  entry_t [1:0]    written_entry;
+
+  always_ff @(posedge clk) begin
+    written_address <= write_address;
+    written_entry <= write_entry;
+    if (reset_q) begin
+      written_valid <= 2'b00;
+    end else begin
+      written_valid <= write_enable;
+    end
+  end
+
+  // OUTSTANDING TAGS
+  logic [255:0] outstanding;
+  logic         update_clears;
+  logic [7:0]   update_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      outstanding <= '0;
+    end else begin
+      for (int t = 0; t < 256; t++) begin
+        if (announce_delay_valid[1] && announce_delay_tag[1] == 8'(t)) begin
+          outstanding[t] <= 1'b1;
+        end
+        if ((update_clears && update_tag == 8'(t)) || (expire_valid && expire_tag == 8'(t))) begin
+          outstanding[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // FORWARDING
+  logic       operation_valid;
+  logic [7:0] operation_tag;
+  logic       update_matched;
+  entry_t     update_next;
+  logic       hit_update;
+  logic       hit_writeback;
+  logic       hit_written;
+  logic [1:0] hit_queue;
+  logic       forward_hit;
+  entry_t     forward_entry;
+  entry_t     read_entry_even;
+  entry_t     read_entry_odd;
+  entry_t     lookup_entry;
+  logic       lookup_outstanding;
+
+  assign operation_valid = cpl_valid || record_issued;
+  assign operation_tag = cpl_valid ? cpl_tag : record_issued_tag;
+  assign hit_update = update_matched && (update_tag == operation_tag);
+  assign hit_writeback = writeback_valid && (writeback_tag == operation_tag);
+  assign hit_written = written_valid[operation_tag[0]] && (written_address[operation_tag[0]] == operation_tag[7:1]);
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      hit_queue[i] = queue_valid[i] && (queue_tag[i] == operation_tag);
+    end
+    if (hit_update) begin
+      forward_entry = update_next;
+    end else if (hit_writeback) begin
+      forward_entry = writeback_entry;
+    end else if (hit_written) begin
+      forward_entry = written_entry[operation_tag[0]];
+    end else if (hit_queue[1]) begin
+      forward_entry = queue_entry[1];
+    end else begin
+      forward_entry = queue_entry[0];
+    end
+  end
+
+  assign forward_hit = hit_update || hit_writeback || hit_written || (|hit_queue);
+  assign read_entry_even = entry_t'(read_data[0][61:0]);
+  assign read_entry_odd = entry_t'(read_data[1][61:0]);
+
+  // Macro data sees one AND-OR level before the update register.
+  assign lookup_entry = ({$bits(entry_t){forward_hit}} & forward_entry)
+                      | ({$bits(entry_t){!forward_hit && !operation_tag[0]}} & read_entry_even)
+                      | ({$bits(entry_t){!forward_hit && operation_tag[0]}} & read_entry_odd);
+
+  assign lookup_outstanding = outstanding[cpl_tag]
+                           && !(update_clears && update_tag == cpl_tag)
+                           && !(expire_valid && expire_tag == cpl_tag);
+
+  // UPDATE REGISTER
+  logic        update_valid;
+  logic        update_completion;
+  entry_t      update_entry;
+  logic        update_outstanding;
+  logic        update_has_data;
+  logic [2:0]  update_status;
+  logic        update_ep;
+  logic        update_ro;
+  logic        update_ido;
+  logic [15:0] update_completer_id;
+  logic [7:0]  update_posted_count;
+  logic [12:0] update_payload_bytes;
+  logic [3:0]  update_lines;
+  logic [10:0] cpl_payload_dw;
+  logic [6:0]  cpl_last_line;
+  logic [6:0]  cpl_line_span;
+  logic [3:0]  cpl_lines;
+
+  // Lines are counted modulo 4 from the first, so an oversized completion marks all four.
+  assign cpl_payload_dw = (cpl_length_dw == 10'd0) ? 11'd1024 : {1'b0, cpl_length_dw};
+  assign cpl_last_line = 7'(({7'd0, cpl_lower_address[6:2]} + {1'b0, cpl_payload_dw} - 12'd1) >> 3);
+  assign cpl_line_span = cpl_last_line - {5'd0, cpl_lower_address[6:5]};
+
+  always_comb begin
+    cpl_lines = 4'b0000;
+    for (int k = 0; k < 4; k++) begin
+      if (cpl_has_data && (cpl_line_span >= 7'(k))) begin
+        cpl_lines[2'(cpl_lower_address[6:5] + 2'(k))] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_tag <= operation_tag;
+    update_entry <= lookup_entry;
+    update_outstanding <= lookup_outstanding;
+    update_completion <= cpl_valid;
+    update_has_data <= cpl_has_data;
+    update_status <= cpl_status;
+    update_ep <= cpl_ep;
+    update_ro <= cpl_ro;
+    update_ido <= cpl_ido;
+    update_completer_id <= cpl_completer_id;
+    update_posted_count <= cpl_posted_count;
+    update_payload_bytes <= {cpl_payload_dw, 2'b00} - {11'd0, cpl_lower_address[1:0]};
+    update_lines <= cpl_lines;
+    if (reset_q) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= operation_valid;
+    end
+  end
+
+  // BYTE-COUNT UPDATE
+  logic       length_zero;
+  logic       status_error;
+  logic       too_long;
+  logic       malformed;
+  logic       covers;
+  logic       finish;
+  logic       drop;
+  logic [7:0] remaining_next;
+
+  assign length_zero = (update_entry.length == 8'd0);
+  assign status_error = (update_status != STATUS_SC);
+  assign too_long = !update_has_data || (update_payload_bytes > {5'd0, update_entry.remaining} + 13'd3);
+  assign malformed = !length_zero && !status_error && too_long;
+  assign covers = (update_payload_bytes >= {5'd0, update_entry.remaining});
+  assign finish = length_zero || status_error || malformed || covers;
+  assign drop = !update_outstanding || length_zero || status_error || malformed;
+  assign remaining_next = covers ? 8'd0 : update_entry.remaining - update_payload_bytes[7:0];
+  assign update_matched = update_valid && update_completion && update_outstanding;
+  assign update_clears = update_matched && finish;
+
+  always_comb begin
+    update_next = update_entry;
+    update_next.ep = update_entry.ep || update_ep;
+    update_next.ro = update_entry.ro && update_ro;
+    update_next.ido = update_entry.ido && update_ido;
+    update_next.finished = finish;
+    if (!length_zero && !status_error && !malformed) begin
+      update_next.remaining = remaining_next;
+    end
+    if (length_zero || status_error) begin
+      update_next.status = update_status;
+    end else if (malformed) begin
+      update_next.status = STATUS_CA;
+    end
+    if (finish) begin
+      update_next.completer_id = update_completer_id;
+      update_next.posted_stamp = update_posted_count;
+    end
+  end
+
+  // queue entries for a tag being written back are superseded
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      queue_cancel[i] = update_matched && (queue_tag[i] == update_tag);
+    end
+  end
+
+  // CONTEXT AND FINISH
+  assign ctx_slot = update_entry.slot;
+  assign ctx_drop = drop;
+  assign ctx_finish = update_clears;
+
+  assign finish_valid = update_clears;
+  assign finish_slot = update_entry.slot;
+  assign finish_lines = drop ? 4'b0000 : update_lines;
+
+  always_comb begin
+    finish_record.tag = update_tag;
+    finish_record.length = update_next.length;
+    finish_record.remaining = update_next.remaining;
+    finish_record.address = update_next.address;
+    finish_record.status = update_next.status;
+    finish_record.ep = update_next.ep;
+    finish_record.ro = update_next.ro;
+    finish_record.ido = update_next.ido;
+    finish_record.completer_id = update_next.completer_id;
+    finish_record.posted_stamp = update_next.posted_stamp;
+    finish_record.finished = 1'b1;
+  end
+
+  // HEAD RECORD
+  assign record_valid = update_valid && !update_completion;
+
+  always_comb begin
+    record.tag = update_tag;
+    record.length = update_entry.length;
+    record.remaining = update_entry.remaining;
+    record.address = update_entry.address;
+    record.status = update_entry.status;
+    record.ep = update_entry.ep;
+    record.ro = update_entry.ro;
+    record.ido = update_entry.ido;
+    record.completer_id = update_entry.completer_id;
+    record.posted_stamp = update_entry.posted_stamp;
+    record.finished = update_entry.finished;
+  end
+
+  // WRITE-BACK REGISTER
+  always_ff @(posedge clk) begin
+    writeback_tag <= update_tag;
+    writeback_entry <= update_next;
+    if (reset_q) begin
+      writeback_valid <= 1'b0;
+    end else begin
+      writeback_valid <= update_matched;
+    end
+  end
+
+  // ERROR COUNTS
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      count_unexpected <= 1'b0;
+      count_malformed <= 1'b0;
+    end else begin
+      count_unexpected <= update_valid && update_completion && !update_outstanding;
+      count_malformed <= update_matched && malformed;
+    end
+  end
+
+endmodule
