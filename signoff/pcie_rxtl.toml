@@ -25,3 +25,53 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["lrst_n", "frst_n", "prst_n"]
+modes = ["shift"]
+reason = "In test mode each reset synchronizer passes its raw reset straight to the domain reset, so that the tester controls it between shifts."
+
+[[crossing]]
+scheme = "reset"
+from = ["lrst_n", "frst_n", "prst_n"]
+modes = ["func"]
+reason = "Each raw reset feeds only the two asynchronous stages of its reset synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.token_published_gray", "u_egress_fifo.token_read_gray", "u_egress_fifo.read_gray*"]
+reason = "Gray pointers of the egress FIFO: the published token pointer to fclk, the token and region read pointers back to lclk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.flush_request", "u_egress_fifo.flush_ack"]
+reason = "Request and acknowledge levels of the frst handshake, each held until the other side has answered."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress_fifo.row_sop*", "u_egress_fifo.row_eop*", "u_egress_fifo.token_region*"]
+reason = "The sop/eop array and token regions are written on lclk and read on fclk only for rows and tokens that the synchronized token pointer has published."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge", "u_apb_regs.lclk_reset_flag", "u_apb_regs.reset_acknowledge"]
+reason = "APB request and acknowledge levels between pclk and lclk, and the lrst in-reset flag with its acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_register", "u_apb_regs.request_write", "u_apb_regs.request_data", "u_apb_regs.response_data", "u_apb_regs.response_error"]
+reason = "Request and response words are held from the request until the acknowledge has been synchronized on the other side."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain flops on the floorplan and the chains are stitched after global placement."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain changes clock domain."
