@@ -460,3 +460,150 @@ set after the first synthesis, to come nearest 50,000 placed cells.
      - 30,800
 
 Repair, clock tree and hold buffers are expected to add 30% to 50%.
+
+Model checking
+--------------
+
+Two Murphi models are run by rumur with ``make model``. Each must finish in five
+minutes. Both finish in about a second, so neither was cut down further than
+the sizes below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Checks
+   * - ``ordering.m``
+     - three posted writes from two requester IDs, one request, one read in one
+       or two completions, window of two
+     - 249,180
+     - order of every TLP that passes a posted write, posted writes in order,
+       completion data newer than every write it did not pass, no message in a
+       state that does not expect it, deadlock
+   * - ``tag_pipeline.m``
+     - three tags in one register file, three slots, reads of one or two lines,
+       announce queue of two, cache of one record
+     - 22,681
+     - no lost byte-count update, a read finishes exactly once with its full
+       count, the head record equals the finished entry, no line read before it
+       is written, done only after the last line, deadlock
+
+The ordering model checks each completion of a read against the posted writes
+received before it, with that completion's own RO, IDO and completer ID, so it
+does not trust the reassembled attributes. The egress FIFO is one ordered
+channel in this model.
+
+The pipeline model takes one rule per lclk edge. The link side may announce and
+send a beat at the same edge, and a completion may follow its announce at the
+next edge. A lookup is taken one edge after the beat is accepted, one edge
+earlier than in the RTL, which only makes collisions more frequent.
+
+Decisions
+~~~~~~~~~
+
+- The reassembled RO and IDO are the AND over the read's completions, and the
+  posted stamp is taken at the finishing completion. The model finds a relaxed
+  finishing part passing a write that a strict first part may not pass, and a
+  write that arrives between two parts being passed when the stamp is taken at
+  the first.
+- The completer ID of the finishing completion stands for the whole read. That
+  is safe only because every completion of a read comes from one completer. When
+  the model lets the parts come from two completers, a read passes a write from
+  the first completer on IDO.
+- A posted TLP's own RO never matters, so the model does not keep it.
+- The tag table writes an update back one edge after the update register. A
+  lookup taken at that edge reads the old entry, so the lookup needs a second
+  forwarding path from the entry being written, besides the forwarding of the
+  update to the lookup of the following cycle.
+- A lookup that hits an announce in the queue removes it from the queue, and the
+  completion's write-back writes the whole entry. Otherwise the queue can write
+  the announce over the update.
+- A finished record taken from the cache or read from the table is used only
+  once the slot's done bit is set. A record cached from a completion whose later
+  beats are still on ``rx_`` would otherwise start the drain before its lines
+  exist, because ``finish_lines`` is known only to the pipeline source.
+- A head-record table read is cancelled when the record arrives from
+  ``finish_*`` or the cache, and a table read result for a slot that is no longer
+  the head is dropped.
+- Head-record table reads use the same forwarding as lookups.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- timeouts, quarantine, error and malformed completions
+- RO, IDO and completer ID in the pipeline model
+- bank conflicts, the two-line bank buffer and the egress FIFO
+- tag reuse after release, reads of more than two lines, and resets
+
+Directed cases
+~~~~~~~~~~~~~~
+
+Each counterexample is kept as a directed case in ``tests/cases``, one TLP or
+announce per line. The reference model runs every case in its tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``announce tag= addr= len=``
+     - an announce on ``rq_`` (``len`` in bytes)
+   * - ``rx TYPE field=value ...``
+     - one TLP on ``rx_``: ``req``, ``tag``, ``addr``, ``len`` (DWs), ``ro``,
+       ``ido``, ``ep``, ``cid``, ``status``, ``la``, ``data`` (first payload
+       byte, then counting up)
+   * - ``at=N``
+     - on an announce or TLP, the lclk cycle in which it is accepted, counted from
+       the first line
+   * - ``gap=N``
+     - on a TLP, idle cycles on ``rx_`` before its last beat
+   * - ``outcome=``
+     - what the match must give: ``finished``, ``partial``, ``unexpected``,
+       ``malformed``, ``error``, ``posted``, ``nonposted``
+   * - ``drain``
+     - every finished read at the head leaves
+   * - ``expect tag= ...``
+     - fields of the reassembled completion (``status``, ``bytes``, ``len``,
+       ``ep``, ``ro``, ``ido``, ``cid``, ``la``) and counters (``unexpected``,
+       ``malformed``)
+   * - ``never`` and ``allow``
+     - a complete order on ``eg_`` (``P0``, ``N0``, ``C0`` by class and index)
+       that the rules forbid or allow
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Model failure it came from
+   * - ``r1_read_after_write_ro``
+     - a request passed a write on RO
+   * - ``r1_strict_cpl_relaxed_write``, ``order_ido_same_id_relaxed_write``
+     - the window took the posted write's RO
+   * - ``order_split_read_attributes``
+     - attributes of the finishing completion only
+   * - ``order_stamp_at_finish``
+     - posted stamp taken at the first completion
+   * - ``order_two_completers``
+     - parts of one read from two completers
+   * - ``cpl_after_finish``
+     - a completion after the read finished
+   * - ``pipe_lookup_at_write_back``
+     - no forwarding from the entry being written
+   * - ``pipe_record_read_at_finish``
+     - no forwarding of the update to a table read
+   * - ``pipe_announce_queue_forward``
+     - no forwarding from the announce queue
+   * - ``pipe_announce_written_after_hit``
+     - the queue wrote an announce over the update
+   * - ``pipe_done_after_last_line``
+     - done bit set at the header
+   * - ``pipe_early_drain_waits_for_line``
+     - drain read a line named by ``finish_lines`` before it came
+   * - ``pipe_cached_record_before_last_line``
+     - cached record used before the done bit
+   * - ``pipe_stale_record_request``
+     - table read served for an earlier head
+   * - ``pipe_head_record_from_table``
+     - no free read cycle for the head-record load (deadlock)
