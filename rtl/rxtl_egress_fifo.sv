@@ -76,6 +76,7 @@ module rxtl_egress_fifo
   logic        region;
   logic [1:0]  region_space;
   logic        token_space;
+  logic [4:0]  tokens_used;
   logic        beat_accept;
   logic        beat_drop;
   logic        beat_write;
@@ -163,26 +164,38 @@ module rxtl_egress_fifo
     .data_out (flush_seen)
   );
 
-  assign read_pointer_synced[0] = gray_to_binary6(read_gray_synced[0]);
-  assign read_pointer_synced[1] = gray_to_binary6(read_gray_synced[1]);
-  assign token_read_synced = gray_to_binary5(token_read_gray_synced);
+  // Binary copies of the synchronized pointers carry no reset, like the
+  // synchronizers, so they never show a false free space after lrst.
+  always_ff @(posedge lclk) begin
+    read_pointer_synced[0] <= gray_to_binary6(read_gray_synced[0]);
+    read_pointer_synced[1] <= gray_to_binary6(read_gray_synced[1]);
+    token_read_synced <= gray_to_binary5(token_read_gray_synced);
+  end
 
   // Space and handshake
+  // The drain loads its write register when ready is high and the beat is
+  // written at the next edge without a further check. Ready therefore counts
+  // the beat that is being written now as already taken.
+  assign region = ef_wr_completion;
+  assign beat_accept = ef_wr_valid && !write_reset;
+  assign beat_drop = flush_seen || region_drop[region];
+  assign beat_write = beat_accept && !beat_drop;
+  assign eop_token = ef_wr_sop ? token_write[3:0] : open_token[region];
+  assign beat_end = write_pointer[region] + 6'd1;
+
   for (genvar index = 0; index < 2; index++) begin : g_space
-    assign region_space[index] = (write_pointer[index] - read_pointer_synced[index]) != 6'd32;
+    logic [5:0] rows_used;
+
+    assign rows_used = write_pointer[index] - read_pointer_synced[index]
+                       + 6'((beat_write && region == index[0]) ? 1 : 0);
+    assign region_space[index] = rows_used < 6'd32;
     assign ef_wr_ready[index] = !write_reset && (region_space[index] || flush_seen || region_drop[index]);
     assign ef_sop_ready[index] = !write_reset && region_space[index] && token_space
                                  && !flush_seen && !flush_ack && !region_drop[index];
   end
 
-  assign token_space = (token_write - token_read_synced) != 5'(TOKENS);
-
-  assign region = ef_wr_completion;
-  assign beat_accept = ef_wr_valid && (ef_wr_sop ? ef_sop_ready[region] : ef_wr_ready[region]);
-  assign beat_drop = flush_seen || region_drop[region];
-  assign beat_write = beat_accept && !beat_drop;
-  assign eop_token = ef_wr_sop ? token_write[3:0] : open_token[region];
-  assign beat_end = write_pointer[region] + 6'd1;
+  assign tokens_used = token_write - token_read_synced + 5'((beat_write && ef_wr_sop) ? 1 : 0);
+  assign token_space = tokens_used < 5'(TOKENS);
 
   // Macro write port
   assign macro_write = beat_write;
