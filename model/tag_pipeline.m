@@ -104,7 +104,7 @@ var
   finish_count : array [Tag] of 0..1;
   left : array [Tag] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 procedure clear_beat(var beat : Beat);
 begin
   beat.valid := false;
