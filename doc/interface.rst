@@ -304,7 +304,13 @@ A completion for a read announced with length 0 finishes the read whatever it
 carries, with the completion's status.
 
 The read's ``EP`` is the OR over its completions. Its RO and IDO are the AND over
-its completions. Its completer ID is that of the completion that finished it.
+its completions, and IDO is also cleared when two of its completions carry
+different completer IDs. Its completer ID is that of the completion that
+finished it. A completion with an error status and a ``Length`` that is too long
+ends the read with its own status, and is not counted as malformed.
+
+A read ended by timeout carries RO 0, IDO 0 and EP 0, and leaves only after
+every posted TLP received before the timeout has left.
 
 Reassembled completion
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -414,8 +420,10 @@ Completion latency
 Let a completion finish the read at the head of the slot order, with no earlier
 posted TLP that it must wait for. Its last beat is accepted on ``rx_`` at the
 lclk edge *t0*. The last beat of the reassembled completion is written to the
-egress memory by the 13th lclk edge after *t0*, and the fclk side has issued the
-read of its first beat by the 3rd fclk edge after that. When ``eg_`` is idle and
+egress memory and published by the 13th lclk edge after *t0*. The fclk side
+issues the read of its first beat on the third fclk edge that samples the
+published pointer (two synchronizer stages, then the read), which is at most the
+4th fclk edge after publication. When ``eg_`` is idle and
 ``eg_ready`` is high, the first beat is therefore presented on ``eg_`` within
 13 lclk periods and 5 fclk periods after *t0*. When an earlier TLP is still
 leaving on ``eg_``, the completion's first beat follows that TLP's last beat
