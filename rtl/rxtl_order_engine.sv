@@ -132,6 +132,19 @@ module rxtl_order_engine
   logic [2:0]   slot_tick [256];
   logic [255:0] slot_done;
   logic [255:0] slot_expired;
+  logic [12:0]  slot_words [256];
+  logic [12:0]  view_word;
+  logic [7:0]   view_slot;
+  logic         view_read_head;
+  logic         free_view_wanted;
+  logic         head_view_valid;
+  logic         head_view_done;
+  logic [7:0]   head_view_tag;
+  logic [2:0]   head_view_tick;
+  logic         free_view_valid;
+  logic         free_view_expired;
+  logic [7:0]   free_view_tag;
+  logic [2:0]   free_view_tick;
   logic [7:0]   head_tag;
   logic [2:0]   head_age;
   logic         head_done;
@@ -178,6 +191,7 @@ module rxtl_order_engine
   logic [7:0]   nonposted_arrivals;
   logic [7:0]   nonposted_fetched;
   logic [7:0]   nonposted_stamp [128];
+  logic [7:0]   nonposted_landing_stamp;
   logic         posted_arrive;
   logic         posted_arrive_direct;
   logic         posted_drain;
@@ -350,7 +364,7 @@ module rxtl_order_engine
       rq_done_valid <= free_now;
       if (free_now) begin
         free_pointer <= free_pointer + 9'd1;
-        rq_done_tag <= slot_tag[free_slot];
+        rq_done_tag <= free_view_tag;
       end
     end
   end
@@ -394,14 +408,73 @@ module rxtl_order_engine
     end
   end
 
-  assign head_tag = slot_tag[head_slot];
-  assign head_age = tick_now - slot_tick[head_slot];
-  assign head_done = slot_done[head_slot];
-  assign free_age = tick_now - slot_tick[free_slot];
+  // SLOT MAP READ PORT
+  // One registered read port serves the head and the free pointer. The head
+  // is read first whenever its copy is stale; a done bit set after the read
+  // is patched into the copy, and an allocation of the copied slot voids it.
+  for (genvar i = 0; i < 256; i++) begin : g_slot_word
+    assign slot_words[i] = {slot_expired[i], slot_done[i], slot_tick[i], slot_tag[i]};
+  end
+
+  assign view_read_head = !head_view_valid || !free_view_wanted;
+  assign free_view_wanted = (free_pointer != retire_pointer) && !free_view_valid;
+  assign view_slot = view_read_head ? head_slot : free_slot;
+
+  always_comb begin
+    logic [12:0] level [256];
+    level = slot_words;
+    for (int stage = 0; stage < 8; stage++) begin
+      for (int i = 0; i < (128 >> stage); i++) begin
+        level[i] = view_slot[stage] ? level[2 * i + 1] : level[2 * i];
+      end
+    end
+    view_word = level[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_view_valid <= 1'b0;
+      head_view_done <= 1'b0;
+      free_view_valid <= 1'b0;
+    end else begin
+      if (view_read_head) begin
+        head_view_valid <= !(alloc_valid && (next_slot == head_slot)) && !release_completion;
+        head_view_done <= view_word[11] || (slot_done_valid && (slot_done_slot == head_slot));
+      end else begin
+        if (release_completion || (alloc_valid && (next_slot == head_slot))) begin
+          head_view_valid <= 1'b0;
+        end
+        if (slot_done_valid && (slot_done_slot == head_slot)) begin
+          head_view_done <= 1'b1;
+        end
+      end
+      if (!view_read_head) begin
+        free_view_valid <= 1'b1;
+      end else if (free_now) begin
+        free_view_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (view_read_head) begin
+      head_view_tag <= view_word[7:0];
+      head_view_tick <= view_word[10:8];
+    end else begin
+      free_view_tag <= view_word[7:0];
+      free_view_tick <= view_word[10:8];
+      free_view_expired <= view_word[12];
+    end
+  end
+
+  assign head_tag = head_view_tag;
+  assign head_age = tick_now - head_view_tick;
+  assign head_done = head_view_valid && head_view_done;
+  assign free_age = tick_now - free_view_tick;
 
   // Quarantine ends at once when the timeout is switched off, so no slot is held forever.
-  assign free_now = (free_pointer != retire_pointer)
-                    && (!slot_expired[free_slot] || !timeout_enabled || (free_age >= 3'd5));
+  assign free_now = free_view_valid
+                    && (!free_view_expired || !timeout_enabled || (free_age >= 3'd5));
 
   // FINISHED-RECORD CACHE
   always_comb begin
@@ -486,7 +559,8 @@ module rxtl_order_engine
   // Ages count tick boundaries, so five of them mean at least four whole ticks
   // and a read ends between T and 1.25 T after its announce.
   assign expire_now = timeout_enabled && head_exists && !head_record_valid && !head_expired
-                      && !head_done && !cache_hit && !finish_to_current && (head_age >= 3'd5);
+                      && head_view_valid && !head_done && !cache_hit && !finish_to_current
+                      && (head_age >= 3'd5);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -712,8 +786,18 @@ module rxtl_order_engine
   assign posted_landing = posted_fetch_pipe[1] && hq_rd_posted_data_valid;
   assign nonposted_landing = nonposted_fetch_pipe[1] && hq_rd_nonposted_data_valid;
   assign posted_landing_entry = make_entry(hq_rd_posted_data, '0);
-  assign nonposted_landing_entry = make_entry(hq_rd_nonposted_data,
-                                              nonposted_stamp[nonposted_index_pipe[1]]);
+  assign nonposted_landing_entry = make_entry(hq_rd_nonposted_data, nonposted_landing_stamp);
+
+  always_comb begin
+    logic [7:0] level [128];
+    level = nonposted_stamp;
+    for (int stage = 0; stage < 7; stage++) begin
+      for (int i = 0; i < (64 >> stage); i++) begin
+        level[i] = nonposted_index_pipe[1][stage] ? level[2 * i + 1] : level[2 * i];
+      end
+    end
+    nonposted_landing_stamp = level[0];
+  end
 
   // Three headers per class cover the two-cycle read, so one-beat TLPs follow back to back.
   assign posted_fetch = (posted_fetched != posted_arrivals)
