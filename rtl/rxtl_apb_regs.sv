@@ -61,7 +61,8 @@ module rxtl_apb_regs
   logic        acknowledge;
   logic        lclk_reset_flag;       // set by lrst, held until pclk has seen it
   logic        reset_acknowledge_seen;
-  logic [4:0]  reset_hold;
+  logic        reset_previous;
+  logic [5:0]  reset_age;             // lclk cycles since lrst started
   logic        response_clk;
   logic        serve;
   logic        serve_write;
@@ -102,6 +103,12 @@ module rxtl_apb_regs
     bus_reset <= pclk_rst;
   end
 
+  // Acknowledged during prst too, so that a reset of all domains at power-on
+  // costs no extra round trip.
+  always_ff @(posedge pclk) begin
+    reset_acknowledge <= lclk_reset_seen;
+  end
+
   assign access = apb_psel && apb_penable;
   assign address_valid = (apb_paddr[11:5] == '0) && (apb_paddr[1:0] == 2'b00)
                          && (apb_paddr[4:2] <= REGISTER_TIMEOUT_COUNT);
@@ -115,9 +122,7 @@ module rxtl_apb_regs
       request_data <= '0;
       response_error_reg <= 1'b0;
       apb_prdata <= '0;
-      reset_acknowledge <= 1'b0;
     end else begin
-      reset_acknowledge <= lclk_reset_seen;
       case (apb_state)
         APB_IDLE: begin
           // A new request waits until the last acknowledge has dropped.
@@ -172,16 +177,28 @@ module rxtl_apb_regs
   end
 
   // IN-RESET FLAG
-  // The acknowledge is ignored for 31 cycles after lrst. An acknowledge of the
-  // previous reset can still be in flight for two pclk periods, and taking it
-  // would clear the flag before pclk has seen this reset.
+  // An acknowledge of the previous reset can still be in flight for three pclk
+  // cycles after this reset starts, so the flag ignores it for 40 lclk cycles
+  // from the start of the reset. A reset longer than that adds no delay.
+  always_ff @(posedge lclk) begin
+    reset_previous <= register_reset;
+  end
+
+  // Written so that an unknown reset history at power-on clears the count.
+  always_ff @(posedge lclk) begin
+    if (!register_reset || reset_previous) begin
+      if (reset_age != 6'd40) begin
+        reset_age <= reset_age + 6'd1;
+      end
+    end else begin
+      reset_age <= '0;
+    end
+  end
+
   always_ff @(posedge lclk) begin
     if (register_reset) begin
       lclk_reset_flag <= 1'b1;
-      reset_hold <= '0;
-    end else if (reset_hold != 5'd31) begin
-      reset_hold <= reset_hold + 5'd1;
-    end else if (reset_acknowledge_seen) begin
+    end else if (reset_age == 6'd40 && reset_acknowledge_seen) begin
       lclk_reset_flag <= 1'b0;
     end
   end
