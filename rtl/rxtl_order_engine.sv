@@ -131,6 +131,9 @@ module rxtl_order_engine
   logic [7:0]   slot_tag [256];
   logic [2:0]   slot_tick [256];
   logic [255:0] slot_done;
+  logic [255:0] alloc_select;
+  logic [255:0] done_select;
+  logic [255:0] expire_select;
   logic [255:0] slot_expired;
   logic [12:0]  slot_words [256];
   logic [12:0]  view_word;
@@ -200,6 +203,9 @@ module rxtl_order_engine
   logic         window_enable;
   logic [15:0]  window_id [BYPASS_WINDOW];
   logic [BYPASS_WINDOW-1:0] window_loaded;
+  logic [BYPASS_WINDOW-1:0] load_select;
+  logic [BYPASS_WINDOW-1:0] drain_select;
+  logic [BYPASS_WINDOW-1:0] arrive_select;
   logic         window_load;
   logic [7:0]   load_offset;
   logic [7:0]   refill_pointer;
@@ -223,9 +229,15 @@ module rxtl_order_engine
   logic         nonposted_order_ok;
 
   request_entry_t posted_queue [QUEUE_ENTRIES];
-  logic [QUEUE_ENTRIES-1:0] posted_queue_valid;
+  logic [1:0]   posted_queue_read;
+  logic [1:0]   posted_queue_write;
+  logic [1:0]   posted_queue_count;
+  request_entry_t posted_head;
   request_entry_t nonposted_queue [QUEUE_ENTRIES];
-  logic [QUEUE_ENTRIES-1:0] nonposted_queue_valid;
+  logic [1:0]   nonposted_queue_read;
+  logic [1:0]   nonposted_queue_write;
+  logic [1:0]   nonposted_queue_count;
+  request_entry_t nonposted_head;
   logic         posted_fetch;
   logic         nonposted_fetch;
   logic [1:0]   posted_fetch_pipe;
@@ -379,32 +391,42 @@ module rxtl_order_engine
     .gated_clk   (slot_map_clk)
   );
 
+  // Decoders are predecoded by nibble, so each select line is a single gate.
+  function automatic logic [255:0] decode_slot(input logic [7:0] slot);
+    logic [15:0]  low;
+    logic [15:0]  high;
+    logic [255:0] select;
+    low = 16'd1 << slot[3:0];
+    high = 16'd1 << slot[7:4];
+    for (int i = 0; i < 256; i++) begin
+      select[i] = high[i / 16] && low[i % 16];
+    end
+    return select;
+  endfunction
+
+  assign alloc_select = alloc_valid ? decode_slot(next_slot) : '0;
+  assign done_select = slot_done_valid ? decode_slot(slot_done_slot) : '0;
+  assign expire_select = expire_now ? decode_slot(head_slot) : '0;
+
   always_ff @(posedge slot_map_clk) begin
     if (reset) begin
       slot_done <= '0;
       slot_expired <= '0;
     end else begin
-      if (slot_done_valid) begin
-        slot_done[slot_done_slot] <= 1'b1;
-      end
-      if (expire_now) begin
-        slot_expired[head_slot] <= 1'b1;
-      end
-      if (alloc_valid) begin
-        slot_done[next_slot] <= 1'b0;
-        slot_expired[next_slot] <= 1'b0;
-      end
+      slot_done <= (slot_done | done_select) & ~alloc_select;
+      slot_expired <= (slot_expired | expire_select) & ~alloc_select;
     end
   end
 
   // An expired head is restamped, so its quarantine runs from the timeout.
   always_ff @(posedge slot_map_clk) begin
-    if (alloc_valid) begin
-      slot_tag[next_slot] <= alloc_tag;
-      slot_tick[next_slot] <= tick_now;
-    end
-    if (expire_now) begin
-      slot_tick[head_slot] <= tick_now;
+    for (int slot = 0; slot < 256; slot++) begin
+      if (alloc_select[slot]) begin
+        slot_tag[slot] <= alloc_tag;
+      end
+      if (alloc_select[slot] || expire_select[slot]) begin
+        slot_tick[slot] <= tick_now;
+      end
     end
   end
 
@@ -678,21 +700,25 @@ module rxtl_order_engine
     .gated_clk   (window_clk)
   );
 
+  assign load_select = window_load ? (BYPASS_WINDOW'(1) << posted_index_pipe[1][WINDOW_BITS-1:0]) : '0;
+  assign drain_select = posted_drain ? (BYPASS_WINDOW'(1) << posted_drained[WINDOW_BITS-1:0]) : '0;
+  assign arrive_select = posted_arrive_direct ? (BYPASS_WINDOW'(1) << posted_arrivals[WINDOW_BITS-1:0]) : '0;
+
   // An arrival takes its entry over from a TLP that drains in the same cycle.
   always_ff @(posedge window_clk) begin
     if (reset) begin
       window_loaded <= '0;
     end else begin
-      if (window_load) begin
-        window_loaded[posted_index_pipe[1][WINDOW_BITS-1:0]] <= 1'b1;
-        window_id[posted_index_pipe[1][WINDOW_BITS-1:0]] <= hq_rd_posted_data[63:48];
-      end
-      if (posted_drain) begin
-        window_loaded[posted_drained[WINDOW_BITS-1:0]] <= 1'b0;
-      end
-      if (posted_arrive_direct) begin
-        window_loaded[posted_arrivals[WINDOW_BITS-1:0]] <= 1'b1;
-        window_id[posted_arrivals[WINDOW_BITS-1:0]] <= arrive_requester_id;
+      window_loaded <= ((window_loaded | load_select) & ~drain_select) | arrive_select;
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    for (int i = 0; i < BYPASS_WINDOW; i++) begin
+      if (arrive_select[i]) begin
+        window_id[i] <= arrive_requester_id;
+      end else if (load_select[i]) begin
+        window_id[i] <= hq_rd_posted_data[63:48];
       end
     end
   end
@@ -722,15 +748,14 @@ module rxtl_order_engine
   // stamp; an entry not yet loaded counts as a requester ID match.
   function automatic logic [BYPASS_WINDOW-1:0] older_entries(input logic [WINDOW_BITS-1:0] oldest,
                                                              input logic [WINDOW_BITS-1:0] stamp);
-    logic [BYPASS_WINDOW-1:0] older;
-    for (int i = 0; i < BYPASS_WINDOW; i++) begin
-      if (stamp > oldest) begin
-        older[i] = (WINDOW_BITS'(i) >= oldest) && (WINDOW_BITS'(i) < stamp);
-      end else begin
-        older[i] = (WINDOW_BITS'(i) >= oldest) || (WINDOW_BITS'(i) < stamp);
-      end
+    logic [BYPASS_WINDOW-1:0] from_oldest;
+    logic [BYPASS_WINDOW-1:0] below_stamp;
+    from_oldest = {BYPASS_WINDOW{1'b1}} << oldest;
+    below_stamp = ~({BYPASS_WINDOW{1'b1}} << stamp);
+    if (stamp > oldest) begin
+      return from_oldest & below_stamp;
     end
-    return older;
+    return from_oldest | below_stamp;
   endfunction
 
   // A stamp ahead of the arrival count names posted TLPs whose arrive event
@@ -744,23 +769,23 @@ module rxtl_order_engine
   assign completion_older = older_entries(posted_drained[WINDOW_BITS-1:0],
                                           head_record.posted_stamp[WINDOW_BITS-1:0]);
 
-  assign nonposted_distance = nonposted_queue[0].stamp - posted_drained;
+  assign nonposted_distance = nonposted_head.stamp - posted_drained;
   assign nonposted_all_drained = (nonposted_distance == '0) || (nonposted_distance > posted_held);
   assign nonposted_in_window = nonposted_distance <= 8'(BYPASS_WINDOW);
   assign nonposted_older = older_entries(posted_drained[WINDOW_BITS-1:0],
-                                         nonposted_queue[0].stamp[WINDOW_BITS-1:0]);
+                                         nonposted_head.stamp[WINDOW_BITS-1:0]);
 
   for (genvar i = 0; i < BYPASS_WINDOW; i++) begin : g_window_compare
     assign completion_blocked[i] = completion_older[i]
                                    && (!window_loaded[i] || (window_id[i] == head_record.completer_id));
     assign nonposted_blocked[i] = nonposted_older[i]
-                                  && (!window_loaded[i] || (window_id[i] == nonposted_queue[0].header[63:48]));
+                                  && (!window_loaded[i] || (window_id[i] == nonposted_head.header[63:48]));
   end
 
   assign completion_order_ok = completion_all_drained || head_record.ro
                                || (head_record.ido && completion_in_window && !(|completion_blocked));
   assign nonposted_order_ok = nonposted_all_drained
-                              || (nonposted_queue[0].header[18] && nonposted_in_window
+                              || (nonposted_head.header[18] && nonposted_in_window
                                   && !(|nonposted_blocked));
 
   // HEAD RELEASE
@@ -801,10 +826,10 @@ module rxtl_order_engine
 
   // Three headers per class cover the two-cycle read, so one-beat TLPs follow back to back.
   assign posted_fetch = (posted_fetched != posted_arrivals)
-                        && ((3'($countones(posted_queue_valid)) + 3'($countones(posted_fetch_pipe))
+                        && ((3'(posted_queue_count) + 3'($countones(posted_fetch_pipe))
                              - 3'(pick_posted)) < 3'(QUEUE_ENTRIES));
   assign nonposted_fetch = (nonposted_fetched != nonposted_arrivals)
-                           && ((3'($countones(nonposted_queue_valid)) + 3'($countones(nonposted_fetch_pipe))
+                           && ((3'(nonposted_queue_count) + 3'($countones(nonposted_fetch_pipe))
                                 - 3'(pick_nonposted_queue)) < 3'(QUEUE_ENTRIES));
 
   assign hq_rd_posted_valid = posted_fetch || refill_issue;
@@ -842,42 +867,43 @@ module rxtl_order_engine
   // HEADER QUEUES
   always_ff @(posedge clk) begin
     if (reset) begin
-      posted_queue_valid <= '0;
-      nonposted_queue_valid <= '0;
+      posted_queue_read <= '0;
+      posted_queue_write <= '0;
+      posted_queue_count <= '0;
+      nonposted_queue_read <= '0;
+      nonposted_queue_write <= '0;
+      nonposted_queue_count <= '0;
     end else begin
       if (pick_posted) begin
-        posted_queue_valid <= {1'b0, posted_queue_valid[QUEUE_ENTRIES-1:1]};
+        posted_queue_read <= (posted_queue_read == 2'(QUEUE_ENTRIES - 1)) ? '0 : posted_queue_read + 2'd1;
       end
       if (posted_landing) begin
-        posted_queue_valid[2'($countones(posted_queue_valid)) - 2'(pick_posted)] <= 1'b1;
+        posted_queue_write <= (posted_queue_write == 2'(QUEUE_ENTRIES - 1)) ? '0 : posted_queue_write + 2'd1;
       end
+      posted_queue_count <= posted_queue_count + 2'(posted_landing) - 2'(pick_posted);
       if (pick_nonposted_queue) begin
-        nonposted_queue_valid <= {1'b0, nonposted_queue_valid[QUEUE_ENTRIES-1:1]};
+        nonposted_queue_read <= (nonposted_queue_read == 2'(QUEUE_ENTRIES - 1)) ? '0
+                                                                               : nonposted_queue_read + 2'd1;
       end
       if (nonposted_landing) begin
-        nonposted_queue_valid[2'($countones(nonposted_queue_valid)) - 2'(pick_nonposted_queue)] <= 1'b1;
+        nonposted_queue_write <= (nonposted_queue_write == 2'(QUEUE_ENTRIES - 1)) ? '0
+                                                                                 : nonposted_queue_write + 2'd1;
       end
+      nonposted_queue_count <= nonposted_queue_count + 2'(nonposted_landing) - 2'(pick_nonposted_queue);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick_posted) begin
-      for (int i = 0; i < QUEUE_ENTRIES - 1; i++) begin
-        posted_queue[i] <= posted_queue[i + 1];
-      end
-    end
     if (posted_landing) begin
-      posted_queue[2'($countones(posted_queue_valid)) - 2'(pick_posted)] <= posted_landing_entry;
-    end
-    if (pick_nonposted_queue) begin
-      for (int i = 0; i < QUEUE_ENTRIES - 1; i++) begin
-        nonposted_queue[i] <= nonposted_queue[i + 1];
-      end
+      posted_queue[posted_queue_write] <= posted_landing_entry;
     end
     if (nonposted_landing) begin
-      nonposted_queue[2'($countones(nonposted_queue_valid)) - 2'(pick_nonposted_queue)] <= nonposted_landing_entry;
+      nonposted_queue[nonposted_queue_write] <= nonposted_landing_entry;
     end
   end
+
+  assign posted_head = posted_queue[posted_queue_read];
+  assign nonposted_head = nonposted_queue[nonposted_queue_read];
 
   // REQUEST ARBITER
   assign beat_space = (beat_count != 2'(BEAT_ENTRIES)) || beat_pop;
@@ -889,8 +915,8 @@ module rxtl_order_engine
   assign issue_last = issue_taken && (!request_entry.has_data || (request_beats_left == 4'd1));
 
   assign pick_enable = !request_active || issue_last;
-  assign posted_can_go = posted_queue_valid[0];
-  assign nonposted_can_go = nonposted_queue_valid[0] && nonposted_order_ok;
+  assign posted_can_go = posted_queue_count != '0;
+  assign nonposted_can_go = (nonposted_queue_count != '0) && nonposted_order_ok;
   assign pick = pick_enable && (posted_can_go || nonposted_can_go);
   assign pick_nonposted = nonposted_can_go && (!posted_can_go || prefer_nonposted);
   assign pick_posted = pick && !pick_nonposted;
@@ -919,7 +945,7 @@ module rxtl_order_engine
         request_active <= 1'b1;
         request_nonposted <= pick_nonposted;
         request_first <= 1'b1;
-        request_beats_left <= pick_nonposted ? nonposted_queue[0].beats : posted_queue[0].beats;
+        request_beats_left <= pick_nonposted ? nonposted_head.beats : posted_head.beats;
         prefer_nonposted <= !pick_nonposted;
       end else if (issue_last) begin
         request_active <= 1'b0;
@@ -932,7 +958,7 @@ module rxtl_order_engine
 
   always_ff @(posedge clk) begin
     if (pick) begin
-      request_entry <= pick_nonposted ? nonposted_queue[0] : posted_queue[0];
+      request_entry <= pick_nonposted ? nonposted_head : posted_head;
     end
   end
 
@@ -1181,14 +1207,20 @@ module rxtl_order_engine
   assign pack_lower = ring_data[pack_lower_entry];
   assign pack_upper = ring_data[pack_upper_entry];
 
+  // Funnel shift in three stages of 4, 2 and 1 DW
   always_comb begin
-    for (int dword = 0; dword < 8; dword++) begin
-      if ((dword + int'(job[0].shift)) < 8) begin
-        pack_data[32*dword +: 32] = pack_lower[32*(dword + int'(job[0].shift)) +: 32];
-      end else begin
-        pack_data[32*dword +: 32] = pack_upper[32*(dword + int'(job[0].shift) - 8) +: 32];
-      end
+    logic [511:0] funnel;
+    funnel = {pack_upper, pack_lower};
+    if (job[0].shift[2]) begin
+      funnel = funnel >> 128;
     end
+    if (job[0].shift[1]) begin
+      funnel = funnel >> 64;
+    end
+    if (job[0].shift[0]) begin
+      funnel = funnel >> 32;
+    end
+    pack_data = funnel[255:0];
     if (pack_beat == '0) begin
       pack_data[95:0] = job[0].header;
     end
