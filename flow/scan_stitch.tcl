@@ -62,45 +62,37 @@ dict for {domain members} $flops {
 }
 
 # CUT INTO CHAINS
-# The sequence runs lclk, part of pclk, fclk, rest of pclk. One chain is cut around the pclk
-# part, so that it takes the tail of lclk, that pclk part and the head of fclk.
+# The first chain takes the head of lclk, part of pclk and the head of fclk, so that one
+# chain crosses all three domains. The rest of the sequence runs fclk, lclk, pclk, and the
+# whole sequence is cut into chains that differ by one flop at most.
 set lclk_flops [dict get $flops lclk]
 set fclk_flops [dict get $flops fclk]
 set pclk_flops [dict get $flops pclk]
 set total [expr {[llength $lclk_flops] + [llength $fclk_flops] + [llength $pclk_flops]}]
-set mean [expr {double($total) / $chain_count}]
-set mixed_length [expr {int(round($mean))}]
-if {$mixed_length < 3} {
+set first_length [expr {$total / $chain_count}]
+if {$first_length < 3} {
     error "scan_stitch: $total scan flops are too few for $chain_count chains across three domains"
 }
-set pclk_part [expr {min([llength $pclk_flops], $mixed_length - 2)}]
-set lclk_tail [expr {min([llength $lclk_flops], max(1, ($mixed_length - $pclk_part) / 2))}]
-set fclk_head [expr {$mixed_length - $pclk_part - $lclk_tail}]
-if {$fclk_head < 1 || $fclk_head > [llength $fclk_flops]} {
+set pclk_part [expr {min([llength $pclk_flops], $first_length - 2)}]
+set lclk_part [expr {min([llength $lclk_flops], max(1, ($first_length - $pclk_part) / 2))}]
+set fclk_part [expr {$first_length - $pclk_part - $lclk_part}]
+if {$fclk_part < 1 || $fclk_part > [llength $fclk_flops]} {
     error "scan_stitch: fclk has too few flops for a chain across three domains"
 }
-set sequence [concat $lclk_flops [lrange $pclk_flops 0 [expr {$pclk_part - 1}]] \
-    $fclk_flops [lrange $pclk_flops $pclk_part end]]
-set before [expr {[llength $lclk_flops] - $lclk_tail}]
-set after [expr {$total - $before - $mixed_length}]
-set chains_before [expr {$before ? max(1, min($chain_count - 2, int(round($before / $mean)))) : 0}]
-set chains_after [expr {$chain_count - 1 - $chains_before}]
+set sequence [concat \
+    [lrange $lclk_flops 0 [expr {$lclk_part - 1}]] \
+    [lrange $pclk_flops 0 [expr {$pclk_part - 1}]] \
+    [lrange $fclk_flops 0 [expr {$fclk_part - 1}]] \
+    [lrange $fclk_flops $fclk_part end] \
+    [lrange $lclk_flops $lclk_part end] \
+    [lrange $pclk_flops $pclk_part end]]
 
-proc split_evenly {members count} {
-    set pieces {}
-    set start 0
-    for {set piece 0} {$piece < $count} {incr piece} {
-        set end [expr {(($piece + 1) * [llength $members]) / $count}]
-        lappend pieces [lrange $members $start [expr {$end - 1}]]
-        set start $end
-    }
-    return $pieces
+set chains {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set start [expr {($index * $total) / $chain_count}]
+    set end [expr {(($index + 1) * $total) / $chain_count - 1}]
+    lappend chains [lrange $sequence $start $end]
 }
-
-set chains [concat \
-    [split_evenly [lrange $sequence 0 [expr {$before - 1}]] $chains_before] \
-    [list [lrange $sequence $before [expr {$before + $mixed_length - 1}]]] \
-    [split_evenly [lrange $sequence [expr {$before + $mixed_length}] end] $chains_after]]
 
 set lengths {}
 foreach chain $chains {
