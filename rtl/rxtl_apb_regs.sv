@@ -113,6 +113,9 @@ module rxtl_apb_regs
   assign address_valid = (apb_paddr[11:5] == '0) && (apb_paddr[1:0] == 2'b00)
                          && (apb_paddr[4:2] <= REGISTER_TIMEOUT_COUNT);
 
+  // An access answered early because of lrst leaves its request up until the
+  // lclk side acknowledges it, so the request payload never changes while the
+  // lclk side may still sample it.
   always_ff @(posedge pclk) begin
     if (bus_reset) begin
       apb_state <= APB_IDLE;
@@ -123,28 +126,31 @@ module rxtl_apb_regs
       response_error_reg <= 1'b0;
       apb_prdata <= '0;
     end else begin
+      if (request && acknowledge_seen) begin
+        request <= 1'b0;
+      end
       case (apb_state)
         APB_IDLE: begin
-          // A new request waits until the last acknowledge has dropped.
-          if (access && !acknowledge_seen) begin
-            if (!address_valid || lclk_reset_seen) begin
-              response_error_reg <= 1'b1;
-              apb_prdata <= '0;
-              apb_state <= APB_RESPOND;
-            end else begin
-              request <= 1'b1;
-              request_register <= apb_paddr[4:2];
-              request_write <= apb_pwrite;
-              request_data <= apb_pwdata[23:0];
-              apb_state <= APB_WAIT;
-            end
+          if (access && (!address_valid || lclk_reset_seen)) begin
+            response_error_reg <= 1'b1;
+            apb_prdata <= '0;
+            apb_state <= APB_RESPOND;
+          end else if (access && !request && !acknowledge_seen) begin
+            request <= 1'b1;
+            request_register <= apb_paddr[4:2];
+            request_write <= apb_pwrite;
+            request_data <= apb_pwdata[23:0];
+            apb_state <= APB_WAIT;
           end
         end
         APB_WAIT: begin
           if (acknowledge_seen) begin
-            request <= 1'b0;
             response_error_reg <= response_error;
             apb_prdata <= response_data;
+            apb_state <= APB_RESPOND;
+          end else if (lclk_reset_seen) begin
+            response_error_reg <= 1'b1;
+            apb_prdata <= '0;
             apb_state <= APB_RESPOND;
           end
         end
