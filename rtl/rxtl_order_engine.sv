@@ -218,14 +218,19 @@ module rxtl_order_engine
   logic [7:0]   completion_distance;
   logic         completion_all_drained;
   logic         completion_in_window;
-  logic [BYPASS_WINDOW-1:0] completion_older;
-  logic [BYPASS_WINDOW-1:0] completion_blocked;
   logic         completion_order_ok;
   logic [7:0]   nonposted_distance;
   logic         nonposted_all_drained;
   logic         nonposted_in_window;
-  logic [BYPASS_WINDOW-1:0] nonposted_older;
-  logic [BYPASS_WINDOW-1:0] nonposted_blocked;
+  logic         completion_wants_compare;
+  logic         nonposted_wants_compare;
+  logic         compare_completion;
+  logic         completion_compared_last;
+  logic [15:0]  compare_id;
+  logic [WINDOW_BITS-1:0] compare_stamp;
+  logic [BYPASS_WINDOW-1:0] compare_older;
+  logic [BYPASS_WINDOW-1:0] compare_blocked;
+  logic         compare_clear;
   logic         nonposted_order_ok;
 
   request_entry_t posted_queue [QUEUE_ENTRIES];
@@ -743,9 +748,9 @@ module rxtl_order_engine
   end
 
   // BYPASS DECISIONS
-  // Each head is compared against every window entry in one cycle. An entry
-  // counts when its posted index lies between the drain point and the head's
-  // stamp; an entry not yet loaded counts as a requester ID match.
+  // A head that may pass only on IDO is compared against every window entry in
+  // one cycle. An entry counts when its posted index lies between the drain
+  // point and the head's stamp; an entry not yet loaded counts as a match.
   function automatic logic [BYPASS_WINDOW-1:0] older_entries(input logic [WINDOW_BITS-1:0] oldest,
                                                              input logic [WINDOW_BITS-1:0] stamp);
     logic [BYPASS_WINDOW-1:0] from_oldest;
@@ -766,27 +771,43 @@ module rxtl_order_engine
   assign completion_all_drained = !completion_ahead
                                   && ((completion_distance == '0) || (completion_distance > posted_held));
   assign completion_in_window = !completion_ahead && (completion_distance <= 8'(BYPASS_WINDOW));
-  assign completion_older = older_entries(posted_drained[WINDOW_BITS-1:0],
-                                          head_record.posted_stamp[WINDOW_BITS-1:0]);
 
   assign nonposted_distance = nonposted_head.stamp - posted_drained;
   assign nonposted_all_drained = (nonposted_distance == '0) || (nonposted_distance > posted_held);
   assign nonposted_in_window = nonposted_distance <= 8'(BYPASS_WINDOW);
-  assign nonposted_older = older_entries(posted_drained[WINDOW_BITS-1:0],
-                                         nonposted_head.stamp[WINDOW_BITS-1:0]);
+
+  // One comparator array serves both heads. A completion that has just become
+  // ready gets it first, so the completion latency is not stretched; a
+  // completion that stays blocked shares it with the non-posted head.
+  assign completion_wants_compare = head_data_ok && head_record.ido && !head_record.ro;
+  assign nonposted_wants_compare = (nonposted_queue_count != '0) && nonposted_head.header[18];
+  assign compare_completion = completion_wants_compare
+                              && (!nonposted_wants_compare || !completion_compared_last);
+  assign compare_id = compare_completion ? head_record.completer_id : nonposted_head.header[63:48];
+  assign compare_stamp = compare_completion ? head_record.posted_stamp[WINDOW_BITS-1:0]
+                                            : nonposted_head.stamp[WINDOW_BITS-1:0];
+  assign compare_older = older_entries(posted_drained[WINDOW_BITS-1:0], compare_stamp);
 
   for (genvar i = 0; i < BYPASS_WINDOW; i++) begin : g_window_compare
-    assign completion_blocked[i] = completion_older[i]
-                                   && (!window_loaded[i] || (window_id[i] == head_record.completer_id));
-    assign nonposted_blocked[i] = nonposted_older[i]
-                                  && (!window_loaded[i] || (window_id[i] == nonposted_head.header[63:48]));
+    assign compare_blocked[i] = compare_older[i] && (!window_loaded[i] || (window_id[i] == compare_id));
+  end
+
+  assign compare_clear = !(|compare_blocked);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      completion_compared_last <= 1'b0;
+    end else begin
+      completion_compared_last <= compare_completion && !release_completion;
+    end
   end
 
   assign completion_order_ok = completion_all_drained || head_record.ro
-                               || (head_record.ido && completion_in_window && !(|completion_blocked));
+                               || (head_record.ido && completion_in_window && compare_completion
+                                   && compare_clear);
   assign nonposted_order_ok = nonposted_all_drained
-                              || (nonposted_head.header[18] && nonposted_in_window
-                                  && !(|nonposted_blocked));
+                              || (nonposted_head.header[18] && nonposted_in_window && !compare_completion
+                                  && compare_clear);
 
   // HEAD RELEASE
   assign head_data_ok = head_record_valid && (head_early || head_done || head_expired);
