@@ -41,8 +41,8 @@ reason = "Each raw reset feeds only the two asynchronous stages of its reset syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_egress_fifo.token_published_gray", "u_egress_fifo.token_read_gray", "u_egress_fifo.read_gray*"]
-reason = "Gray pointers of the egress FIFO: the published token pointer to fclk, the token and region read pointers back to lclk."
+from = ["u_egress_fifo.token_published_gray", "u_egress_fifo.token_published", "u_egress_fifo.token_read_gray", "u_egress_fifo.token_read", "u_egress_fifo.read_gray*", "u_egress_fifo.read_pointer*"]
+reason = "Gray pointers of the egress FIFO: the published token pointer to fclk, the token and region read pointers back to lclk. Synthesis merges the top Gray bit with the top bit of the binary count, so the binary registers are named too."
 
 [[crossing]]
 scheme = "synchroniser"
