@@ -79,7 +79,7 @@ module rxtl_order_engine
 
   localparam int WINDOW_BITS = $clog2(BYPASS_WINDOW);
   localparam int CACHE_ENTRIES = 16;
-  localparam int QUEUE_ENTRIES = 3;
+  localparam int QUEUE_ENTRIES = 4;
   localparam int BEAT_ENTRIES = 3;
 
   // Queued request header with the counts derived from it
@@ -209,7 +209,7 @@ module rxtl_order_engine
   logic         window_load;
   logic [7:0]   load_offset;
   logic [7:0]   refill_pointer;
-  logic [7:0]   refill_candidate;
+  logic         refill_advance;
   logic [7:0]   refill_offset;
   logic         refill_eligible;
   logic         refill_issue;
@@ -236,12 +236,12 @@ module rxtl_order_engine
   request_entry_t posted_queue [QUEUE_ENTRIES];
   logic [1:0]   posted_queue_read;
   logic [1:0]   posted_queue_write;
-  logic [1:0]   posted_queue_count;
+  logic [2:0]   posted_queue_count;
   request_entry_t posted_head;
   request_entry_t nonposted_queue [QUEUE_ENTRIES];
   logic [1:0]   nonposted_queue_read;
   logic [1:0]   nonposted_queue_write;
-  logic [1:0]   nonposted_queue_count;
+  logic [2:0]   nonposted_queue_count;
   request_entry_t nonposted_head;
   logic         posted_fetch;
   logic         nonposted_fetch;
@@ -731,19 +731,18 @@ module rxtl_order_engine
   // WINDOW REFILL
   // Refills start at the drain's fetch point: earlier headers are loaded by
   // the drain's own read, before their credits can let the entry be overwritten.
-  assign refill_candidate = (refill_pointer - posted_fetched) > 8'd128 ? posted_fetched : refill_pointer;
-  assign refill_offset = refill_candidate - posted_drained;
+  // The refill pointer is pushed along by the fetch, so it never falls behind.
+  assign refill_offset = refill_pointer - posted_drained;
   assign refill_eligible = (refill_offset < 8'(BYPASS_WINDOW)) && (refill_offset < posted_held);
-  assign refill_issue = refill_eligible && !window_loaded[refill_candidate[WINDOW_BITS-1:0]]
-                        && !posted_fetch;
+  assign refill_issue = refill_eligible && !window_loaded[refill_pointer[WINDOW_BITS-1:0]] && !posted_fetch;
+  assign refill_advance = (refill_eligible && (window_loaded[refill_pointer[WINDOW_BITS-1:0]] || refill_issue))
+                          || (posted_fetch && (refill_pointer == posted_fetched));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       refill_pointer <= '0;
-    end else if (refill_eligible && (window_loaded[refill_candidate[WINDOW_BITS-1:0]] || refill_issue)) begin
-      refill_pointer <= refill_candidate + 8'd1;
-    end else begin
-      refill_pointer <= refill_candidate;
+    end else if (refill_advance) begin
+      refill_pointer <= refill_pointer + 8'd1;
     end
   end
 
@@ -779,8 +778,8 @@ module rxtl_order_engine
   // One comparator array serves both heads. A completion that has just become
   // ready gets it first, so the completion latency is not stretched; a
   // completion that stays blocked shares it with the non-posted head.
-  assign completion_wants_compare = head_data_ok && head_record.ido && !head_record.ro;
-  assign nonposted_wants_compare = (nonposted_queue_count != '0) && nonposted_head.header[18];
+  assign completion_wants_compare = head_record_valid && head_record.ido && !head_record.ro;
+  assign nonposted_wants_compare = nonposted_queue_count != '0;
   assign compare_completion = completion_wants_compare
                               && (!nonposted_wants_compare || !completion_compared_last);
   assign compare_id = compare_completion ? head_record.completer_id : nonposted_head.header[63:48];
@@ -845,16 +844,15 @@ module rxtl_order_engine
     nonposted_landing_stamp = level[0];
   end
 
-  // Three headers per class cover the two-cycle read, so one-beat TLPs follow back to back.
+  // Four headers per class cover the two-cycle read and the pick, so one-beat
+  // TLPs follow back to back while the read requests depend on registers only.
   assign posted_fetch = (posted_fetched != posted_arrivals)
-                        && ((3'(posted_queue_count) + 3'($countones(posted_fetch_pipe))
-                             - 3'(pick_posted)) < 3'(QUEUE_ENTRIES));
+                        && ((posted_queue_count + 3'($countones(posted_fetch_pipe))) < 3'(QUEUE_ENTRIES));
   assign nonposted_fetch = (nonposted_fetched != nonposted_arrivals)
-                           && ((3'(nonposted_queue_count) + 3'($countones(nonposted_fetch_pipe))
-                                - 3'(pick_nonposted_queue)) < 3'(QUEUE_ENTRIES));
+                           && ((nonposted_queue_count + 3'($countones(nonposted_fetch_pipe))) < 3'(QUEUE_ENTRIES));
 
   assign hq_rd_posted_valid = posted_fetch || refill_issue;
-  assign hq_rd_posted_index = posted_fetch ? posted_fetched[6:0] : refill_candidate[6:0];
+  assign hq_rd_posted_index = posted_fetch ? posted_fetched[6:0] : refill_pointer[6:0];
   assign hq_rd_nonposted_valid = nonposted_fetch;
   assign hq_rd_nonposted_index = nonposted_fetched[6:0];
 
@@ -879,7 +877,7 @@ module rxtl_order_engine
   end
 
   always_ff @(posedge clk) begin
-    posted_index_pipe[0] <= posted_fetch ? posted_fetched : refill_candidate;
+    posted_index_pipe[0] <= posted_fetch ? posted_fetched : refill_pointer;
     posted_index_pipe[1] <= posted_index_pipe[0];
     nonposted_index_pipe[0] <= nonposted_fetched[6:0];
     nonposted_index_pipe[1] <= nonposted_index_pipe[0];
@@ -896,21 +894,27 @@ module rxtl_order_engine
       nonposted_queue_count <= '0;
     end else begin
       if (pick_posted) begin
-        posted_queue_read <= (posted_queue_read == 2'(QUEUE_ENTRIES - 1)) ? '0 : posted_queue_read + 2'd1;
+        posted_queue_read <= posted_queue_read + 2'd1;
       end
       if (posted_landing) begin
-        posted_queue_write <= (posted_queue_write == 2'(QUEUE_ENTRIES - 1)) ? '0 : posted_queue_write + 2'd1;
+        posted_queue_write <= posted_queue_write + 2'd1;
       end
-      posted_queue_count <= posted_queue_count + 2'(posted_landing) - 2'(pick_posted);
+      if (posted_landing && !pick_posted) begin
+        posted_queue_count <= posted_queue_count + 3'd1;
+      end else if (!posted_landing && pick_posted) begin
+        posted_queue_count <= posted_queue_count - 3'd1;
+      end
       if (pick_nonposted_queue) begin
-        nonposted_queue_read <= (nonposted_queue_read == 2'(QUEUE_ENTRIES - 1)) ? '0
-                                                                               : nonposted_queue_read + 2'd1;
+        nonposted_queue_read <= nonposted_queue_read + 2'd1;
       end
       if (nonposted_landing) begin
-        nonposted_queue_write <= (nonposted_queue_write == 2'(QUEUE_ENTRIES - 1)) ? '0
-                                                                                 : nonposted_queue_write + 2'd1;
+        nonposted_queue_write <= nonposted_queue_write + 2'd1;
       end
-      nonposted_queue_count <= nonposted_queue_count + 2'(nonposted_landing) - 2'(pick_nonposted_queue);
+      if (nonposted_landing && !pick_nonposted_queue) begin
+        nonposted_queue_count <= nonposted_queue_count + 3'd1;
+      end else if (!nonposted_landing && pick_nonposted_queue) begin
+        nonposted_queue_count <= nonposted_queue_count - 3'd1;
+      end
     end
   end
 
