@@ -117,6 +117,7 @@ module pcie_rxtl_tb;
 
   // ERRORS
   int errors;
+  bit trace;
 
   function automatic void mismatch(string text);
     errors++;
@@ -208,6 +209,7 @@ module pcie_rxtl_tb;
   int prst_low_edges;
   bit lrst_forgotten;
   realtime frst_release_time = -1.0;
+  realtime frst_loss_until = -1.0;
 
   // TRAFFIC MIX
   bit feed_on;
@@ -547,6 +549,8 @@ module pcie_rxtl_tb;
 
   function automatic void beat_taken();
     if (rx_beat == 0) begin
+      if (trace)
+        $display("%0.3f ns  rx_ %08x %08x %08x", $realtime, rx_cur.dw[0], rx_cur.dw[1], rx_cur.dw[2]);
       rx_cur.seq = rx_seq;
       rx_seq += 1;
       case (rx_cur.kind)
@@ -741,6 +745,8 @@ module pcie_rxtl_tb;
           mismatch($sformatf("fc_pd %0d for a posted TLP of %0d data credits", fc_pd, t.data_credits()));
         t.released = 1'b1;
         t.release_time = $realtime;
+        if ($realtime <= frst_loss_until)
+          t.lossable = 1'b1;
       end
       ph_available++;
       pd_available += int'(fc_pd);
@@ -756,6 +762,8 @@ module pcie_rxtl_tb;
           mismatch($sformatf("fc_npd %0d for a non-posted TLP of %0d data credits", fc_npd, t.data_credits()));
         t.released = 1'b1;
         t.release_time = $realtime;
+        if ($realtime <= frst_loss_until)
+          t.lossable = 1'b1;
       end
       nph_available++;
       npd_available += int'(fc_npd);
@@ -795,6 +803,8 @@ module pcie_rxtl_tb;
     end
     rd.released = 1'b1;
     rd.release_time = $realtime;
+    if ($realtime <= frst_loss_until && !rd.emitted)
+      rd.lossable = 1'b1;
     tag_owner[rq_done_tag] = null;
     free_tags.push_back(int'(rq_done_tag));
   endfunction
@@ -844,9 +854,13 @@ module pcie_rxtl_tb;
   endfunction
 
   // FCLK RESET
+  // Releases up to 20 ns after frst_n ends may still belong to TLPs written into the discarded FIFO
   always @(posedge frst_n) begin
-    if (power_on_done)
+    if (power_on_done) begin
       frst_release_time = $realtime;
+      frst_loss_until = $realtime + 20.0;
+      mark_frst_losses($realtime);
+    end
   end
 
   // TLPs written toward the fabric before frst_n ended may have been discarded
@@ -893,6 +907,8 @@ module pcie_rxtl_tb;
 
   function automatic void start_tlp(logic [31:0] words[8]);
     logic [31:0] dw0 = words[0];
+    if (trace)
+      $display("%0.3f ns  eg_ %08x %08x %08x %08x", $realtime, words[0], words[1], words[2], words[3]);
     eg_kind = tlp_class(dw0);
     eg_tlp = null;
     eg_read = null;
@@ -1813,9 +1829,7 @@ module pcie_rxtl_tb;
       wait_ns(FCLK_PERIOD * real'(rnd_range(30, 60)));
       frst_n = 1'b1;
       eg_mode = EG_HIGH;
-      wait_ns(20.0);
-      mark_frst_losses(frst_release_time + 20.0);
-      wait_ns(200.0);
+      wait_ns(220.0);
       eg_mode = EG_BURSTS;
     end
     wait_ns(1000.0);
@@ -1983,6 +1997,7 @@ module pcie_rxtl_tb;
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     for (int tag = 0; tag < 256; tag++)
