@@ -27,7 +27,6 @@ module rxtl_egress_fifo
   localparam int OUTPUT_ENTRIES = 3;
 
   // SHARED STORAGE
-
   // Written on lclk, read on fclk only for rows and tokens already published.
   logic        row_sop [64];
   logic        row_eop [64];
@@ -39,21 +38,51 @@ module rxtl_egress_fifo
   logic [5:0]  macro_read_row;
   logic [255:0] macro_read_data;
 
-  for (genvar part = 0; part < 4; part++) begin : g_part
-    rxtl_rf_64x64 u_rf (
-      .write_clk     (lclk),
-      .write_enable  (macro_write),
-      .write_address (macro_write_row),
-      .write_data    (ef_wr_data[64*part+63:64*part]),
-      .read_clk      (fclk),
-      .read_enable   (macro_read),
-      .read_address  (macro_read_row),
-      .read_data     (macro_read_data[64*part+63:64*part])
-    );
-  end
+  rxtl_rf_64x64 u_rf0 (
+    .write_clk     (lclk),
+    .write_enable  (macro_write),
+    .write_address (macro_write_row),
+    .write_data    (ef_wr_data[63:0]),
+    .read_clk      (fclk),
+    .read_enable   (macro_read),
+    .read_address  (macro_read_row),
+    .read_data     (macro_read_data[63:0])
+  );
+
+  rxtl_rf_64x64 u_rf1 (
+    .write_clk     (lclk),
+    .write_enable  (macro_write),
+    .write_address (macro_write_row),
+    .write_data    (ef_wr_data[127:64]),
+    .read_clk      (fclk),
+    .read_enable   (macro_read),
+    .read_address  (macro_read_row),
+    .read_data     (macro_read_data[127:64])
+  );
+
+  rxtl_rf_64x64 u_rf2 (
+    .write_clk     (lclk),
+    .write_enable  (macro_write),
+    .write_address (macro_write_row),
+    .write_data    (ef_wr_data[191:128]),
+    .read_clk      (fclk),
+    .read_enable   (macro_read),
+    .read_address  (macro_read_row),
+    .read_data     (macro_read_data[191:128])
+  );
+
+  rxtl_rf_64x64 u_rf3 (
+    .write_clk     (lclk),
+    .write_enable  (macro_write),
+    .write_address (macro_write_row),
+    .write_data    (ef_wr_data[255:192]),
+    .read_clk      (fclk),
+    .read_enable   (macro_read),
+    .read_address  (macro_read_row),
+    .read_data     (macro_read_data[255:192])
+  );
 
   // LCLK WRITE SIDE
-
   logic        write_reset;
   logic        flush_seen;            // fclk side asks for a clear
   logic        flush_ack;
@@ -293,8 +322,6 @@ module rxtl_egress_fifo
   end
 
   // FCLK READ SIDE
-
-
   always_ff @(posedge fclk) begin
     read_reset <= fclk_rst;
   end
