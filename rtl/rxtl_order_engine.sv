@@ -357,7 +357,7 @@ module rxtl_order_engine
   assign free_slot = free_pointer[7:0];
   assign head_exists = head_pointer != alloc_pointer;
   assign outstanding = alloc_pointer - free_pointer;
-  assign slot_available = outstanding != 9'd256;
+  assign slot_available = !reset && (outstanding != 9'd256);
   assign next_slot = alloc_pointer[7:0];
 
   always_ff @(posedge clk) begin
