@@ -105,6 +105,11 @@ module rxtl_order_engine
     logic [2:0]  read_count;
   } drain_job_t;
 
+  // The window is indexed by low posted-index bits.
+  if ((BYPASS_WINDOW != (1 << WINDOW_BITS)) || (BYPASS_WINDOW < 32) || (BYPASS_WINDOW > 128)) begin : g_window_check
+    $error("BYPASS_WINDOW must be 32, 64 or 128");
+  end
+
   // LOCAL RESET
   logic reset;
 
@@ -325,8 +330,8 @@ module rxtl_order_engine
   logic         egress_enable;
 
   // TIMEOUT TICK
-  // The tick period is cfg_timeout x 256 cycles exactly: an 8-bit prescaler
-  // counts quarters of the 1,024-cycle unit, so no rounding is involved.
+  // The tick period is exactly cfg_timeout x 256 cycles. An 8-bit prescaler
+  // counts quarters of the 1,024-cycle unit, and no rounding is involved.
   always_ff @(posedge clk) begin
     if (reset) begin
       prescale <= '0;
@@ -515,8 +520,8 @@ module rxtl_order_engine
     end
   end
 
-  // A record for the slot that becomes head at this edge is cached as well;
-  // the copy is never used and is dropped when the slot is allocated again.
+  // A record for the slot that becomes head at this edge is cached as well.
+  // That copy is never used and is dropped when the slot is allocated again.
   assign cache_fill = finish_valid && !finish_to_current;
   assign cache_take = cache_hit && head_exists && !head_record_valid && !head_expired
                       && !finish_to_current;
@@ -1218,8 +1223,8 @@ module rxtl_order_engine
   end
 
   // PACKING
-  // Beat j takes the DWs of lines j-1+k and j+k, funnel-shifted so that the
-  // payload starts right after the 3-DW header.
+  // Each beat joins two neighbouring lines, shifted so that the payload
+  // starts right after the 3-DW header.
   assign pack_offset = {1'b0, pack_beat} + 4'd1 - {3'd0, job[0].low_gap};
   assign pack_lower_needed = (pack_offset != '0) && (pack_offset <= {1'b0, job[0].lines});
   assign pack_upper_needed = pack_offset < {1'b0, job[0].lines};
