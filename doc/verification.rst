@@ -128,8 +128,39 @@ Runs
    * - ``apb``
      - Reset values, every register, write-to-clear counters, ``pslverr`` on
        unmapped and unaligned addresses.
-     - R12
+     -
    * - ``backpressure``
      - Random traffic of every class while ``eg_ready`` is random, in bursts, low
        for 1 us and mostly high.
      - R7, R8
+
+Findings R9, R10, R13 and R15 and case 6 concern the floorplan, the clock tree,
+gate-level reset, scan and the clock-domain crossings. The bench does not cover
+them, and they are left to the floorplan check, the insertion and skew script,
+the four-state and scan simulations and the crossing check.
+
+Readings of the specification
+-----------------------------
+
+The bench takes these readings where the Interface of pcie_rxtl leaves room,
+and accepts every behaviour that the text allows.
+
+- A completion, request or release may still pass the port for up to three
+  edges after its domain's reset is asserted, while the reset reaches the
+  logic. The specification gives no figure for this, nor for the time
+  ``rx_ready`` may stay low after ``lrst_n`` is released.
+- An APB access that starts in the first pclk cycle after ``lrst_n`` is
+  released must end with ``pslverr``, because the pclk side cannot have seen
+  the reset end by then.
+- For a read ended by an error or a malformed completion, EP, RO and IDO may
+  include the ending completion or leave it out. A timed-out read with no
+  completion may carry any RO and IDO.
+- A timed-out read counts as finished, for the ordering rules, no earlier than
+  its announce. Bits T9 and T8 of DW0 and bit R of DW2 of a reassembled
+  completion are not checked.
+- ``rq_done_valid`` may come before the reassembled completion reaches
+  ``eg_``, since the release follows the write toward the fabric.
+- After ``frst_n``, TLPs whose credits or tags were released up to 20 ns after
+  the reset ended may be missing from ``eg_``.
+- Reads are split only at the 64-byte boundary, because the specification
+  does not say how other splits are stored.

@@ -207,8 +207,6 @@ module pcie_rxtl_tb;
   int lrst_high_edges;
   int frst_low_edges;
   int prst_low_edges;
-  bit lrst_forgotten;
-  realtime frst_release_time = -1.0;
   realtime frst_loss_until = -1.0;
 
   // TRAFFIC MIX
@@ -369,7 +367,7 @@ module pcie_rxtl_tb;
     return rd;
   endfunction
 
-  // Takes a free tag and queues the announce; returns null when every tag is in use
+  // Returns null when every tag is in use
   function automatic Read request_read(int address, int length, bit respond);
     Read rd;
     if (free_tags.size() == 0)
@@ -481,6 +479,11 @@ module pcie_rxtl_tb;
       used = 4 * t.pay - (lower % 4);
       if (used > rd.remaining)
         used = rd.remaining;
+      while (line_time.size() > 0 && line_time[0] < $realtime - 100.0) begin
+        void'(line_time.pop_front());
+        void'(line_bank.pop_front());
+        void'(line_slot.pop_front());
+      end
       for (int line = lower / 32; line <= (lower + used - 1) / 32 && line < 4; line++) begin
         line_time.push_back($realtime);
         line_bank.push_back((line + rd.slot) % 4);
@@ -571,7 +574,6 @@ module pcie_rxtl_tb;
     if (rx_beat == rx_cur.beats()) begin
       if (rx_cur.ends != null) begin
         rx_cur.ends.t0 = $realtime;
-        rx_cur.ends.finish_seen = 1'b1;
         qualify(rx_cur.ends);
       end
       rx_cur = null;
@@ -850,14 +852,12 @@ module pcie_rxtl_tb;
     expect_unexpected = 0;
     expect_malformed = 0;
     expect_timeout = 0;
-    lrst_forgotten = 1'b1;
   endfunction
 
   // FCLK RESET
   // Releases up to 20 ns after frst_n ends may still belong to TLPs written into the discarded FIFO
   always @(posedge frst_n) begin
     if (power_on_done) begin
-      frst_release_time = $realtime;
       frst_loss_until = $realtime + 20.0;
       mark_frst_losses($realtime);
     end
@@ -1281,7 +1281,7 @@ module pcie_rxtl_tb;
       @(posedge lclk);
   endtask
 
-  // Test-driven completion of a read whose completer stays silent
+  // Completion for a read announced without one
   task automatic answer(Read rd);
     wait_announced(rd);
     complete_read(rd, $realtime);

@@ -71,10 +71,6 @@ package rxtl_tb_pkg;
       return dw[1][31:16];
     endfunction
 
-    function bit relaxed();
-      return dw[0][13];
-    endfunction
-
     function bit id_based();
       return dw[0][18];
     endfunction
@@ -118,7 +114,6 @@ package rxtl_tb_pkg;
     logic [15:0] requester_id;
     longint finish_seq;
     realtime t0;
-    bit finish_seen;
     bit lossable;
     bit released;
     realtime release_time;
