@@ -291,13 +291,19 @@ module rxtl_order_engine
   logic [1:0]   beat_fill_pipe;
   logic [1:0]   beat_entry_pipe [2];
 
-  drain_job_t   job [2];
+  drain_job_t [1:0] job;
   drain_job_t   new_job;
+  drain_job_t   first_job_next;
+  drain_job_t   second_job_next;
   logic [1:0]   job_valid;
   logic         job_space;
   logic         job_pop;
   logic [1:0]   ring_base_next;
   logic         reader_job;
+  drain_job_t   reader;
+  drain_job_t   packing;
+  logic [3:0]   reader_pending;
+  logic [7:0]   job_slot [2];
   logic         reader_valid;
   logic [1:0]   reader_line;
   logic [1:0]   reader_entry;
@@ -454,7 +460,9 @@ module rxtl_order_engine
 
   always_comb begin
     logic [12:0] level [256];
-    level = slot_words;
+    for (int i = 0; i < 256; i++) begin
+      level[i] = slot_words[i];
+    end
     for (int stage = 0; stage < 8; stage++) begin
       for (int i = 0; i < (128 >> stage); i++) begin
         level[i] = view_slot[stage] ? level[2 * i + 1] : level[2 * i];
@@ -575,11 +583,14 @@ module rxtl_order_engine
       head_hits[line] = line_event_valid[2'(line) + head_slot[1:0]]
                         && (line_event_row[2'(line) + head_slot[1:0]] == head_slot);
       for (int entry = 0; entry < 2; entry++) begin
-        job_hits[entry][line] = line_event_valid[2'(line) + job[entry].slot[1:0]]
-                                && (line_event_row[2'(line) + job[entry].slot[1:0]] == job[entry].slot);
+        job_hits[entry][line] = line_event_valid[2'(line) + job_slot[entry][1:0]]
+                                && (line_event_row[2'(line) + job_slot[entry][1:0]] == job_slot[entry]);
       end
     end
   end
+
+  assign job_slot[0] = job[0].slot;
+  assign job_slot[1] = job[1].slot;
 
   // HEAD RECORD
   assign finish_to_current = finish_valid && head_exists && !head_record_valid && !head_expired
@@ -840,7 +851,9 @@ module rxtl_order_engine
 
   always_comb begin
     logic [7:0] level [128];
-    level = nonposted_stamp;
+    for (int i = 0; i < 128; i++) begin
+      level[i] = nonposted_stamp[i];
+    end
     for (int stage = 0; stage < 7; stage++) begin
       for (int i = 0; i < (64 >> stage); i++) begin
         level[i] = nonposted_index_pipe[1][stage] ? level[2 * i + 1] : level[2 * i];
@@ -1126,21 +1139,26 @@ module rxtl_order_engine
     end
   end
 
+  function automatic drain_job_t advance_job(input drain_job_t current, input logic [3:0] hits, input logic read);
+    drain_job_t advanced;
+    advanced = current;
+    advanced.pending = current.pending & ~hits;
+    if (read) begin
+      advanced.read_count = current.read_count + 3'd1;
+    end
+    return advanced;
+  endfunction
+
+  assign first_job_next = advance_job(job[0], job_hits[0], read_taken && !reader_job);
+  assign second_job_next = advance_job(job[1], job_hits[1], read_taken && reader_job);
+
   always_ff @(posedge clk) begin
-    drain_job_t updated [2];
-    for (int entry = 0; entry < 2; entry++) begin
-      updated[entry] = job[entry];
-      updated[entry].pending = job[entry].pending & ~job_hits[entry];
-      if (read_taken && (reader_job == entry[0])) begin
-        updated[entry].read_count = job[entry].read_count + 3'd1;
-      end
-    end
     if (job_pop) begin
-      job[0] <= updated[1];
+      job[0] <= second_job_next;
     end else begin
-      job[0] <= updated[0];
+      job[0] <= first_job_next;
     end
-    job[1] <= updated[1];
+    job[1] <= second_job_next;
     if (release_completion) begin
       job[(job_valid[0] && !job_pop) ? 1 : 0] <= new_job;
     end
@@ -1150,22 +1168,24 @@ module rxtl_order_engine
   // One line per cycle, in line order, into the next free ring entry.
   always_comb begin
     reader_job = 1'b0;
-    if (!job_valid[0] || (job[0].read_count == job[0].lines)) begin
+    if (!job_valid[0] || (packing.read_count == packing.lines)) begin
       reader_job = 1'b1;
     end
   end
 
-  assign reader_valid = job_valid[reader_job] && (job[reader_job].read_count != job[reader_job].lines);
-  assign reader_line = job[reader_job].first_line + job[reader_job].read_count[1:0];
-  assign reader_entry = job[reader_job].base + job[reader_job].read_count[1:0];
-  assign reader_bank = reader_line + job[reader_job].slot[1:0];
-  assign read_wanted = reader_valid && !job[reader_job].pending[reader_line] && !ring_busy[reader_entry];
+  assign reader = job[reader_job];
+  assign reader_valid = job_valid[reader_job] && (reader.read_count != reader.lines);
+  assign reader_line = reader.first_line + reader.read_count[1:0];
+  assign reader_entry = reader.base + reader.read_count[1:0];
+  assign reader_bank = reader_line + reader.slot[1:0];
+  assign reader_pending = reader.pending;
+  assign read_wanted = reader_valid && !reader_pending[reader_line] && !ring_busy[reader_entry];
   assign read_taken = read_wanted && cb_read_ready[reader_bank];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       cb_read_valid[bank] = read_wanted && (reader_bank == 2'(bank));
-      cb_read_row[bank] = job[reader_job].slot;
+      cb_read_row[bank] = reader.slot;
     end
   end
 
@@ -1225,12 +1245,13 @@ module rxtl_order_engine
   // PACKING
   // Each beat joins two neighbouring lines, shifted so that the payload
   // starts right after the 3-DW header.
-  assign pack_offset = {1'b0, pack_beat} + 4'd1 - {3'd0, job[0].low_gap};
-  assign pack_lower_needed = (pack_offset != '0) && (pack_offset <= {1'b0, job[0].lines});
-  assign pack_upper_needed = pack_offset < {1'b0, job[0].lines};
-  assign pack_lower_entry = job[0].base + pack_offset[1:0] - 2'd1;
-  assign pack_upper_entry = job[0].base + pack_offset[1:0];
-  assign pack_last = pack_beat == (job[0].beats - 3'd1);
+  assign packing = job[0];
+  assign pack_offset = {1'b0, pack_beat} + 4'd1 - {3'd0, packing.low_gap};
+  assign pack_lower_needed = (pack_offset != '0) && (pack_offset <= {1'b0, packing.lines});
+  assign pack_upper_needed = pack_offset < {1'b0, packing.lines};
+  assign pack_lower_entry = packing.base + pack_offset[1:0] - 2'd1;
+  assign pack_upper_entry = packing.base + pack_offset[1:0];
+  assign pack_last = pack_beat == (packing.beats - 3'd1);
   assign pack_ready = job_valid[0]
                       && (!pack_lower_needed || ring_landed[pack_lower_entry])
                       && (!pack_upper_needed || ring_landed[pack_upper_entry]);
@@ -1241,18 +1262,18 @@ module rxtl_order_engine
   always_comb begin
     logic [511:0] funnel;
     funnel = {pack_upper, pack_lower};
-    if (job[0].shift[2]) begin
+    if (packing.shift[2]) begin
       funnel = funnel >> 128;
     end
-    if (job[0].shift[1]) begin
+    if (packing.shift[1]) begin
       funnel = funnel >> 64;
     end
-    if (job[0].shift[0]) begin
+    if (packing.shift[0]) begin
       funnel = funnel >> 32;
     end
     pack_data = funnel[255:0];
     if (pack_beat == '0) begin
-      pack_data[95:0] = job[0].header;
+      pack_data[95:0] = packing.header;
     end
   end
 
