@@ -37,8 +37,8 @@ clock runs. At power-on all three resets are asserted together. Deassertion is
 synchronized inside the block, so a reset may be released at any time.
 
 No port accepts a transfer while the logic behind it is in reset: ``rx_ready``
-and ``rq_ready`` are low while lclk logic is in reset, ``eg_valid`` is low while
-fclk logic is in reset, and ``apb_pready`` is low while pclk logic is in reset.
+and ``rq_ready`` are low while lclk logic is in reset, ``eg_valid`` is low from
+the second fclk edge after ``frst_n`` falls until fclk logic is out of reset, and ``apb_pready`` is low while pclk logic is in reset.
 
 Ports
 -----
@@ -497,7 +497,10 @@ through a handshake, so an access takes several pclk cycles, with
      - 15:0 reads ended by timeout, saturating
 
 A write to a counter clears it whatever the data. A count that happens in the
-same lclk cycle as the clearing write is lost.
+same lclk cycle as the clearing write is lost. A write to ``OUTSTANDING`` is
+ignored and completes without error. An address that is not a multiple of 4
+completes with ``apb_pslverr``. An access that starts 16 pclk cycles or more
+after lrst_n is released completes normally.
 
 Reset of one domain alone
 -------------------------

@@ -97,7 +97,7 @@ Wrappers
      - two flip-flops per bit, no reset
    * - ``rxtl_reset_sync``
      - ``clk, rst_n_in, test_mode, rst_out``
-     - two flip-flops with asynchronous reset (``DFFASRHQNx1``), then a register
+     - two flip-flops with asynchronous reset (mapped to ``DFFASRHQNx1``), then a register
        that gives the synchronous active-high ``rst_out``; in test mode
        ``rst_out`` follows the raw reset
 
@@ -144,8 +144,8 @@ Input register at edge 1, decode at edge 2, realign at edge 3.
    * - ``cpl_valid`` and ``cpl_*`` fields
      - out
      - tag table
-     - registered at edge 2: ``tag``, ``lower_address[6:0]``, ``payload_bytes[8:0]``
-       (bytes of payload from Lower Address, 0 for Cpl), ``has_data``,
+     - registered at edge 2: ``tag``, ``lower_address[6:0]``, ``length_dw[9:0]``
+       (the ``Length`` field, 0 for Cpl), ``has_data``,
        ``status[2:0]``, ``ep``, ``ro``, ``ido``, ``completer_id[15:0]``,
        ``posted_count[7:0]`` (posted TLPs received before this one, modulo 256)
    * - ``ctx_slot[7:0], ctx_drop, ctx_finish``
@@ -343,8 +343,9 @@ completion beats first, credit release, tag release and timeout.
    * - ``ef_wr_ready[1:0], ef_sop_ready[1:0]``
      - in
      - egress FIFO
-     - by region (0 requests, 1 completions): a beat may be written, a new TLP
-       may start
+     - by region (0 requests, 1 completions): the egress write register may be
+       loaded with a beat, or with a first beat; every beat that the register
+       presents is taken at the next edge, and ready already counts it
    * - ``cfg_requester_id[15:0], cfg_timeout[23:0]``
      - in
      - APB registers
@@ -369,7 +370,8 @@ a 64 x 2 register array, and a 16-entry order queue of TLP tokens. A token is ta
 when a TLP's first beat is written and published, in token order and at most one
 per cycle, when its last beat is written. Only the token write pointer crosses to
 fclk, in Gray code, one step per published TLP. The fclk side reads each TLP up to
-its eop. Region read pointers cross back to lclk in Gray code, one step per beat.
+its eop. The token read pointer and the region read pointers cross back to lclk in
+Gray code, one step per token or beat.
 Published state survives lrst; unpublished beats are discarded. frst clears the
 fclk side and, through a request and acknowledge handshake, the write side.
 
