@@ -171,6 +171,7 @@ module rxtl_order_engine
   /* verilator lint_off UNUSEDSIGNAL */
   head_record_t head_record;       // finished flag not needed here
   request_entry_t request_entry;   // beats and stamp are consumed at the pick
+  drain_job_t   packing;           // slot and read fields serve the reader
   /* verilator lint_on UNUSEDSIGNAL */
   logic         head_record_valid;
   logic         head_early;
@@ -300,8 +301,9 @@ module rxtl_order_engine
   logic         job_pop;
   logic [1:0]   ring_base_next;
   logic         reader_job;
-  drain_job_t   reader;
-  drain_job_t   packing;
+  logic [7:0]   reader_slot;
+  logic [2:0]   reader_count;
+  logic [2:0]   reader_lines;
   logic [3:0]   reader_pending;
   logic [7:0]   job_slot [2];
   logic         reader_valid;
@@ -1173,19 +1175,21 @@ module rxtl_order_engine
     end
   end
 
-  assign reader = job[reader_job];
-  assign reader_valid = job_valid[reader_job] && (reader.read_count != reader.lines);
-  assign reader_line = reader.first_line + reader.read_count[1:0];
-  assign reader_entry = reader.base + reader.read_count[1:0];
-  assign reader_bank = reader_line + reader.slot[1:0];
-  assign reader_pending = reader.pending;
+  assign reader_slot = reader_job ? job[1].slot : job[0].slot;
+  assign reader_count = reader_job ? job[1].read_count : job[0].read_count;
+  assign reader_lines = reader_job ? job[1].lines : job[0].lines;
+  assign reader_pending = reader_job ? job[1].pending : job[0].pending;
+  assign reader_valid = job_valid[reader_job] && (reader_count != reader_lines);
+  assign reader_line = (reader_job ? job[1].first_line : job[0].first_line) + reader_count[1:0];
+  assign reader_entry = (reader_job ? job[1].base : job[0].base) + reader_count[1:0];
+  assign reader_bank = reader_line + reader_slot[1:0];
   assign read_wanted = reader_valid && !reader_pending[reader_line] && !ring_busy[reader_entry];
   assign read_taken = read_wanted && cb_read_ready[reader_bank];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       cb_read_valid[bank] = read_wanted && (reader_bank == 2'(bank));
-      cb_read_row[bank] = reader.slot;
+      cb_read_row[bank] = reader_slot;
     end
   end
 
