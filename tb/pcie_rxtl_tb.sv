@@ -539,6 +539,7 @@ module pcie_rxtl_tb;
   // RX AND RQ DRIVERS
   function automatic void announce_taken();
     Read rd = announce_cur;
+    rd.announced = 1'b1;
     rd.announce_time = $realtime;
     rd.announce_seq = rx_seq;
     rd.slot = slot_count % 256;
@@ -1366,8 +1367,8 @@ module pcie_rxtl_tb;
   // ORDERING
   task automatic test_ordering();
     watchdog_ns = 30000.0;
-    for (int round = 0; round < 36; round++) begin
-      int kind = round % 6;
+    for (int round = 0; round < 42; round++) begin
+      int kind = round % 7;
       Read rd = null;
       eg_mode = EG_LOW;
       if (kind >= 1 && kind <= 3) begin
@@ -1379,8 +1380,16 @@ module pcie_rxtl_tb;
         rd.completer_id = (kind == 2) ? 16'h0400 : 16'h0300;
         wait_announced(rd);
       end
-      repeat (rnd_range(2, 8))
-        push_rx(make_write(rnd_range(4, 64), chance(50) ? 16'h0500 : 16'h0600, chance(30), chance(30), 1'b0));
+      if (kind == 6) begin
+        rd = request_read(0, 64, 1'b0);
+        rd.ro_pct = 50;
+        rd.ido_pct = 100;
+        rd.completer_id = 16'h0400;
+        wait_announced(rd);
+      end
+      repeat ((kind == 6) ? 100 : rnd_range(2, 8))
+        push_rx(make_write(rnd_range(1, (kind == 6) ? 2 : 64), chance(50) ? 16'h0500 : 16'h0600, chance(30),
+                           chance(30), 1'b0));
       case (kind)
         0: begin
           push_rx(make_write(16, 16'h0100, 1'b0, 1'b0, 1'b0));
@@ -1398,9 +1407,13 @@ module pcie_rxtl_tb;
           push_rx(make_write(16, 16'h0100, 1'b0, 1'b0, 1'b0));
           push_rx(make_memory_read(16'h0200, 1'b0, 1'b1, 1'b0));
         end
-        default: begin
+        5: begin
           push_rx(make_write(16, 16'h0100, 1'b0, 1'b0, 1'b0));
           push_rx(make_memory_read(16'h0100, 1'b1, 1'b1, 1'b0));
+        end
+        default: begin
+          answer(rd);
+          push_rx(make_memory_read(16'h0200, 1'b0, 1'b1, 1'b0));
         end
       endcase
       repeat (rnd_range(0, 3))
@@ -1723,6 +1736,29 @@ module pcie_rxtl_tb;
     for (int i = 0; i < 6; i++)
       if (!group_a[i].released)
         complete_read(group_a[i], $realtime);
+    drain(6000.0);
+
+    // every slot held behind a quarantined head
+    group_a.delete();
+    group_a.push_back(request_read(0, 16, 1'b0));
+    for (int i = 0; i < 255; i++)
+      group_a.push_back(request_read(rnd_range(0, 127), 1, 1'b1));
+    wait_announced(group_a[255]);
+    wait_lclk(4);
+    apb_check(REG_OUTSTANDING, 32'd256);
+    while ($realtime < group_a[0].announce_time + 2.0 * lclk_period * 1024.0 - 1.0) begin
+      @(posedge lclk);
+      if (rq_ready === 1'b1) begin
+        mismatch("rq_ready high while all 256 slots were in use");
+        break;
+      end
+    end
+    while (free_tags.size() == 0 && $realtime < group_a[0].announce_time + 3.0 * lclk_period * 1024.0)
+      @(posedge lclk);
+    rd = request_read(rnd_range(0, 127), 1, 1'b1);
+    wait_ns(200.0);
+    if (rd == null || !rd.announced)
+      mismatch("no announce taken 200 ns after a slot was freed");
     drain(6000.0);
 
     // timeout disabled

@@ -96,6 +96,7 @@ package rxtl_tb_pkg;
     realtime delay_max = 200.0;
     logic [7:0] data[128];
 
+    bit announced;
     realtime announce_time;
     longint announce_seq;
     int state = READ_OPEN;
