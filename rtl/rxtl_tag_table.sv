@@ -158,23 +158,23 @@ module rxtl_tag_table
   // HEAD RECORD REQUESTS
   logic       record_pending;
   logic [7:0] record_tag;
-  logic       record_issue;
-  logic       record_issued;
-  logic [7:0] record_issued_tag;
+  logic       record_start;
+  logic       record_read;
+  logic [7:0] record_read_tag;
 
-  assign record_issue = record_pending && !lookup_valid;
+  assign record_start = record_pending && !lookup_valid;
 
   always_ff @(posedge clk) begin
     if (record_request_valid) begin
       record_tag <= record_request_tag;
     end
-    record_issued_tag <= record_tag;
+    record_read_tag <= record_tag;
     if (reset_q) begin
       record_pending <= 1'b0;
-      record_issued <= 1'b0;
+      record_read <= 1'b0;
     end else begin
-      record_pending <= record_request_valid || (record_pending && !record_issue);
-      record_issued <= record_issue;
+      record_pending <= record_request_valid || (record_pending && !record_start);
+      record_read <= record_start;
     end
   end
 
@@ -187,8 +187,8 @@ module rxtl_tag_table
   entry_t [1:0]     write_entry;
 
   assign read_address = lookup_valid ? lookup_tag[7:1] : record_tag[7:1];
-  assign read_enable[0] = lookup_valid ? !lookup_tag[0] : record_issue && !record_tag[0];
-  assign read_enable[1] = lookup_valid ? lookup_tag[0] : record_issue && record_tag[0];
+  assign read_enable[0] = lookup_valid ? !lookup_tag[0] : record_start && !record_tag[0];
+  assign read_enable[1] = lookup_valid ? lookup_tag[0] : record_start && record_tag[0];
 
   rxtl_rf_128x64 u_rf_even (
     .write_clk     (clk),
@@ -296,8 +296,8 @@ module rxtl_tag_table
   entry_t     lookup_entry;
   logic       lookup_outstanding;
 
-  assign operation_valid = cpl_valid || record_issued;
-  assign operation_tag = cpl_valid ? cpl_tag : record_issued_tag;
+  assign operation_valid = cpl_valid || record_read;
+  assign operation_tag = cpl_valid ? cpl_tag : record_read_tag;
   assign hit_update = update_matched && (update_tag == operation_tag);
   assign hit_writeback = writeback_valid && (writeback_tag == operation_tag);
   assign hit_written = written_valid[operation_tag[0]] && (written_address[operation_tag[0]] == operation_tag[7:1]);
