@@ -394,8 +394,11 @@ module rxtl_tag_table
   logic       covers;
   logic       finish;
   logic       drop;
+  logic       completer_changed;
   logic [7:0] remaining_next;
 
+  // IDO holds only while every completion of the read comes from one completer
+  assign completer_changed = (update_entry.remaining != update_entry.length) && (update_entry.completer_id != update_completer_id);
   assign length_zero = (update_entry.length == 8'd0);
   assign status_error = (update_status != STATUS_SC);
   assign too_long = !update_has_data || (update_payload_bytes > {5'd0, update_entry.remaining} + 13'd3);
@@ -411,7 +414,8 @@ module rxtl_tag_table
     update_next = update_entry;
     update_next.ep = update_entry.ep || update_ep;
     update_next.ro = update_entry.ro && update_ro;
-    update_next.ido = update_entry.ido && update_ido;
+    update_next.ido = update_entry.ido && update_ido && !completer_changed;
+    update_next.completer_id = update_completer_id;
     update_next.finished = finish;
     if (!length_zero && !status_error && !malformed) begin
       update_next.remaining = remaining_next;
@@ -422,7 +426,6 @@ module rxtl_tag_table
       update_next.status = STATUS_CA;
     end
     if (finish) begin
-      update_next.completer_id = update_completer_id;
       update_next.posted_stamp = update_posted_count;
     end
   end
