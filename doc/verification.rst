@@ -82,8 +82,9 @@ Runs
    * - ``ordering``
      - A write then a read with RO from the same requester, a strict completion
        behind a relaxed write, and IDO completions and requests behind a write
-       from a different and from the same requester, each behind a backlog, then
-       random traffic with RO and IDO.
+       from a different and from the same requester, each behind a backlog, a
+       backlog of 100 writes that fills the bypass window, then random traffic
+       with RO and IDO.
      - R1
    * - ``latency``
      - Completions that finish the head read, checked against 13 lclk and
@@ -109,8 +110,9 @@ Runs
    * - ``timeout``
      - Two groups of unanswered reads with a 1,024-cycle timeout. Each ends
        between *T* and 1.25 *T* after its own announce, its tag comes back after
-       the quarantine, and late completions count as unexpected. Timeout 0
-       disables it.
+       the quarantine, and late completions count as unexpected. A quarantined
+       head then holds all 256 slots, and ``rq_ready`` must stay low until its
+       slot is freed. Timeout 0 disables it.
      - case 4
    * - ``reset_l``
      - ``lrst_n`` while a 9-beat write is held on ``eg_`` after each of its beat
