@@ -116,8 +116,9 @@ Runs
      - case 4
    * - ``reset_l``
      - ``lrst_n`` while a 9-beat write is held on ``eg_`` after each of its beat
-       positions, for 3, 5 and 40 cycles, with APB accesses during and right
-       after it and new ``rx_`` and ``rq_`` traffic in the first cycle after.
+       positions, for 3, 5 and 40 cycles, with APB accesses during it, right
+       after it (``pslverr``) and 16 pclk cycles after it (no error), and new
+       ``rx_`` and ``rq_`` traffic in the first cycle after.
      - R7, R12, case 3
    * - ``reset_f``
      - ``frst_n`` four times in mid-traffic, in the middle of a TLP on ``eg_``.
@@ -128,8 +129,8 @@ Runs
        first pclk cycle after it. The lclk registers keep their values.
      -
    * - ``apb``
-     - Reset values, every register, write-to-clear counters, ``pslverr`` on
-       unmapped and unaligned addresses.
+     - Reset values, every register, write-to-clear counters, an ignored write
+       to ``OUTSTANDING``, ``pslverr`` on unmapped and unaligned addresses.
      -
    * - ``backpressure``
      - Random traffic of every class while ``eg_ready`` is random, in bursts, low
@@ -147,19 +148,19 @@ Readings of the specification
 The bench takes these readings where the Interface of pcie_rxtl leaves room,
 and accepts every behaviour that the text allows.
 
-- A completion, request or release may still pass the port for up to three
-  edges after its domain's reset is asserted, while the reset reaches the
-  logic. The specification gives no figure for this, nor for the time
-  ``rx_ready`` may stay low after ``lrst_n`` is released.
+- On ``rx_``, ``rq_``, ``fc_``, ``rq_done_`` and APB, a transfer may still
+  pass for up to three edges after the domain's reset is asserted, while the
+  reset reaches the logic. ``eg_valid`` must be low from the second fclk edge
+  after ``frst_n`` falls, as specified. The specification gives no figure for
+  the time ``rx_ready`` may stay low after ``lrst_n`` is released.
 - An APB access that starts in the first pclk cycle after ``lrst_n`` is
   released must end with ``pslverr``, because the pclk side cannot have seen
   the reset end by then.
 - For a read ended by an error or a malformed completion, EP, RO and IDO may
-  include the ending completion or leave it out. A timed-out read with no
-  completion may carry any RO and IDO.
-- A timed-out read counts as finished, for the ordering rules, no earlier than
-  its announce. Bits T9 and T8 of DW0 and bit R of DW2 of a reassembled
-  completion are not checked.
+  include the ending completion or leave it out.
+- A timed-out read must wait for every posted TLP received before its
+  announce plus *T*, the earliest time it can end. Bits T9 and T8 of DW0 and
+  bit R of DW2 of a reassembled completion are not checked.
 - ``rq_done_valid`` may come before the reassembled completion reaches
   ``eg_``, since the release follows the write toward the fabric.
 - After ``frst_n``, TLPs whose credits or tags were released up to 20 ns after

@@ -227,6 +227,7 @@ module pcie_rxtl_tb;
   int read_ido_percent = 20;
   int read_ep_percent = 0;
   int read_digest_percent = 10;
+  int read_mixed_percent = 0;
   realtime read_delay_min = 20.0;
   realtime read_delay_max = 300.0;
   int read_limit = 64;
@@ -305,7 +306,8 @@ module pcie_rxtl_tb;
   endfunction
 
   function automatic Tlp make_completion(Read rd, int start, int bytes, logic [2:0] status, bit with_data,
-                                         int extra_dws, bit poisoned, bit relaxed, bit id_based, bit digest);
+                                         int extra_dws, bit poisoned, bit relaxed, bit id_based, bit digest,
+                                         logic [15:0] completer);
     Tlp t = new;
     logic [31:0] dw0;
     int lower = start & 127;
@@ -319,7 +321,7 @@ module pcie_rxtl_tb;
     dw0[13] = relaxed;
     dw0[9:0] = 10'(length);
     t.dw.push_back(dw0);
-    t.dw.push_back({rd.completer_id, status, 1'b0, 12'(rd.address + rd.length - start)});
+    t.dw.push_back({completer, status, 1'b0, 12'(rd.address + rd.length - start)});
     t.dw.push_back({16'(rnd()), 8'(rd.tag), 1'b0, 7'(lower)});
     for (int j = 0; j < length; j++) begin
       logic [31:0] word;
@@ -360,6 +362,7 @@ module pcie_rxtl_tb;
     rd.ido_pct = read_ido_percent;
     rd.ep_pct = read_ep_percent;
     rd.digest_pct = read_digest_percent;
+    rd.mixed_pct = read_mixed_percent;
     rd.delay_min = read_delay_min;
     rd.delay_max = read_delay_max;
     foreach (rd.data[i])
@@ -386,10 +389,12 @@ module pcie_rxtl_tb;
     Tlp last;
     if (rd.length == 0) begin
       push_completion(make_completion(rd, 0, 0, (rd.fault == FAULT_STATUS) ? STATUS_UR : STATUS_SC, 1'b0, 0,
-                                      1'b0, chance(rd.ro_pct), chance(rd.ido_pct), chance(rd.digest_pct)), when);
+                                      1'b0, chance(rd.ro_pct), chance(rd.ido_pct), chance(rd.digest_pct),
+                                      rd.completer_id), when);
       return;
     end
-    if (rd.address < 64 && rd.address + rd.length > 64 && (chance(rd.split_pct) || rd.fault == FAULT_SECOND_STATUS)) begin
+    if (rd.address < 64 && rd.address + rd.length > 64 &&
+        (chance(rd.split_pct) || rd.fault == FAULT_SECOND_STATUS)) begin
       starts = '{rd.address, 64};
       sizes = '{64 - rd.address, rd.address + rd.length - 64};
     end else begin
@@ -405,8 +410,10 @@ module pcie_rxtl_tb;
           status = STATUS_UR;
           with_data = 1'b0;
         end
-        if (i == 0 && rd.fault == FAULT_STATUS_DATA)
+        if (i == 0 && rd.fault == FAULT_STATUS_DATA) begin
           status = STATUS_UR;
+          extra = 2 * rnd_range(0, 1);
+        end
         if (i == 1 && rd.fault == FAULT_SECOND_STATUS) begin
           status = STATUS_CA;
           with_data = 1'b0;
@@ -417,7 +424,8 @@ module pcie_rxtl_tb;
           with_data = 1'b0;
       end
       last = make_completion(rd, starts[i], sizes[i], status, with_data, extra, chance(rd.ep_pct),
-                             chance(rd.ro_pct), chance(rd.ido_pct), chance(rd.digest_pct));
+                             chance(rd.ro_pct), chance(rd.ido_pct), chance(rd.digest_pct),
+                             chance(rd.mixed_pct) ? pick_requester() : rd.completer_id);
       push_completion(last, when);
       if (status != STATUS_SC || !with_data)
         break;
@@ -467,6 +475,11 @@ module pcie_rxtl_tb;
     rd.ep |= t.dw[0][14];
     rd.ro &= t.dw[0][13];
     rd.ido &= t.dw[0][18];
+    if (rd.completer_seen && t.dw[1][31:16] != rd.first_completer_id)
+      rd.ido = 1'b0;
+    if (!rd.completer_seen)
+      rd.first_completer_id = t.dw[1][31:16];
+    rd.completer_seen = 1'b1;
     rd.completions++;
     if (rd.length == 0) begin
       end_read(rd, t, READ_ENDED, status);
@@ -556,6 +569,7 @@ module pcie_rxtl_tb;
       if (trace)
         $display("%0.3f ns  rx_ %08x %08x %08x", $realtime, rx_cur.dw[0], rx_cur.dw[1], rx_cur.dw[2]);
       rx_cur.seq = rx_seq;
+      rx_cur.rx_time = $realtime;
       rx_seq += 1;
       case (rx_cur.kind)
         POSTED: begin
@@ -954,6 +968,7 @@ module pcie_rxtl_tb;
       default: begin
         logic [7:0] tag = words[2][15:8];
         longint limit;
+        realtime timeout_ns = real'(cpl_timeout_reg) * 1024.0 * lclk_period;
         while (cpl_expect.size() > 0 && cpl_expect[0].lossable && cpl_expect[0].tag != int'(tag))
           void'(cpl_expect.pop_front());
         if (cpl_expect.size() == 0 || cpl_expect[0].tag != int'(tag)) begin
@@ -961,18 +976,19 @@ module pcie_rxtl_tb;
           return;
         end
         eg_read = cpl_expect.pop_front();
-        limit = (eg_read.state == READ_OPEN) ? eg_read.announce_seq : eg_read.finish_seq;
+        limit = eg_read.finish_seq;
         foreach (posted_expect[i]) begin
           Tlp posted = posted_expect[i];
-          if (posted.seq >= limit)
+          if (eg_read.state == READ_OPEN ? posted.rx_time >= eg_read.announce_time + timeout_ns : posted.seq >= limit)
             break;
           if (posted.lossable)
             continue;
           if (dw0[13] || (dw0[18] && words[1][31:16] != posted.requester_id()))
             passes_cpl++;
           else
-            mismatch($sformatf("completion for tag 0x%02x (RO %0d IDO %0d completer 0x%04x) passed a posted TLP from 0x%04x",
-                               tag, dw0[13], dw0[18], words[1][31:16], posted.requester_id()));
+            mismatch($sformatf("completion for tag 0x%02x (RO %0d IDO %0d completer 0x%04x) %s 0x%04x", tag,
+                               dw0[13], dw0[18], words[1][31:16], "passed a posted TLP from",
+                               posted.requester_id()));
         end
         if (eg_read.qualified)
           check_latency(eg_read);
@@ -1039,8 +1055,12 @@ module pcie_rxtl_tb;
     rd.emit_time = $realtime;
     success = rd.state == READ_FINISHED;
     dws = success ? (rd.address % 4 + rd.length + 3) / 4 : 0;
-    loose_attributes = (rd.state == READ_ENDED && rd.completions_before == 0) ||
-                       (rd.state == READ_TIMED_OUT && rd.completions == 0);
+    loose_attributes = rd.state == READ_ENDED && rd.completions_before == 0;
+    if (rd.state == READ_TIMED_OUT) begin
+      rd.ep = 1'b0;
+      rd.ro = 1'b0;
+      rd.ido = 1'b0;
+    end
     if (dw0[31:24] !== {success ? 3'b010 : 3'b000, 5'b01010} || dw0[22:20] !== 3'b000 || dw0[17:15] !== 3'b000 ||
         dw0[12:10] !== 3'b000 || int'(dw0[9:0]) != dws)
       mismatch($sformatf("completion for tag 0x%02x has DW0 0x%08x (format, type, zero fields or length %0d)",
@@ -1111,7 +1131,7 @@ module pcie_rxtl_tb;
     fclk_edge_now = $realtime;
     if (frst_n !== 1'b1) begin
       frst_low_edges++;
-      if (frst_low_edges > ENTRY_EDGES && eg_valid !== 1'b0)
+      if (frst_low_edges >= 3 && eg_valid !== 1'b0)
         mismatch("eg_valid high while frst_n is asserted");
       eg_in_tlp = 1'b0;
       eg_tlp = null;
@@ -1260,9 +1280,9 @@ module pcie_rxtl_tb;
     while (!settled() && $realtime < stop)
       wait_lclk(16);
     if (!settled()) begin
-      mismatch($sformatf("not drained: %0d TLPs expected on eg_, %0d reads outstanding, %0d TLPs to send, credits PH %0d PD %0d NPH %0d NPD %0d",
-                         pending_expectations(), outstanding_slots(), rx_q.size(), ph_available, pd_available,
-                         nph_available, npd_available));
+      mismatch($sformatf("not drained: %0d TLPs due on eg_, %0d reads open, %0d TLPs to send, %s %0d %0d %0d %0d",
+                         pending_expectations(), outstanding_slots(), rx_q.size(), "credits PH PD NPH NPD",
+                         ph_available, pd_available, nph_available, npd_available));
       return;
     end
     wait_ns(200.0);
@@ -1319,6 +1339,7 @@ module pcie_rxtl_tb;
     read_ido_percent = 30;
     read_ep_percent = 3;
     read_digest_percent = 15;
+    read_mixed_percent = 10;
     read_delay_min = 20.0;
     read_delay_max = 400.0;
     rx_gap_permille = 100;
@@ -1556,7 +1577,8 @@ module pcie_rxtl_tb;
     // unexpected tag
     stray = new_read(0, 4);
     stray.tag = free_tags[free_tags.size() - 1];
-    push_completion(make_completion(stray, 0, 4, STATUS_SC, 1'b1, 0, 1'b0, 1'b0, 1'b0, 1'b0), $realtime);
+    push_completion(make_completion(stray, 0, 4, STATUS_SC, 1'b1, 0, 1'b0, 1'b0, 1'b0, 1'b0,
+                                    stray.completer_id), $realtime);
 
     // completion after the read finished
     rd = request_read(0, 4, 1'b1);
@@ -1634,7 +1656,8 @@ module pcie_rxtl_tb;
 
     // completion for a released tag
     stray.tag = rd.tag;
-    push_completion(make_completion(stray, 0, 4, STATUS_SC, 1'b1, 0, 1'b0, 1'b0, 1'b0, 1'b0), $realtime);
+    push_completion(make_completion(stray, 0, 4, STATUS_SC, 1'b1, 0, 1'b0, 1'b0, 1'b0, 1'b0,
+                                    stray.completer_id), $realtime);
 
     // random faults in mixed traffic
     use_full_mix();
@@ -1823,8 +1846,13 @@ module pcie_rxtl_tb;
       lrst_n = 1'b1;
       push_rx(make_write(rnd_range(1, 64), pick_requester(), 1'b0, 1'b0, 1'b0));
       void'(request_read(rnd_range(0, 64), 32, 1'b1));
-      if (cycles != 40)
+      if (cycles != 40) begin
         apb_check(REG_REQUESTER_ID, 32'h0, 1'b1);
+      end else begin
+        repeat (16)
+          @(posedge pclk);
+        apb_check(REG_CPL_TIMEOUT, 32'(CPL_TIMEOUT_RESET));
+      end
       eg_mode = EG_HIGH;
       drain(4000.0);
       if (!long_write.seen && !eg_in_tlp && long_write.must_appear)
@@ -1909,9 +1937,6 @@ module pcie_rxtl_tb;
   task automatic test_apb();
     Read reads[$];
     Read stray;
-    logic [31:0] data;
-    bit error;
-    bit abandoned;
     logic [11:0] unmapped[7] = '{12'h018, 12'h01C, 12'h100, 12'h800, 12'hFFC, 12'h002, 12'h005};
     watchdog_ns = 20000.0;
     eg_mode = EG_HIGH;
@@ -1947,7 +1972,7 @@ module pcie_rxtl_tb;
     wait_announced(reads[4]);
     wait_ns(50.0);
     apb_check(REG_OUTSTANDING, 32'd5);
-    apb_access(1'b1, REG_OUTSTANDING, 32'h0, data, error, abandoned);
+    apb_write(REG_OUTSTANDING, 32'h0);
     apb_check(REG_OUTSTANDING, 32'd5);
     foreach (reads[i])
       answer(reads[i]);
@@ -1964,7 +1989,8 @@ module pcie_rxtl_tb;
     stray = new_read(0, 8);
     for (int i = 0; i < 3; i++) begin
       stray.tag = free_tags[free_tags.size() - 1 - i];
-      push_completion(make_completion(stray, 0, 8, STATUS_SC, 1'b1, 0, 1'b0, 1'b0, 1'b0, 1'b0), $realtime);
+      push_completion(make_completion(stray, 0, 8, STATUS_SC, 1'b1, 0, 1'b0, 1'b0, 1'b0, 1'b0,
+                                      stray.completer_id), $realtime);
     end
     drain(2000.0);
     apb_check(REG_UNEXPECTED_CPL, 32'd3);

@@ -51,6 +51,7 @@ package rxtl_tb_pkg;
     int pay;
     bit digest;
     longint seq = -1;            // position on rx_
+    realtime rx_time;
     realtime not_before = 0.0;   // earliest time the driver may start it
     bit lossable;                // a reset may legally discard it
     bit released;                // credits returned on fc_
@@ -90,6 +91,7 @@ package rxtl_tb_pkg;
     int ido_pct = 0;
     int ep_pct = 0;
     int digest_pct = 0;
+    int mixed_pct = 0;           // pieces from another completer
     bit locked;
     logic [15:0] completer_id;
     realtime delay_min = 20.0;
@@ -109,6 +111,8 @@ package rxtl_tb_pkg;
     bit ep_before;
     bit ro_before = 1;
     bit ido_before = 1;
+    bit completer_seen;
+    logic [15:0] first_completer_id;
     int completions_before;
     logic [15:0] end_completer_id;
     logic [2:0] status;
