@@ -122,6 +122,7 @@ module rxtl_order_engine
   logic [23:0]  tick_periods;
   logic [2:0]   tick_now;
   logic         timeout_enabled;
+  logic         tick_due;          // compared ahead, the count only moves at a prescaler wrap
 
   logic [8:0]   alloc_pointer;
   logic [8:0]   head_pointer;
@@ -231,12 +232,13 @@ module rxtl_order_engine
   logic         completion_wants_compare;
   logic         nonposted_wants_compare;
   logic         compare_completion;
-  logic         completion_compared_last;
   logic [15:0]  compare_id;
   logic [WINDOW_BITS-1:0] compare_stamp;
   logic [BYPASS_WINDOW-1:0] compare_older;
   logic [BYPASS_WINDOW-1:0] compare_blocked;
   logic         compare_clear;
+  logic         nonposted_bypass_ok;
+  logic         nonposted_bypass_ready;
   logic         nonposted_order_ok;
 
   request_entry_t posted_queue [QUEUE_ENTRIES];
@@ -249,6 +251,13 @@ module rxtl_order_engine
   logic [1:0]   nonposted_queue_write;
   logic [2:0]   nonposted_queue_count;
   request_entry_t nonposted_head;
+  request_entry_t nonposted_after;
+  /* verilator lint_off UNUSEDSIGNAL */
+  request_entry_t nonposted_following;   // only the decision fields are kept
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]   nonposted_head_stamp;
+  logic         nonposted_head_ido;
+  logic [15:0]  nonposted_head_requester;
   logic         posted_fetch;
   logic         nonposted_fetch;
   logic [1:0]   posted_fetch_pipe;
@@ -346,15 +355,17 @@ module rxtl_order_engine
       tick_periods <= 24'd1;
       tick_now <= '0;
       timeout_enabled <= 1'b0;
+      tick_due <= 1'b0;
     end else begin
       timeout_enabled <= cfg_timeout != '0;
+      tick_due <= tick_periods >= cfg_timeout;
       if (!timeout_enabled) begin
         prescale <= '0;
         tick_periods <= 24'd1;
       end else begin
         prescale <= prescale + 8'd1;
         if (prescale == 8'hff) begin
-          if (tick_periods >= cfg_timeout) begin
+          if (tick_due) begin
             tick_periods <= 24'd1;
             tick_now <= tick_now + 3'd1;
           end else begin
@@ -684,9 +695,19 @@ module rxtl_order_engine
 
   // ARRIVALS
   assign posted_arrive = arrive_valid && !arrive_nonposted;
-  assign posted_held = posted_arrivals - posted_drained;
   assign posted_arrive_direct = posted_arrive
                                 && ((posted_held - 8'(posted_drain)) < 8'(BYPASS_WINDOW));
+
+  // Posted TLPs held: arrived and not yet drained, kept as a count of its own
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      posted_held <= '0;
+    end else if (posted_arrive && !posted_drain) begin
+      posted_held <= posted_held + 8'd1;
+    end else if (!posted_arrive && posted_drain) begin
+      posted_held <= posted_held - 8'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -789,20 +810,32 @@ module rxtl_order_engine
                                   && ((completion_distance == '0) || (completion_distance > posted_held));
   assign completion_in_window = !completion_ahead && (completion_distance <= 8'(BYPASS_WINDOW));
 
-  assign nonposted_distance = nonposted_head.stamp - posted_drained;
+  assign nonposted_distance = nonposted_head_stamp - posted_drained;
   assign nonposted_all_drained = (nonposted_distance == '0) || (nonposted_distance > posted_held);
   assign nonposted_in_window = nonposted_distance <= 8'(BYPASS_WINDOW);
 
-  // One comparator array serves both heads. A completion that has just become
-  // ready gets it first, so the completion latency is not stretched; a
-  // completion that stays blocked shares it with the non-posted head.
-  assign completion_wants_compare = head_record_valid && head_record.ido && !head_record.ro;
+  // One comparator array serves both heads, and its owner is chosen a cycle
+  // ahead. A head record that may need it takes it from the cycle it is
+  // loaded, so the completion latency is not stretched; a completion that
+  // stays blocked gives every other cycle to the non-posted head.
+  always_comb begin
+    if (release_completion) begin
+      completion_wants_compare = finish_to_next && finish_record.ido && !finish_record.ro;
+    end else if (finish_to_current) begin
+      completion_wants_compare = finish_record.ido && !finish_record.ro;
+    end else if (cache_take) begin
+      completion_wants_compare = cache_record[cache_hit_index].ido && !cache_record[cache_hit_index].ro;
+    end else if (record_take) begin
+      completion_wants_compare = record.ido && !record.ro;
+    end else begin
+      completion_wants_compare = head_record_valid && head_record.ido && !head_record.ro;
+    end
+  end
+
   assign nonposted_wants_compare = nonposted_queue_count != '0;
-  assign compare_completion = completion_wants_compare
-                              && (!nonposted_wants_compare || !completion_compared_last);
-  assign compare_id = compare_completion ? head_record.completer_id : nonposted_head.header[63:48];
+  assign compare_id = compare_completion ? head_record.completer_id : nonposted_head_requester;
   assign compare_stamp = compare_completion ? head_record.posted_stamp[WINDOW_BITS-1:0]
-                                            : nonposted_head.stamp[WINDOW_BITS-1:0];
+                                            : nonposted_head_stamp[WINDOW_BITS-1:0];
   assign compare_older = older_entries(posted_drained[WINDOW_BITS-1:0], compare_stamp);
 
   for (genvar i = 0; i < BYPASS_WINDOW; i++) begin : g_window_compare
@@ -813,18 +846,29 @@ module rxtl_order_engine
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      completion_compared_last <= 1'b0;
+      compare_completion <= 1'b0;
     end else begin
-      completion_compared_last <= compare_completion && !release_completion;
+      compare_completion <= completion_wants_compare
+                            && !(compare_completion && !release_completion && nonposted_wants_compare);
     end
   end
 
   assign completion_order_ok = completion_all_drained || head_record.ro
                                || (head_record.ido && completion_in_window && compare_completion
                                    && compare_clear);
-  assign nonposted_order_ok = nonposted_all_drained
-                              || (nonposted_head.header[18] && nonposted_in_window && !compare_completion
-                                  && compare_clear);
+  // The non-posted bypass result is used one cycle later, which only delays a
+  // bypass: drains and loads in between can only remove blockers, and the
+  // result is dropped whenever the non-posted head changes.
+  assign nonposted_bypass_ok = nonposted_head_ido && nonposted_in_window && !compare_completion && compare_clear;
+  assign nonposted_order_ok = nonposted_all_drained || nonposted_bypass_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      nonposted_bypass_ready <= 1'b0;
+    end else begin
+      nonposted_bypass_ready <= nonposted_bypass_ok && (nonposted_queue_count != '0) && !pick_nonposted_queue;
+    end
+  end
 
   // HEAD RELEASE
   assign head_data_ok = head_record_valid && (head_early || head_done || head_expired);
@@ -949,6 +993,30 @@ module rxtl_order_engine
 
   assign posted_head = posted_queue[posted_queue_read];
   assign nonposted_head = nonposted_queue[nonposted_queue_read];
+  assign nonposted_after = nonposted_queue[nonposted_queue_read + 2'd1];
+
+  // The fields that the bypass decision needs are kept for the queue head in
+  // registers, so the decision does not wait for the queue read mux.
+  always_comb begin
+    if (pick_nonposted_queue) begin
+      if (nonposted_landing && (nonposted_queue_write == nonposted_queue_read + 2'd1)) begin
+        nonposted_following = nonposted_landing_entry;
+      end else begin
+        nonposted_following = nonposted_after;
+      end
+    end else if (nonposted_landing && (nonposted_queue_write == nonposted_queue_read)) begin
+      nonposted_following = nonposted_landing_entry;
+    end else begin
+      nonposted_following = nonposted_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    nonposted_head_stamp <= nonposted_following.stamp;
+    nonposted_head_ido <= nonposted_following.header[18];
+    nonposted_head_requester <= nonposted_following.header[63:48];
+  end
+
 
   // REQUEST ARBITER
   assign beat_space = (beat_count != 2'(BEAT_ENTRIES)) || beat_pop;
