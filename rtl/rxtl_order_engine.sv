@@ -612,6 +612,7 @@ module rxtl_order_engine
   assign record_take = record_valid && head_requesting && (record.tag == head_request_tag);
   assign request_start = head_exists && !head_record_valid && !head_expired && !head_requesting
                          && head_done && !cache_hit && !finish_to_current;
+
   // Ages count tick boundaries, so five of them mean at least four whole ticks
   // and a read ends between T and 1.25 T after its announce.
   assign expire_now = timeout_enabled && head_exists && !head_record_valid && !head_expired
