@@ -116,8 +116,8 @@ module pcie_rxtl_tb;
   endfunction
 
   // ERRORS
-  int errors;
-  bit trace;
+  int errors = 0;
+  bit trace = 1'b0;
 
   function automatic void mismatch(string text);
     errors++;
@@ -130,8 +130,8 @@ module pcie_rxtl_tb;
   string test_name = "workload";
   int seed = 1;
   realtime watchdog_ns = 100000.0;
-  bit power_on_done;
-  longint lclk_cycles;
+  bit power_on_done = 1'b0;
+  longint lclk_cycles = 0;
 
   int ph_available = PH_INITIAL;
   int pd_available = PD_INITIAL;
@@ -151,66 +151,66 @@ module pcie_rxtl_tb;
   int free_tags[$];
   Read announce_q[$];
   Read announce_cur;
-  int read_count;
-  int slot_count;
+  int read_count = 0;
+  int slot_count = 0;
 
   logic [15:0] requester_id_reg = '0;
   logic [23:0] cpl_timeout_reg = CPL_TIMEOUT_RESET;
-  int expect_unexpected;
-  int expect_malformed;
-  int expect_timeout;
+  int expect_unexpected = 0;
+  int expect_malformed = 0;
+  int expect_timeout = 0;
 
   Tlp rx_q[$];
-  int rx_q_requests;
+  int rx_q_requests = 0;
   Tlp rx_cur;
-  int rx_beat;
-  int rx_gap_permille;
-  int rq_gap_percent;
-  longint rx_seq;
-  int tlp_number;
+  int rx_beat = 0;
+  int rx_gap_permille = 0;
+  int rq_gap_percent = 0;
+  longint rx_seq = 0;
+  int tlp_number = 0;
 
   int eg_mode = EG_HIGH;
   int eg_high_percent = 50;
-  int eg_run;
-  bit eg_state;
-  int eg_stop_beat;
-  bit eg_in_tlp;
-  int eg_taken;
-  int eg_expect_beats;
+  int eg_run = 0;
+  bit eg_state = 1'b0;
+  int eg_stop_beat = 0;
+  bit eg_in_tlp = 1'b0;
+  int eg_taken = 0;
+  int eg_expect_beats = 0;
   logic [31:0] eg_words[$];
-  tlp_class_t eg_kind;
+  tlp_class_t eg_kind = POSTED;
   Tlp eg_tlp;
   Read eg_read;
-  realtime fclk_edge_now;
-  realtime fclk_edge_previous;
-  realtime eg_tlp_launch;
+  realtime fclk_edge_now = 0.0;
+  realtime fclk_edge_previous = 0.0;
+  realtime eg_tlp_launch = 0.0;
   realtime eg_last_launch = -1.0;
   realtime eg_last_eop = -1.0;
-  int eg_tlps;
+  int eg_tlps = 0;
 
-  int passes_cpl;
-  int passes_nonposted;
-  bit latency_watch;
-  int latency_checks;
-  realtime latency_max;
-  bit timeout_watch;
+  int passes_cpl = 0;
+  int passes_nonposted = 0;
+  bit latency_watch = 1'b0;
+  int latency_checks = 0;
+  realtime latency_max = 0.0;
+  bit timeout_watch = 1'b0;
   realtime line_time[$];
   int line_bank[$];
   int line_slot[$];
 
   realtime window_start = -1.0;
   realtime window_end = -1.0;
-  longint window_rx_beats;
-  longint window_eg_beats;
+  longint window_rx_beats = 0;
+  longint window_eg_beats = 0;
 
-  int lrst_low_edges;
-  int lrst_high_edges;
-  int frst_low_edges;
-  int prst_low_edges;
+  int lrst_low_edges = 0;
+  int lrst_high_edges = 0;
+  int frst_low_edges = 0;
+  int prst_low_edges = 0;
   realtime frst_loss_until = -1.0;
 
   // TRAFFIC MIX
-  bit feed_on;
+  bit feed_on = 1'b0;
   int mix_write_long = 0;
   int mix_write_short = 0;
   int mix_message = 0;
@@ -221,7 +221,7 @@ module pcie_rxtl_tb;
   int request_ro_percent = 20;
   int request_ido_percent = 20;
   int request_digest_percent = 10;
-  bit reads_aligned;
+  bit reads_aligned = 1'b0;
   int read_split_percent = 50;
   int read_ro_percent = 20;
   int read_ido_percent = 20;
