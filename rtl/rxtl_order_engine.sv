@@ -180,7 +180,6 @@ module rxtl_order_engine
   logic         head_requesting;
   logic [3:0]   head_pending;
   logic [7:0]   head_request_tag;
-  logic [7:0]   timeout_stamp;
   logic         finish_to_current;
   logic         finish_to_next;
   logic         record_take;
@@ -627,7 +626,6 @@ module rxtl_order_engine
       head_requesting <= 1'b0;
       head_pending <= '0;
       head_request_tag <= '0;
-      timeout_stamp <= '0;
     end else if (release_completion) begin
       head_record_valid <= finish_to_next;
       head_early <= finish_to_next;
@@ -656,12 +654,13 @@ module rxtl_order_engine
         head_expired <= 1'b1;
         head_requesting <= 1'b1;
         head_request_tag <= head_tag;
-        timeout_stamp <= posted_arrivals;
       end
     end
   end
 
-  // A timed-out read leaves as a Cpl that waits for the posted TLPs received before it timed out.
+  // A timed-out read leaves as a Cpl without RO, IDO or EP. Its stamp is taken
+  // when its record returns, which is after every posted TLP that arrived
+  // before the timeout, so it waits for all of them.
   always_ff @(posedge clk) begin
     if (finish_to_next || finish_to_current) begin
       head_record <= finish_record;
@@ -672,7 +671,10 @@ module rxtl_order_engine
       if (head_expired) begin
         head_record.status <= STATUS_TIMEOUT;
         head_record.completer_id <= '0;
-        head_record.posted_stamp <= timeout_stamp;
+        head_record.ro <= 1'b0;
+        head_record.ido <= 1'b0;
+        head_record.ep <= 1'b0;
+        head_record.posted_stamp <= posted_arrivals;
       end
     end
   end
@@ -827,7 +829,7 @@ module rxtl_order_engine
     end else if (cache_take) begin
       completion_wants_compare = cache_record[cache_hit_index].ido && !cache_record[cache_hit_index].ro;
     end else if (record_take) begin
-      completion_wants_compare = record.ido && !record.ro;
+      completion_wants_compare = record.ido && !record.ro && !head_expired;
     end else begin
       completion_wants_compare = head_record_valid && head_record.ido && !head_record.ro;
     end
