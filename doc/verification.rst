@@ -52,8 +52,10 @@ Checks
 - Each ``fc_ph`` or ``fc_nph`` pulse carries the data credits of the oldest TLP
   of its class in the same cycle, and the credits never rise above PH 127,
   PD 448, NPH 127 and NPD 64.
-- ``rq_done_valid`` names only a tag whose read has ended, once per announce. A
-  timed-out tag is released no earlier than 2 *T* after its announce.
+- ``rq_done_valid`` names only a tag whose read has ended, once per announce,
+  and a read that finished normally only after the last beat of its last
+  completion. A timed-out tag is released no earlier than 2 *T* after its
+  announce.
 - The counters and ``OUTSTANDING`` read over APB match the count the bench
   kept.
 - A port that accepts transfers is closed while its domain is in reset (three
@@ -137,10 +139,11 @@ Runs
        for 1 us and mostly high.
      - R7, R8
 
-Findings R9, R10, R13 and R15 and case 6 concern the floorplan, the clock tree,
-gate-level reset, scan and the clock-domain crossings. The bench does not cover
-them, and they are left to the floorplan check, the insertion and skew script,
-the four-state and scan simulations and the crossing check.
+R13 is covered when sign-off repeats every run on the netlists from random
+starts. Findings R9, R10 and R15 and case 6 concern the floorplan, the clock
+tree, scan and the clock-domain crossings. The bench does not cover them, and
+they are left to the floorplan check, the insertion and skew script, the scan
+simulation and the crossing check.
 
 Readings of the specification
 -----------------------------

@@ -803,6 +803,8 @@ module pcie_rxtl_tb;
       mismatch($sformatf("rq_done_valid for tag 0x%02x, which is not outstanding", rq_done_tag));
       return;
     end
+    if (rd.state == READ_FINISHED && rd.t0 == 0.0)
+      mismatch($sformatf("tag 0x%02x released before the last beat of its completion", rq_done_tag));
     if (rd.state == READ_OPEN || rd.state == READ_TIMED_OUT) begin
       if (cpl_timeout_reg == 0 || $realtime < rd.announce_time + 2.0 * timeout_ns)
         mismatch($sformatf("tag 0x%02x released before its read finished or its quarantine ended", rq_done_tag));
