@@ -6,8 +6,9 @@ The block is verified at its ports by one self-checking testbench,
 The design stands once as ``dut`` with its default ``BYPASS_WINDOW``. Every run
 builds the same bench under Verilator (``--binary --timing``) and picks its test
 with ``+test=NAME`` and an optional ``+seed=N``. The clocks run at the periods of
-the design description (lclk from ``+period_ns``, fclk 0.8333 ns, pclk 10 ns),
-``sclk``, ``test_mode``, ``scan_en`` and ``scan_in`` stay low.
+the design description (lclk from ``+period_ns``, fclk 0.8333 ns, pclk 10 ns).
+``sclk``, ``test_mode``, ``scan_en`` and ``scan_in`` stay low. The twelve runs
+take about 3 s together, against the 40 s that sign-off allows.
 
 Testbench
 ---------
@@ -34,8 +35,9 @@ port values sampled at the clock edge, so no check looks inside the design.
 
 The scoreboard keeps one queue per class. A posted or non-posted TLP is expected
 exactly as sent, with TD cleared and the digest taken off. Each announce expects
-one reassembled completion, with the header of the table in Reassembled
-completion, and only the payload bytes inside the read are compared. A read that
+one reassembled completion with the header given under Reassembled completion
+in the Interface of pcie_rxtl, and only the payload bytes inside the read are
+compared. A read that
 is not finished when its completion appears must have been ended by the timeout.
 
 Checks
@@ -151,7 +153,7 @@ Readings of the specification
 The bench takes these readings where the Interface of pcie_rxtl leaves room,
 and accepts every behaviour that the text allows.
 
-- On ``rx_``, ``rq_``, ``fc_``, ``rq_done_`` and APB, a transfer may still
+- On ``rx_``, ``rq_``, ``fc_*``, ``rq_done_valid`` and APB, a transfer may still
   pass for up to three edges after the domain's reset is asserted, while the
   reset reaches the logic. ``eg_valid`` must be low from the second fclk edge
   after ``frst_n`` falls, as specified. The specification gives no figure for
@@ -170,3 +172,18 @@ and accepts every behaviour that the text allows.
   the reset ended may be missing from ``eg_``.
 - Reads are split only at the 64-byte boundary, because the specification
   does not say how other splits are stored.
+
+Open misses
+-----------
+
+On the current RTL, three runs fail:
+
+- ``workload`` reaches about 249.6 Gb/s in and 245.0 Gb/s out. Posted writes
+  alone and in-order 128-byte completions alone reach 255 Gb/s, but completions
+  that arrive out of order over 100 to 400 ns drain too slowly, the posted
+  credits run out, and the ingress follows.
+- ``bank_conflict`` sees reassembled single-beat completions leave one per
+  about 7 ns while they wait behind the head and one per 2.5 ns (three fclk
+  cycles) afterwards, against one beat per lclk cycle under Throughput.
+- ``reset_f`` sees ``eg_valid`` still high after the second fclk edge after
+  ``frst_n`` falls. It is low from the third.

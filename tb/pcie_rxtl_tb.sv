@@ -115,7 +115,7 @@ module pcie_rxtl_tb;
     return int'(rnd() % 32'd100) < percent;
   endfunction
 
-  // ERRORS
+  // MISMATCH REPORTING
   int errors = 0;
   bit trace = 1'b0;
 
@@ -1310,7 +1310,7 @@ module pcie_rxtl_tb;
     complete_read(rd, $realtime);
   endtask
 
-  // RESETS
+  // POWER-ON RESET
   task automatic power_on();
     lrst_n = 1'b0;
     frst_n = 1'b0;
@@ -1613,7 +1613,7 @@ module pcie_rxtl_tb;
     rd = request_read(5, 90, 1'b1);
     rd.ep_pct = 100;
 
-    // configuration and I/O writes, then reads at non-zero register offsets
+    // configuration and I/O writes, and reads answered at Lower Address 0
     rd = request_read(0, 0, 1'b1);
     rd = request_read(0, 0, 1'b1);
     rd.fault = FAULT_STATUS;
