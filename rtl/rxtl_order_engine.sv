@@ -81,6 +81,7 @@ module rxtl_order_engine
   localparam int CACHE_ENTRIES = 16;
   localparam int QUEUE_ENTRIES = 4;
   localparam int BEAT_ENTRIES = 3;
+  localparam int JOBS = 4;
 
   // Queued request header with the counts derived from it
   typedef struct packed {
@@ -191,7 +192,7 @@ module rxtl_order_engine
   logic [3:0]   line_event_valid;
   logic [7:0]   line_event_row [4];
   logic [3:0]   head_hits;
-  logic [3:0]   job_hits [2];
+  logic [3:0]   job_hits [JOBS];
 
   logic [7:0]   posted_arrivals;
   logic [7:0]   posted_fetched;
@@ -300,20 +301,26 @@ module rxtl_order_engine
   logic [1:0]   beat_fill_pipe;
   logic [1:0]   beat_entry_pipe [2];
 
-  drain_job_t [1:0] job;
+  drain_job_t [JOBS-1:0] job;
   drain_job_t   new_job;
-  drain_job_t   first_job_next;
-  drain_job_t   second_job_next;
-  logic [1:0]   job_valid;
+  logic [JOBS-1:0] job_valid;
+  logic [2:0]   job_count;
+  logic [2:0]   job_push_index;
+  logic [2:0]   job_lines [JOBS];
+  logic [2:0]   job_read_count [JOBS];
+  logic [3:0]   job_pending [JOBS];
+  logic [1:0]   job_first_line [JOBS];
+  logic [1:0]   job_base [JOBS];
+  drain_job_t   job_advanced [JOBS];
   logic         job_space;
   logic         job_pop;
   logic [1:0]   ring_base_next;
-  logic         reader_job;
+  logic [1:0]   reader_job;
   logic [7:0]   reader_slot;
   logic [2:0]   reader_count;
   logic [2:0]   reader_lines;
   logic [3:0]   reader_pending;
-  logic [7:0]   job_slot [2];
+  logic [7:0]   job_slot [JOBS];
   logic         reader_valid;
   logic [1:0]   reader_line;
   logic [1:0]   reader_entry;
@@ -594,15 +601,12 @@ module rxtl_order_engine
     for (int line = 0; line < 4; line++) begin
       head_hits[line] = line_event_valid[2'(line) + head_slot[1:0]]
                         && (line_event_row[2'(line) + head_slot[1:0]] == head_slot);
-      for (int entry = 0; entry < 2; entry++) begin
+      for (int entry = 0; entry < JOBS; entry++) begin
         job_hits[entry][line] = line_event_valid[2'(line) + job_slot[entry][1:0]]
                                 && (line_event_row[2'(line) + job_slot[entry][1:0]] == job_slot[entry]);
       end
     end
   end
-
-  assign job_slot[0] = job[0].slot;
-  assign job_slot[1] = job[1].slot;
 
   // HEAD RECORD
   assign finish_to_current = finish_valid && head_exists && !head_record_valid && !head_expired
@@ -875,7 +879,7 @@ module rxtl_order_engine
 
   // HEAD RELEASE
   assign head_data_ok = head_record_valid && (head_early || head_done || head_expired);
-  assign job_space = !job_valid[1];
+  assign job_space = !job_valid[JOBS-1] || job_pop;
   assign release_completion = head_exists && head_data_ok && completion_order_ok && job_space;
 
   // HEADER FETCH
@@ -1192,24 +1196,36 @@ module rxtl_order_engine
   end
 
   // COMPLETION JOBS
-  // Two jobs: the oldest is packed while its successor's lines are read.
+  // Jobs wait in release order: the oldest is packed while the lines of the
+  // younger ones are read. Four cover a single-beat completion per cycle.
   assign job_pop = completion_load && pack_last;
+  assign job_push_index = job_count - 3'(job_pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      job_valid <= '0;
+      job_count <= '0;
       ring_base_next <= '0;
     end else begin
       if (release_completion) begin
         ring_base_next <= ring_base_next + new_job.lines[1:0];
       end
-      if (job_pop) begin
-        job_valid <= {1'b0, job_valid[1]};
-      end
-      if (release_completion) begin
-        job_valid[(job_valid[0] && !job_pop) ? 1 : 0] <= 1'b1;
+      if (release_completion && !job_pop) begin
+        job_count <= job_count + 3'd1;
+      end else if (!release_completion && job_pop) begin
+        job_count <= job_count - 3'd1;
       end
     end
+  end
+
+  for (genvar k = 0; k < JOBS; k++) begin : g_job
+    assign job_valid[k] = job_count > 3'(k);
+    assign job_slot[k] = job[k].slot;
+    assign job_lines[k] = job[k].lines;
+    assign job_read_count[k] = job[k].read_count;
+    assign job_pending[k] = job[k].pending;
+    assign job_first_line[k] = job[k].first_line;
+    assign job_base[k] = job[k].base;
+    assign job_advanced[k] = advance_job(job[k], job_hits[k], read_taken && (reader_job == 2'(k)));
   end
 
   function automatic drain_job_t advance_job(input drain_job_t current, input logic [3:0] hits, input logic read);
@@ -1222,37 +1238,37 @@ module rxtl_order_engine
     return advanced;
   endfunction
 
-  assign first_job_next = advance_job(job[0], job_hits[0], read_taken && !reader_job);
-  assign second_job_next = advance_job(job[1], job_hits[1], read_taken && reader_job);
-
   always_ff @(posedge clk) begin
-    if (job_pop) begin
-      job[0] <= second_job_next;
-    end else begin
-      job[0] <= first_job_next;
-    end
-    job[1] <= second_job_next;
-    if (release_completion) begin
-      job[(job_valid[0] && !job_pop) ? 1 : 0] <= new_job;
+    for (int k = 0; k < JOBS; k++) begin
+      if (release_completion && (job_push_index == 3'(k))) begin
+        job[k] <= new_job;
+      end else if (job_pop && (k < JOBS - 1)) begin
+        job[k] <= job_advanced[(k < JOBS - 1) ? k + 1 : k];
+      end else begin
+        job[k] <= job_advanced[k];
+      end
     end
   end
 
   // LINE READS
-  // One line per cycle, in line order, into the next free ring entry.
+  // One line per cycle, in line order, into the next free ring entry. Jobs
+  // ahead of the reader have issued all their reads.
   always_comb begin
-    reader_job = 1'b0;
-    if (!job_valid[0] || (packing.read_count == packing.lines)) begin
-      reader_job = 1'b1;
+    reader_job = 2'(JOBS - 1);
+    for (int k = JOBS - 1; k >= 0; k--) begin
+      if (job_valid[k] && (job_read_count[k] != job_lines[k])) begin
+        reader_job = 2'(k);
+      end
     end
   end
 
-  assign reader_slot = reader_job ? job[1].slot : job[0].slot;
-  assign reader_count = reader_job ? job[1].read_count : job[0].read_count;
-  assign reader_lines = reader_job ? job[1].lines : job[0].lines;
-  assign reader_pending = reader_job ? job[1].pending : job[0].pending;
+  assign reader_slot = job_slot[reader_job];
+  assign reader_count = job_read_count[reader_job];
+  assign reader_lines = job_lines[reader_job];
+  assign reader_pending = job_pending[reader_job];
   assign reader_valid = job_valid[reader_job] && (reader_count != reader_lines);
-  assign reader_line = (reader_job ? job[1].first_line : job[0].first_line) + reader_count[1:0];
-  assign reader_entry = (reader_job ? job[1].base : job[0].base) + reader_count[1:0];
+  assign reader_line = job_first_line[reader_job] + reader_count[1:0];
+  assign reader_entry = job_base[reader_job] + reader_count[1:0];
   assign reader_bank = reader_line + reader_slot[1:0];
   assign read_wanted = reader_valid && !reader_pending[reader_line] && !ring_busy[reader_entry];
   assign read_taken = read_wanted && cb_read_ready[reader_bank];
