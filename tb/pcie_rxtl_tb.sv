@@ -1839,7 +1839,10 @@ module pcie_rxtl_tb;
       lrst_n = 1'b0;
       if (cycles == 40) begin
         fork
-          apb_check(REG_REQUESTER_ID, 32'h0, 1'b1);
+          if (beat % 2 == 1)
+            apb_write(REG_REQUESTER_ID, 32'hDEAD, 1'b1);
+          else
+            apb_check(REG_REQUESTER_ID, 32'h0, 1'b1);
           wait_ns(real'(cycles) * lclk_period);
         join
       end else begin
