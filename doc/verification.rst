@@ -178,12 +178,13 @@ Open misses
 
 On the current RTL, three runs fail:
 
-- ``workload`` reaches about 249.6 Gb/s in and 245.0 Gb/s out. Posted writes
+- ``workload`` reaches about 250.2 Gb/s in and 244.7 Gb/s out. Posted writes
   alone and in-order 128-byte completions alone reach 255 Gb/s, but completions
   that arrive out of order over 100 to 400 ns drain too slowly, the posted
   credits run out, and the ingress follows.
-- ``bank_conflict`` sees reassembled single-beat completions leave one per
-  about 7 ns while they wait behind the head and one per 2.5 ns (three fclk
-  cycles) afterwards, against one beat per lclk cycle under Throughput.
+- ``bank_conflict`` sees reassembled single-beat completions that finished
+  while waiting behind the head leave one per 7 ns, against one beat per lclk
+  cycle under Throughput. Those that finish after the head leave one per
+  cycle.
 - ``reset_f`` sees ``eg_valid`` still high after the second fclk edge after
   ``frst_n`` falls. It is low from the third.
