@@ -71,6 +71,9 @@ The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``.
 Runs
 ----
 
+The last column names the findings of the design review (R1 to R15) and the
+cases of its second round (1 to 6) that each run covers.
+
 .. list-table::
    :header-rows: 1
 

@@ -1,4 +1,4 @@
-// TLP and read records shared by the testbench of pcie_rxtl.
+// TLP and read records used by the testbench of pcie_rxtl.
 package rxtl_tb_pkg;
 
   typedef enum int {POSTED, NONPOSTED, COMPLETION} tlp_class_t;
