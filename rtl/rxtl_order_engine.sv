@@ -168,6 +168,25 @@ module rxtl_order_engine
   logic         cache_hit;
   logic [3:0]   cache_hit_index;
   logic         cache_fill;
+  logic [CACHE_ENTRIES-1:0] cache_done;
+  logic [7:0]   ahead_slot;
+  logic [7:0]   beyond_slot;
+  logic         ahead_hit;
+  logic [3:0]   ahead_hit_index;
+  logic         beyond_hit;
+  logic [3:0]   beyond_hit_index;
+  logic         ahead_take;
+  logic [8:0]   waiting_slots;
+  logic         beyond_take;
+  logic         finish_to_ahead;
+  head_record_t ahead_record;
+  logic         ahead_valid;
+  logic         ahead_early;
+  logic         ahead_done;
+  logic         ahead_done_now;
+  logic [3:0]   ahead_pending;
+  logic [3:0]   ahead_hits;
+  logic         head_done_flag;
   logic         cache_take;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -536,38 +555,75 @@ module rxtl_order_engine
                     && (!free_view_expired || !timeout_enabled || (free_age >= 3'd5));
 
   // FINISHED-RECORD CACHE
+  // Looked up for the head and for the two slots after it, so that a head
+  // can be followed by the next one in every cycle.
+  assign ahead_slot = head_slot + 8'd1;
+  assign beyond_slot = head_slot + 8'd2;
+
   always_comb begin
     cache_hit = 1'b0;
     cache_hit_index = '0;
+    ahead_hit = 1'b0;
+    ahead_hit_index = '0;
+    beyond_hit = 1'b0;
+    beyond_hit_index = '0;
     for (int i = CACHE_ENTRIES - 1; i >= 0; i--) begin
       if (cache_valid[i] && (cache_slot[i] == head_slot)) begin
         cache_hit = 1'b1;
         cache_hit_index = 4'(i);
       end
+      if (cache_valid[i] && (cache_slot[i] == ahead_slot)) begin
+        ahead_hit = 1'b1;
+        ahead_hit_index = 4'(i);
+      end
+      if (cache_valid[i] && (cache_slot[i] == beyond_slot)) begin
+        beyond_hit = 1'b1;
+        beyond_hit_index = 4'(i);
+      end
     end
   end
 
-  // A record for the slot that becomes head at this edge is cached as well.
-  // That copy is never used and is dropped when the slot is allocated again.
-  assign cache_fill = finish_valid && !finish_to_current;
+  // A finish for the slot after the head is kept by the look-ahead stage and
+  // not cached. A record for the slot two ahead that arrives as the head moves
+  // is cached as well; that copy is dropped when the slot is allocated again.
+  assign finish_to_ahead = finish_valid && (finish_slot == ahead_slot) && !ahead_valid;
+  assign cache_fill = finish_valid && !finish_to_current && !finish_to_ahead;
   assign cache_take = cache_hit && head_exists && !head_record_valid && !head_expired
                       && !finish_to_current;
+  // Only allocated slots are looked ahead, since a cached record of a freed
+  // slot stays until the slot is allocated again.
+  assign waiting_slots = alloc_pointer - head_pointer;
+  assign ahead_take = ahead_hit && (waiting_slots > 9'd1) && !ahead_valid && !release_completion
+                      && !finish_to_ahead;
+  assign beyond_take = beyond_hit && (waiting_slots > 9'd2) && release_completion && ahead_valid
+                       && !(finish_valid && (finish_slot == beyond_slot));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       cache_valid <= '0;
+      cache_done <= '0;
       cache_write_pointer <= '0;
     end else begin
       for (int i = 0; i < CACHE_ENTRIES; i++) begin
         if (alloc_valid && (cache_slot[i] == next_slot)) begin
           cache_valid[i] <= 1'b0;
         end
+        if (slot_done_valid && (cache_slot[i] == slot_done_slot)) begin
+          cache_done[i] <= 1'b1;
+        end
       end
       if (cache_take) begin
         cache_valid[cache_hit_index] <= 1'b0;
       end
+      if (ahead_take) begin
+        cache_valid[ahead_hit_index] <= 1'b0;
+      end
+      if (beyond_take) begin
+        cache_valid[beyond_hit_index] <= 1'b0;
+      end
       if (cache_fill) begin
         cache_valid[cache_write_pointer] <= 1'b1;
+        cache_done[cache_write_pointer] <= slot_done_valid && (slot_done_slot == finish_slot);
         cache_write_pointer <= cache_write_pointer + 4'd1;
       end
     end
@@ -577,6 +633,62 @@ module rxtl_order_engine
     if (cache_fill) begin
       cache_slot[cache_write_pointer] <= finish_slot;
       cache_record[cache_write_pointer] <= finish_record;
+    end
+  end
+
+  // LOOK-AHEAD STAGE
+  // Holds the record of the slot after the head; it moves to the head on release.
+  assign ahead_done_now = ahead_done || (slot_done_valid && (slot_done_slot == ahead_slot));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead_valid <= 1'b0;
+      ahead_early <= 1'b0;
+      ahead_done <= 1'b0;
+      ahead_pending <= '0;
+    end else if (release_completion) begin
+      if (ahead_valid && finish_valid && (finish_slot == beyond_slot)) begin
+        ahead_valid <= 1'b1;
+        ahead_early <= 1'b1;
+        ahead_done <= 1'b0;
+        ahead_pending <= finish_lines;
+      end else if (beyond_take) begin
+        ahead_valid <= 1'b1;
+        ahead_early <= 1'b0;
+        ahead_done <= cache_done[beyond_hit_index] || (slot_done_valid && (slot_done_slot == beyond_slot));
+        ahead_pending <= '0;
+      end else begin
+        ahead_valid <= 1'b0;
+      end
+    end else if (ahead_valid) begin
+      ahead_done <= ahead_done_now;
+      ahead_pending <= ahead_pending & ~ahead_hits;
+    end else if (finish_to_ahead) begin
+      ahead_valid <= 1'b1;
+      ahead_early <= 1'b1;
+      ahead_done <= 1'b0;
+      ahead_pending <= finish_lines;
+    end else if (ahead_take) begin
+      ahead_valid <= 1'b1;
+      ahead_early <= 1'b0;
+      ahead_done <= cache_done[ahead_hit_index] || (slot_done_valid && (slot_done_slot == ahead_slot));
+      ahead_pending <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_completion) begin
+      if (ahead_valid && finish_valid && (finish_slot == beyond_slot)) begin
+        ahead_record <= finish_record;
+      end else begin
+        ahead_record <= cache_record[beyond_hit_index];
+      end
+    end else if (!ahead_valid) begin
+      if (finish_to_ahead) begin
+        ahead_record <= finish_record;
+      end else begin
+        ahead_record <= cache_record[ahead_hit_index];
+      end
     end
   end
 
@@ -601,6 +713,8 @@ module rxtl_order_engine
     for (int line = 0; line < 4; line++) begin
       head_hits[line] = line_event_valid[2'(line) + head_slot[1:0]]
                         && (line_event_row[2'(line) + head_slot[1:0]] == head_slot);
+      ahead_hits[line] = line_event_valid[2'(line) + ahead_slot[1:0]]
+                         && (line_event_row[2'(line) + ahead_slot[1:0]] == ahead_slot);
       for (int entry = 0; entry < JOBS; entry++) begin
         job_hits[entry][line] = line_event_valid[2'(line) + job_slot[entry][1:0]]
                                 && (line_event_row[2'(line) + job_slot[entry][1:0]] == job_slot[entry]);
@@ -611,7 +725,7 @@ module rxtl_order_engine
   // HEAD RECORD
   assign finish_to_current = finish_valid && head_exists && !head_record_valid && !head_expired
                              && (finish_slot == head_slot);
-  assign finish_to_next = finish_valid && release_completion && (finish_slot == head_slot + 8'd1);
+  assign finish_to_next = finish_valid && release_completion && !ahead_valid && (finish_slot == ahead_slot);
   assign record_take = record_valid && head_requesting && (record.tag == head_request_tag);
   assign request_start = head_exists && !head_record_valid && !head_expired && !head_requesting
                          && head_done && !cache_hit && !finish_to_current;
@@ -626,18 +740,23 @@ module rxtl_order_engine
     if (reset) begin
       head_record_valid <= 1'b0;
       head_early <= 1'b0;
+      head_done_flag <= 1'b0;
       head_expired <= 1'b0;
       head_requesting <= 1'b0;
       head_pending <= '0;
       head_request_tag <= '0;
     end else if (release_completion) begin
-      head_record_valid <= finish_to_next;
-      head_early <= finish_to_next;
+      head_record_valid <= ahead_valid || finish_to_next;
+      head_early <= ahead_valid ? ahead_early : finish_to_next;
+      head_done_flag <= ahead_valid && ahead_done_now;
       head_expired <= 1'b0;
       head_requesting <= 1'b0;
-      head_pending <= finish_lines;
+      head_pending <= ahead_valid ? (ahead_pending & ~ahead_hits) : finish_lines;
     end else begin
       head_pending <= head_pending & ~head_hits;
+      if (slot_done_valid && (slot_done_slot == head_slot)) begin
+        head_done_flag <= 1'b1;
+      end
       if (finish_to_current) begin
         head_record_valid <= 1'b1;
         head_early <= 1'b1;
@@ -646,6 +765,9 @@ module rxtl_order_engine
         head_record_valid <= 1'b1;
         head_early <= 1'b0;
         head_pending <= '0;
+        if (cache_done[cache_hit_index]) begin
+          head_done_flag <= 1'b1;
+        end
       end else if (record_take) begin
         head_record_valid <= 1'b1;
         head_early <= 1'b0;
@@ -666,7 +788,9 @@ module rxtl_order_engine
   // when its record returns, which is after every posted TLP that arrived
   // before the timeout, so it waits for all of them.
   always_ff @(posedge clk) begin
-    if (finish_to_next || finish_to_current) begin
+    if (release_completion && ahead_valid) begin
+      head_record <= ahead_record;
+    end else if (finish_to_next || finish_to_current) begin
       head_record <= finish_record;
     end else if (cache_take) begin
       head_record <= cache_record[cache_hit_index];
@@ -826,7 +950,9 @@ module rxtl_order_engine
   // loaded, so the completion latency is not stretched; a completion that
   // stays blocked gives every other cycle to the non-posted head.
   always_comb begin
-    if (release_completion) begin
+    if (release_completion && ahead_valid) begin
+      completion_wants_compare = ahead_record.ido && !ahead_record.ro;
+    end else if (release_completion) begin
       completion_wants_compare = finish_to_next && finish_record.ido && !finish_record.ro;
     end else if (finish_to_current) begin
       completion_wants_compare = finish_record.ido && !finish_record.ro;
@@ -878,7 +1004,7 @@ module rxtl_order_engine
   end
 
   // HEAD RELEASE
-  assign head_data_ok = head_record_valid && (head_early || head_done || head_expired);
+  assign head_data_ok = head_record_valid && (head_early || head_done || head_done_flag || head_expired);
   assign job_space = !job_valid[JOBS-1] || job_pop;
   assign release_completion = head_exists && head_data_ok && completion_order_ok && job_space;
 
