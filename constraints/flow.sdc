@@ -21,6 +21,12 @@ set_clock_groups -logically_exclusive -group {lclk fclk pclk} -group {sclk}
 set_max_delay 10000 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
+# The select arcs of the root clock muxes carry no timing, since test_mode is static. Without
+# this the flow times test_mode into every clock pin through the clock nets before the tree.
+set root_muxes [get_cells {u_lclk_mux.u_mux u_fclk_mux.u_mux u_pclk_mux.u_mux}]
+set_disable_timing -from A2 -to Y $root_muxes
+set_disable_timing -from B2 -to Y $root_muxes
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
