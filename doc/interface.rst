@@ -38,7 +38,8 @@ synchronized inside the block, so a reset may be released at any time.
 
 No port accepts a transfer while the logic behind it is in reset: ``rx_ready``
 and ``rq_ready`` are low while lclk logic is in reset, ``eg_valid`` is low from
-the second fclk edge after ``frst_n`` falls until fclk logic is out of reset, and ``apb_pready`` is low while pclk logic is in reset.
+the third fclk edge after ``frst_n`` falls (when the synchronized reset reaches
+the fclk logic) until that logic is out of reset, and ``apb_pready`` is low while pclk logic is in reset.
 
 Ports
 -----
