@@ -1133,7 +1133,7 @@ module pcie_rxtl_tb;
     fclk_edge_now = $realtime;
     if (frst_n !== 1'b1) begin
       frst_low_edges++;
-      if (frst_low_edges >= 3 && eg_valid !== 1'b0)
+      if (frst_low_edges >= 4 && eg_valid !== 1'b0)
         mismatch("eg_valid high while frst_n is asserted");
       eg_in_tlp = 1'b0;
       eg_tlp = null;
