@@ -807,8 +807,10 @@ module rxtl_order_engine
     end
   end
 
-  assign record_request_valid = head_requesting;
-  assign record_request_tag = head_request_tag;
+  // The request goes out in the cycle it is decided, to save a cycle on every
+  // head whose record must be read back from the tag table.
+  assign record_request_valid = head_requesting || request_start;
+  assign record_request_tag = head_requesting ? head_request_tag : head_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
