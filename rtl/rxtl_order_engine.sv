@@ -80,7 +80,7 @@ module rxtl_order_engine
   localparam int WINDOW_BITS = $clog2(BYPASS_WINDOW);
   localparam int CACHE_ENTRIES = 16;
   localparam int QUEUE_ENTRIES = 4;
-  localparam int BEAT_ENTRIES = 3;
+  localparam int BEAT_ENTRIES = 4;
   localparam int JOBS = 4;
 
   // Queued request header with the counts derived from it
@@ -314,7 +314,7 @@ module rxtl_order_engine
   logic [BEAT_ENTRIES-1:0] beat_posted;
   logic [1:0]   beat_write_pointer;
   logic [1:0]   beat_read_pointer;
-  logic [1:0]   beat_count;
+  logic [2:0]   beat_count;
   logic         beat_space;
   logic         beat_pop;
   logic [1:0]   beat_fill_pipe;
@@ -1154,7 +1154,7 @@ module rxtl_order_engine
 
 
   // REQUEST ARBITER
-  assign beat_space = (beat_count != 2'(BEAT_ENTRIES)) || beat_pop;
+  assign beat_space = (beat_count != 3'(BEAT_ENTRIES)) || beat_pop;
   assign issue_ready = request_active && beat_space;
   assign pb_rd_valid = issue_ready && request_entry.has_data;
   assign pb_rd_address = request_nonposted ? 9'(NONPOSTED_BEAT_BASE) + {3'b000, nonposted_beat_pointer}
@@ -1227,7 +1227,8 @@ module rxtl_order_engine
 
   // REQUEST BEAT QUEUE
   // An entry is reserved when its read is issued; a header-only TLP fills it
-  // at once, a stored beat when the posted buffer returns it.
+  // at once, a stored beat when the posted buffer returns it. Three entries
+  // cover the read latency and the fourth absorbs a read refused by a write.
   assign beat_pop = (beat_count != '0) && beat_filled[beat_read_pointer] && !completion_load
                     && ef_wr_ready[0] && (!beat_sop[beat_read_pointer] || ef_sop_ready[0]);
   assign posted_drain = beat_pop && beat_sop[beat_read_pointer] && beat_posted[beat_read_pointer];
@@ -1253,7 +1254,7 @@ module rxtl_order_engine
         beat_filled[beat_write_pointer] <= !request_entry.has_data;
         beat_write_pointer <= (beat_write_pointer == 2'(BEAT_ENTRIES - 1)) ? '0 : beat_write_pointer + 2'd1;
       end
-      beat_count <= beat_count + 2'(issue_taken) - 2'(beat_pop);
+      beat_count <= beat_count + 3'(issue_taken) - 3'(beat_pop);
       if (posted_drain) begin
         posted_drained <= posted_drained + 8'd1;
       end
