@@ -99,7 +99,8 @@ module rxtl_apb_regs
   );
 
   // APB SLAVE
-  always_ff @(posedge pclk) begin
+  // Kept apart from the other units' reset registers, so each unit has a reset tree of its own
+  (* keep *) always_ff @(posedge pclk) begin
     bus_reset <= pclk_rst;
   end
 
@@ -165,7 +166,8 @@ module rxtl_apb_regs
   assign apb_pslverr = apb_pready && response_error_reg;
 
   // LCLK HANDSHAKE
-  always_ff @(posedge lclk) begin
+  // Kept apart from the other units' reset registers, so each unit has a reset tree of its own
+  (* keep *) always_ff @(posedge lclk) begin
     register_reset <= lclk_rst;
   end
 

@@ -130,7 +130,7 @@ module rxtl_egress_fifo
   logic [5:0]  read_gray [2];
   logic [5:0]  read_row;              // next row to read, region in bit 5
   logic        in_packet;
-  logic [1:0]  in_flight;             // reads not yet taken on eg_
+  logic [2:0]  in_flight;             // reads not yet taken on eg_
   logic        read_pending;
   logic        pending_sop;
   logic        pending_eop;
@@ -145,7 +145,8 @@ module rxtl_egress_fifo
   logic        next_region;
   logic        transfer;
 
-  always_ff @(posedge lclk) begin
+  // Kept apart from the other units' reset registers, so each unit has a reset tree of its own
+  (* keep *) always_ff @(posedge lclk) begin
     write_reset <= lclk_rst;
   end
 
@@ -322,7 +323,8 @@ module rxtl_egress_fifo
   end
 
   // FCLK READ SIDE
-  always_ff @(posedge fclk) begin
+  // Kept apart from the other units' reset registers, so each unit has a reset tree of its own
+  (* keep *) always_ff @(posedge fclk) begin
     read_reset <= fclk_rst;
   end
 
@@ -362,7 +364,7 @@ module rxtl_egress_fifo
 
   // READ ISSUE
   assign token_ready = token_published_synced != token_read_gray;
-  assign read_fire = running && (in_flight != 2'(OUTPUT_ENTRIES)) && (in_packet || token_ready);
+  assign read_fire = running && (in_flight != 3'(OUTPUT_ENTRIES + 1)) && (in_packet || token_ready);
   assign read_region = read_row[5];
   assign read_last = row_eop[read_row];
   assign token_read_next = token_read + 5'((read_fire && !in_packet) ? 1 : 0);
@@ -423,23 +425,35 @@ module rxtl_egress_fifo
   end
 
   // OUTPUT BUFFER
-  // Read data goes straight into one of three entries. Three reads in flight
-  // cover the loop from read to eg_ transfer, so eg_ runs at one beat per cycle.
+  // Read data goes into the output register when it is free, else into one of
+  // three entries behind it. eg_ comes straight from the output register, so the
+  // port's output budget holds only a clock-to-output delay and a wire.
   logic [1:0]   fill_index;
   logic [1:0]   drain_index;
   logic [2:0]   entry_full;
   logic [2:0]   entry_sop;
   logic [2:0]   entry_eop;
   logic [255:0] entry_data [OUTPUT_ENTRIES];
+  logic         output_free;
+  logic         take_entry;
+  logic         bypass;
+  logic         store;
+  logic         output_load;
+  logic         output_clk;
 
   assign transfer = eg_valid && eg_ready;
+  assign output_free = !eg_valid || eg_ready;
+  assign take_entry = output_free && entry_full[drain_index];
+  assign bypass = output_free && !entry_full[drain_index] && read_pending;
+  assign store = read_pending && !bypass;
+  assign output_load = take_entry || bypass;
 
   for (genvar entry = 0; entry < OUTPUT_ENTRIES; entry++) begin : g_entry
     logic         load;
     logic         gated_clk;
     logic [255:0] data;
 
-    assign load = (read_pending && fill_index == 2'(entry)) || read_reset;
+    assign load = (store && fill_index == 2'(entry)) || read_reset;
 
     rxtl_clock_gate u_gate (
       .clk         (fclk),
@@ -459,6 +473,23 @@ module rxtl_egress_fifo
     assign entry_data[entry] = data;
   end
 
+  rxtl_clock_gate u_output_gate (
+    .clk         (fclk),
+    .enable      (output_load || read_reset),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (read_reset) begin
+      eg_data <= '0;
+    end else if (take_entry) begin
+      eg_data <= entry_data[drain_index];
+    end else begin
+      eg_data <= macro_read_data;
+    end
+  end
+
   always_ff @(posedge fclk) begin
     if (read_reset) begin
       fill_index <= '0;
@@ -467,24 +498,30 @@ module rxtl_egress_fifo
       entry_sop <= '0;
       entry_eop <= '0;
       in_flight <= '0;
+      eg_valid <= 1'b0;
+      eg_sop <= 1'b0;
+      eg_eop <= 1'b0;
     end else begin
-      if (read_pending) begin
+      if (store) begin
         entry_full[fill_index] <= 1'b1;
         entry_sop[fill_index] <= pending_sop;
         entry_eop[fill_index] <= pending_eop;
         fill_index <= (fill_index == 2'(OUTPUT_ENTRIES - 1)) ? 2'd0 : fill_index + 2'd1;
       end
-      if (transfer) begin
+      if (take_entry) begin
         entry_full[drain_index] <= 1'b0;
         drain_index <= (drain_index == 2'(OUTPUT_ENTRIES - 1)) ? 2'd0 : drain_index + 2'd1;
+        eg_sop <= entry_sop[drain_index];
+        eg_eop <= entry_eop[drain_index];
+      end else if (bypass) begin
+        eg_sop <= pending_sop;
+        eg_eop <= pending_eop;
       end
-      in_flight <= in_flight + 2'(read_fire ? 1 : 0) - 2'(transfer ? 1 : 0);
+      if (output_free) begin
+        eg_valid <= output_load;
+      end
+      in_flight <= in_flight + 3'(read_fire ? 1 : 0) - 3'(transfer ? 1 : 0);
     end
   end
-
-  assign eg_valid = entry_full[drain_index];
-  assign eg_data = entry_data[drain_index];
-  assign eg_sop = entry_sop[drain_index];
-  assign eg_eop = entry_eop[drain_index];
 
 endmodule

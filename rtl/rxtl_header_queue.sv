@@ -34,7 +34,8 @@ module rxtl_header_queue
   logic         posted_clk;
   logic         nonposted_clk;
 
-  always_ff @(posedge clk) begin
+  // Kept apart from the other units' reset registers, so each unit has a reset tree of its own
+  (* keep *) always_ff @(posedge clk) begin
     reset <= rst;
   end
 

@@ -29,7 +29,8 @@ module rxtl_posted_buffer
   logic [255:0] odd_capture;
   logic         capture_bank;
 
-  always_ff @(posedge clk) begin
+  // Kept apart from the other units' reset registers, so each unit has a reset tree of its own
+  (* keep *) always_ff @(posedge clk) begin
     reset <= rst;
   end
 

@@ -73,7 +73,8 @@ module rxtl_tag_table
   // RESET
   logic reset_q;
 
-  always_ff @(posedge clk) begin
+  // Kept apart from the other units' reset registers, so each unit has a reset tree of its own
+  (* keep *) always_ff @(posedge clk) begin
     reset_q <= rst;
   end
 
