@@ -114,7 +114,8 @@ module rxtl_order_engine
   // LOCAL RESET
   logic reset;
 
-  always_ff @(posedge clk) begin
+  // Kept apart from the other units' reset registers, so this unit has a reset tree of its own
+  (* keep *) always_ff @(posedge clk) begin
     reset <= rst;
   end
 
