@@ -36,7 +36,9 @@ Each domain has its own asynchronous, active-low reset (``lrst_n``, ``frst_n``,
 clock runs. At power-on all three resets are asserted together. Deassertion is
 synchronized inside the block, so a reset may be released at any time.
 
-No port accepts a transfer while the logic behind it is in reset: ``rx_ready``
+No port accepts a transfer while the logic behind it is in reset. A port closes
+by the third edge of its clock after its reset is asserted, and ``rx_ready``
+rises within 16 lclk cycles after ``lrst_n`` is released: ``rx_ready``
 and ``rq_ready`` are low while lclk logic is in reset, ``eg_valid`` is low from
 the third fclk edge after ``frst_n`` falls (when the synchronized reset reaches
 the fclk logic) until that logic is out of reset, and ``apb_pready`` is low while pclk logic is in reset.
@@ -327,7 +329,7 @@ Each finished read leaves the block as one TLP on ``eg_``:
    * - Fmt, Type
      - 010b, 01010b (CplD)
      - 000b, 01010b (Cpl)
-   * - TC, TD, AT, TH, LN
+   * - TC, TD, AT, TH, LN, T9, T8, R
      - 0
      - 0
    * - Attr (IDO, RO, NS)
@@ -371,14 +373,14 @@ Completion timeout
 
 ``CPL_TIMEOUT`` sets the timeout *T* in units of 1,024 lclk cycles; 0 disables
 it. Time is kept in ticks of *T*/4. A read that is still not finished when it is
-at the head of the slot order, and whose age since its announce is at least four
-ticks, ends with status 111b. A read is therefore ended between *T* and 1.25 *T*
-after its announce, if every older slot has left by then. Reads that are issued
-together time out together.
+at the head of the slot order ends with status 111b once five tick boundaries
+have passed since its announce. A read is therefore ended between *T* and
+1.25 *T* after its announce, if every older slot has left by then. Reads that are
+issued together time out together.
 
 After a timeout the tag is not released at once. It stays quarantined until
-another four ticks have passed, so a late completion for it is dropped as
-unexpected. Quarantined tags hold their slots, and slots are freed in order.
+another five tick boundaries have passed, so a late completion for it is dropped
+as unexpected. Quarantined tags hold their slots, and slots are freed in order.
 
 Ages are kept as 3-bit tick counts, so a read that reaches the head more than
 eight ticks (2 *T*) after its announce, because older reads waited that long on

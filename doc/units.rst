@@ -212,7 +212,8 @@ at edge 2 of the next cycle.
    * - ``record_request_valid, record_request_tag[7:0]``
      - in
      - order engine
-     - head-record load, served in a free read cycle
+     - head-record load, served in a free read cycle; held until a
+       ``record_valid`` with a matching tag
    * - ``record_valid, record[...]``
      - out
      - order engine
