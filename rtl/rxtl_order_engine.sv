@@ -127,31 +127,47 @@ module rxtl_order_engine
   logic         tick_due;          // compared ahead, the count only moves at a prescaler wrap
 
   logic [8:0]   alloc_pointer;
-  logic [8:0]   head_pointer;
+  logic [7:0]   head_pointer;
+  logic [7:0]   ahead_pointer;
+  logic [7:0]   beyond_pointer;
+  logic [7:0]   past_pointer;
   logic [8:0]   retire_pointer;
   logic [8:0]   free_pointer;
+  logic [8:0]   waiting_slots;
   logic [7:0]   head_slot;
-  logic [7:0]   free_slot;
+  logic [7:0]   past_slot;
   logic         head_exists;
+  logic         ahead_exists;
+  logic         beyond_exists;
+  logic [7:0]   head_read_pointer;
 
   logic         slot_map_clk;
   logic         slot_map_enable;
+  logic         alloc_write_valid;
+  logic [7:0]   alloc_write_slot;
+  logic [7:0]   alloc_write_tag;
+  logic [2:0]   alloc_write_tick;
+  logic [7:0]   expire_slot;
+  logic [2:0]   expire_tick;
   logic [7:0]   slot_tag [256];
   logic [2:0]   slot_tick [256];
   logic [255:0] slot_done;
+  logic [255:0] slot_expired;
   logic [255:0] alloc_select;
   logic [255:0] done_select;
   logic [255:0] expire_select;
-  logic [255:0] slot_expired;
   logic [12:0]  slot_words [256];
   logic [12:0]  view_word;
   logic [7:0]   view_slot;
-  logic         view_read_head;
-  logic         free_view_wanted;
+  logic         read_free;
+  logic         head_view_stale;
+  logic         head_done_event;
   logic         head_view_valid;
   logic         head_view_done;
   logic [7:0]   head_view_tag;
   logic [2:0]   head_view_tick;
+  logic [8:0]   free_read_pointer;
+  logic         free_read;
   logic         free_view_valid;
   logic         free_view_expired;
   logic [7:0]   free_view_tag;
@@ -166,18 +182,26 @@ module rxtl_order_engine
   logic [7:0]   cache_slot [CACHE_ENTRIES];
   head_record_t cache_record [CACHE_ENTRIES];
   logic [3:0]   cache_write_pointer;
-  logic         cache_hit;
-  logic [3:0]   cache_hit_index;
   logic         cache_fill;
   logic [CACHE_ENTRIES-1:0] cache_done;
+  logic [CACHE_ENTRIES-1:0] cache_at_head;
+  logic [CACHE_ENTRIES-1:0] cache_at_ahead;
+  logic [CACHE_ENTRIES-1:0] cache_at_beyond;
+  logic [CACHE_ENTRIES-1:0] cache_head_select;
+  logic [CACHE_ENTRIES-1:0] cache_ahead_select;
+  logic [CACHE_ENTRIES-1:0] cache_beyond_select;
+  head_record_t cache_head_record;
+  head_record_t cache_ahead_record;
+  head_record_t cache_beyond_record;
+  logic         cache_head_done;
+  logic         cache_ahead_done;
+  logic         cache_beyond_done;
+  logic         cache_hit;
+  logic         ahead_hit;
+  logic         beyond_hit;
   logic [7:0]   ahead_slot;
   logic [7:0]   beyond_slot;
-  logic         ahead_hit;
-  logic [3:0]   ahead_hit_index;
-  logic         beyond_hit;
-  logic [3:0]   beyond_hit_index;
   logic         ahead_take;
-  logic [8:0]   waiting_slots;
   logic         beyond_take;
   logic         finish_to_ahead;
   head_record_t ahead_record;
@@ -403,41 +427,83 @@ module rxtl_order_engine
   end
 
   // SLOT RING
-  assign head_slot = head_pointer[7:0];
-  assign free_slot = free_pointer[7:0];
-  assign head_exists = head_pointer != alloc_pointer;
-  assign outstanding = alloc_pointer - free_pointer;
-  assign slot_available = !reset && (outstanding != 9'd256);
+  // The head and the three slots after it are kept as registers, and so are
+  // the counts behind head_exists and slot_available. A release then only
+  // selects between neighbours and never waits for an adder or a compare.
+  assign head_slot = head_pointer;
+  assign ahead_slot = ahead_pointer;
+  assign beyond_slot = beyond_pointer;
+  assign past_slot = past_pointer;
   assign next_slot = alloc_pointer[7:0];
+  assign head_exists = waiting_slots != '0;
+  assign ahead_exists = waiting_slots > 9'd1;
+  assign beyond_exists = waiting_slots > 9'd2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       alloc_pointer <= '0;
-      head_pointer <= '0;
+      head_pointer <= 8'd0;
+      ahead_pointer <= 8'd1;
+      beyond_pointer <= 8'd2;
+      past_pointer <= 8'd3;
       retire_pointer <= '0;
-      free_pointer <= '0;
-      rq_done_valid <= 1'b0;
-      rq_done_tag <= '0;
+      waiting_slots <= '0;
+      outstanding <= '0;
+      slot_available <= 1'b1;
     end else begin
       if (alloc_valid) begin
         alloc_pointer <= alloc_pointer + 9'd1;
       end
       if (release_completion) begin
-        head_pointer <= head_pointer + 9'd1;
+        head_pointer <= ahead_pointer;
+        ahead_pointer <= beyond_pointer;
+        beyond_pointer <= past_pointer;
+        past_pointer <= past_pointer + 8'd1;
       end
       if (job_pop) begin
         retire_pointer <= retire_pointer + 9'd1;
       end
-      rq_done_valid <= free_now;
-      if (free_now) begin
-        free_pointer <= free_pointer + 9'd1;
-        rq_done_tag <= free_view_tag;
+      if (alloc_valid && !release_completion) begin
+        waiting_slots <= waiting_slots + 9'd1;
+      end else if (!alloc_valid && release_completion) begin
+        waiting_slots <= waiting_slots - 9'd1;
       end
+      if (alloc_valid && !free_now) begin
+        outstanding <= outstanding + 9'd1;
+      end else if (!alloc_valid && free_now) begin
+        outstanding <= outstanding - 9'd1;
+      end
+      slot_available <= free_now || (alloc_valid ? (outstanding != 9'd255) : (outstanding != 9'd256));
+    end
+  end
+
+  // The slot-map read address is a copy of the head pointer, so the read mux
+  // does not load the pointer that the release logic uses.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      head_read_pointer <= '0;
+    end else if (release_completion) begin
+      head_read_pointer <= ahead_pointer;
     end
   end
 
   // SLOT MAP
-  assign slot_map_enable = alloc_valid || slot_done_valid || expire_now || reset;
+  // Allocations and expiries are written one edge after they are decided.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_write_valid <= 1'b0;
+    end else begin
+      alloc_write_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_write_slot <= next_slot;
+    alloc_write_tag <= alloc_tag;
+    alloc_write_tick <= tick_now;
+  end
+
+  assign slot_map_enable = alloc_write_valid || slot_done_valid || expire_valid || reset;
 
   rxtl_clock_gate u_slot_map_gate (
     .clk         (clk),
@@ -459,9 +525,9 @@ module rxtl_order_engine
     return select;
   endfunction
 
-  assign alloc_select = alloc_valid ? decode_slot(next_slot) : '0;
+  assign alloc_select = alloc_write_valid ? decode_slot(alloc_write_slot) : '0;
   assign done_select = slot_done_valid ? decode_slot(slot_done_slot) : '0;
-  assign expire_select = expire_now ? decode_slot(head_slot) : '0;
+  assign expire_select = expire_valid ? decode_slot(expire_slot) : '0;
 
   always_ff @(posedge slot_map_clk) begin
     if (reset) begin
@@ -477,25 +543,24 @@ module rxtl_order_engine
   always_ff @(posedge slot_map_clk) begin
     for (int slot = 0; slot < 256; slot++) begin
       if (alloc_select[slot]) begin
-        slot_tag[slot] <= alloc_tag;
-      end
-      if (alloc_select[slot] || expire_select[slot]) begin
-        slot_tick[slot] <= tick_now;
+        slot_tag[slot] <= alloc_write_tag;
+        slot_tick[slot] <= alloc_write_tick;
+      end else if (expire_select[slot]) begin
+        slot_tick[slot] <= expire_tick;
       end
     end
   end
 
   // SLOT MAP READ PORT
-  // One registered read port serves the head and the free pointer. The head
-  // is read first whenever its copy is stale; a done bit set after the read
-  // is patched into the copy, and an allocation of the copied slot voids it.
+  // One read port serves the head and the free pointer. Its owner is chosen a
+  // cycle ahead, so both addresses come straight from registers: the free side
+  // takes every other cycle while retired slots wait to be read, and the head
+  // takes the rest.
   for (genvar i = 0; i < 256; i++) begin : g_slot_word
     assign slot_words[i] = {slot_expired[i], slot_done[i], slot_tick[i], slot_tag[i]};
   end
 
-  assign view_read_head = !head_view_valid || !free_view_wanted;
-  assign free_view_wanted = (free_pointer != retire_pointer) && !free_view_valid;
-  assign view_slot = view_read_head ? head_slot : free_slot;
+  assign view_slot = read_free ? free_read_pointer[7:0] : head_read_pointer;
 
   always_comb begin
     logic [12:0] level [256];
@@ -512,77 +577,109 @@ module rxtl_order_engine
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_view_valid <= 1'b0;
-      head_view_done <= 1'b0;
-      free_view_valid <= 1'b0;
+      read_free <= 1'b0;
     end else begin
-      if (view_read_head) begin
-        head_view_valid <= !(alloc_valid && (next_slot == head_slot)) && !release_completion;
-        head_view_done <= view_word[11] || (slot_done_valid && (slot_done_slot == head_slot));
-      end else begin
-        if (release_completion || (alloc_valid && (next_slot == head_slot))) begin
-          head_view_valid <= 1'b0;
-        end
-        if (slot_done_valid && (slot_done_slot == head_slot)) begin
-          head_view_done <= 1'b1;
-        end
-      end
-      if (!view_read_head) begin
-        free_view_valid <= 1'b1;
-      end else if (free_now) begin
-        free_view_valid <= 1'b0;
-      end
+      read_free <= !read_free && (free_read_pointer != retire_pointer) && !(free_view_valid && !free_now);
+    end
+  end
+
+  // HEAD VIEW
+  // A view taken as the head moves, or while an allocation of the head slot is
+  // still being written, is void. A done bit written after the read is patched in.
+  assign head_view_stale = release_completion || (alloc_valid && !head_exists)
+                           || (alloc_write_valid && (alloc_write_slot == head_slot));
+  assign head_done_event = slot_done_valid && (slot_done_slot == head_slot);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_view_valid <= 1'b0;
+    end else if (!read_free) begin
+      head_view_valid <= !head_view_stale;
+    end else if (head_view_stale) begin
+      head_view_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (view_read_head) begin
-      head_view_tag <= view_word[7:0];
+    if (!read_free) begin
+      head_view_done <= view_word[11] || head_done_event;
       head_view_tick <= view_word[10:8];
-    end else begin
-      free_view_tag <= view_word[7:0];
-      free_view_tick <= view_word[10:8];
-      free_view_expired <= view_word[12];
+      head_view_tag <= view_word[7:0];
+    end else if (head_done_event) begin
+      head_view_done <= 1'b1;
     end
   end
 
   assign head_tag = head_view_tag;
   assign head_age = tick_now - head_view_tick;
   assign head_done = head_view_valid && head_view_done;
+
+  // FREE VIEW
+  // Retired slots no longer change, so the free side reads ahead of the free pointer.
+  assign free_read = read_free && (free_read_pointer != retire_pointer) && (!free_view_valid || free_now);
   assign free_age = tick_now - free_view_tick;
 
   // Quarantine ends at once when the timeout is switched off, so no slot is held forever.
   assign free_now = free_view_valid
                     && (!free_view_expired || !timeout_enabled || (free_age >= 3'd5));
 
-  // FINISHED-RECORD CACHE
-  // Looked up for the head and for the two slots after it, so that a head
-  // can be followed by the next one in every cycle.
-  assign ahead_slot = head_slot + 8'd1;
-  assign beyond_slot = head_slot + 8'd2;
-
-  always_comb begin
-    cache_hit = 1'b0;
-    cache_hit_index = '0;
-    ahead_hit = 1'b0;
-    ahead_hit_index = '0;
-    beyond_hit = 1'b0;
-    beyond_hit_index = '0;
-    for (int i = CACHE_ENTRIES - 1; i >= 0; i--) begin
-      if (cache_valid[i] && (cache_slot[i] == head_slot)) begin
-        cache_hit = 1'b1;
-        cache_hit_index = 4'(i);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_pointer <= '0;
+      free_read_pointer <= '0;
+      free_view_valid <= 1'b0;
+      rq_done_valid <= 1'b0;
+      rq_done_tag <= '0;
+    end else begin
+      if (free_read) begin
+        free_read_pointer <= free_read_pointer + 9'd1;
       end
-      if (cache_valid[i] && (cache_slot[i] == ahead_slot)) begin
-        ahead_hit = 1'b1;
-        ahead_hit_index = 4'(i);
-      end
-      if (cache_valid[i] && (cache_slot[i] == beyond_slot)) begin
-        beyond_hit = 1'b1;
-        beyond_hit_index = 4'(i);
+      free_view_valid <= free_read || (free_view_valid && !free_now);
+      rq_done_valid <= free_now;
+      if (free_now) begin
+        free_pointer <= free_pointer + 9'd1;
+        rq_done_tag <= free_view_tag;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (free_read) begin
+      free_view_expired <= view_word[12];
+      free_view_tick <= view_word[10:8];
+      free_view_tag <= view_word[7:0];
+    end
+  end
+
+  // FINISHED-RECORD CACHE
+  // Looked up for the head and for the two slots after it, so that a head
+  // can be followed by the next one in every cycle. Each entry keeps its
+  // match against those three slots and shifts it on release, so no slot
+  // compare sits between the head pointer and the release.
+  assign cache_head_select = cache_valid & cache_at_head;
+  assign cache_ahead_select = cache_valid & cache_at_ahead;
+  assign cache_beyond_select = cache_valid & cache_at_beyond;
+  assign cache_hit = |cache_head_select;
+  assign ahead_hit = |cache_ahead_select;
+  assign beyond_hit = |cache_beyond_select;
+
+  function automatic logic [3:0] encode_entry(input logic [CACHE_ENTRIES-1:0] select);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < CACHE_ENTRIES; i++) begin
+      if (select[i]) begin
+        index = 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  assign cache_head_record = cache_record[encode_entry(cache_head_select)];
+  assign cache_ahead_record = cache_record[encode_entry(cache_ahead_select)];
+  assign cache_beyond_record = cache_record[encode_entry(cache_beyond_select)];
+  assign cache_head_done = |(cache_head_select & cache_done);
+  assign cache_ahead_done = |(cache_ahead_select & cache_done);
+  assign cache_beyond_done = |(cache_beyond_select & cache_done);
 
   // A finish for the slot after the head is kept by the look-ahead stage and
   // not cached. A record for the slot two ahead that arrives as the head moves
@@ -593,10 +690,9 @@ module rxtl_order_engine
                       && !finish_to_current;
   // Only allocated slots are looked ahead, since a cached record of a freed
   // slot stays until the slot is allocated again.
-  assign waiting_slots = alloc_pointer - head_pointer;
-  assign ahead_take = ahead_hit && (waiting_slots > 9'd1) && !ahead_valid && !release_completion
+  assign ahead_take = ahead_hit && ahead_exists && !ahead_valid && !release_completion
                       && !finish_to_ahead;
-  assign beyond_take = beyond_hit && (waiting_slots > 9'd2) && release_completion && ahead_valid
+  assign beyond_take = beyond_hit && beyond_exists && release_completion && ahead_valid
                        && !(finish_valid && (finish_slot == beyond_slot));
 
   always_ff @(posedge clk) begin
@@ -612,15 +708,10 @@ module rxtl_order_engine
         if (slot_done_valid && (cache_slot[i] == slot_done_slot)) begin
           cache_done[i] <= 1'b1;
         end
-      end
-      if (cache_take) begin
-        cache_valid[cache_hit_index] <= 1'b0;
-      end
-      if (ahead_take) begin
-        cache_valid[ahead_hit_index] <= 1'b0;
-      end
-      if (beyond_take) begin
-        cache_valid[beyond_hit_index] <= 1'b0;
+        if ((cache_take && cache_head_select[i]) || (ahead_take && cache_ahead_select[i])
+            || (beyond_take && cache_beyond_select[i])) begin
+          cache_valid[i] <= 1'b0;
+        end
       end
       if (cache_fill) begin
         cache_valid[cache_write_pointer] <= 1'b1;
@@ -634,6 +725,20 @@ module rxtl_order_engine
     if (cache_fill) begin
       cache_slot[cache_write_pointer] <= finish_slot;
       cache_record[cache_write_pointer] <= finish_record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CACHE_ENTRIES; i++) begin
+      if (cache_fill && (cache_write_pointer == 4'(i))) begin
+        cache_at_head[i] <= release_completion ? (finish_slot == ahead_slot) : (finish_slot == head_slot);
+        cache_at_ahead[i] <= release_completion ? (finish_slot == beyond_slot) : (finish_slot == ahead_slot);
+        cache_at_beyond[i] <= release_completion ? (finish_slot == past_slot) : (finish_slot == beyond_slot);
+      end else if (release_completion) begin
+        cache_at_head[i] <= cache_at_ahead[i];
+        cache_at_ahead[i] <= cache_at_beyond[i];
+        cache_at_beyond[i] <= cache_slot[i] == past_slot;
+      end
     end
   end
 
@@ -656,7 +761,7 @@ module rxtl_order_engine
       end else if (beyond_take) begin
         ahead_valid <= 1'b1;
         ahead_early <= 1'b0;
-        ahead_done <= cache_done[beyond_hit_index] || (slot_done_valid && (slot_done_slot == beyond_slot));
+        ahead_done <= cache_beyond_done || (slot_done_valid && (slot_done_slot == beyond_slot));
         ahead_pending <= '0;
       end else begin
         ahead_valid <= 1'b0;
@@ -672,7 +777,7 @@ module rxtl_order_engine
     end else if (ahead_take) begin
       ahead_valid <= 1'b1;
       ahead_early <= 1'b0;
-      ahead_done <= cache_done[ahead_hit_index] || (slot_done_valid && (slot_done_slot == ahead_slot));
+      ahead_done <= cache_ahead_done || (slot_done_valid && (slot_done_slot == ahead_slot));
       ahead_pending <= '0;
     end
   end
@@ -682,13 +787,13 @@ module rxtl_order_engine
       if (ahead_valid && finish_valid && (finish_slot == beyond_slot)) begin
         ahead_record <= finish_record;
       end else begin
-        ahead_record <= cache_record[beyond_hit_index];
+        ahead_record <= cache_beyond_record;
       end
     end else if (!ahead_valid) begin
       if (finish_to_ahead) begin
         ahead_record <= finish_record;
       end else begin
-        ahead_record <= cache_record[ahead_hit_index];
+        ahead_record <= cache_ahead_record;
       end
     end
   end
@@ -766,7 +871,7 @@ module rxtl_order_engine
         head_record_valid <= 1'b1;
         head_early <= 1'b0;
         head_pending <= '0;
-        if (cache_done[cache_hit_index]) begin
+        if (cache_head_done) begin
           head_done_flag <= 1'b1;
         end
       end else if (record_take) begin
@@ -794,7 +899,7 @@ module rxtl_order_engine
     end else if (finish_to_next || finish_to_current) begin
       head_record <= finish_record;
     end else if (cache_take) begin
-      head_record <= cache_record[cache_hit_index];
+      head_record <= cache_head_record;
     end else if (record_take) begin
       head_record <= record;
       if (head_expired) begin
@@ -825,6 +930,11 @@ module rxtl_order_engine
         expire_tag <= head_tag;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    expire_slot <= head_slot;
+    expire_tick <= tick_now;
   end
 
   // ARRIVALS
@@ -960,7 +1070,7 @@ module rxtl_order_engine
     end else if (finish_to_current) begin
       completion_wants_compare = finish_record.ido && !finish_record.ro;
     end else if (cache_take) begin
-      completion_wants_compare = cache_record[cache_hit_index].ido && !cache_record[cache_hit_index].ro;
+      completion_wants_compare = cache_head_record.ido && !cache_head_record.ro;
     end else if (record_take) begin
       completion_wants_compare = record.ido && !record.ro && !head_expired;
     end else begin
