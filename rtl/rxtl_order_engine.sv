@@ -81,7 +81,7 @@ module rxtl_order_engine
   localparam int CACHE_ENTRIES = 16;
   localparam int QUEUE_ENTRIES = 4;
   localparam int BEAT_ENTRIES = 4;
-  localparam int JOBS = 4;
+  localparam int JOBS = 5;
 
   // Queued request header with the counts derived from it
   typedef struct packed {
@@ -359,7 +359,7 @@ module rxtl_order_engine
   logic         job_space;
   logic         job_pop;
   logic [1:0]   ring_base_next;
-  logic [1:0]   reader_job;
+  logic [2:0]   reader_job;
   logic [7:0]   reader_slot;
   logic [2:0]   reader_count;
   logic [2:0]   reader_lines;
@@ -1118,7 +1118,7 @@ module rxtl_order_engine
 
   // HEAD RELEASE
   assign head_data_ok = head_record_valid && (head_early || head_done || head_done_flag || head_expired);
-  assign job_space = !job_valid[JOBS-1] || job_pop;
+  assign job_space = !job_valid[JOBS-1];
   assign release_completion = head_exists && head_data_ok && completion_order_ok && job_space;
 
   // HEADER FETCH
@@ -1342,7 +1342,16 @@ module rxtl_order_engine
   // cover the read latency and the fourth absorbs a read refused by a write.
   assign beat_pop = (beat_count != '0) && beat_filled[beat_read_pointer] && !completion_load
                     && ef_wr_ready[0] && (!beat_sop[beat_read_pointer] || ef_sop_ready[0]);
-  assign posted_drain = beat_pop && beat_sop[beat_read_pointer] && beat_posted[beat_read_pointer];
+  // A posted TLP leaves the window one edge after its first beat enters the
+  // egress write register, which keeps the beat pop out of the window logic and
+  // only delays a TLP that waits for it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      posted_drain <= 1'b0;
+    end else begin
+      posted_drain <= beat_pop && beat_sop[beat_read_pointer] && beat_posted[beat_read_pointer];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1437,7 +1446,9 @@ module rxtl_order_engine
 
   // COMPLETION JOBS
   // Jobs wait in release order: the oldest is packed while the lines of the
-  // younger ones are read. Four cover a single-beat completion per cycle.
+  // younger ones are read. Five cover a single-beat completion per cycle
+  // without the release waiting for the pop of the same cycle. The entry
+  // after the last is loaded in every cycle, and the release only counts it.
   assign job_pop = completion_load && pack_last;
   assign job_push_index = job_count - 3'(job_pop);
 
@@ -1465,7 +1476,7 @@ module rxtl_order_engine
     assign job_pending[k] = job[k].pending;
     assign job_first_line[k] = job[k].first_line;
     assign job_base[k] = job[k].base;
-    assign job_advanced[k] = advance_job(job[k], job_hits[k], read_taken && (reader_job == 2'(k)));
+    assign job_advanced[k] = advance_job(job[k], job_hits[k], read_taken && (reader_job == 3'(k)));
   end
 
   function automatic drain_job_t advance_job(input drain_job_t current, input logic [3:0] hits, input logic read);
@@ -1480,7 +1491,7 @@ module rxtl_order_engine
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < JOBS; k++) begin
-      if (release_completion && (job_push_index == 3'(k))) begin
+      if (job_push_index == 3'(k)) begin
         job[k] <= new_job;
       end else if (job_pop && (k < JOBS - 1)) begin
         job[k] <= job_advanced[(k < JOBS - 1) ? k + 1 : k];
@@ -1494,10 +1505,10 @@ module rxtl_order_engine
   // One line per cycle, in line order, into the next free ring entry. Jobs
   // ahead of the reader have issued all their reads.
   always_comb begin
-    reader_job = 2'(JOBS - 1);
+    reader_job = 3'(JOBS - 1);
     for (int k = JOBS - 1; k >= 0; k--) begin
       if (job_valid[k] && (job_read_count[k] != job_lines[k])) begin
-        reader_job = 2'(k);
+        reader_job = 3'(k);
       end
     end
   end
