@@ -17,13 +17,15 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: all test ci synth floorplan pdn place cts route final signoff model lint clean
+.PHONY: all test ci synth floorplan pdn place cts route final signoff model lint clean check-floorplan
 
 all: final
 
 # FLOW STAGES
+# ABC runs in a folder of its own, since a shared temporary folder made it fail here
 synth:
-	$(STAGE) synth "$(RTL) flow/config.mk constraints/flow.sdc" "" $(ORFS) synth
+	mkdir -p $(BUILD)/tmp
+	TMPDIR=$(BUILD)/tmp $(STAGE) synth "$(RTL) flow/config.mk constraints/flow.sdc" "" $(ORFS) synth
 
 floorplan: synth
 	$(STAGE) 2_floorplan "flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/flow.sdc" "synth" \
@@ -35,9 +37,31 @@ pdn: floorplan
 place: pdn
 	$(STAGE) 4_place "flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl" "3_pdn" $(OPENROAD) flow/place.tcl
 
+cts: place
+	$(STAGE) 5_cts "flow/setup.tcl flow/cts.tcl" "4_place" $(OPENROAD) flow/cts.tcl
+
+route: cts
+	$(STAGE) 7_route "flow/setup.tcl flow/route.tcl" "5_cts" $(OPENROAD) flow/route.tcl
+
+# PICTURES
+# A stage's database is written as DEF and drawn by KLayout
+image-%:
+	IMAGE_DB=$(BUILD)/$*.odb IMAGE_DEF=$(BUILD)/$*.def openroad -no_init -exit scripts/write_def.tcl > $(BUILD)/logs/image_$*.log 2>&1
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/$*.def $(BUILD)/$*.png
+
 # CHECKS
+check-floorplan:
+	$(PYTHON_EXE) scripts/check_floorplan.py $(BUILD)/4_place.odb
+
+CELL_MODELS := $(addprefix -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+# Warnings inside the kit's cell models are not ours; any other fails
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module pcie_rxtl $(RTL) models/*.v
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module pcie_rxtl \
+	  $(RTL) models/*.v $(CELL_MODELS) 2>&1 | grep -E '^%' | grep -v '/stdcell/' | grep -v 'Exiting due to' > $(BUILD)/lint.txt || true
+	@cat $(BUILD)/lint.txt
+	@test ! -s $(BUILD)/lint.txt
 
 ci:
 	bash .ci/run

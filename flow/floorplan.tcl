@@ -131,9 +131,19 @@ place_pair u_header_queue*u_posted_lo* u_header_queue*u_posted_hi* $x0 $y0 $rf12
 place_pair u_header_queue*u_nonposted_lo* u_header_queue*u_nonposted_hi* $x0 [expr {$y0 + $rf128_height}] $rf128_width $rf_channel
 
 # EGRESS REGISTER FILES, EAST, PINS FACING THE EAST STRIP
-for {set index 0} {$index < 4} {incr index} {
-  set y [expr {$top - ($index + 1) * $rf64_height}]
-  place_on_grid [find_macro u_egress_fifo*u_rf${index}*] $egress_x $y MY
+set egress_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "fakeregfile_64x64" && [string match u_egress_fifo* [$inst getName]]} {
+    lappend egress_macros [$inst getName]
+  }
+}
+if {[llength $egress_macros] != 4} {
+  error "expected 4 egress register files, found [llength $egress_macros]"
+}
+set index 0
+foreach name [lsort -dictionary $egress_macros] {
+  incr index
+  place_on_grid $name $egress_x [expr {$top - $index * $rf64_height}] MY
 }
 
 foreach inst [$block getInsts] {

@@ -33,4 +33,10 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# Every supply pin must reach the grid; check_power_grid stops the stage otherwise
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $::env(BUILD)/reports/grid_$net.rpt
+}
 save_stage 3_pdn

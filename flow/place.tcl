@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 # GLOBAL PLACEMENT
-global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+global_placement -density 0.62 -pad_left 1 -pad_right 1 -routability_driven
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
@@ -15,16 +15,59 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
+detailed_placement -max_displacement {600 400}
+save_stage 4_place_legal
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer"
-detailed_placement
+report_worst_slack -max
+repair_timing -setup -setup_margin 0.0 -repair_tns 20
+detailed_placement -max_displacement {600 400}
 check_placement -verbose
+
+# MACRO LEGALITY
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "macro [$inst getName] has orientation [$inst getOrient]"
+  }
+  foreach other $macros {
+    if {$other == $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
+# CONSTRAINTS
+# An endpoint without a constraint stops the stage
+sta::redirect_file_begin $::env(BUILD)/reports/check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+sta::redirect_file_end
+set report [open $::env(BUILD)/reports/check_setup.rpt]
+set text [read $report]
+close $report
+if {[string trim $text] != ""} {
+  puts $text
+  error "check_setup found unconstrained or unclocked logic"
+}
 
 # REPORT
 estimate_parasitics -placement
-report_worst_slack -max -corner slow
-report_tns -corner slow
+report_worst_slack -max
+report_tns
 foreach clock {lclk fclk pclk} {
   report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded -to [get_clocks $clock]
 }

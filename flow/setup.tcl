@@ -1,6 +1,7 @@
 # LIBRARIES
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
+file mkdir $build/reports
 set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 
 define_corners slow fast

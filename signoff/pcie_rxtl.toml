@@ -2,9 +2,9 @@ include = "signoff/pcie_rxtl.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/pcie_rxtl/synth/1_2_yosys.v"
-odb = "build/pcie_rxtl/final/6_final.odb"
-gds = "build/pcie_rxtl/final/6_final.gds"
+synth = "build/pcie_rxtl/orfs/results/asap7/pcie_rxtl/base/1_2_yosys.v"
+odb = "build/pcie_rxtl/6_final.odb"
+gds = "build/pcie_rxtl/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -25,6 +25,81 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# PORTS WITHOUT A BUDGET
+# Clocks, resets and the test controls in every mode, and each mode's unused ports,
+# have no delay budget in the specification; they get the same driver and load as
+# the ports that have one.
+[[timing.port]]
+name = "lclk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "fclk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "sclk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rq_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "fc_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "eg_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 # CROSSINGS
 [[crossing]]
