@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, and the
 second review of the plan checked the fixes. Each row gives the case that failed,
 its severity, what the design now does, and the run that covers it. Bench runs
-are named as in the testbench. Runs marked planned do not exist yet.
+are named as in the testbench. Runs marked planned do not exist yet, and a run
+marked failing stands in the pending list with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ are named as in the testbench. Runs marked planned do not exist yet.
      - Only the passing TLP's attributes count. RO lets only completions pass. A
        request passes only on IDO with a different requester ID. The window holds
        requester IDs only.
-     - Murphi ordering model, ``ordering`` with both sequences (planned), pytest
+     - Murphi ordering model, ``ordering`` with both sequences, pytest
        of the order predicate
    * - R2
      - A 9-beat posted write held the egress write port, so the completion was
@@ -32,8 +33,8 @@ are named as in the testbench. Runs marked planned do not exist yet.
      - serious
      - Separate request and completion regions with an order token per TLP. The
        head's reads win bank conflicts, incoming lines wait in a bank buffer.
-     - ``latency`` with a 256-byte write just before, ``bank_conflict``
-       (planned)
+     - ``latency`` with a 256-byte write just before (passes), ``bank_conflict``
+       (failing on its throughput check)
    * - R3
      - An announce and a write-back on one macro lost a write. Head-record loads
        halved the rate of single-beat completions.
@@ -41,59 +42,59 @@ are named as in the testbench. Runs marked planned do not exist yet.
      - Two-entry announce queue with forwarding and ``rq_ready`` back-pressure.
        Head record from the finishing completion, a 16-entry cache or a free read
        cycle.
-     - Murphi tag pipeline model, ``workload`` with out-of-order single-beat
-       completions (planned)
+     - Murphi tag pipeline model, ``workload`` with out-of-order completions
+       (failing on its throughput check)
    * - R4
      - PH 128 and NPH 128 to a partner without scaled flow control.
      - serious
      - PH 127 and NPH 127.
-     - ``credits`` (planned), pytest of the credit counts
+     - ``credits``, pytest of the credit counts
    * - R5
      - The completion of a configuration write had no entry and was dropped.
      - serious
      - Every non-posted request is announced, length 0 for a completion without
        data.
-     - ``errors`` with configuration and I/O writes (planned), pytest
+     - ``errors`` with configuration and I/O writes, pytest
    * - R6
      - 128 reads stored one beat each in a 64-beat ring, and a digest broke the
        beat bound.
      - serious
      - Header-only TLPs store no beat, the digest is removed at the ingress.
-     - ``credits`` with reads and digested atomics (planned), pytest
+     - ``credits`` with reads and digested atomics, pytest
    * - R7
      - lrst_n cleared the FIFO after 4 of 9 beats had left on ``eg_``.
      - serious
      - Publication at the end of a TLP, and the fclk side sends every TLP
        published to it.
-     - ``reset_l`` at each beat position (planned)
+     - ``reset_l`` at each beat position
    * - R8
      - After frst_n the drain resumed at beat 5 of a 9-beat write.
      - serious
      - The drain finishes the TLP in flight into the discarded FIFO and waits for
        the read side.
-     - ``reset_f`` (planned)
+     - ``reset_f``
    * - R9
      - 84 + 14 + 84 = 182 um of macros in a 181 um core.
      - serious
      - The 13 um gap is a routing channel without cells, or the posted banks abut
        the completion row.
-     - floorplan check in CI (planned)
+     - floorplan check in CI
    * - R10
      - 350 ps of lclk insertion before derate is 367 ps with it.
      - serious
      - SLVT clock buffers and a 305 ps budget, 320 ps with derate.
-     - insertion and skew script per domain (planned)
+     - insertion and skew script per domain (written, not run before the clock tree)
    * - R11
      - A 5-beat completion set done at the header and line 0 was read while
        still being written.
      - minor
      - Done is set with the last line's write.
-     - Murphi tag pipeline model, ``latency`` payload check (planned)
+     - Murphi tag pipeline model, ``latency`` payload check
    * - R12
      - A 3 ns lrst_n was missed by pclk and a repeated APB write got OKAY.
      - minor
      - In-reset flag held until pclk acknowledges it.
-     - ``reset_l`` and ``apb`` (planned)
+     - ``reset_l`` and ``apb``
    * - R13
      - Slot-map registers behind a closed gate kept stale done bits through reset.
      - minor
@@ -104,7 +105,7 @@ are named as in the testbench. Runs marked planned do not exist yet.
      - minor
      - EP is kept in the entry. An over-long completion is malformed and ends the
        read with CA.
-     - ``errors`` (planned), pytest of matching
+     - ``errors``, pytest of matching
    * - R15
      - With ``scan_en`` held high no shift path through a clock gate was timed,
        and a chain could end on a synchronizer.
@@ -118,35 +119,35 @@ are named as in the testbench. Runs marked planned do not exist yet.
      - serious
      - Bank = (line + slot) mod 4, two-line buffer per bank. A third waiting line
        is written first and the read waits a cycle.
-     - ``bank_conflict`` (planned)
+     - ``bank_conflict`` (failing on its throughput check)
    * - S2
      - Configuration and I/O reads announced with address 0x14 took data from the
        wrong place, since their completions carry Lower Address 0.
      - serious
      - ``rq_addr`` is 0 for every request other than a memory read.
-     - pytest of reassembly, ``errors`` (planned)
+     - pytest of reassembly, ``errors``
    * - S3
      - lrst_n alone cleared egress FIFO state that fclk still needed.
      - serious
      - lrst keeps the published part of the FIFO and discards unpublished beats.
        The lclk side restarts after the last published TLP.
-     - ``reset_l`` (planned)
+     - ``reset_l``
    * - S4
      - Timeouts ran one after another, up to 256 times the set value.
      - serious
      - Age from the announce in 3-bit ticks of *T*/4 per slot. A head already
        expired when it reaches the head ends at once.
-     - ``timeout`` (planned)
+     - ``timeout``
    * - S5
      - A 128-byte completion needed 14 lclk edges against 13.
      - serious
      - The drain starts at the head's finishing completion and reads each line
        once written. The TLP is published after its last beat.
-     - ``latency`` with a 128-byte read finished by a single-beat completion
-       (planned), Murphi tag pipeline model
+     - ``latency`` with a 128-byte read finished by a single-beat completion,
+       Murphi tag pipeline model
    * - S6
      - The egress Gray pointers jumped several steps at publication.
      - serious
      - Only the token write pointer crosses to fclk, one step per TLP. The fclk
        side reads each TLP up to its eop.
-     - crossing check, ``backpressure`` and ``reset_l`` (planned)
+     - crossing check, ``backpressure`` and ``reset_l`` (the crossing check runs after layout, not run yet)
