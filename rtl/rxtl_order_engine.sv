@@ -80,7 +80,8 @@ module rxtl_order_engine
   localparam int WINDOW_BITS = $clog2(BYPASS_WINDOW);
   localparam int CACHE_ENTRIES = 16;
   localparam int QUEUE_ENTRIES = 4;
-  localparam int BEAT_ENTRIES = 4;
+  localparam int BEAT_ENTRIES = 8;
+  localparam int BEAT_BITS = $clog2(BEAT_ENTRIES);
   localparam int JOBS = 5;
 
   // Queued request header with the counts derived from it
@@ -337,13 +338,13 @@ module rxtl_order_engine
   logic [BEAT_ENTRIES-1:0] beat_sop;
   logic [BEAT_ENTRIES-1:0] beat_eop;
   logic [BEAT_ENTRIES-1:0] beat_posted;
-  logic [1:0]   beat_write_pointer;
-  logic [1:0]   beat_read_pointer;
-  logic [2:0]   beat_count;
+  logic [BEAT_BITS-1:0] beat_write_pointer;
+  logic [BEAT_BITS-1:0] beat_read_pointer;
+  logic [BEAT_BITS:0] beat_count;
   logic         beat_space;
   logic         beat_pop;
   logic [1:0]   beat_fill_pipe;
-  logic [1:0]   beat_entry_pipe [2];
+  logic [BEAT_BITS-1:0] beat_entry_pipe [2];
 
   drain_job_t [JOBS-1:0] job;
   drain_job_t   new_job;
@@ -1265,7 +1266,7 @@ module rxtl_order_engine
 
 
   // REQUEST ARBITER
-  assign beat_space = (beat_count != 3'(BEAT_ENTRIES)) || beat_pop;
+  assign beat_space = beat_count != (BEAT_BITS+1)'(BEAT_ENTRIES);
   assign issue_ready = request_active && beat_space;
   assign pb_rd_valid = issue_ready && request_entry.has_data;
   assign pb_rd_address = request_nonposted ? 9'(NONPOSTED_BEAT_BASE) + {3'b000, nonposted_beat_pointer}
@@ -1339,7 +1340,8 @@ module rxtl_order_engine
   // REQUEST BEAT QUEUE
   // An entry is reserved when its read is issued; a header-only TLP fills it
   // at once, a stored beat when the posted buffer returns it. Three entries
-  // cover the read latency and the fourth absorbs a read refused by a write.
+  // cover the read latency. The rest fill while completion beats hold the
+  // egress register, and later cover reads refused by posted-buffer writes.
   assign beat_pop = (beat_count != '0) && beat_filled[beat_read_pointer] && !completion_load
                     && ef_wr_ready[0] && (!beat_sop[beat_read_pointer] || ef_sop_ready[0]);
   // A posted TLP leaves the window one edge after its first beat enters the
@@ -1368,13 +1370,13 @@ module rxtl_order_engine
       end
       if (beat_pop) begin
         beat_filled[beat_read_pointer] <= 1'b0;
-        beat_read_pointer <= (beat_read_pointer == 2'(BEAT_ENTRIES - 1)) ? '0 : beat_read_pointer + 2'd1;
+        beat_read_pointer <= (beat_read_pointer == BEAT_BITS'(BEAT_ENTRIES - 1)) ? '0 : beat_read_pointer + 1'b1;
       end
       if (issue_taken) begin
         beat_filled[beat_write_pointer] <= !request_entry.has_data;
-        beat_write_pointer <= (beat_write_pointer == 2'(BEAT_ENTRIES - 1)) ? '0 : beat_write_pointer + 2'd1;
+        beat_write_pointer <= (beat_write_pointer == BEAT_BITS'(BEAT_ENTRIES - 1)) ? '0 : beat_write_pointer + 1'b1;
       end
-      beat_count <= beat_count + 3'(issue_taken) - 3'(beat_pop);
+      beat_count <= beat_count + (BEAT_BITS+1)'(issue_taken) - (BEAT_BITS+1)'(beat_pop);
       if (posted_drain) begin
         posted_drained <= posted_drained + 8'd1;
       end
@@ -1390,9 +1392,9 @@ module rxtl_order_engine
       beat_posted[beat_write_pointer] <= !request_nonposted;
     end
     for (int entry = 0; entry < BEAT_ENTRIES; entry++) begin
-      if (beat_fill_pipe[1] && (beat_entry_pipe[1] == 2'(entry))) begin
+      if (beat_fill_pipe[1] && (beat_entry_pipe[1] == BEAT_BITS'(entry))) begin
         beat_data[entry] <= pb_rd_data;
-      end else if (issue_taken && !request_entry.has_data && (beat_write_pointer == 2'(entry))) begin
+      end else if (issue_taken && !request_entry.has_data && (beat_write_pointer == BEAT_BITS'(entry))) begin
         beat_data[entry] <= {128'd0, request_entry.header};
       end
     end
