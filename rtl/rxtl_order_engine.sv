@@ -234,6 +234,14 @@ module rxtl_order_engine
   logic         head_data_ok;
   logic         release_completion;
 
+  logic         finish_event_valid;
+  logic [7:0]   finish_event_slot;
+  head_record_t finish_event_record;
+  logic [3:0]   finish_event_written;
+  logic [3:0]   finish_event_lines;
+  logic [3:0]   finish_hits;
+  logic         done_event_valid;
+  logic [7:0]   done_event_slot;
   logic [3:0]   line_event_valid;
   logic [7:0]   line_event_row [4];
   logic [3:0]   head_hits;
@@ -504,7 +512,7 @@ module rxtl_order_engine
     alloc_write_tick <= tick_now;
   end
 
-  assign slot_map_enable = alloc_write_valid || slot_done_valid || expire_valid || reset;
+  assign slot_map_enable = alloc_write_valid || done_event_valid || expire_valid || reset;
 
   rxtl_clock_gate u_slot_map_gate (
     .clk         (clk),
@@ -527,7 +535,7 @@ module rxtl_order_engine
   endfunction
 
   assign alloc_select = alloc_write_valid ? decode_slot(alloc_write_slot) : '0;
-  assign done_select = slot_done_valid ? decode_slot(slot_done_slot) : '0;
+  assign done_select = done_event_valid ? decode_slot(done_event_slot) : '0;
   assign expire_select = expire_valid ? decode_slot(expire_slot) : '0;
 
   always_ff @(posedge slot_map_clk) begin
@@ -589,7 +597,7 @@ module rxtl_order_engine
   // still being written, is void. A done bit written after the read is patched in.
   assign head_view_stale = release_completion || (alloc_valid && !head_exists)
                            || (alloc_write_valid && (alloc_write_slot == head_slot));
-  assign head_done_event = slot_done_valid && (slot_done_slot == head_slot);
+  assign head_done_event = done_event_valid && (done_event_slot == head_slot);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -685,8 +693,8 @@ module rxtl_order_engine
   // A finish for the slot after the head is kept by the look-ahead stage and
   // not cached. A record for the slot two ahead that arrives as the head moves
   // is cached as well; that copy is dropped when the slot is allocated again.
-  assign finish_to_ahead = finish_valid && (finish_slot == ahead_slot) && !ahead_valid;
-  assign cache_fill = finish_valid && !finish_to_current && !finish_to_ahead;
+  assign finish_to_ahead = finish_event_valid && (finish_event_slot == ahead_slot) && !ahead_valid;
+  assign cache_fill = finish_event_valid && !finish_to_current && !finish_to_ahead;
   assign cache_take = cache_hit && head_exists && !head_record_valid && !head_expired
                       && !finish_to_current;
   // Only allocated slots are looked ahead, since a cached record of a freed
@@ -694,7 +702,7 @@ module rxtl_order_engine
   assign ahead_take = ahead_hit && ahead_exists && !ahead_valid && !release_completion
                       && !finish_to_ahead;
   assign beyond_take = beyond_hit && beyond_exists && release_completion && ahead_valid
-                       && !(finish_valid && (finish_slot == beyond_slot));
+                       && !(finish_event_valid && (finish_event_slot == beyond_slot));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -706,7 +714,7 @@ module rxtl_order_engine
         if (alloc_valid && (cache_slot[i] == next_slot)) begin
           cache_valid[i] <= 1'b0;
         end
-        if (slot_done_valid && (cache_slot[i] == slot_done_slot)) begin
+        if (done_event_valid && (cache_slot[i] == done_event_slot)) begin
           cache_done[i] <= 1'b1;
         end
         if ((cache_take && cache_head_select[i]) || (ahead_take && cache_ahead_select[i])
@@ -716,7 +724,7 @@ module rxtl_order_engine
       end
       if (cache_fill) begin
         cache_valid[cache_write_pointer] <= 1'b1;
-        cache_done[cache_write_pointer] <= slot_done_valid && (slot_done_slot == finish_slot);
+        cache_done[cache_write_pointer] <= done_event_valid && (done_event_slot == finish_event_slot);
         cache_write_pointer <= cache_write_pointer + 4'd1;
       end
     end
@@ -724,17 +732,17 @@ module rxtl_order_engine
 
   always_ff @(posedge clk) begin
     if (cache_fill) begin
-      cache_slot[cache_write_pointer] <= finish_slot;
-      cache_record[cache_write_pointer] <= finish_record;
+      cache_slot[cache_write_pointer] <= finish_event_slot;
+      cache_record[cache_write_pointer] <= finish_event_record;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CACHE_ENTRIES; i++) begin
       if (cache_fill && (cache_write_pointer == 4'(i))) begin
-        cache_at_head[i] <= release_completion ? (finish_slot == ahead_slot) : (finish_slot == head_slot);
-        cache_at_ahead[i] <= release_completion ? (finish_slot == beyond_slot) : (finish_slot == ahead_slot);
-        cache_at_beyond[i] <= release_completion ? (finish_slot == past_slot) : (finish_slot == beyond_slot);
+        cache_at_head[i] <= release_completion ? (finish_event_slot == ahead_slot) : (finish_event_slot == head_slot);
+        cache_at_ahead[i] <= release_completion ? (finish_event_slot == beyond_slot) : (finish_event_slot == ahead_slot);
+        cache_at_beyond[i] <= release_completion ? (finish_event_slot == past_slot) : (finish_event_slot == beyond_slot);
       end else if (release_completion) begin
         cache_at_head[i] <= cache_at_ahead[i];
         cache_at_ahead[i] <= cache_at_beyond[i];
@@ -745,7 +753,7 @@ module rxtl_order_engine
 
   // LOOK-AHEAD STAGE
   // Holds the record of the slot after the head; it moves to the head on release.
-  assign ahead_done_now = ahead_done || (slot_done_valid && (slot_done_slot == ahead_slot));
+  assign ahead_done_now = ahead_done || (done_event_valid && (done_event_slot == ahead_slot));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -754,15 +762,15 @@ module rxtl_order_engine
       ahead_done <= 1'b0;
       ahead_pending <= '0;
     end else if (release_completion) begin
-      if (ahead_valid && finish_valid && (finish_slot == beyond_slot)) begin
+      if (ahead_valid && finish_event_valid && (finish_event_slot == beyond_slot)) begin
         ahead_valid <= 1'b1;
         ahead_early <= 1'b1;
         ahead_done <= 1'b0;
-        ahead_pending <= finish_lines;
+        ahead_pending <= finish_event_lines;
       end else if (beyond_take) begin
         ahead_valid <= 1'b1;
         ahead_early <= 1'b0;
-        ahead_done <= cache_beyond_done || (slot_done_valid && (slot_done_slot == beyond_slot));
+        ahead_done <= cache_beyond_done || (done_event_valid && (done_event_slot == beyond_slot));
         ahead_pending <= '0;
       end else begin
         ahead_valid <= 1'b0;
@@ -774,39 +782,46 @@ module rxtl_order_engine
       ahead_valid <= 1'b1;
       ahead_early <= 1'b1;
       ahead_done <= 1'b0;
-      ahead_pending <= finish_lines;
+      ahead_pending <= finish_event_lines;
     end else if (ahead_take) begin
       ahead_valid <= 1'b1;
       ahead_early <= 1'b0;
-      ahead_done <= cache_ahead_done || (slot_done_valid && (slot_done_slot == ahead_slot));
+      ahead_done <= cache_ahead_done || (done_event_valid && (done_event_slot == ahead_slot));
       ahead_pending <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (release_completion) begin
-      if (ahead_valid && finish_valid && (finish_slot == beyond_slot)) begin
-        ahead_record <= finish_record;
+      if (ahead_valid && finish_event_valid && (finish_event_slot == beyond_slot)) begin
+        ahead_record <= finish_event_record;
       end else begin
         ahead_record <= cache_beyond_record;
       end
     end else if (!ahead_valid) begin
       if (finish_to_ahead) begin
-        ahead_record <= finish_record;
+        ahead_record <= finish_event_record;
       end else begin
         ahead_record <= cache_ahead_record;
       end
     end
   end
 
-  // LINE EVENTS
-  // Lines seen on line_* are registered once and only then cleared from the
-  // pending masks, so a line is read no earlier than two edges after its bank write.
+  // INPUT EVENTS
+  // Finish, done and line events come from the tag table's and the ingress's
+  // edge-3 logic, and are registered here before any use. Lines seen on line_*
+  // are only then cleared from the pending masks, so a line is read no earlier
+  // than two edges after its bank write. A line that arrives with its finish
+  // is cleared from the finish's own mask.
   always_ff @(posedge clk) begin
     if (reset) begin
       line_event_valid <= '0;
+      finish_event_valid <= 1'b0;
+      done_event_valid <= 1'b0;
     end else begin
       line_event_valid <= line_valid;
+      finish_event_valid <= finish_valid;
+      done_event_valid <= slot_done_valid;
     end
   end
 
@@ -814,6 +829,10 @@ module rxtl_order_engine
     for (int bank = 0; bank < 4; bank++) begin
       line_event_row[bank] <= line_row[bank];
     end
+    finish_event_slot <= finish_slot;
+    finish_event_record <= finish_record;
+    finish_event_written <= finish_lines;
+    done_event_slot <= slot_done_slot;
   end
 
   always_comb begin
@@ -822,6 +841,8 @@ module rxtl_order_engine
                         && (line_event_row[2'(line) + head_slot[1:0]] == head_slot);
       ahead_hits[line] = line_event_valid[2'(line) + ahead_slot[1:0]]
                          && (line_event_row[2'(line) + ahead_slot[1:0]] == ahead_slot);
+      finish_hits[line] = line_event_valid[2'(line) + finish_event_slot[1:0]]
+                          && (line_event_row[2'(line) + finish_event_slot[1:0]] == finish_event_slot);
       for (int entry = 0; entry < JOBS; entry++) begin
         job_hits[entry][line] = line_event_valid[2'(line) + job_slot[entry][1:0]]
                                 && (line_event_row[2'(line) + job_slot[entry][1:0]] == job_slot[entry]);
@@ -829,10 +850,12 @@ module rxtl_order_engine
     end
   end
 
+  assign finish_event_lines = finish_event_written & ~finish_hits;
+
   // HEAD RECORD
-  assign finish_to_current = finish_valid && head_exists && !head_record_valid && !head_expired
-                             && (finish_slot == head_slot);
-  assign finish_to_next = finish_valid && release_completion && !ahead_valid && (finish_slot == ahead_slot);
+  assign finish_to_current = finish_event_valid && head_exists && !head_record_valid && !head_expired
+                             && (finish_event_slot == head_slot);
+  assign finish_to_next = finish_event_valid && release_completion && !ahead_valid && (finish_event_slot == ahead_slot);
   assign record_take = record_valid && head_requesting && (record.tag == head_request_tag);
   assign request_start = head_exists && !head_record_valid && !head_expired && !head_requesting
                          && head_done && !cache_hit && !finish_to_current;
@@ -858,16 +881,16 @@ module rxtl_order_engine
       head_done_flag <= ahead_valid && ahead_done_now;
       head_expired <= 1'b0;
       head_requesting <= 1'b0;
-      head_pending <= ahead_valid ? (ahead_pending & ~ahead_hits) : finish_lines;
+      head_pending <= ahead_valid ? (ahead_pending & ~ahead_hits) : finish_event_lines;
     end else begin
       head_pending <= head_pending & ~head_hits;
-      if (slot_done_valid && (slot_done_slot == head_slot)) begin
+      if (done_event_valid && (done_event_slot == head_slot)) begin
         head_done_flag <= 1'b1;
       end
       if (finish_to_current) begin
         head_record_valid <= 1'b1;
         head_early <= 1'b1;
-        head_pending <= finish_lines;
+        head_pending <= finish_event_lines;
       end else if (cache_take) begin
         head_record_valid <= 1'b1;
         head_early <= 1'b0;
@@ -898,7 +921,7 @@ module rxtl_order_engine
     if (release_completion && ahead_valid) begin
       head_record <= ahead_record;
     end else if (finish_to_next || finish_to_current) begin
-      head_record <= finish_record;
+      head_record <= finish_event_record;
     end else if (cache_take) begin
       head_record <= cache_head_record;
     end else if (record_take) begin
@@ -1067,9 +1090,9 @@ module rxtl_order_engine
     if (release_completion && ahead_valid) begin
       completion_wants_compare = ahead_record.ido && !ahead_record.ro;
     end else if (release_completion) begin
-      completion_wants_compare = finish_to_next && finish_record.ido && !finish_record.ro;
+      completion_wants_compare = finish_to_next && finish_event_record.ido && !finish_event_record.ro;
     end else if (finish_to_current) begin
-      completion_wants_compare = finish_record.ido && !finish_record.ro;
+      completion_wants_compare = finish_event_record.ido && !finish_event_record.ro;
     end else if (cache_take) begin
       completion_wants_compare = cache_head_record.ido && !cache_head_record.ro;
     end else if (record_take) begin
