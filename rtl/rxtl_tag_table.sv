@@ -84,27 +84,52 @@ module rxtl_tag_table
   assign unused_scan_en = scan_en;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // ANNOUNCE REGISTER
+  // rq_valid arrives late in the cycle, so it only loads this register. The order
+  // engine counts the slot one cycle later and has not seen it yet, so no second
+  // announce is taken while one sits here.
+  logic       announce_valid;
+  logic [7:0] announce_tag;
+  logic [6:0] announce_address;
+  logic [7:0] announce_length;
+  logic [1:0] queue_valid;
+
+  assign rq_ready = !reset_q && slot_available && !announce_valid && !(&queue_valid);
+
+  always_ff @(posedge clk) begin
+    if (rq_ready) begin
+      announce_tag <= rq_tag;
+      announce_address <= rq_addr;
+      announce_length <= rq_len;
+    end
+    if (reset_q) begin
+      announce_valid <= 1'b0;
+    end else begin
+      announce_valid <= rq_valid && rq_ready;
+    end
+  end
+
+  assign alloc_valid = announce_valid;
+  assign alloc_tag = announce_tag;
+
   // ANNOUNCE QUEUE
-  logic [1:0]       queue_valid;
+  // The slot is taken from next_slot in the alloc cycle, when it names this announce.
   logic [1:0][7:0]  queue_tag;
   logic [1:0][6:0]  queue_address;
   logic [1:0][7:0]  queue_length;
   logic [1:0][7:0]  queue_slot;
   logic             queue_second_older;
   logic             queue_target;
+  logic [1:0]       queue_load;
   logic [1:0]       queue_written;
   logic [1:0]       queue_cancel;
-  logic             announce;
   entry_t [1:0]     queue_entry;
 
-  assign rq_ready = !reset_q && slot_available && !(&queue_valid);
-  assign announce = rq_valid && rq_ready;
-  assign alloc_valid = announce;
-  assign alloc_tag = rq_tag;
   assign queue_target = queue_valid[0];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
+      queue_load[i] = announce_valid && (queue_target == 1'(i));
       queue_entry[i] = '0;
       queue_entry[i].length = queue_length[i];
       queue_entry[i].remaining = queue_length[i];
@@ -118,10 +143,10 @@ module rxtl_tag_table
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (announce && queue_target == 1'(i)) begin
-        queue_tag[i] <= rq_tag;
-        queue_address[i] <= rq_addr;
-        queue_length[i] <= rq_len;
+      if (queue_load[i]) begin
+        queue_tag[i] <= announce_tag;
+        queue_address[i] <= announce_address;
+        queue_length[i] <= announce_length;
         queue_slot[i] <= next_slot;
       end
     end
@@ -130,9 +155,9 @@ module rxtl_tag_table
       queue_second_older <= 1'b0;
     end else begin
       for (int i = 0; i < 2; i++) begin
-        queue_valid[i] <= (queue_valid[i] && !queue_written[i] && !queue_cancel[i]) || (announce && queue_target == 1'(i));
+        queue_valid[i] <= (queue_valid[i] && !queue_written[i] && !queue_cancel[i]) || queue_load[i];
       end
-      if (announce) begin
+      if (announce_valid) begin
         queue_second_older <= !queue_target;
       end
     end
@@ -141,18 +166,15 @@ module rxtl_tag_table
   // ANNOUNCE VISIBILITY
   // The tag turns outstanding three edges after its announce, so a completion taken
   // on rx_ in the announce cycle is unexpected and one taken a cycle later matches.
-  logic       announce_delay_valid [2];
-  logic [7:0] announce_delay_tag [2];
+  logic       visible_valid;
+  logic [7:0] visible_tag;
 
   always_ff @(posedge clk) begin
-    announce_delay_tag[0] <= rq_tag;
-    announce_delay_tag[1] <= announce_delay_tag[0];
+    visible_tag <= announce_tag;
     if (reset_q) begin
-      announce_delay_valid[0] <= 1'b0;
-      announce_delay_valid[1] <= 1'b0;
+      visible_valid <= 1'b0;
     end else begin
-      announce_delay_valid[0] <= announce;
-      announce_delay_valid[1] <= announce_delay_valid[0];
+      visible_valid <= announce_valid;
     end
   end
 
@@ -247,18 +269,10 @@ module rxtl_tag_table
   // LAST WRITE PER MACRO
   // A read in the same cycle as a write to that address returns the old word, so
   // the word written at the previous edge is forwarded as well.
-  logic [1:0]      written_valid;
-  logic [1:0][6:0] written_address;
-  entry_t [1:0]    written_entry;
+  entry_t [1:0] written_entry;
 
   always_ff @(posedge clk) begin
-    written_address <= write_address;
     written_entry <= write_entry;
-    if (reset_q) begin
-      written_valid <= 2'b00;
-    end else begin
-      written_valid <= write_enable;
-    end
   end
 
   // OUTSTANDING TAGS
@@ -271,7 +285,7 @@ module rxtl_tag_table
       outstanding <= '0;
     end else begin
       for (int t = 0; t < 256; t++) begin
-        if (announce_delay_valid[1] && announce_delay_tag[1] == 8'(t)) begin
+        if (visible_valid && visible_tag == 8'(t)) begin
           outstanding[t] <= 1'b1;
         end
         if ((update_clears && update_tag == 8'(t)) || (expire_valid && expire_tag == 8'(t))) begin
@@ -281,56 +295,86 @@ module rxtl_tag_table
     end
   end
 
-  // FORWARDING
+  // TAG MATCH REGISTERS
+  // Each tag that a lookup must be forwarded from is compared with the lookup tag
+  // one cycle early, against the value it will have in the lookup cycle. The macro
+  // read address is the same tag, so this is the operation of the next cycle.
   logic       operation_valid;
   logic [7:0] operation_tag;
+  logic [7:0] next_tag;
+  logic       match_update;
+  logic       match_writeback;
+  logic       match_written;
+  logic [1:0] match_queue;
+  logic       next_outstanding;
+
+  assign operation_valid = cpl_valid || record_read;
+  assign operation_tag = cpl_valid ? cpl_tag : record_read_tag;
+  assign next_tag = lookup_valid ? lookup_tag : record_tag;
+
+  assign next_outstanding = (outstanding[next_tag] || (visible_valid && visible_tag == next_tag))
+                         && !(expire_valid && expire_tag == next_tag);
+
+  always_ff @(posedge clk) begin
+    match_update <= (operation_tag == next_tag);
+    match_writeback <= (update_tag == next_tag);
+    match_written <= (writeback_valid && writeback_tag == next_tag)
+                  || (queue_written[0] && queue_tag[0] == next_tag)
+                  || (queue_written[1] && queue_tag[1] == next_tag);
+    for (int i = 0; i < 2; i++) begin
+      match_queue[i] <= (queue_load[i] ? announce_tag : queue_tag[i]) == next_tag;
+    end
+  end
+
+  // FORWARDING
   logic       update_matched;
   entry_t     update_next;
   logic       hit_update;
   logic       hit_writeback;
   logic       hit_written;
   logic [1:0] hit_queue;
-  logic       forward_hit;
   entry_t     forward_entry;
   entry_t     read_entry_even;
   entry_t     read_entry_odd;
   entry_t     lookup_entry;
+  logic       lookup_outstanding_early;
   logic       lookup_outstanding;
 
-  assign operation_valid = cpl_valid || record_read;
-  assign operation_tag = cpl_valid ? cpl_tag : record_read_tag;
-  assign hit_update = update_matched && (update_tag == operation_tag);
-  assign hit_writeback = writeback_valid && (writeback_tag == operation_tag);
-  assign hit_written = written_valid[operation_tag[0]] && (written_address[operation_tag[0]] == operation_tag[7:1]);
+  assign hit_update = update_matched && match_update;
+  assign hit_writeback = writeback_valid && match_writeback;
+  assign hit_written = match_written;
+  assign hit_queue = queue_valid & match_queue;
+  assign read_entry_even = entry_t'(read_data[0][61:0]);
+  assign read_entry_odd = entry_t'(read_data[1][61:0]);
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      hit_queue[i] = queue_valid[i] && (queue_tag[i] == operation_tag);
-    end
-    if (hit_update) begin
-      forward_entry = update_next;
-    end else if (hit_writeback) begin
+    if (hit_writeback) begin
       forward_entry = writeback_entry;
     end else if (hit_written) begin
       forward_entry = written_entry[operation_tag[0]];
     end else if (hit_queue[1]) begin
       forward_entry = queue_entry[1];
-    end else begin
+    end else if (hit_queue[0]) begin
       forward_entry = queue_entry[0];
+    end else if (operation_tag[0]) begin
+      forward_entry = read_entry_odd;
+    end else begin
+      forward_entry = read_entry_even;
     end
   end
 
-  assign forward_hit = hit_update || hit_writeback || hit_written || (|hit_queue);
-  assign read_entry_even = entry_t'(read_data[0][61:0]);
-  assign read_entry_odd = entry_t'(read_data[1][61:0]);
+  // The byte-count update of the previous cycle is the last select, so the
+  // arithmetic sees a single mux before the update register.
+  assign lookup_entry = hit_update ? update_next : forward_entry;
 
-  // Macro data sees one AND-OR level before the update register.
-  assign lookup_entry = ({$bits(entry_t){forward_hit}} & forward_entry)
-                      | ({$bits(entry_t){!forward_hit && !operation_tag[0]}} & read_entry_even)
-                      | ({$bits(entry_t){!forward_hit && operation_tag[0]}} & read_entry_odd);
+  always_ff @(posedge clk) begin
+    lookup_outstanding_early <= next_outstanding;
+  end
 
-  assign lookup_outstanding = outstanding[cpl_tag]
-                           && !(update_clears && update_tag == cpl_tag)
+  // An update that finished the read at the last edge is seen in the write-back register
+  assign lookup_outstanding = lookup_outstanding_early
+                           && !(hit_writeback && writeback_entry.finished)
+                           && !(update_clears && match_update)
                            && !(expire_valid && expire_tag == cpl_tag);
 
   // UPDATE REGISTER
@@ -345,15 +389,23 @@ module rxtl_tag_table
   logic        update_ido;
   logic [15:0] update_completer_id;
   logic [7:0]  update_posted_count;
-  logic [12:0] update_payload_bytes;
+  logic [7:0]  update_payload_low;
+  logic        update_cover_high;
+  logic [7:0]  update_excess_low;
+  logic        update_excess_high;
+  logic        update_excess_valid;
   logic [3:0]  update_lines;
   logic [10:0] cpl_payload_dw;
+  logic [12:0] cpl_payload_bytes;
+  logic [7:0]  cpl_excess;
   logic [6:0]  cpl_last_line;
   logic [6:0]  cpl_line_span;
   logic [3:0]  cpl_lines;
 
   // Lines are counted modulo 4 from the first, so an oversized completion marks all four.
   assign cpl_payload_dw = (cpl_length_dw == 10'd0) ? 11'd1024 : {1'b0, cpl_length_dw};
+  assign cpl_payload_bytes = {cpl_payload_dw, 2'b00} - {11'd0, cpl_lower_address[1:0]};
+  assign cpl_excess = cpl_payload_bytes[7:0] - 8'd3;
   assign cpl_last_line = 7'(({7'd0, cpl_lower_address[6:2]} + {1'b0, cpl_payload_dw} - 12'd1) >> 3);
   assign cpl_line_span = cpl_last_line - {5'd0, cpl_lower_address[6:5]};
 
@@ -378,7 +430,11 @@ module rxtl_tag_table
     update_ido <= cpl_ido;
     update_completer_id <= cpl_completer_id;
     update_posted_count <= cpl_posted_count;
-    update_payload_bytes <= {cpl_payload_dw, 2'b00} - {11'd0, cpl_lower_address[1:0]};
+    update_payload_low <= cpl_payload_bytes[7:0];
+    update_cover_high <= (cpl_payload_bytes[12:8] != 5'd0);
+    update_excess_low <= cpl_excess;
+    update_excess_high <= (cpl_payload_bytes > 13'd258);
+    update_excess_valid <= (cpl_payload_bytes > 13'd3);
     update_lines <= cpl_lines;
     if (reset_q) begin
       update_valid <= 1'b0;
@@ -388,10 +444,13 @@ module rxtl_tag_table
   end
 
   // BYTE-COUNT UPDATE
+  // The payload is split at 256 bytes and reduced by 3 in the cycle before, so the
+  // count compares and the subtraction are all 8 bits wide.
   logic       length_zero;
   logic       status_error;
   logic       too_long;
   logic       malformed;
+  logic       hold;
   logic       covers;
   logic       finish;
   logic       drop;
@@ -402,32 +461,36 @@ module rxtl_tag_table
   assign completer_changed = (update_entry.remaining != update_entry.length) && (update_entry.completer_id != update_completer_id);
   assign length_zero = (update_entry.length == 8'd0);
   assign status_error = (update_status != STATUS_SC);
-  assign too_long = !update_has_data || (update_payload_bytes > {5'd0, update_entry.remaining} + 13'd3);
+  assign too_long = !update_has_data || update_excess_high || (update_excess_valid && update_excess_low > update_entry.remaining);
+  assign covers = update_cover_high || (update_payload_low >= update_entry.remaining);
+  assign hold = length_zero || status_error || too_long;
   assign malformed = !length_zero && !status_error && too_long;
-  assign covers = (update_payload_bytes >= {5'd0, update_entry.remaining});
-  assign finish = length_zero || status_error || malformed || covers;
-  assign drop = !update_outstanding || length_zero || status_error || malformed;
-  assign remaining_next = covers ? 8'd0 : update_entry.remaining - update_payload_bytes[7:0];
+  assign drop = !update_outstanding || hold;
+  assign remaining_next = covers ? 8'd0 : update_entry.remaining - update_payload_low;
   assign update_matched = update_valid && update_completion && update_outstanding;
   assign update_clears = update_matched && finish;
 
+  // Every payload that is too long also covers the count, so only a completion
+  // without data can be too long without covering it.
+  assign finish = length_zero || status_error || !update_has_data || covers;
+
+  // The stamp of a read that has not finished is never used, so every completion
+  // writes its own and the finishing one leaves the right value.
   always_comb begin
     update_next = update_entry;
     update_next.ep = update_entry.ep || update_ep;
     update_next.ro = update_entry.ro && update_ro;
     update_next.ido = update_entry.ido && update_ido && !completer_changed;
     update_next.completer_id = update_completer_id;
+    update_next.posted_stamp = update_posted_count;
     update_next.finished = finish;
-    if (!length_zero && !status_error && !malformed) begin
+    if (!hold) begin
       update_next.remaining = remaining_next;
     end
     if (length_zero || status_error) begin
       update_next.status = update_status;
-    end else if (malformed) begin
+    end else if (too_long) begin
       update_next.status = STATUS_CA;
-    end
-    if (finish) begin
-      update_next.posted_stamp = update_posted_count;
     end
   end
 
@@ -462,20 +525,27 @@ module rxtl_tag_table
   end
 
   // HEAD RECORD
-  assign record_valid = update_valid && !update_completion;
-
-  always_comb begin
-    record.tag = update_tag;
-    record.length = update_entry.length;
-    record.remaining = update_entry.remaining;
-    record.address = update_entry.address;
-    record.status = update_entry.status;
-    record.ep = update_entry.ep;
-    record.ro = update_entry.ro;
-    record.ido = update_entry.ido;
-    record.completer_id = update_entry.completer_id;
-    record.posted_stamp = update_entry.posted_stamp;
-    record.finished = update_entry.finished;
+  // A copy of the update register that only the order engine loads, so it can be
+  // placed near that logic. The enable keeps synthesis from merging the two.
+  always_ff @(posedge clk) begin
+    if (record_read) begin
+      record.tag <= record_read_tag;
+      record.length <= lookup_entry.length;
+      record.remaining <= lookup_entry.remaining;
+      record.address <= lookup_entry.address;
+      record.status <= lookup_entry.status;
+      record.ep <= lookup_entry.ep;
+      record.ro <= lookup_entry.ro;
+      record.ido <= lookup_entry.ido;
+      record.completer_id <= lookup_entry.completer_id;
+      record.posted_stamp <= lookup_entry.posted_stamp;
+      record.finished <= lookup_entry.finished;
+    end
+    if (reset_q) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= record_read;
+    end
   end
 
   // WRITE-BACK REGISTER
