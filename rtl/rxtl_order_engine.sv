@@ -368,14 +368,14 @@ module rxtl_order_engine
   logic         job_space;
   logic         job_pop;
   logic [1:0]   ring_base_next;
-  logic [2:0]   reader_job;
   logic [7:0]   reader_slot;
-  logic [2:0]   reader_count;
-  logic [2:0]   reader_lines;
-  logic [3:0]   reader_pending;
   logic [7:0]   job_slot [JOBS];
-  logic         reader_valid;
-  logic [1:0]   reader_line;
+  logic [1:0]   job_next_line [JOBS];
+  logic [1:0]   job_next_entry [JOBS];
+  logic [1:0]   job_next_bank [JOBS];
+  logic [JOBS-1:0] job_unread;
+  logic [JOBS-1:0] job_can_read;
+  logic [JOBS-1:0] reader_select;
   logic [1:0]   reader_entry;
   logic [1:0]   reader_bank;
   logic         read_wanted;
@@ -1501,7 +1501,7 @@ module rxtl_order_engine
     assign job_pending[k] = job[k].pending;
     assign job_first_line[k] = job[k].first_line;
     assign job_base[k] = job[k].base;
-    assign job_advanced[k] = advance_job(job[k], job_hits[k], read_taken && (reader_job == 3'(k)));
+    assign job_advanced[k] = advance_job(job[k], job_hits[k], read_taken && reader_select[k]);
   end
 
   function automatic drain_job_t advance_job(input drain_job_t current, input logic [3:0] hits, input logic read);
@@ -1528,30 +1528,46 @@ module rxtl_order_engine
 
   // LINE READS
   // One line per cycle, in line order, into the next free ring entry. Jobs
-  // ahead of the reader have issued all their reads.
+  // ahead of the reader have issued all their reads. Every job works out its
+  // next read in parallel, and the oldest unfinished one is then selected.
+  for (genvar k = 0; k < JOBS; k++) begin : g_job_read
+    assign job_next_line[k] = job_first_line[k] + job_read_count[k][1:0];
+    assign job_next_entry[k] = job_base[k] + job_read_count[k][1:0];
+    assign job_next_bank[k] = job_next_line[k] + job_slot[k][1:0];
+    assign job_unread[k] = job_valid[k] && (job_read_count[k] != job_lines[k]);
+    assign job_can_read[k] = !job_pending[k][job_next_line[k]] && !ring_busy[job_next_entry[k]];
+  end
+
   always_comb begin
-    reader_job = 3'(JOBS - 1);
-    for (int k = JOBS - 1; k >= 0; k--) begin
-      if (job_valid[k] && (job_read_count[k] != job_lines[k])) begin
-        reader_job = 3'(k);
-      end
+    logic older_unread;
+    older_unread = 1'b0;
+    for (int k = 0; k < JOBS; k++) begin
+      reader_select[k] = job_unread[k] && !older_unread;
+      older_unread = older_unread || job_unread[k];
     end
   end
 
-  assign reader_slot = job_slot[reader_job];
-  assign reader_count = job_read_count[reader_job];
-  assign reader_lines = job_lines[reader_job];
-  assign reader_pending = job_pending[reader_job];
-  assign reader_valid = job_valid[reader_job] && (reader_count != reader_lines);
-  assign reader_line = job_first_line[reader_job] + reader_count[1:0];
-  assign reader_entry = job_base[reader_job] + reader_count[1:0];
-  assign reader_bank = reader_line + reader_slot[1:0];
-  assign read_wanted = reader_valid && !reader_pending[reader_line] && !ring_busy[reader_entry];
+  always_comb begin
+    reader_slot = '0;
+    reader_entry = '0;
+    reader_bank = '0;
+    for (int k = 0; k < JOBS; k++) begin
+      reader_slot = reader_slot | ({8{reader_select[k]}} & job_slot[k]);
+      reader_entry = reader_entry | ({2{reader_select[k]}} & job_next_entry[k]);
+      reader_bank = reader_bank | ({2{reader_select[k]}} & job_next_bank[k]);
+    end
+  end
+
+  assign read_wanted = |(reader_select & job_can_read);
   assign read_taken = read_wanted && cb_read_ready[reader_bank];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      cb_read_valid[bank] = read_wanted && (reader_bank == 2'(bank));
+      cb_read_valid[bank] = 1'b0;
+      for (int k = 0; k < JOBS; k++) begin
+        cb_read_valid[bank] = cb_read_valid[bank]
+                              || (reader_select[k] && job_can_read[k] && (job_next_bank[k] == 2'(bank)));
+      end
       cb_read_row[bank] = reader_slot;
     end
   end
