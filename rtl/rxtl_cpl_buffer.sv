@@ -63,53 +63,69 @@ module rxtl_cpl_buffer
 
     // PORT ARBITRATION
     // A read goes first and the incoming line waits. With two lines already
-    // waiting, the oldest is written instead and the read is refused.
+    // waiting, the oldest is written instead and the read is refused. Every choice
+    // below is made from registers for both outcomes of the read, and read_valid
+    // only picks one at the end, because it arrives late from the order engine.
     logic [1:0]   waiting;
-    logic [1:0]   waiting_next;
+    logic         write_pending;
+    logic [7:0]   write_row;
     logic         read_go;
-    logic         write_go;
-    logic         pop;
-    logic         push;
-    logic         overflow;
+    logic         first_load_read;
+    logic         first_load_idle;
+    logic         second_load_read;
+    logic         second_load_idle;
+    logic [1:0]   waiting_read;
+    logic [1:0]   waiting_idle;
+    logic         first_load_valid;
+    logic         second_load_valid;
+    logic [1:0]   waiting_valid;
 
-    assign overflow = waiting[1] && incoming_valid;
-    assign read_ready[bank] = !reset_q && !overflow;
+    assign read_ready[bank] = !reset_q && !(waiting[1] && incoming_valid);
     assign read_go = read_valid[bank] && read_ready[bank];
-    assign write_go = !read_go && (waiting[0] || incoming_valid);
-    assign pop = write_go && waiting[0];
-    assign push = incoming_valid && !(write_go && !waiting[0]);
+    assign write_pending = waiting[0] || incoming_valid;
+
+    // buffer moves when the read is taken
+    assign first_load_read = !waiting[0] && incoming_valid;
+    assign second_load_read = waiting[0] && incoming_valid;
+    assign waiting_read = waiting[0] ? {incoming_valid || waiting[1], 1'b1} : {1'b0, incoming_valid};
+
+    // buffer moves when the oldest line is written
+    assign first_load_idle = waiting[1] || (waiting[0] && incoming_valid);
+    assign second_load_idle = waiting[1] && incoming_valid;
+    assign waiting_idle = waiting[1] ? {incoming_valid, 1'b1} : {1'b0, waiting[0] && incoming_valid};
+
+    // outcome when read_valid is high, which a refused read leaves idle
+    assign first_load_valid = read_ready[bank] ? first_load_read : first_load_idle;
+    assign second_load_valid = read_ready[bank] ? second_load_read : second_load_idle;
+    assign waiting_valid = read_ready[bank] ? waiting_read : waiting_idle;
 
     // WRITE BUFFER
-    // the first entry always holds the oldest waiting line
+    // The first entry always holds the oldest waiting line. It is loaded from the
+    // second entry only when two lines wait, so its data select is a register.
     logic         first_clk;
     logic         second_clk;
     logic [7:0]   first_row;
     logic [255:0] first_data;
     logic [7:0]   second_row;
     logic [255:0] second_data;
-    logic         shift;
-
-    // count after the pop, before the push
-    assign waiting_next = pop ? {1'b0, waiting[1]} : waiting;
-    assign shift = pop && waiting[1];
 
     rxtl_clock_gate u_first_gate (
       .clk         (clk),
-      .enable      (shift || (push && !waiting_next[0]) || reset_q),
+      .enable      ((read_valid[bank] ? first_load_valid : first_load_idle) || reset_q),
       .test_enable (scan_en),
       .gated_clk   (first_clk)
     );
 
     rxtl_clock_gate u_second_gate (
       .clk         (clk),
-      .enable      ((push && waiting_next[0]) || reset_q),
+      .enable      ((read_valid[bank] ? second_load_valid : second_load_idle) || reset_q),
       .test_enable (scan_en),
       .gated_clk   (second_clk)
     );
 
     always_ff @(posedge first_clk) begin
-      first_row <= shift ? second_row : incoming_row;
-      first_data <= shift ? second_data : incoming_data;
+      first_row <= waiting[1] ? second_row : incoming_row;
+      first_data <= waiting[1] ? second_data : incoming_data;
     end
 
     always_ff @(posedge second_clk) begin
@@ -120,22 +136,23 @@ module rxtl_cpl_buffer
     always_ff @(posedge clk) begin
       if (reset_q) begin
         waiting <= 2'b00;
-      end else if (push) begin
-        waiting <= {waiting_next[0], 1'b1};
       end else begin
-        waiting <= waiting_next;
+        waiting <= read_valid[bank] ? waiting_valid : waiting_idle;
       end
     end
 
     // MACRO PORT
-    assign macro_enable[bank] = read_go || write_go;
-    assign macro_write[bank] = write_go;
-    assign macro_address[bank] = read_go ? read_row[bank] : waiting[0] ? first_row : incoming_row;
+    assign write_row = waiting[0] ? first_row : incoming_row;
+    assign macro_enable[bank] = read_valid[bank] ? (read_ready[bank] || write_pending) : write_pending;
+    assign macro_write[bank] = read_valid[bank] ? (write_pending && !read_ready[bank]) : write_pending;
+    assign macro_address[bank] = read_go ? read_row[bank] : write_row;
     assign macro_write_data[bank] = waiting[0] ? first_data : incoming_data;
 
     // READ FORWARDING
     // A read row still in the buffer is served from it. Reads never pop, so the
-    // matching line is found at a known buffer entry in the following cycle.
+    // matching line is found at a known buffer entry in the following cycle. The
+    // hit is kept without the read handshake, since the capture register only
+    // loads after a read that was taken.
     logic hit_incoming;
     logic hit_first;
     logic hit_second;
@@ -154,7 +171,7 @@ module rxtl_cpl_buffer
         forward_valid <= 1'b0;
       end else begin
         read_done <= read_go;
-        forward_valid <= read_go && (hit_incoming || hit_second || hit_first);
+        forward_valid <= hit_incoming || hit_second || hit_first;
       end
     end
 
