@@ -159,6 +159,13 @@ module rxtl_order_engine
   logic [255:0] expire_select;
   logic [12:0]  slot_words [256];
   logic [12:0]  view_word;
+  logic [12:0]  group_word [16];
+  logic [12:0]  view_group [16];
+  logic [3:0]   view_high;
+  logic         view_for_free;
+  logic         head_read_stale;
+  logic         head_read_done;
+  logic         free_read_landing;
   logic [7:0]   view_slot;
   logic         read_free;
   logic         head_view_stale;
@@ -564,7 +571,8 @@ module rxtl_order_engine
   // One read port serves the head and the free pointer. Its owner is chosen a
   // cycle ahead, so both addresses come straight from registers: the free side
   // takes every other cycle while retired slots wait to be read, and the head
-  // takes the rest.
+  // takes the rest. The read takes two cycles: each group of sixteen slots is
+  // muxed and registered, then one group is selected.
   for (genvar i = 0; i < 256; i++) begin : g_slot_word
     assign slot_words[i] = {slot_expired[i], slot_done[i], slot_tick[i], slot_tag[i]};
   end
@@ -572,46 +580,72 @@ module rxtl_order_engine
   assign view_slot = read_free ? free_read_pointer[7:0] : head_read_pointer;
 
   always_comb begin
-    logic [12:0] level [256];
-    for (int i = 0; i < 256; i++) begin
-      level[i] = slot_words[i];
-    end
-    for (int stage = 0; stage < 8; stage++) begin
-      for (int i = 0; i < (128 >> stage); i++) begin
-        level[i] = view_slot[stage] ? level[2 * i + 1] : level[2 * i];
+    for (int group = 0; group < 16; group++) begin
+      logic [12:0] level [16];
+      for (int i = 0; i < 16; i++) begin
+        level[i] = slot_words[16 * group + i];
       end
+      for (int stage = 0; stage < 4; stage++) begin
+        for (int i = 0; i < (8 >> stage); i++) begin
+          level[i] = view_slot[stage] ? level[2 * i + 1] : level[2 * i];
+        end
+      end
+      group_word[group] = level[0];
     end
-    view_word = level[0];
   end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 16; group++) begin
+      view_group[group] <= group_word[group];
+    end
+    view_high <= view_slot[7:4];
+  end
+
+  assign view_word = view_group[view_high];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_free <= 1'b0;
+      view_for_free <= 1'b0;
     end else begin
       read_free <= !read_free && (free_read_pointer != retire_pointer) && !(free_view_valid && !free_now);
+      view_for_free <= read_free;
     end
   end
 
   // HEAD VIEW
-  // A view taken as the head moves, or while an allocation of the head slot is
-  // still being written, is void. A done bit written after the read is patched in.
+  // A view is void when the head moves, or an allocation of the head slot is
+  // written, in either cycle of the read. Done bits written during the read
+  // are patched in.
   assign head_view_stale = release_completion || (alloc_valid && !head_exists)
                            || (alloc_write_valid && (alloc_write_slot == head_slot));
   assign head_done_event = done_event_valid && (done_event_slot == head_slot);
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      head_read_stale <= 1'b1;
+    end else begin
+      head_read_stale <= head_view_stale;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_read_done <= head_done_event;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       head_view_valid <= 1'b0;
-    end else if (!read_free) begin
-      head_view_valid <= !head_view_stale;
+    end else if (!view_for_free) begin
+      head_view_valid <= !head_read_stale && !head_view_stale;
     end else if (head_view_stale) begin
       head_view_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!read_free) begin
-      head_view_done <= view_word[11] || head_done_event;
+    if (!view_for_free) begin
+      head_view_done <= view_word[11] || head_read_done || head_done_event;
       head_view_tick <= view_word[10:8];
       head_view_tag <= view_word[7:0];
     end else if (head_done_event) begin
@@ -636,6 +670,7 @@ module rxtl_order_engine
     if (reset) begin
       free_pointer <= '0;
       free_read_pointer <= '0;
+      free_read_landing <= 1'b0;
       free_view_valid <= 1'b0;
       rq_done_valid <= 1'b0;
       rq_done_tag <= '0;
@@ -643,7 +678,8 @@ module rxtl_order_engine
       if (free_read) begin
         free_read_pointer <= free_read_pointer + 9'd1;
       end
-      free_view_valid <= free_read || (free_view_valid && !free_now);
+      free_read_landing <= free_read;
+      free_view_valid <= free_read_landing || (free_view_valid && !free_now);
       rq_done_valid <= free_now;
       if (free_now) begin
         free_pointer <= free_pointer + 9'd1;
@@ -653,7 +689,7 @@ module rxtl_order_engine
   end
 
   always_ff @(posedge clk) begin
-    if (free_read) begin
+    if (free_read_landing) begin
       free_view_expired <= view_word[12];
       free_view_tick <= view_word[10:8];
       free_view_tag <= view_word[7:0];
