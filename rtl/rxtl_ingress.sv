@@ -225,7 +225,11 @@ module rxtl_ingress
 
   // DECODE REGISTER
   // TD is cleared in every first beat, which also clears it in the header copy.
+  // The realign path has its own copy of the beat, kept apart from the one that
+  // drives the posted buffer and header queue, so each can sit near its load.
   logic [255:0] stage2_data;
+  logic [255:0] realign_data;
+  logic [7:0]   stage2_current_mask;
   logic         stage2_valid;
   logic         stage2_header;
   logic         stage2_final;
@@ -238,8 +242,22 @@ module rxtl_ingress
   logic [15:0]  stage2_requester_id;
   logic [15:0]  tlp_requester_id;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     stage2_data <= {input_data[255:16], input_data[15] && !input_sop, input_data[14:0]};
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    realign_data <= {input_data[255:16], input_data[15] && !input_sop, input_data[14:0]};
+  end
+
+  // destination DWs at or above the rotation come from the current beat
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 8; x++) begin
+      stage2_current_mask[x] <= (3'(x) >= beat_rotation);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     stage2_header <= input_sop;
     stage2_final <= beat_data ? (beat_index == beat_last_beat) || (input_eop && beat_index < beat_last_beat) : input_sop;
     stage2_emit_first <= beat_data && (beat_index <= beat_last_beat) && !(input_sop && beat_skip_first);
@@ -278,7 +296,10 @@ module rxtl_ingress
   assign pb_wr_data = stage2_data;
 
   // COMPLETION FIELDS
-  always_ff @(posedge clk) begin
+  // Kept apart from the equal bits of the decode register, which synthesis would
+  // otherwise merge, so the tag table's inputs do not share flops with the 256-bit
+  // posted buffer bus.
+  (* keep *) always_ff @(posedge clk) begin
     cpl_tag <= input_data[79:72];
     cpl_lower_address <= input_data[70:64];
     cpl_length_dw <= header_length;
@@ -304,32 +325,35 @@ module rxtl_ingress
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      rotated[32*x +: 32] = stage2_data[32*((x - int'(stage2_rotation)) & 7) +: 32];
+      rotated[32*x +: 32] = realign_data[32*((x - int'(stage2_rotation)) & 7) +: 32];
     end
   end
 
   // REALIGN REGISTER
+  // Lines are marked by line index here, so the bank steering after the tag table
+  // answer is a rotation by the slot's low bits.
   logic         stage3_valid;
   logic         stage3_header;
   logic         stage3_final;
-  logic         stage3_emit_first;
-  logic         stage3_emit_second;
-  logic [1:0]   stage3_line;
+  logic         stage3_line_odd;
+  logic [3:0]   stage3_line_mask;
   logic [255:0] stage3_first_line;
   logic [255:0] stage3_rotated;
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      first_line[32*x +: 32] = (x >= int'(stage2_rotation)) ? rotated[32*x +: 32] : stage3_rotated[32*x +: 32];
+      first_line[32*x +: 32] = stage2_current_mask[x] ? rotated[32*x +: 32] : stage3_rotated[32*x +: 32];
     end
   end
 
   always_ff @(posedge clk) begin
     stage3_header <= stage2_header;
     stage3_final <= stage2_final;
-    stage3_emit_first <= stage2_emit_first;
-    stage3_emit_second <= stage2_emit_second;
-    stage3_line <= stage2_line;
+    stage3_line_odd <= stage2_line[0];
+    for (int k = 0; k < 4; k++) begin
+      stage3_line_mask[k] <= (stage2_emit_first && stage2_line == 2'(k))
+                          || (stage2_emit_second && stage2_line + 2'd1 == 2'(k));
+    end
     stage3_first_line <= first_line;
     if (stage2_valid) begin
       stage3_rotated <= rotated;
@@ -367,21 +391,17 @@ module rxtl_ingress
   end
 
   // LINES BY BANK
-  logic [1:0] first_bank;
-  logic [1:0] second_bank;
+  // The second line always goes to the bank after the first, of the other parity,
+  // so the data select needs only the low slot bit.
+  logic swap;
 
-  assign first_bank = stage3_line + use_slot[1:0];
-  assign second_bank = first_bank + 2'd1;
+  assign swap = stage3_line_odd ^ use_slot[0];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic select_first;
-      logic select_second;
-      select_first = stage3_emit_first && (first_bank == 2'(bank));
-      select_second = stage3_emit_second && (second_bank == 2'(bank));
-      line_valid[bank] = stage3_valid && !use_drop && (select_first || select_second);
+      line_valid[bank] = stage3_valid && !use_drop && stage3_line_mask[2'(bank) - use_slot[1:0]];
       line_row[bank] = use_slot;
-      line_data[bank] = select_second ? stage3_rotated : stage3_first_line;
+      line_data[bank] = (swap ^ bank[0]) ? stage3_rotated : stage3_first_line;
     end
   end
 
