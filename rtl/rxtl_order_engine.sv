@@ -234,7 +234,6 @@ module rxtl_order_engine
   logic [3:0]   head_pending;
   logic [7:0]   head_request_tag;
   logic         finish_to_current;
-  logic         finish_to_next;
   logic         record_take;
   logic         request_start;
   logic         expire_now;
@@ -891,7 +890,6 @@ module rxtl_order_engine
   // HEAD RECORD
   assign finish_to_current = finish_event_valid && head_exists && !head_record_valid && !head_expired
                              && (finish_event_slot == head_slot);
-  assign finish_to_next = finish_event_valid && release_completion && !ahead_valid && (finish_event_slot == ahead_slot);
   assign record_take = record_valid && head_requesting && (record.tag == head_request_tag);
   assign request_start = head_exists && !head_record_valid && !head_expired && !head_requesting
                          && head_done && !cache_hit && !finish_to_current;
@@ -912,8 +910,8 @@ module rxtl_order_engine
       head_pending <= '0;
       head_request_tag <= '0;
     end else if (release_completion) begin
-      head_record_valid <= ahead_valid || finish_to_next;
-      head_early <= ahead_valid ? ahead_early : finish_to_next;
+      head_record_valid <= ahead_valid || finish_to_ahead;
+      head_early <= ahead_valid ? ahead_early : finish_to_ahead;
       head_done_flag <= ahead_valid && ahead_done_now;
       head_expired <= 1'b0;
       head_requesting <= 1'b0;
@@ -952,11 +950,13 @@ module rxtl_order_engine
 
   // A timed-out read leaves as a Cpl without RO, IDO or EP. Its stamp is taken
   // when its record returns, which is after every posted TLP that arrived
-  // before the timeout, so it waits for all of them.
+  // before the timeout, so it waits for all of them. On release the record
+  // is loaded whether or not the next one is known, to keep the release the
+  // last select.
   always_ff @(posedge clk) begin
-    if (release_completion && ahead_valid) begin
-      head_record <= ahead_record;
-    end else if (finish_to_next || finish_to_current) begin
+    if (release_completion) begin
+      head_record <= ahead_valid ? ahead_record : finish_event_record;
+    end else if (finish_to_current) begin
       head_record <= finish_event_record;
     end else if (cache_take) begin
       head_record <= cache_head_record;
@@ -1126,7 +1126,7 @@ module rxtl_order_engine
     if (release_completion && ahead_valid) begin
       completion_wants_compare = ahead_record.ido && !ahead_record.ro;
     end else if (release_completion) begin
-      completion_wants_compare = finish_to_next && finish_event_record.ido && !finish_event_record.ro;
+      completion_wants_compare = finish_to_ahead && finish_event_record.ido && !finish_event_record.ro;
     end else if (finish_to_current) begin
       completion_wants_compare = finish_event_record.ido && !finish_event_record.ro;
     end else if (cache_take) begin
