@@ -276,9 +276,10 @@ module rxtl_tag_table
   end
 
   // OUTSTANDING TAGS
+  // A bit here is set by the announce and cleared only by reset or a timeout. A
+  // finished read keeps its bit, and the finished flag of its entry, as the lookup
+  // sees it through the forwarding, makes a later completion unexpected.
   logic [255:0] outstanding;
-  logic         update_clears;
-  logic [7:0]   update_tag;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -288,7 +289,7 @@ module rxtl_tag_table
         if (visible_valid && visible_tag == 8'(t)) begin
           outstanding[t] <= 1'b1;
         end
-        if ((update_clears && update_tag == 8'(t)) || (expire_valid && expire_tag == 8'(t))) begin
+        if (expire_valid && expire_tag == 8'(t)) begin
           outstanding[t] <= 1'b0;
         end
       end
@@ -302,6 +303,7 @@ module rxtl_tag_table
   logic       operation_valid;
   logic [7:0] operation_tag;
   logic [7:0] next_tag;
+  logic [7:0] update_tag;
   logic       match_update;
   logic       match_writeback;
   logic       match_written;
@@ -371,11 +373,7 @@ module rxtl_tag_table
     lookup_outstanding_early <= next_outstanding;
   end
 
-  // An update that finished the read at the last edge is seen in the write-back register
-  assign lookup_outstanding = lookup_outstanding_early
-                           && !(hit_writeback && writeback_entry.finished)
-                           && !(update_clears && match_update)
-                           && !(expire_valid && expire_tag == cpl_tag);
+  assign lookup_outstanding = lookup_outstanding_early && !(expire_valid && expire_tag == cpl_tag);
 
   // UPDATE REGISTER
   logic        update_valid;
@@ -455,6 +453,8 @@ module rxtl_tag_table
   logic       finish;
   logic       drop;
   logic       completer_changed;
+  logic       expected;
+  logic       update_clears;
   logic [7:0] remaining_next;
 
   // IDO holds only while every completion of the read comes from one completer
@@ -465,9 +465,10 @@ module rxtl_tag_table
   assign covers = update_cover_high || (update_payload_low >= update_entry.remaining);
   assign hold = length_zero || status_error || too_long;
   assign malformed = !length_zero && !status_error && too_long;
-  assign drop = !update_outstanding || hold;
+  assign expected = update_outstanding && !update_entry.finished;
+  assign drop = !expected || hold;
   assign remaining_next = covers ? 8'd0 : update_entry.remaining - update_payload_low;
-  assign update_matched = update_valid && update_completion && update_outstanding;
+  assign update_matched = update_valid && update_completion && expected;
   assign update_clears = update_matched && finish;
 
   // Every payload that is too long also covers the count, so only a completion
@@ -565,7 +566,7 @@ module rxtl_tag_table
       count_unexpected <= 1'b0;
       count_malformed <= 1'b0;
     end else begin
-      count_unexpected <= update_valid && update_completion && !update_outstanding;
+      count_unexpected <= update_valid && update_completion && !expected;
       count_malformed <= update_matched && malformed;
     end
   end
