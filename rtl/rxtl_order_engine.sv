@@ -224,6 +224,7 @@ module rxtl_order_engine
 
   /* verilator lint_off UNUSEDSIGNAL */
   head_record_t head_record;       // finished flag not needed here
+  head_record_t head_record_next;
   request_entry_t request_entry;   // beats and stamp are consumed at the pick
   drain_job_t   packing;           // slot and read fields serve the reader
   /* verilator lint_on UNUSEDSIGNAL */
@@ -292,6 +293,7 @@ module rxtl_order_engine
   logic         nonposted_wants_compare;
   logic         compare_completion;
   logic [15:0]  compare_id;
+  logic         compare_completion_next;
   logic [WINDOW_BITS-1:0] compare_stamp;
   logic [BYPASS_WINDOW-1:0] compare_older;
   logic [BYPASS_WINDOW-1:0] compare_blocked;
@@ -316,7 +318,6 @@ module rxtl_order_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]   nonposted_head_stamp;
   logic         nonposted_head_ido;
-  logic [15:0]  nonposted_head_requester;
   logic         posted_fetch;
   logic         nonposted_fetch;
   logic [1:0]   posted_fetch_pipe;
@@ -953,24 +954,30 @@ module rxtl_order_engine
   // before the timeout, so it waits for all of them. On release the record
   // is loaded whether or not the next one is known, to keep the release the
   // last select.
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (release_completion) begin
-      head_record <= ahead_valid ? ahead_record : finish_event_record;
+      head_record_next = ahead_valid ? ahead_record : finish_event_record;
     end else if (finish_to_current) begin
-      head_record <= finish_event_record;
+      head_record_next = finish_event_record;
     end else if (cache_take) begin
-      head_record <= cache_head_record;
+      head_record_next = cache_head_record;
     end else if (record_take) begin
-      head_record <= record;
+      head_record_next = record;
       if (head_expired) begin
-        head_record.status <= STATUS_TIMEOUT;
-        head_record.completer_id <= '0;
-        head_record.ro <= 1'b0;
-        head_record.ido <= 1'b0;
-        head_record.ep <= 1'b0;
-        head_record.posted_stamp <= posted_arrivals;
+        head_record_next.status = STATUS_TIMEOUT;
+        head_record_next.completer_id = '0;
+        head_record_next.ro = 1'b0;
+        head_record_next.ido = 1'b0;
+        head_record_next.ep = 1'b0;
+        head_record_next.posted_stamp = posted_arrivals;
       end
+    end else begin
+      head_record_next = head_record;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head_record <= head_record_next;
   end
 
   // The request goes out in the cycle it is decided, to save a cycle on every
@@ -1139,7 +1146,6 @@ module rxtl_order_engine
   end
 
   assign nonposted_wants_compare = nonposted_queue_count != '0;
-  assign compare_id = compare_completion ? head_record.completer_id : nonposted_head_requester;
   assign compare_stamp = compare_completion ? head_record.posted_stamp[WINDOW_BITS-1:0]
                                             : nonposted_head_stamp[WINDOW_BITS-1:0];
   assign compare_older = older_entries(posted_drained[WINDOW_BITS-1:0], compare_stamp);
@@ -1150,13 +1156,21 @@ module rxtl_order_engine
 
   assign compare_clear = !(|compare_blocked);
 
+  assign compare_completion_next = completion_wants_compare
+                                   && !(compare_completion && !release_completion && nonposted_wants_compare);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       compare_completion <= 1'b0;
     end else begin
-      compare_completion <= completion_wants_compare
-                            && !(compare_completion && !release_completion && nonposted_wants_compare);
+      compare_completion <= compare_completion_next;
     end
+  end
+
+  // The compared ID is registered with its owner, so the window compare
+  // starts from flops.
+  always_ff @(posedge clk) begin
+    compare_id <= compare_completion_next ? head_record_next.completer_id : nonposted_following.header[63:48];
   end
 
   assign completion_order_ok = completion_all_drained || head_record.ro
@@ -1320,7 +1334,6 @@ module rxtl_order_engine
   always_ff @(posedge clk) begin
     nonposted_head_stamp <= nonposted_following.stamp;
     nonposted_head_ido <= nonposted_following.header[18];
-    nonposted_head_requester <= nonposted_following.header[63:48];
   end
 
 
