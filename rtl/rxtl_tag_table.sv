@@ -314,8 +314,9 @@ module rxtl_tag_table
   assign operation_tag = cpl_valid ? cpl_tag : record_read_tag;
   assign next_tag = lookup_valid ? lookup_tag : record_tag;
 
-  assign next_outstanding = (outstanding[next_tag] || (visible_valid && visible_tag == next_tag))
-                         && !(expire_valid && expire_tag == next_tag);
+  // only a completion lookup uses the outstanding bit
+  assign next_outstanding = (outstanding[lookup_tag] || (visible_valid && visible_tag == lookup_tag))
+                         && !(expire_valid && expire_tag == lookup_tag);
 
   always_ff @(posedge clk) begin
     match_update <= (operation_tag == next_tag);
@@ -393,30 +394,34 @@ module rxtl_tag_table
   logic        update_excess_high;
   logic        update_excess_valid;
   logic [3:0]  update_lines;
-  logic [10:0] cpl_payload_dw;
-  logic [12:0] cpl_payload_bytes;
+  logic        cpl_huge;
+  logic        cpl_long;
+  logic [7:0]  cpl_payload_bytes;
   logic [7:0]  cpl_excess;
-  logic [6:0]  cpl_last_line;
-  logic [6:0]  cpl_line_span;
+  logic [5:0]  cpl_end_dw;
+  logic [3:0]  cpl_reach;
   logic [3:0]  cpl_lines;
 
-  // Lines are counted modulo 4 from the first, so an oversized completion marks all four.
-  assign cpl_payload_dw = (cpl_length_dw == 10'd0) ? 11'd1024 : {1'b0, cpl_length_dw};
-  assign cpl_payload_bytes = {cpl_payload_dw, 2'b00} - {11'd0, cpl_lower_address[1:0]};
-  assign cpl_excess = cpl_payload_bytes[7:0] - 8'd3;
-  assign cpl_last_line = 7'(({7'd0, cpl_lower_address[6:2]} + {1'b0, cpl_payload_dw} - 12'd1) >> 3);
-  assign cpl_line_span = cpl_last_line - {5'd0, cpl_lower_address[6:5]};
+  // Length 0 stands for 1,024 DWs
+  assign cpl_huge = (cpl_length_dw == 10'd0);
+  assign cpl_long = cpl_huge || (cpl_length_dw[9:5] != 5'd0);
+  assign cpl_payload_bytes = {cpl_length_dw[5:0], 2'b00} - {6'd0, cpl_lower_address[1:0]};
+  assign cpl_excess = cpl_payload_bytes - 8'd3;
+
+  // Line k after the first is written when the payload ends past DW 8k of the
+  // first line. Lines are counted modulo 4, so an oversized completion marks all four.
+  assign cpl_end_dw = {1'b0, cpl_length_dw[4:0]} + {3'd0, cpl_lower_address[4:2]};
 
   always_comb begin
-    cpl_lines = 4'b0000;
     for (int k = 0; k < 4; k++) begin
-      if (cpl_has_data && (cpl_line_span >= 7'(k))) begin
-        cpl_lines[2'(cpl_lower_address[6:5] + 2'(k))] = 1'b1;
-      end
+      cpl_reach[k] = cpl_has_data && (cpl_long || cpl_end_dw > 6'(8 * k));
+    end
+    for (int line = 0; line < 4; line++) begin
+      cpl_lines[line] = cpl_reach[2'(line) - cpl_lower_address[6:5]];
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     update_tag <= operation_tag;
     update_entry <= lookup_entry;
     update_outstanding <= lookup_outstanding;
@@ -428,11 +433,11 @@ module rxtl_tag_table
     update_ido <= cpl_ido;
     update_completer_id <= cpl_completer_id;
     update_posted_count <= cpl_posted_count;
-    update_payload_low <= cpl_payload_bytes[7:0];
-    update_cover_high <= (cpl_payload_bytes[12:8] != 5'd0);
+    update_payload_low <= cpl_payload_bytes;
+    update_cover_high <= cpl_huge || (cpl_length_dw >= 10'd65) || (cpl_length_dw == 10'd64 && cpl_lower_address[1:0] == 2'd0);
     update_excess_low <= cpl_excess;
-    update_excess_high <= (cpl_payload_bytes > 13'd258);
-    update_excess_valid <= (cpl_payload_bytes > 13'd3);
+    update_excess_high <= cpl_huge || (cpl_length_dw >= 10'd66) || (cpl_length_dw == 10'd65 && cpl_lower_address[1:0] <= 2'd1);
+    update_excess_valid <= cpl_huge || (cpl_length_dw >= 10'd2) || (cpl_length_dw == 10'd1 && cpl_lower_address[1:0] == 2'd0);
     update_lines <= cpl_lines;
     if (reset_q) begin
       update_valid <= 1'b0;
@@ -442,7 +447,7 @@ module rxtl_tag_table
   end
 
   // BYTE-COUNT UPDATE
-  // The payload is split at 256 bytes and reduced by 3 in the cycle before, so the
+  // The payload bytes are split at 256 and reduced by 3 in the cycle before, so the
   // count compares and the subtraction are all 8 bits wide.
   logic       length_zero;
   logic       status_error;
@@ -526,22 +531,23 @@ module rxtl_tag_table
   end
 
   // HEAD RECORD
-  // A copy of the update register that only the order engine loads, so it can be
-  // placed near that logic. The enable keeps synthesis from merging the two.
+  // A copy of the update register for the order engine alone, so it can be placed
+  // near that logic. Both carry keep, because synthesis would otherwise merge them.
+  (* keep *) always_ff @(posedge clk) begin
+    record.tag <= operation_tag;
+    record.length <= lookup_entry.length;
+    record.remaining <= lookup_entry.remaining;
+    record.address <= lookup_entry.address;
+    record.status <= lookup_entry.status;
+    record.ep <= lookup_entry.ep;
+    record.ro <= lookup_entry.ro;
+    record.ido <= lookup_entry.ido;
+    record.completer_id <= lookup_entry.completer_id;
+    record.posted_stamp <= lookup_entry.posted_stamp;
+    record.finished <= lookup_entry.finished;
+  end
+
   always_ff @(posedge clk) begin
-    if (record_read) begin
-      record.tag <= record_read_tag;
-      record.length <= lookup_entry.length;
-      record.remaining <= lookup_entry.remaining;
-      record.address <= lookup_entry.address;
-      record.status <= lookup_entry.status;
-      record.ep <= lookup_entry.ep;
-      record.ro <= lookup_entry.ro;
-      record.ido <= lookup_entry.ido;
-      record.completer_id <= lookup_entry.completer_id;
-      record.posted_stamp <= lookup_entry.posted_stamp;
-      record.finished <= lookup_entry.finished;
-    end
     if (reset_q) begin
       record_valid <= 1'b0;
     end else begin
