@@ -149,39 +149,32 @@ module rxtl_cpl_buffer
     assign macro_write_data[bank] = waiting[0] ? first_data : incoming_data;
 
     // READ FORWARDING
-    // A read row still in the buffer is served from it. Reads never pop, so the
-    // matching line is found at a known buffer entry in the following cycle. The
-    // hit is kept without the read handshake, since the capture register only
-    // loads after a read that was taken.
-    logic hit_incoming;
-    logic hit_first;
-    logic hit_second;
-    logic forward_valid;
-    logic forward_entry;
-    logic read_done;
-
-    assign hit_incoming = incoming_valid && (incoming_row == read_row[bank]);
-    assign hit_second = waiting[1] && (second_row == read_row[bank]);
-    assign hit_first = waiting[0] && (first_row == read_row[bank]);
-
-    always_ff @(posedge clk) begin
-      forward_entry <= hit_incoming ? waiting[0] : hit_second;
-      if (reset_q) begin
-        read_done <= 1'b0;
-        forward_valid <= 1'b0;
-      end else begin
-        read_done <= read_go;
-        forward_valid <= hit_incoming || hit_second || hit_first;
-      end
-    end
-
-    // CAPTURE REGISTER
+    // A read row still in the buffer is served from it. Reads never pop, so in the
+    // cycle after the read every line that was waiting or arriving is in the
+    // buffer, the newest in the higher entry. The row is compared there, from a
+    // register, to keep the compare off the late read request.
+    logic [7:0]   read_row_q;
+    logic         read_done;
+    logic         hit_first;
+    logic         hit_second;
     logic         capture_clk;
     logic [255:0] captured;
     logic [255:0] forward_data;
 
-    assign forward_data = forward_entry ? second_data : first_data;
+    always_ff @(posedge clk) begin
+      read_row_q <= read_row[bank];
+      if (reset_q) begin
+        read_done <= 1'b0;
+      end else begin
+        read_done <= read_go;
+      end
+    end
 
+    assign hit_first = waiting[0] && (first_row == read_row_q);
+    assign hit_second = waiting[1] && (second_row == read_row_q);
+    assign forward_data = hit_second ? second_data : first_data;
+
+    // CAPTURE REGISTER
     rxtl_clock_gate u_capture_gate (
       .clk         (clk),
       .enable      (read_done || reset_q),
@@ -190,7 +183,7 @@ module rxtl_cpl_buffer
     );
 
     always_ff @(posedge capture_clk) begin
-      captured <= forward_valid ? forward_data : macro_read_data[bank];
+      captured <= (hit_first || hit_second) ? forward_data : macro_read_data[bank];
     end
 
     assign read_data[bank] = captured;
