@@ -272,7 +272,8 @@ carries no data, are announced with length 0.
 
 The block gives each announce the next of 256 order slots. Completions leave the
 block in slot order. ``rq_ready`` is low while all 256 slots are in use, while the
-two-entry announce queue is full, and in lclk reset.
+two-entry announce queue is full, in lclk reset, and in the cycle after an
+announce is taken, so announces are taken at most every other cycle.
 
 A tag must not be announced again before ``rq_done_valid`` has released it.
 ``rq_done_valid`` pulses for one cycle with the tag once the tag's reassembled

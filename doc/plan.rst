@@ -536,6 +536,9 @@ What the models leave out
 - RO, IDO and completer ID in the pipeline model
 - bank conflicts, the two-line bank buffer and the egress FIFO
 - tag reuse after release, reads of more than two lines, and resets
+- the announce register in front of the announce queue, and the registers that
+  the order engine puts on ``finish_*`` and ``slot_done_*`` at its inputs, which
+  were added for timing after the models were run
 
 Directed cases
 ~~~~~~~~~~~~~~

@@ -194,7 +194,8 @@ at edge 2 of the next cycle.
    * - ``alloc_valid, alloc_tag[7:0]``
      - out
      - order engine
-     - an announce was taken this cycle and got ``next_slot``
+     - from the announce register, one cycle after the announce was taken on
+       ``rq_``; it gets ``next_slot``
    * - ``lookup_*``, ``cpl_*``
      - in
      - ingress
