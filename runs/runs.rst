@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is setup slack at the
+slow corner (SS, 0.63 V, 100 C) in the flow's SDC with 5% OCV and the clock
+uncertainties, on placement parasitic estimates with ideal clocks. Cell counts are
+instances in the database, taps and fill cells included where placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - lclk WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Cells
+     - Record
+   * - P1
+     - working tree after 0b9d195
+     - legal placement
+     - -3,336, then -984
+     - -445
+     - not run
+     - not run
+     - not run
+     - 14,497 (synthesis, with scan)
+     - 103,470 (synthesis)
+     - p1_clock_mux_select.rst
+   * - P2
+     - 9b871ad
+     - legal placement
+     - -571
+     - -160
+     - not run
+     - not run
+     - not run
+     - 14,956 (synthesis, with scan)
+     - 111,512
+     - p2_reset_and_boundaries.rst
+   * - P3
+     - working tree of 18:41 (between 71cfec8 and 108c75d)
+     - legal placement
+     - -909
+     - -317
+     - not run
+     - not run
+     - not run
+     - 16,730
+     - 116,424
+     - p3_release_path.rst
