@@ -49,4 +49,4 @@ with no added edge.
 |---|---|---|
 | worst setup slack (ps) | -571 | -909 |
 | worst path between units (ps) | -571 | -200 |
-| failing endpoints | 10,140 | not counted |
+| failing endpoints | 10,140 | 2,613 |
