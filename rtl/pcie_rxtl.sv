@@ -2,7 +2,7 @@
 module pcie_rxtl
   import rxtl_pkg::*;
 #(
-  parameter int BYPASS_WINDOW = 64
+  parameter int BYPASS_WINDOW = 32
 ) (
   input  logic          lclk,
   input  logic          fclk,
