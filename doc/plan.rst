@@ -461,6 +461,35 @@ set after the first synthesis, to come nearest 50,000 placed cells.
 
 Repair, clock tree and hold buffers are expected to add 30% to 50%.
 
+The first syntheses of the full design came out at about twice the estimate. The
+order engine alone holds 3,328 flops of slot map (tag, tick, done and expired bit
+for 256 slots), 1,024 of non-posted stamps, the window, a 16-entry record cache,
+five completion jobs and eight request beat entries, and the completion buffer's
+two-line bank buffers add 2,112 flops over a one-line buffer. Measured with the
+flow's synthesis (slow corner, commit d0e2ea8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BYPASS_WINDOW``
+     - Cells (synthesized)
+     - Flops
+     - Buffers and ties
+   * - 64
+     - 109,955
+     - 21,439
+     - 10,103
+   * - 32
+     - 107,391
+     - 20,895
+     - 9,854
+
+Halving the window saves 2,564 cells and 544 flops. Since every setting in the
+accepted range lies above 50,000 cells, we set it to 32, the nearest. The
+placed design has about 116,000 instances (run P3), under the ceiling of
+100,000 synthesized logic cells that the limits allow with their 1.5 ratio, but
+more than twice the estimate. The size stays an open item.
+
 Model checking
 --------------
 
