@@ -485,10 +485,11 @@ flow's synthesis (slow corner, commit d0e2ea8):
      - 9,854
 
 Halving the window saves 2,564 cells and 544 flops. Since every setting in the
-accepted range lies above 50,000 cells, we set it to 32, the nearest. The
-placed design has about 116,000 instances (run P3), under the ceiling of
-100,000 synthesized logic cells that the limits allow with their 1.5 ratio, but
-more than twice the estimate. The size stays an open item.
+accepted range lies above 50,000 cells, we set it to 32, the nearest. At 32 the
+netlist has 97,537 logic cells (buffers and ties aside), inside the sign-off's
+size bar of 1.5 times the limits' 100,000 cells. The placed design has about
+116,000 instances (run P3), more than twice the estimate of 50,000, and the size
+stays an open item.
 
 Model checking
 --------------
