@@ -144,10 +144,16 @@ module rxtl_egress_fifo
   logic [5:0]  read_pointer_next [2];
   logic        next_region;
   logic        transfer;
+  logic        ready_reset;
 
   // Kept apart from the other units' reset registers, so each unit has a reset tree of its own
   (* keep *) always_ff @(posedge lclk) begin
     write_reset <= lclk_rst;
+  end
+
+  // A copy for the ready outputs alone, which reach the order engine in the same cycle
+  (* keep *) always_ff @(posedge lclk) begin
+    ready_reset <= lclk_rst;
   end
 
   // Gray to binary
@@ -219,8 +225,8 @@ module rxtl_egress_fifo
     assign rows_used = write_pointer[index] - read_pointer_synced[index]
                        + 6'((beat_write && region == index[0]) ? 1 : 0);
     assign region_space[index] = rows_used < 6'd32;
-    assign ef_wr_ready[index] = !write_reset && (region_space[index] || flush_seen || region_drop[index]);
-    assign ef_sop_ready[index] = !write_reset && region_space[index] && token_space
+    assign ef_wr_ready[index] = !ready_reset && (region_space[index] || flush_seen || region_drop[index]);
+    assign ef_sop_ready[index] = !ready_reset && region_space[index] && token_space
                                  && !flush_seen && !flush_ack && !region_drop[index];
   end
 

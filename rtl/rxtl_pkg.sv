@@ -1,22 +1,12 @@
 // Shared types and constants of the receive transaction layer.
 package rxtl_pkg;
 
-  // ADVERTISED CREDITS
-  localparam int POSTED_HEADER_CREDITS = 127;
-  localparam int POSTED_DATA_CREDITS = 448;
-  localparam int NONPOSTED_HEADER_CREDITS = 127;
-  localparam int NONPOSTED_DATA_CREDITS = 64;
-
   // BUFFER SIZES
-  localparam int SLOTS = 256;
-  localparam int HEADER_ENTRIES = 128;
   localparam int POSTED_BEATS = 448;
-  localparam int NONPOSTED_BEATS = 64;
   localparam int NONPOSTED_BEAT_BASE = 448;
 
   // COMPLETION STATUS
   localparam logic [2:0] STATUS_SC = 3'b000;
-  localparam logic [2:0] STATUS_UR = 3'b001;
   localparam logic [2:0] STATUS_CA = 3'b100;
   localparam logic [2:0] STATUS_TIMEOUT = 3'b111;
 
