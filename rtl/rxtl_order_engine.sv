@@ -135,6 +135,8 @@ module rxtl_order_engine
   logic [8:0]   retire_pointer;
   logic [8:0]   free_pointer;
   logic [8:0]   waiting_slots;
+  logic         slots_spare;       // at least two slots free
+  logic         slot_spare;        // at least one slot free
   logic [7:0]   head_slot;
   logic [7:0]   past_slot;
   logic         head_exists;
@@ -258,6 +260,7 @@ module rxtl_order_engine
   logic [7:0]   posted_fetched;
   logic [7:0]   posted_drained;
   logic [7:0]   posted_held;
+  logic [7:0]   clear_limit;
   logic [7:0]   nonposted_arrivals;
   logic [7:0]   nonposted_fetched;
   logic [7:0]   nonposted_stamp [128];
@@ -281,22 +284,32 @@ module rxtl_order_engine
   logic         refill_eligible;
   logic         refill_issue;
 
-  logic         completion_ahead;
-  logic [7:0]   completion_distance;
-  logic         completion_all_drained;
-  logic         completion_in_window;
+  logic         head_drained;      // every posted TLP before the head's stamp has left, a cycle late
+  logic         head_loading;
+  (* keep *) logic ahead_cleared;
+  (* keep *) logic finish_cleared;
+  (* keep *) logic record_cleared;
+  (* keep *) logic head_cleared;
+  logic         completion_clear;  // the head may pass every older posted TLP on IDO
   logic         completion_order_ok;
-  logic [7:0]   nonposted_distance;
   logic         nonposted_all_drained;
-  logic         nonposted_in_window;
   logic         completion_wants_compare;
   logic         nonposted_wants_compare;
   logic         compare_completion;
   logic [15:0]  compare_id;
   logic         compare_completion_next;
-  logic [WINDOW_BITS-1:0] compare_stamp;
-  logic [BYPASS_WINDOW-1:0] compare_older;
+  logic [7:0]   compare_stamp;
+  logic [7:0]   window_low;        // posted_drained + 1
+  logic         compare_below_low;
+  logic         compare_in_window;
+  logic         compare_wraps;
+  logic [BYPASS_WINDOW-1:0] compare_below;
+  logic [BYPASS_WINDOW-1:0] head_below;
+  logic [BYPASS_WINDOW-1:0] nonposted_below;
+  logic [BYPASS_WINDOW-1:0] drained_from;
+  logic [BYPASS_WINDOW-1:0] compare_hit;
   logic [BYPASS_WINDOW-1:0] compare_blocked;
+  logic [BYPASS_WINDOW-1:0] compare_blocked_wrapped;
   logic         compare_clear;
   logic         nonposted_bypass_ok;
   logic         nonposted_bypass_ready;
@@ -317,6 +330,7 @@ module rxtl_order_engine
   request_entry_t nonposted_following;   // only the decision fields are kept
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]   nonposted_head_stamp;
+  logic [15:0]  nonposted_head_id;
   logic         nonposted_head_ido;
   logic         posted_fetch;
   logic         nonposted_fetch;
@@ -455,6 +469,11 @@ module rxtl_order_engine
   assign ahead_exists = waiting_slots > 9'd1;
   assign beyond_exists = waiting_slots > 9'd2;
 
+  // An allocation in flight is not yet counted in the spare flags, so a single
+  // spare slot is offered only while none is in flight. The tag table can then
+  // take an announce in the cycle after the one before it.
+  assign slot_available = slots_spare || (slot_spare && !alloc_valid);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       alloc_pointer <= '0;
@@ -465,7 +484,8 @@ module rxtl_order_engine
       retire_pointer <= '0;
       waiting_slots <= '0;
       outstanding <= '0;
-      slot_available <= 1'b1;
+      slots_spare <= 1'b1;
+      slot_spare <= 1'b1;
     end else begin
       if (alloc_valid) begin
         alloc_pointer <= alloc_pointer + 9'd1;
@@ -489,7 +509,16 @@ module rxtl_order_engine
       end else if (!alloc_valid && free_now) begin
         outstanding <= outstanding - 9'd1;
       end
-      slot_available <= free_now || (alloc_valid ? (outstanding != 9'd255) : (outstanding != 9'd256));
+      case ({alloc_valid, free_now})
+        2'b10: slots_spare <= outstanding < 9'd254;
+        2'b01: slots_spare <= outstanding < 9'd256;
+        default: slots_spare <= outstanding < 9'd255;
+      endcase
+      case ({alloc_valid, free_now})
+        2'b10: slot_spare <= outstanding < 9'd255;
+        2'b01: slot_spare <= 1'b1;
+        default: slot_spare <= outstanding < 9'd256;
+      endcase
     end
   end
 
@@ -1009,14 +1038,18 @@ module rxtl_order_engine
   assign posted_arrive_direct = posted_arrive
                                 && ((posted_held - 8'(posted_drain)) < 8'(BYPASS_WINDOW));
 
-  // Posted TLPs held: arrived and not yet drained, kept as a count of its own
+  // Posted TLPs held: arrived and not yet drained, kept as a count of its own.
+  // The clear limit is posted_held + 126, counted alongside.
   always_ff @(posedge clk) begin
     if (reset) begin
       posted_held <= '0;
+      clear_limit <= 8'd126;
     end else if (posted_arrive && !posted_drain) begin
       posted_held <= posted_held + 8'd1;
+      clear_limit <= clear_limit + 8'd1;
     end else if (!posted_arrive && posted_drain) begin
       posted_held <= posted_held - 8'd1;
+      clear_limit <= clear_limit - 8'd1;
     end
   end
 
@@ -1097,38 +1130,48 @@ module rxtl_order_engine
   end
 
   // BYPASS DECISIONS
-  // A head that may pass only on IDO is compared against every window entry in
-  // one cycle. An entry counts when its posted index lies between the drain
-  // point and the head's stamp; an entry not yet loaded counts as a match.
-  function automatic logic [BYPASS_WINDOW-1:0] older_entries(input logic [WINDOW_BITS-1:0] oldest,
-                                                             input logic [WINDOW_BITS-1:0] stamp);
-    logic [BYPASS_WINDOW-1:0] from_oldest;
-    logic [BYPASS_WINDOW-1:0] below_stamp;
-    from_oldest = {BYPASS_WINDOW{1'b1}} << oldest;
-    below_stamp = ~({BYPASS_WINDOW{1'b1}} << stamp);
-    if (stamp > oldest) begin
-      return from_oldest & below_stamp;
-    end
-    return from_oldest | below_stamp;
+  // A stamp is measured from posted_drained + 1. Offsets below posted_held
+  // name held posted TLPs. For a completion the next 127 offsets name posted
+  // TLPs whose arrive event has not been seen yet, and it waits for those too.
+  function automatic logic [7:0] stamp_offset(input logic [7:0] stamp);
+    return stamp + ~posted_drained;
   endfunction
 
-  // A stamp ahead of the arrival count names posted TLPs whose arrive event
-  // has not been seen yet, so the head waits for them.
-  assign completion_ahead = (head_record.posted_stamp != posted_arrivals)
-                            && ((head_record.posted_stamp - posted_arrivals) < 8'd128);
-  assign completion_distance = head_record.posted_stamp - posted_drained;
-  assign completion_all_drained = !completion_ahead
-                                  && ((completion_distance == '0) || (completion_distance > posted_held));
-  assign completion_in_window = !completion_ahead && (completion_distance <= 8'(BYPASS_WINDOW));
+  function automatic logic posted_cleared(input logic [7:0] stamp);
+    return stamp_offset(stamp) > clear_limit;
+  endfunction
 
-  assign nonposted_distance = nonposted_head_stamp - posted_drained;
-  assign nonposted_all_drained = (nonposted_distance == '0) || (nonposted_distance > posted_held);
-  assign nonposted_in_window = nonposted_distance <= 8'(BYPASS_WINDOW);
+  assign nonposted_all_drained = stamp_offset(nonposted_head_stamp) >= posted_held;
+
+  // The drained flag of the head is worked out from the record that is being
+  // loaded, so a completion with nothing older to wait for is not delayed. It
+  // lags the drain by a cycle, which can only delay a release.
+  assign head_loading = release_completion || finish_to_current || cache_take || record_take;
+
+  // Each source gets its own compare, kept so that synthesis does not share
+  // one adder behind the release select. A record taken from the cache gets
+  // its flag a cycle later, to keep the cache read mux out of this path.
+  assign ahead_cleared = posted_cleared(ahead_record.posted_stamp);
+  assign finish_cleared = posted_cleared(finish_event_record.posted_stamp);
+  assign record_cleared = head_expired ? (posted_held == '0) : posted_cleared(record.posted_stamp);
+  assign head_cleared = posted_cleared(head_record.posted_stamp);
+
+  always_ff @(posedge clk) begin
+    if (release_completion) begin
+      head_drained <= ahead_valid ? ahead_cleared : finish_cleared;
+    end else if (finish_to_current) begin
+      head_drained <= finish_cleared;
+    end else if (record_take) begin
+      head_drained <= record_cleared;
+    end else begin
+      head_drained <= head_cleared && !cache_take;
+    end
+  end
 
   // One comparator array serves both heads, and its owner is chosen a cycle
   // ahead. A head record that may need it takes it from the cycle it is
-  // loaded, so the completion latency is not stretched; a completion that
-  // stays blocked gives every other cycle to the non-posted head.
+  // loaded. A completion that stays blocked gives every other cycle to the
+  // non-posted head, and a cleared one gives the array up.
   always_comb begin
     if (release_completion && ahead_valid) begin
       completion_wants_compare = ahead_record.ido && !ahead_record.ro;
@@ -1141,21 +1184,11 @@ module rxtl_order_engine
     end else if (record_take) begin
       completion_wants_compare = record.ido && !record.ro && !head_expired;
     end else begin
-      completion_wants_compare = head_record_valid && head_record.ido && !head_record.ro;
+      completion_wants_compare = head_record_valid && head_record.ido && !head_record.ro && !completion_clear;
     end
   end
 
   assign nonposted_wants_compare = nonposted_queue_count != '0;
-  assign compare_stamp = compare_completion ? head_record.posted_stamp[WINDOW_BITS-1:0]
-                                            : nonposted_head_stamp[WINDOW_BITS-1:0];
-  assign compare_older = older_entries(posted_drained[WINDOW_BITS-1:0], compare_stamp);
-
-  for (genvar i = 0; i < BYPASS_WINDOW; i++) begin : g_window_compare
-    assign compare_blocked[i] = compare_older[i] && (!window_loaded[i] || (window_id[i] == compare_id));
-  end
-
-  assign compare_clear = !(|compare_blocked);
-
   assign compare_completion_next = completion_wants_compare
                                    && !(compare_completion && !release_completion && nonposted_wants_compare);
 
@@ -1167,28 +1200,55 @@ module rxtl_order_engine
     end
   end
 
-  // The compared ID is registered with its owner, so the window compare
-  // starts from flops.
+  assign compare_id = compare_completion ? head_record.completer_id : nonposted_head_id;
+  assign compare_stamp = compare_completion ? head_record.posted_stamp : nonposted_head_stamp;
+
+  // WINDOW COMPARE
+  // An entry counts when its posted index lies between the drain point and
+  // the owner's stamp; an entry not yet loaded counts as a match. Both ends of
+  // that range are kept as thermometer masks in registers.
   always_ff @(posedge clk) begin
-    compare_id <= compare_completion_next ? head_record_next.completer_id : nonposted_following.header[63:48];
+    head_below <= ~({BYPASS_WINDOW{1'b1}} << head_record_next.posted_stamp[WINDOW_BITS-1:0]);
+    nonposted_below <= ~({BYPASS_WINDOW{1'b1}} << nonposted_following.stamp[WINDOW_BITS-1:0]);
   end
 
-  assign completion_order_ok = completion_all_drained || head_record.ro
-                               || (head_record.ido && completion_in_window && compare_completion
-                                   && compare_clear);
-  // The non-posted bypass result is used one cycle later, which only delays a
-  // bypass: drains and loads in between can only remove blockers, and the
-  // result is dropped whenever the non-posted head changes.
-  assign nonposted_bypass_ok = nonposted_head_ido && nonposted_in_window && !compare_completion && compare_clear;
-  assign nonposted_order_ok = nonposted_all_drained || nonposted_bypass_ready;
+  // The owner's stamp must lie within the window after the drain point. An
+  // entry of a posted TLP that has not arrived is not loaded and blocks.
+  assign compare_below_low = compare_stamp[WINDOW_BITS-1:0] < window_low[WINDOW_BITS-1:0];
+  assign compare_in_window = (compare_stamp[7:WINDOW_BITS] == window_low[7:WINDOW_BITS])
+                             ? !compare_below_low
+                             : (compare_stamp[7:WINDOW_BITS] == window_low[7:WINDOW_BITS] + 1'b1) && compare_below_low;
+  assign compare_below = compare_completion ? head_below : nonposted_below;
 
+  for (genvar i = 0; i < BYPASS_WINDOW; i++) begin : g_window_compare
+    assign compare_hit[i] = !window_loaded[i] || (window_id[i] == compare_id);
+  end
+
+  // The range wraps when the stamp is not above the drain point. Both
+  // readings are reduced, so the wrap compare runs beside the ID compare.
+  assign compare_wraps = compare_stamp[WINDOW_BITS-1:0] <= posted_drained[WINDOW_BITS-1:0];
+  assign compare_blocked = compare_hit & drained_from & compare_below;
+  assign compare_blocked_wrapped = compare_hit & (drained_from | compare_below);
+  assign compare_clear = compare_in_window
+                         && !(compare_wraps ? (|compare_blocked_wrapped) : (|compare_blocked));
+
+  // Both results are used a cycle after the compare. That is safe because
+  // posted TLPs only leave the window or get loaded into it, and arrivals
+  // are younger than either stamp, so a stale result can only delay a
+  // bypass. A result is dropped whenever its head changes.
   always_ff @(posedge clk) begin
     if (reset) begin
+      completion_clear <= 1'b0;
       nonposted_bypass_ready <= 1'b0;
     end else begin
+      completion_clear <= !head_loading && (completion_clear || (compare_completion && compare_clear));
       nonposted_bypass_ready <= nonposted_bypass_ok && (nonposted_queue_count != '0) && !pick_nonposted_queue;
     end
   end
+
+  assign completion_order_ok = head_drained || head_record.ro || (head_record.ido && completion_clear);
+  assign nonposted_bypass_ok = nonposted_head_ido && !compare_completion && compare_clear;
+  assign nonposted_order_ok = nonposted_all_drained || nonposted_bypass_ready;
 
   // HEAD RELEASE
   assign head_data_ok = head_record_valid && (head_early || head_done || head_done_flag || head_expired);
@@ -1334,6 +1394,7 @@ module rxtl_order_engine
   always_ff @(posedge clk) begin
     nonposted_head_stamp <= nonposted_following.stamp;
     nonposted_head_ido <= nonposted_following.header[18];
+    nonposted_head_id <= nonposted_following.header[63:48];
   end
 
 
@@ -1435,6 +1496,8 @@ module rxtl_order_engine
       beat_count <= '0;
       beat_fill_pipe <= '0;
       posted_drained <= '0;
+      window_low <= 8'd1;
+      drained_from <= '1;
     end else begin
       beat_fill_pipe <= {beat_fill_pipe[0], issue_taken && request_entry.has_data};
       if (beat_fill_pipe[1] && pb_rd_data_valid) begin
@@ -1451,6 +1514,8 @@ module rxtl_order_engine
       beat_count <= beat_count + (BEAT_BITS+1)'(issue_taken) - (BEAT_BITS+1)'(beat_pop);
       if (posted_drain) begin
         posted_drained <= posted_drained + 8'd1;
+        window_low <= window_low + 8'd1;
+        drained_from <= {BYPASS_WINDOW{1'b1}} << (posted_drained[WINDOW_BITS-1:0] + 1'b1);
       end
     end
   end
