@@ -53,3 +53,14 @@ instances in the database, taps and fill cells included where placed.
      - 16,730
      - 116,424
      - p3_release_path.rst
+   * - P4
+     - d0e2ea8 (``BYPASS_WINDOW`` 64)
+     - legal placement; setup repair started
+     - -594 (fclk -69)
+     - -149
+     - not run
+     - not run
+     - not run
+     - 15,955 (synthesis, with scan)
+     - 109,955 (synthesis)
+     - p4_registered_boundaries.rst
