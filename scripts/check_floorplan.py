@@ -63,6 +63,7 @@ foreach obstruction [$block getObstructions] {
     puts "OBSTRUCTION [[$shape getTechLayer] getName] [box $shape]"
 }
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     set layer "-"
     set shape ""
     foreach pin [$bterm getBPins] {
@@ -348,16 +349,17 @@ def check_macros(design, report):
             if first is second:
                 continue
             if min(a[3], b[3]) > max(a[1], b[1]) and b[0] >= a[2] - 1e-3:
-                gaps.append((f"{first['name']} | {second['name']}", (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))))
+                gaps.append((f"{first['name']} | {second['name']}", (a[2], max(a[1], b[1]), b[0], min(a[3], b[3])), "x"))
             if min(a[2], b[2]) > max(a[0], b[0]) and b[1] >= a[3] - 1e-3:
-                gaps.append((f"{first['name']} / {second['name']}", (max(a[0], b[0]), a[3], min(a[2], b[2]), b[1])))
-        gaps.append((f"{first['name']} to west edge", (core[0], a[1], a[0], a[3])))
-        gaps.append((f"{first['name']} to east edge", (a[2], a[1], core[2], a[3])))
-        gaps.append((f"{first['name']} to south edge", (a[0], core[1], a[2], a[1])))
-        gaps.append((f"{first['name']} to north edge", (a[0], a[3], a[2], core[3])))
+                gaps.append((f"{first['name']} / {second['name']}", (max(a[0], b[0]), a[3], min(a[2], b[2]), b[1]), "y"))
+        gaps.append((f"{first['name']} to west edge", (core[0], a[1], a[0], a[3]), "x"))
+        gaps.append((f"{first['name']} to east edge", (a[2], a[1], core[2], a[3]), "x"))
+        gaps.append((f"{first['name']} to south edge", (a[0], core[1], a[2], a[1]), "y"))
+        gaps.append((f"{first['name']} to north edge", (a[0], a[3], a[2], core[3]), "y"))
     bad = []
-    for name, region in gaps:
-        width = min(region[2] - region[0], region[3] - region[1])
+    for name, region, axis in gaps:
+        # The gap is the distance across it, not the length of the facing edges
+        width = region[2] - region[0] if axis == "x" else region[3] - region[1]
         if width <= 1e-3 or width >= MACRO_SPACING_UM - 1e-3:
             continue
         if any(overlap(m["box"], region) for m in macros):
