@@ -306,6 +306,7 @@ module rxtl_order_engine
   logic [BYPASS_WINDOW-1:0] compare_below;
   logic [BYPASS_WINDOW-1:0] head_below;
   logic [BYPASS_WINDOW-1:0] nonposted_below;
+  logic [BYPASS_WINDOW-1:0] nonposted_following_below;
   logic [BYPASS_WINDOW-1:0] drained_from;
   logic [BYPASS_WINDOW-1:0] compare_hit;
   logic [BYPASS_WINDOW-1:0] compare_blocked;
@@ -351,6 +352,10 @@ module rxtl_order_engine
   logic         prefer_nonposted;
   logic [8:0]   posted_beat_pointer;
   logic [5:0]   nonposted_beat_pointer;
+  logic [8:0]   posted_pointer_next;
+  logic [5:0]   nonposted_pointer_next;
+  logic         nonposted_read_next;
+  logic [8:0]   read_address;
   logic         issue_ready;
   logic         issue_taken;
   logic         issue_last;
@@ -412,6 +417,8 @@ module rxtl_order_engine
 
   logic [2:0]   pack_beat;
   logic [3:0]   pack_offset;
+  logic [2:0]   pack_beat_next;
+  logic         pack_gap_next;
   logic         pack_lower_needed;
   logic         pack_upper_needed;
   logic [1:0]   pack_lower_entry;
@@ -1180,7 +1187,7 @@ module rxtl_order_engine
     end else if (finish_to_current) begin
       completion_wants_compare = finish_event_record.ido && !finish_event_record.ro;
     end else if (cache_take) begin
-      completion_wants_compare = cache_head_record.ido && !cache_head_record.ro;
+      completion_wants_compare = 1'b0;
     end else if (record_take) begin
       completion_wants_compare = record.ido && !record.ro && !head_expired;
     end else begin
@@ -1207,9 +1214,24 @@ module rxtl_order_engine
   // An entry counts when its posted index lies between the drain point and
   // the owner's stamp; an entry not yet loaded counts as a match. Both ends of
   // that range are kept as thermometer masks in registers.
+  // The head's mask is decoded from each source of the record, like its
+  // drained flag. A record taken from the cache is not compared in its first
+  // cycle, because its mask is then still that of the previous head.
+  function automatic logic [BYPASS_WINDOW-1:0] stamp_mask(input logic [WINDOW_BITS-1:0] stamp);
+    return ~({BYPASS_WINDOW{1'b1}} << stamp);
+  endfunction
+
   always_ff @(posedge clk) begin
-    head_below <= ~({BYPASS_WINDOW{1'b1}} << head_record_next.posted_stamp[WINDOW_BITS-1:0]);
-    nonposted_below <= ~({BYPASS_WINDOW{1'b1}} << nonposted_following.stamp[WINDOW_BITS-1:0]);
+    if (release_completion && ahead_valid) begin
+      head_below <= stamp_mask(ahead_record.posted_stamp[WINDOW_BITS-1:0]);
+    end else if (release_completion || finish_to_current) begin
+      head_below <= stamp_mask(finish_event_record.posted_stamp[WINDOW_BITS-1:0]);
+    end else if (record_take) begin
+      head_below <= stamp_mask(record.posted_stamp[WINDOW_BITS-1:0]);
+    end else if (!cache_take) begin
+      head_below <= stamp_mask(head_record.posted_stamp[WINDOW_BITS-1:0]);
+    end
+    nonposted_below <= nonposted_following_below;
   end
 
   // The owner's stamp must lie within the window after the drain point. An
@@ -1377,17 +1399,23 @@ module rxtl_order_engine
 
   // The fields that the bypass decision needs are kept for the queue head in
   // registers, so the decision does not wait for the queue read mux.
+  // The stamp masks are decoded before the select, so the pick does not
+  // feed a decoder.
   always_comb begin
     if (pick_nonposted_queue) begin
       if (nonposted_landing && (nonposted_queue_write == nonposted_queue_read + 2'd1)) begin
         nonposted_following = nonposted_landing_entry;
+        nonposted_following_below = stamp_mask(nonposted_landing_entry.stamp[WINDOW_BITS-1:0]);
       end else begin
         nonposted_following = nonposted_after;
+        nonposted_following_below = stamp_mask(nonposted_after.stamp[WINDOW_BITS-1:0]);
       end
     end else if (nonposted_landing && (nonposted_queue_write == nonposted_queue_read)) begin
       nonposted_following = nonposted_landing_entry;
+      nonposted_following_below = stamp_mask(nonposted_landing_entry.stamp[WINDOW_BITS-1:0]);
     end else begin
       nonposted_following = nonposted_head;
+      nonposted_following_below = nonposted_below;
     end
   end
 
@@ -1402,8 +1430,7 @@ module rxtl_order_engine
   assign beat_space = beat_count != (BEAT_BITS+1)'(BEAT_ENTRIES);
   assign issue_ready = request_active && beat_space;
   assign pb_rd_valid = issue_ready && request_entry.has_data;
-  assign pb_rd_address = request_nonposted ? 9'(NONPOSTED_BEAT_BASE) + {3'b000, nonposted_beat_pointer}
-                                           : posted_beat_pointer;
+  assign pb_rd_address = read_address;
   assign issue_taken = issue_ready && (!request_entry.has_data || pb_rd_ready);
   assign issue_last = issue_taken && (!request_entry.has_data || (request_beats_left == 4'd1));
 
@@ -1415,6 +1442,24 @@ module rxtl_order_engine
   assign pick_posted = pick && !pick_nonposted;
   assign pick_nonposted_queue = pick && pick_nonposted;
 
+  // The read address is kept in a register of its own, so the posted buffer's
+  // bank conflict check starts from flops.
+  always_comb begin
+    posted_pointer_next = posted_beat_pointer;
+    nonposted_pointer_next = nonposted_beat_pointer;
+    if (issue_taken && request_entry.has_data) begin
+      if (request_nonposted) begin
+        nonposted_pointer_next = nonposted_beat_pointer + 6'd1;
+      end else if (posted_beat_pointer == 9'(POSTED_BEATS - 1)) begin
+        posted_pointer_next = '0;
+      end else begin
+        posted_pointer_next = posted_beat_pointer + 9'd1;
+      end
+    end
+  end
+
+  assign nonposted_read_next = pick_enable ? pick_nonposted : request_nonposted;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       request_active <= 1'b0;
@@ -1424,24 +1469,20 @@ module rxtl_order_engine
       prefer_nonposted <= 1'b0;
       posted_beat_pointer <= '0;
       nonposted_beat_pointer <= '0;
+      read_address <= '0;
     end else begin
-      if (issue_taken && request_entry.has_data) begin
-        if (request_nonposted) begin
-          nonposted_beat_pointer <= nonposted_beat_pointer + 6'd1;
-        end else if (posted_beat_pointer == 9'(POSTED_BEATS - 1)) begin
-          posted_beat_pointer <= '0;
-        end else begin
-          posted_beat_pointer <= posted_beat_pointer + 9'd1;
-        end
-      end
+      posted_beat_pointer <= posted_pointer_next;
+      nonposted_beat_pointer <= nonposted_pointer_next;
+      read_address <= nonposted_read_next ? 9'(NONPOSTED_BEAT_BASE) + {3'b000, nonposted_pointer_next}
+                                          : posted_pointer_next;
       if (pick) begin
-        request_active <= 1'b1;
+        prefer_nonposted <= !pick_nonposted;
+      end
+      if (pick_enable) begin
+        request_active <= pick;
         request_nonposted <= pick_nonposted;
         request_first <= 1'b1;
         request_beats_left <= pick_nonposted ? nonposted_head.beats : posted_head.beats;
-        prefer_nonposted <= !pick_nonposted;
-      end else if (issue_last) begin
-        request_active <= 1'b0;
       end else if (issue_taken) begin
         request_first <= 1'b0;
         request_beats_left <= request_beats_left - 4'd1;
@@ -1449,8 +1490,11 @@ module rxtl_order_engine
     end
   end
 
+  // The entry is loaded whenever a pick may happen, picked or not, because it
+  // is only read while a request is active. That keeps the pick decision off
+  // the enable of the wide entry register.
   always_ff @(posedge clk) begin
-    if (pick) begin
+    if (pick_enable) begin
       request_entry <= pick_nonposted ? nonposted_head : posted_head;
     end
   end
@@ -1743,7 +1787,6 @@ module rxtl_order_engine
   // Each beat joins two neighbouring lines, shifted so that the payload
   // starts right after the 3-DW header.
   assign packing = job[0];
-  assign pack_offset = {1'b0, pack_beat} + 4'd1 - {3'd0, packing.low_gap};
   assign pack_lower_needed = (pack_offset != '0) && (pack_offset <= {1'b0, packing.lines});
   assign pack_upper_needed = pack_offset < {1'b0, packing.lines};
   assign pack_lower_entry = packing.base + pack_offset[1:0] - 2'd1;
@@ -1776,11 +1819,33 @@ module rxtl_order_engine
 
   assign completion_load = pack_ready && ef_wr_ready[1] && ((pack_beat != '0) || ef_sop_ready[1]);
 
+  // The line offset of the beat is kept in a register, so the ring read
+  // selects do not wait for an adder. It follows the job that will be at the
+  // front of the queue after this edge.
+  always_comb begin
+    if (job_push_index == '0) begin
+      pack_gap_next = new_job.low_gap;
+    end else if (job_pop) begin
+      pack_gap_next = job[1].low_gap;
+    end else begin
+      pack_gap_next = packing.low_gap;
+    end
+    if (!completion_load) begin
+      pack_beat_next = pack_beat;
+    end else if (pack_last) begin
+      pack_beat_next = '0;
+    end else begin
+      pack_beat_next = pack_beat + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pack_beat <= '0;
-    end else if (completion_load) begin
-      pack_beat <= pack_last ? '0 : pack_beat + 3'd1;
+      pack_offset <= 4'd1;
+    end else begin
+      pack_beat <= pack_beat_next;
+      pack_offset <= {1'b0, pack_beat_next} + 4'd1 - {3'd0, pack_gap_next};
     end
   end
 
