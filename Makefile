@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: all test ci synth floorplan pdn place cts route final signoff model lint clean check-floorplan
+.PHONY: all test ci synth floorplan pdn place repair cts route final signoff model lint clean check-floorplan
 
 all: final
 
@@ -37,8 +37,11 @@ pdn: floorplan
 place: pdn
 	$(STAGE) 4_place "flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl" "3_pdn" $(OPENROAD) flow/place.tcl
 
-cts: place
-	$(STAGE) 5_cts "flow/setup.tcl flow/cts.tcl" "4_place" $(OPENROAD) flow/cts.tcl
+repair: place
+	$(STAGE) 4_repair "flow/setup.tcl flow/repair.tcl" "4_place" $(OPENROAD) flow/repair.tcl
+
+cts: repair
+	$(STAGE) 5_cts "flow/setup.tcl flow/cts.tcl" "4_repair" $(OPENROAD) flow/cts.tcl
 
 route: cts
 	$(STAGE) 7_route "flow/setup.tcl flow/route.tcl" "5_cts" $(OPENROAD) flow/route.tcl

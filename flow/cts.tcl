@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 4_place
+load_stage 4_repair
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

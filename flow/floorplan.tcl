@@ -172,10 +172,10 @@ if {$row_gap < 14.0} {
 }
 
 # ROWS AND TAPS
-# Rows under 14 um are dropped, since they would get no tap
+# The tap cell also serves as end cap, so every row piece has a tap at each end
 set halo 0.5
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo -halo_width_y $halo -row_min_width 14.0
+  -halo_width_x $halo -halo_width_y $halo -row_min_width 5.0
 
 # PINS
 proc port_names {patterns} {
