@@ -226,6 +226,22 @@ The slot done bit is set with the last line's write, not at the header, so a
 later head that reads the slot map never sees a slot whose lines are still in
 flight.
 
+Two decisions of the order engine end in registers, for timing. The window
+compare against the head's ID is registered every cycle, so an ID-based bypass is
+decided one cycle after the head record is loaded (two for a head taken from the
+finished-record cache). Whether every older posted TLP has drained is computed
+from the record being loaded, so a completion with nothing to pass, or with RO,
+loses no cycle. A stale window result can only delay a release, because posted
+TLPs only leave the window and the ones that count are older than the head's
+stamp.
+
+Posted stamps are 8 bits wide. A read that finishes behind the head, and then
+waits there while more than 128 posted TLPs arrive, is judged against a wrapped
+stamp: it waits for posted TLPs that are not older than it, and without more
+posted traffic and without RO it waits until its tag times out. This is a known
+fault, open in this build; wider stamps or a refresh of the stored stamps would
+close it.
+
 Synchronization
 ---------------
 

@@ -190,7 +190,9 @@ at edge 2 of the next cycle.
    * - ``slot_available``, ``next_slot[7:0]``
      - in
      - order engine
-     - a slot is free and the one that the next announce gets
+     - two slots are free, or one is free and ``alloc_valid`` is low (so an
+       allocation still in flight is counted), and the slot that the next
+       announce gets
    * - ``alloc_valid, alloc_tag[7:0]``
      - out
      - order engine
