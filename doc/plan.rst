@@ -237,10 +237,10 @@ stamp.
 
 Posted stamps are 8 bits wide. A read that finishes behind the head, and then
 waits there while more than 128 posted TLPs arrive, is judged against a wrapped
-stamp: it waits for posted TLPs that are not older than it, and without more
-posted traffic and without RO it waits until its tag times out. This is a known
-fault, open in this build; wider stamps or a refresh of the stored stamps would
-close it.
+stamp: it waits for posted TLPs that are not older than it, and without RO and
+without more posted traffic it never leaves. The timeout does not end it, since
+the read is finished. This is a known fault, open in this build; wider stamps or
+a refresh of the stored stamps would close it.
 
 Synchronization
 ---------------
