@@ -64,3 +64,14 @@ instances in the database, taps and fill cells included where placed.
      - 15,955 (synthesis, with scan)
      - 109,955 (synthesis)
      - p4_registered_boundaries.rst
+   * - P5
+     - b7b9795 (``BYPASS_WINDOW`` 32)
+     - placement with setup repair (``4_repair``)
+     - -165 before repair, +0.3 after (fclk +0.6)
+     - -7.6 before, 0 after
+     - not run
+     - not run
+     - not run
+     - 16,305
+     - 112,316
+     - p5_placed_timing_met.rst
