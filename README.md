@@ -11,57 +11,61 @@ registers, and 16 scan chains shift on sclk.
 
 ![placed layout](runs/place.png)
 
-The picture is the placed database of run P2 (see runs/runs.rst): completion
+The picture is the placed and repaired database of run P5 (see runs/runs.rst):
+completion
 banks along the north edge with the monitor keep-out between banks 1 and 2,
 posted banks on the south edge, tag table and header queues in the west column,
-egress register files in the east strip.
+egress register files in the east strip. Supply straps are drawn over it.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), on
-the RTL of commit d0e2ea8 or later as each run says. Nothing is signed off yet:
-the flow has reached placement, and clock trees, routing and the full sign-off run
-are still to come. Timing before the clock tree uses ideal clocks and placement
-parasitic estimates.
+Figures come from the runs named in the last column (records in `runs/`). The
+flow has reached placement with setup repair; clock trees, routing and the full
+sign-off run are still to come, so nothing is signed off. Timing before the clock
+tree uses ideal clocks and placement parasitic estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| lclk setup slack, SS, placed | at least -50 ps at placement, 0 at sign-off | -594 ps (legal placement, before repair) | run P4 |
-| fclk setup slack, SS, placed | at least -42 ps at placement, 0 at sign-off | -69 ps (legal placement, before repair) | run P4 |
+| lclk setup slack, SS, 5% OCV | at least -50 ps at placement, 0 at sign-off | +0.3 ps after placement repair (-165 ps before) | run P5, commit b7b9795 |
+| fclk setup slack, SS, 5% OCV | at least -42 ps at placement, 0 at sign-off | +0.6 ps after placement repair | run P5 |
 | Hold, SS/TT/FF, both modes | 0 ps | not run (no clock tree yet) | |
 | Clock skew per domain | 80 ps | not run | |
 | Insertion delay, lclk and fclk | 350 ps | not run | |
-| SLVT share of cells | at most 35% | 8.6% | run P3, `scripts/report_cell_shares.tcl` |
-| Hold and delay buffers | under 10% of standard-cell area | 0% (none before the clock tree) | run P3 |
-| Starting utilization | 54% | 53.9% (core 313.9 x 209.3 um) | run P3 floorplan |
+| SLVT share of cells | at most 35% | 12.6% | run P5, `scripts/report_cell_shares.tcl` |
+| Hold and delay buffers | under 10% of standard-cell area | none yet (no hold repair before the clock tree) | run P5 |
+| Starting utilization | 54% | 54% by the outline rule, 55% after repair (core 312.3 x 208.2 um) | run P5 |
 | Static IR drop per rail | 2% | not run | |
-| Ingress rate, workload run | at least 252 Gb/s | 255.2 Gb/s | bench, commit d0e2ea8 |
-| Egress rate, workload run | at least 252 Gb/s | 252.1 Gb/s | bench, commit d0e2ea8 |
-| Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | bench `latency`, commit d0e2ea8 |
-| Size | about 50,000 cells (ceiling 100,000) | 107,391 synthesized, about 116,000 placed | synthesis at commit d0e2ea8, run P3 |
-| Scan chains | 16, balanced within 10% | 16 chains of 1,304 to 1,305 flops, one across all three domains | run P3 |
-| Bench runs | all pass | 11 of 12; `bank_conflict` misses its throughput check | commit d0e2ea8 |
-
+| Ingress rate, workload run | at least 252 Gb/s | 255.2 Gb/s | bench of commit 00fd4d4 (RTL of b7b9795) |
+| Egress rate, workload run | at least 252 Gb/s | 252.1 Gb/s | bench of commit 00fd4d4 (RTL of b7b9795) |
+| Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | bench `latency` of commit 00fd4d4 |
+| Size | about 50,000 cells (ceiling 100,000) | 107,706 synthesized, 112,316 placed | run P5 |
+| Scan chains | 16, balanced within 10% | 16 chains of 1,311 to 1,312 flops, one across all three domains | run P5 |
+| Bench runs | all pass | 11 of 12; `bank_conflict` misses its throughput check | bench of commit 00fd4d4 |
 
 ## State
 
 Open work, in the order it is taken:
 
-- Setup timing at placement. The worst paths are the order engine's head release
-  (window compare and release actions); the window compare is being moved into a
-  registered flag. See runs P3 and P4.
+- Clock trees, hold repair, routing, GDS and the full sign-off run in both modes.
+  `flow/cts.tcl` and `flow/route.tcl` are written but have not run on the full
+  design; the scan shift simulation, the clock tree report and the four-state run
+  after reset wait for them.
 - `bank_conflict`: when more than 16 reads finish behind the head, their records
   are read back from the tag table one at a time (listed in `signoff/pending`).
-- The design is about twice the size estimate (see the plan, Sizing parameter).
-- Clock trees, routing, GDS and the full sign-off run in both modes (`flow/cts.tcl`
-  and `flow/route.tcl` are written but not yet run on the full design), the scan
-  shift simulation and the four-state run after reset.
+- A known fault found by reasoning, not yet by a test: the 8-bit posted stamps
+  can wrap for a read that finishes behind the head while more than 128 posted
+  TLPs pass (the plan, Completion latency).
+- The design is about twice the size estimate (the plan, Sizing parameter).
+- The tag table takes an announce at most every other cycle; the order engine now
+  counts an allocation in flight, so that bubble can go.
+- Mutants and coverage are not yet in the landing checks, since one bench run
+  still fails.
 
-Closed: specification, review table, reference model and Murphi models, RTL of
+Closed: specification and review table, reference model and Murphi models, RTL of
 every unit, self-checking testbench with twelve runs, constraints for both modes,
-floorplan, power grid and placement stages, the floorplan check and the early
-sign-off of the placed database in CI.
-
+floorplan, power grid and placement stages with setup met at placement, the
+floorplan check and the early sign-off of the placed database in the landing
+checks.
 
 ## Layout of the repository
 
@@ -92,7 +96,7 @@ KLayout with its Python module (`PYTHON_EXE`), Python 3 with pytest, and rumur
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks (`.ci/run`): sign-off of lock, design and bench, model tests, flow through placement, floorplan check, early sign-off of the placed database |
-| `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route` | one flow stage each, rerun only when its inputs' content changes; databases in `build/pcie_rxtl/` |
+| `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make cts`, `make route` | one flow stage each, rerun only when its inputs' content changes; databases in `build/pcie_rxtl/` |
 | `make model` | both Murphi models (outside CI) |
 | `make lint` | Verilator lint of the RTL |
 
