@@ -1,8 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 8
+# Placement and repair repeat exactly only at a fixed thread count
+THREADS := 8
 BUILD := $(CURDIR)/build/pcie_rxtl
 
 export FLOW_HOME THREADS BUILD
+export NUM_CORES := $(THREADS)
 export FLOW_DIR := $(CURDIR)/flow
 export FLOW_SDC := $(CURDIR)/constraints/flow.sdc
 export NETLIST := $(BUILD)/orfs/results/asap7/pcie_rxtl/base/1_2_yosys.v
@@ -10,11 +12,11 @@ export PYTHON_EXE ?= /opt/eda/bin/python
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 STAGE := scripts/stage.sh
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD := openroad -no_init -exit
 
 # The platform's DONT_USE_CELLS is set on the command line, because the platform overwrites it.
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 .PHONY: all test ci synth floorplan pdn place repair cts route final signoff model lint clean check-floorplan
