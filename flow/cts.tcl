@@ -13,7 +13,7 @@ foreach {clock mux} {lclk u_lclk_mux.u_mux fclk u_fclk_mux.u_mux pclk u_pclk_mux
   set sum_y 0.0
   set count 0
   foreach register [all_registers -clock $clock -edge_triggered] {
-    set inst [$block findInst [get_full_name $register]]
+    set inst [sta::sta_to_db_inst $register]
     set location [$inst getLocation]
     set sum_x [expr {$sum_x + [lindex $location 0]}]
     set sum_y [expr {$sum_y + [lindex $location 1]}]
