@@ -75,7 +75,8 @@ proc tree_nets_below {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
+      # Clock gates are not followed: a macro must hang on the free-running tree
+      if {[string match BUF* $master] || [string match INV* $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
             lappend found [$output getNet]
