@@ -75,3 +75,14 @@ instances in the database, taps and fill cells included where placed.
      - 16,305
      - 112,316
      - p5_placed_timing_met.rst
+   * - P6
+     - 38d5e82 clock tree stage on the P5 database
+     - clock trees with setup and hold repair (``5_cts``), first look
+     - -3.5 (propagated clocks)
+     - -0.012
+     - -174 ps after repair (shift paths)
+     - not run
+     - not run
+     - 18,007
+     - 126,096
+     - p6_first_clock_trees.rst

@@ -20,19 +20,19 @@ egress register files in the east strip. Supply straps are drawn over it.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`). The
-flow has reached placement with setup repair; clock trees, routing and the full
-sign-off run are still to come, so nothing is signed off. Timing before the clock
+flow has reached placement with setup met and a first clock tree; routing and the
+full sign-off run are still to come, so nothing is signed off. Timing before the clock
 tree uses ideal clocks and placement parasitic estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | lclk setup slack, SS, 5% OCV | at least -50 ps at placement, 0 at sign-off | +0.3 ps after placement repair (-165 ps before) | run P5, commit b7b9795 |
 | fclk setup slack, SS, 5% OCV | at least -42 ps at placement, 0 at sign-off | +0.6 ps after placement repair | run P5 |
-| Hold, SS/TT/FF, both modes | 0 ps | not run (no clock tree yet) | |
-| Clock skew per domain | 80 ps | not run | |
-| Insertion delay, lclk and fclk | 350 ps | not run | |
+| Hold, SS/TT/FF, both modes | 0 ps | -174 ps at the fast corner after the first clock trees, on shift paths | run P6 (placement estimates) |
+| Clock skew per domain | 80 ps | lclk 345 ps, fclk 68 ps, pclk 2 ps | run P6, slow corner, placement estimates |
+| Insertion delay, lclk and fclk | 350 ps | lclk 749 ps, fclk 288 ps | run P6 |
 | SLVT share of cells | at most 35% | 12.6% | run P5, `scripts/report_cell_shares.tcl` |
-| Hold and delay buffers | under 10% of standard-cell area | none yet (no hold repair before the clock tree) | run P5 |
+| Hold and delay buffers | under 10% of standard-cell area | 4.9% after the first clock trees | run P6 |
 | Starting utilization | 54% | 54% by the outline rule, 55% after repair (core 312.3 x 208.2 um) | run P5 |
 | Static IR drop per rail | 2% | not run | |
 | Ingress rate, workload run | at least 252 Gb/s | 255.2 Gb/s | bench of commit 00fd4d4 (RTL of b7b9795) |
@@ -46,10 +46,11 @@ tree uses ideal clocks and placement parasitic estimates.
 
 Open work, in the order it is taken:
 
-- Clock trees, hold repair, routing, GDS and the full sign-off run in both modes.
-  `flow/cts.tcl` and `flow/route.tcl` are written but have not run on the full
-  design; the scan shift simulation, the clock tree report and the four-state run
-  after reset wait for them.
+- Clock trees: the first lclk tree (run P6) has 749 ps of insertion and 345 ps of
+  skew against 350 and 80, because the gated branches are not balanced, and hold
+  is 174 ps short on shift paths. Then routing, GDS and the full sign-off run in
+  both modes; `flow/route.tcl` is written but has not run, and the scan shift
+  simulation and the four-state run after reset wait for a final netlist.
 - `bank_conflict`: when more than 16 reads finish behind the head, their records
   are read back from the tag table one at a time (listed in `signoff/pending`).
 - A known fault found by reasoning, not yet by a test: the 8-bit posted stamps
