@@ -28,7 +28,7 @@ tree uses ideal clocks and placement parasitic estimates.
 |---|---|---|---|
 | lclk setup slack, SS, 5% OCV | at least -50 ps at placement, 0 at sign-off | +0.3 ps after placement repair (-165 ps before) | run P5, commit b7b9795 |
 | fclk setup slack, SS, 5% OCV | at least -42 ps at placement, 0 at sign-off | +0.6 ps after placement repair | run P5 |
-| Hold, SS/TT/FF, both modes | 0 ps | -174 ps at the fast corner after the first clock trees, on shift paths | run P6 (placement estimates) |
+| Hold, SS/TT/FF, both modes | 0 ps | -174 ps worst after the first clock trees and hold repair, on shift paths | run P6 (placement estimates) |
 | Clock skew per domain | 80 ps | lclk 345 ps, fclk 68 ps, pclk 2 ps | run P6, slow corner, placement estimates |
 | Insertion delay, lclk and fclk | 350 ps | lclk 749 ps, fclk 288 ps | run P6 |
 | SLVT share of cells | at most 35% | 12.6% | run P5, `scripts/report_cell_shares.tcl` |
