@@ -12,8 +12,7 @@ registers, and 16 scan chains shift on sclk.
 ![placed layout](runs/place.png)
 
 The picture is the placed and repaired database of run P5 (see runs/runs.rst):
-completion
-banks along the north edge with the monitor keep-out between banks 1 and 2,
+completion banks along the north edge with the monitor keep-out between banks 1 and 2,
 posted banks on the south edge, tag table and header queues in the west column,
 egress register files in the east strip. Supply straps are drawn over it.
 
@@ -21,8 +20,8 @@ egress register files in the east strip. Supply straps are drawn over it.
 
 Figures come from the runs named in the last column (records in `runs/`). The
 flow has reached placement with setup met and a first clock tree; routing and the
-full sign-off run are still to come, so nothing is signed off. Timing before the clock
-tree uses ideal clocks and placement parasitic estimates.
+full sign-off run are still to come, so nothing is signed off. Timing before the
+clock tree uses ideal clocks and placement parasitic estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
