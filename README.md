@@ -80,7 +80,7 @@ checks.
 | `flow/` | synthesis settings and the Tcl stages: floorplan, scan, power grid, placement, clock tree, routing |
 | `scripts/` | own checks and reports (floorplan, scan shift, clock tree, cell shares) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | plan, interface, units, design review, verification notes |
+| `doc/` | plan, interface, units, design review, verification and integration notes |
 | `runs/` | table of runs, records of the runs that decided something, pictures |
 
 ## Tools
