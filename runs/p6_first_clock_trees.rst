@@ -29,6 +29,12 @@ What the tools said
     mode func  corner slow    lclk   19850   748.8 ps 344.7 ps     FAIL
     mode func  corner slow    fclk    1105   287.8 ps  68.1 ps     PASS
     mode func  corner slow    pclk      66   109.5 ps   1.9 ps     PASS
+    mode shift corner slow    lclk   19850   797.0 ps 344.7 ps     FAIL
+    mode shift corner slow    fclk    1105   420.0 ps  68.1 ps     PASS
+    mode shift corner slow    pclk      66   246.3 ps   1.9 ps     PASS
+
+In shift mode sclk drives all three trees through the root muxes, so its
+insertion at each domain adds the sclk input path to the mux.
 
 ``scripts/report_cell_shares.tcl``: SLVT 14.9% of 126,096 cells, hold and delay
 buffers 4.89% of standard-cell area.
