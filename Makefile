@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: all test ci synth floorplan pdn place repair cts grt route final signoff model lint clean check-floorplan own-checks views
+.PHONY: all test ci synth floorplan pdn place repair cts grt route eco final signoff model lint clean check-floorplan own-checks views
 
 all: final
 
@@ -56,9 +56,16 @@ route: grt
 	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_route "flow/setup.tcl flow/detail_route.tcl" "6_grt" \
 	  $(OPENROAD) flow/detail_route.tcl
 
+# Timing ECO on the routed database: extracted parasitics, sizing for setup, buffers for hold
+# Each routed stage is extracted in a session of its own, whose report gives its timing
+eco: route
+	EXTRACT_STAGE=7_route $(STAGE) 7_route_rc "flow/setup.tcl flow/extract.tcl" "7_route" $(OPENROAD) flow/extract.tcl
+	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco "flow/setup.tcl flow/eco.tcl" "7_route_rc" $(OPENROAD) flow/eco.tcl
+	EXTRACT_STAGE=7_eco $(STAGE) 7_eco_rc "flow/setup.tcl flow/extract.tcl" "7_eco" $(OPENROAD) flow/extract.tcl
+
 # The final database, its DEF and netlist go where the flow's GDS step reads them
-final: route
-	$(STAGE) 6_final "flow/setup.tcl flow/final.tcl" "7_route" $(OPENROAD) flow/final.tcl
+final: eco
+	$(STAGE) 6_final "flow/setup.tcl flow/final.tcl" "7_eco" $(OPENROAD) flow/final.tcl
 	$(STAGE) gds "" "6_final" $(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/6_final.gds
 

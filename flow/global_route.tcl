@@ -8,7 +8,10 @@ set_propagated_clock [all_clocks]
 # so the trunks and the upper tree levels take the low-resistance layers.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion \
+
+# Fifteen congestion iterations: on run P7 the overflow fell only from 152 after
+# ten to 125 after thirty, in most of the stage's 79 minutes.
+global_route -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion \
   -congestion_report_file $::env(BUILD)/reports/congestion.rpt -verbose
 
 # REPORT

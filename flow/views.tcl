@@ -18,8 +18,8 @@ foreach master {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
 read_db $::env(BUILD)/6_final.odb
 
 # PARASITICS
-# OpenRCX with the platform's rules; the slow view takes the maximum and the fast
-# view the minimum of the rules' corners.
+# OpenRCX with the platform's rules, which hold one set of values for every corner;
+# the corners differ in their cell libraries.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/pcie_rxtl_$corner.spef

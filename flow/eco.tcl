@@ -1,0 +1,79 @@
+source $::env(FLOW_DIR)/setup.tcl
+set_thread_count $::env(ROUTE_THREADS)
+read_db $build/7_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set block [ord::get_db_block]
+
+# TIMING ECO ON THE ROUTED DATABASE
+# Parasitics are those that flow/extract.tcl extracted from the routed wires, in a
+# session of its own, since extraction drops the router's patches. Setup is repaired
+# by sizing only, so that routed nets keep their pins; hold by buffers. Cells that
+# repair adds or resizes are placed incrementally, every other cell stays locked, and
+# only the nets whose pins changed are routed again.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/reports/7_route.spef
+}
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Snapshot of every instance's master and place, to find what repair touched
+proc snapshot {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+set before [snapshot]
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.005 -skip_buffering -skip_gate_cloning -skip_pin_swap
+repair_timing -hold -hold_margin 0.010 -max_buffer_percent 2
+set after [snapshot]
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: $changed cells added or resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets on the pins of added, resized or moved cells lose their wires and are routed again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+check_antennas
+
+save_stage 7_eco
