@@ -1604,6 +1604,7 @@ module pcie_rxtl_tb;
     end
 
     reuse_slots();
+    burst_behind_head();
 
     use_full_mix();
     request_ro_percent = 50;
@@ -1689,6 +1690,42 @@ module pcie_rxtl_tb;
     if (slot_tag_changes - changes != announces)
       mismatch($sformatf("only %0d of %0d announces went into a used slot under another tag",
                          slot_tag_changes - changes, announces));
+  endtask
+
+  // FETCHED RECORDS
+  // An open head with 200 finished single-beat reads behind it. Past the first
+  // few, their records are read back from the tag table as the head comes near,
+  // while the slots already left are freed at their own pace. Once the head is
+  // answered, the reads must leave with no idle lclk cycle between them. Two
+  // fclk periods cover the edges on which the first and last are presented.
+  task automatic burst_behind_head();
+    eg_mode = EG_HIGH;
+    for (int round = 0; round < 4; round++) begin
+      Read head;
+      Read behind[$];
+      realtime span;
+      realtime bound;
+      head = request_read(4 * rnd_range(0, 31), 4, 1'b0);
+      repeat (200)
+        behind.push_back(request_read(4 * rnd_range(0, 31), 4, 1'b0));
+      wait_announced(behind[199]);
+      foreach (behind[i])
+        complete_read(behind[i], $realtime);
+      while (behind[199].t0 == 0.0)
+        @(posedge lclk);
+      wait_lclk(20);
+      answer(head);
+      wait_emitted(behind[199], 3000.0);
+      if (!behind[199].emitted) begin
+        mismatch("200 finished reads behind the head not all sent 3 us after its answer");
+        return;
+      end
+      span = behind[199].launch_time - head.launch_time;
+      bound = 200.0 * lclk_period + 2.0 * FCLK_PERIOD;
+      if (span > bound + 0.001)
+        mismatch($sformatf("200 finished reads behind the head left over %0.3f ns, bound %0.3f ns", span, bound));
+      drain(3000.0);
+    end
   endtask
 
   // LATENCY
