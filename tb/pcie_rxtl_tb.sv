@@ -5,24 +5,62 @@ module pcie_rxtl_tb;
   import rxtl_tb_pkg::*;
 
   // CLOCKS
+  // lclk, fclk and pclk are the clocks of the bench's own domain processes. They
+  // follow the clock pins in functional mode and sclk in test mode, while the
+  // functional pins are held low.
   localparam real FCLK_PERIOD = 0.8333;
   localparam real PCLK_PERIOD = 10.0;
+  localparam real SCLK_PERIOD = 10.0;
+
+  localparam int CLOCKS_FUNCTIONAL = 0;
+  localparam int CLOCKS_STOPPED = 1;
+  localparam int CLOCKS_SCAN = 2;
 
   real lclk_period = 1.0;
+  int clock_mode = CLOCKS_FUNCTIONAL;
 
   logic lclk = 1'b0;
   logic fclk = 1'b0;
   logic pclk = 1'b0;
+  logic lclk_pin = 1'b0;
+  logic fclk_pin = 1'b0;
+  logic pclk_pin = 1'b0;
   logic sclk = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", lclk_period))
       lclk_period = 1.0;
-    forever #(lclk_period / 2.0) lclk = ~lclk;
+    forever begin
+      #(lclk_period / 2.0);
+      lclk_pin = (clock_mode == CLOCKS_FUNCTIONAL) ? ~lclk_pin : 1'b0;
+      if (clock_mode != CLOCKS_SCAN)
+        lclk = lclk_pin;
+    end
   end
 
-  initial forever #(FCLK_PERIOD / 2.0) fclk = ~fclk;
-  initial forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  initial forever begin
+    #(FCLK_PERIOD / 2.0);
+    fclk_pin = (clock_mode == CLOCKS_FUNCTIONAL) ? ~fclk_pin : 1'b0;
+    if (clock_mode != CLOCKS_SCAN)
+      fclk = fclk_pin;
+  end
+
+  initial forever begin
+    #(PCLK_PERIOD / 2.0);
+    pclk_pin = (clock_mode == CLOCKS_FUNCTIONAL) ? ~pclk_pin : 1'b0;
+    if (clock_mode != CLOCKS_SCAN)
+      pclk = pclk_pin;
+  end
+
+  initial forever begin
+    #(SCLK_PERIOD / 2.0);
+    sclk = (clock_mode == CLOCKS_SCAN) ? ~sclk : 1'b0;
+    if (clock_mode == CLOCKS_SCAN) begin
+      lclk = sclk;
+      fclk = sclk;
+      pclk = sclk;
+    end
+  end
 
   // PORTS
   logic          lrst_n = 1'b0;
@@ -67,7 +105,12 @@ module pcie_rxtl_tb;
   logic          apb_pready;
   logic          apb_pslverr;
 
-  pcie_rxtl dut (.*);
+  pcie_rxtl dut (
+    .lclk (lclk_pin),
+    .fclk (fclk_pin),
+    .pclk (pclk_pin),
+    .*
+  );
 
   // CONSTANTS
   localparam int PH_INITIAL = 127;
@@ -82,6 +125,7 @@ module pcie_rxtl_tb;
   localparam logic [11:0] REG_MALFORMED_CPL = 12'h010;
   localparam logic [11:0] REG_TIMEOUT_COUNT = 12'h014;
   localparam logic [23:0] CPL_TIMEOUT_RESET = 24'h00C350;
+  localparam logic [11:0] UNMAPPED_ADDRESS = 12'h018;
 
   localparam int ENTRY_EDGES = 3;    // edges a raw reset may take to reach the port logic
   localparam int READY_EDGES = 16;   // edges after lrst_n rises before rx_ready must be high
@@ -1271,6 +1315,8 @@ module pcie_rxtl_tb;
   end
 
   // APB MASTER
+  int apb_wait_states = 0;   // pclk cycles of the last access with apb_pready low
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit error, output bit abandoned);
     int waited = 0;
@@ -1294,6 +1340,7 @@ module pcie_rxtl_tb;
       if (apb_pready === 1'b1) begin
         read_data = apb_prdata;
         error = apb_pslverr;
+        apb_wait_states = waited;
         break;
       end
       waited++;
@@ -2380,6 +2427,94 @@ module pcie_rxtl_tb;
     check_counters();
   endtask
 
+  // TEST MODE
+  // All three resets are held while the clocks change over, and the mux select
+  // changes only with every clock low.
+  task automatic enter_test_mode();
+    lrst_n = 1'b0;
+    frst_n = 1'b0;
+    prst_n = 1'b0;
+    clock_mode = CLOCKS_STOPPED;
+    wait_ns(2.0 * PCLK_PERIOD);
+    test_mode = 1'b1;
+    clock_mode = CLOCKS_SCAN;
+  endtask
+
+  task automatic leave_test_mode();
+    lrst_n = 1'b0;
+    frst_n = 1'b0;
+    prst_n = 1'b0;
+    repeat (ENTRY_EDGES + 1)
+      @(posedge lclk);
+    clock_mode = CLOCKS_STOPPED;
+    wait_ns(2.0 * PCLK_PERIOD);
+    test_mode = 1'b0;
+    clock_mode = CLOCKS_FUNCTIONAL;
+    wait_ns(45.0);
+    lrst_n = 1'b1;
+    frst_n = 1'b1;
+    prst_n = 1'b1;
+    wait_lclk(READY_EDGES + 2);
+  endtask
+
+  // Traffic of every class and APB accesses with sclk on every domain and the
+  // functional clock pins held low. In test mode the reset synchronizers pass
+  // the raw resets, so an APB access that starts in the first sclk cycle after
+  // prst_n rises must be answered after as many wait states as any other.
+  task automatic test_scan_clocking();
+    int usual_waits;
+    watchdog_ns = $realtime + 20000.0;
+    eg_mode = EG_HIGH;
+    enter_test_mode();
+
+    // resets held for 50 cycles, as on a tester
+    repeat (50)
+      @(posedge lclk);
+    wait_ns(SCLK_PERIOD / 4.0);
+    lrst_n = 1'b1;
+    frst_n = 1'b1;
+    prst_n = 1'b1;
+    repeat (READY_EDGES + 2)
+      @(posedge lclk);
+
+    // first access after prst_n
+    apb_check(UNMAPPED_ADDRESS, 32'h0, 1'b1);
+    usual_waits = apb_wait_states;
+    for (int cycles = 3; cycles <= 5; cycles++) begin
+      @(posedge pclk);
+      wait_ns(SCLK_PERIOD / 4.0);
+      prst_n = 1'b0;
+      repeat (cycles)
+        @(posedge pclk);
+      wait_ns(SCLK_PERIOD / 4.0);
+      prst_n = 1'b1;
+      apb_check(UNMAPPED_ADDRESS, 32'h0, 1'b1);
+      if (apb_wait_states != usual_waits)
+        mismatch($sformatf("in test mode, APB access in the first cycle after prst_n took %0d wait states, %s %0d",
+                           apb_wait_states, "others take", usual_waits));
+    end
+
+    // every class through the block
+    apb_write(REG_REQUESTER_ID, 32'h0000_3C5A);
+    apb_check(REG_CPL_TIMEOUT, 32'(CPL_TIMEOUT_RESET));
+    repeat (3)
+      push_rx(make_write(rnd_range(1, 64), pick_requester(), 1'b0, 1'b0, 1'b0));
+    push_rx(make_memory_read(pick_requester(), 1'b0, 1'b0, 1'b0));
+    push_rx(make_message(0, pick_requester(), 1'b0));
+    repeat (3)
+      void'(request_read(rnd_range(0, 64), rnd_range(1, 64), 1'b1));
+    drain(10000.0);
+    check_counters();
+
+    // back to the functional clocks
+    leave_test_mode();
+    push_rx(make_write(rnd_range(1, 64), pick_requester(), 1'b0, 1'b0, 1'b0));
+    void'(request_read(rnd_range(0, 64), 32, 1'b1));
+    drain(2000.0);
+    apb_check(REG_REQUESTER_ID, 32'h0);
+    check_counters();
+  endtask
+
   // APB
   task automatic test_apb();
     Read reads[$];
@@ -2605,6 +2740,7 @@ module pcie_rxtl_tb;
       "apb": begin
         test_apb();
         test_reset_p();
+        test_scan_clocking();
       end
       "backpressure": test_backpressure();
       "stamp_wrap": test_stamp_wrap();
