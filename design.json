@@ -24,7 +24,7 @@
     {"port": "lclk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "fclk", "period_ns": 0.8333, "target_ns": 0.8333},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "sclk", "period_ns": null, "target_ns": 10.0}
+    {"port": "sclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "lrst_n", "active": "low", "sync": false},
   "more_resets": [

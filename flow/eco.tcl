@@ -70,7 +70,7 @@ dict for {name net} $nets {
 }
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
