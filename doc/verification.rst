@@ -7,8 +7,9 @@ The design stands once as ``dut`` with its default ``BYPASS_WINDOW``. Every run
 builds the same bench under Verilator (``--binary --timing``) and picks its test
 with ``+test=NAME`` and an optional ``+seed=N``. The clocks run at the periods of
 the design description (lclk from ``+period_ns``, fclk 0.8333 ns, pclk 10 ns).
-``sclk``, ``test_mode``, ``scan_en`` and ``scan_in`` stay low. The twelve runs
-take about 5 s together, against the 40 s that sign-off allows.
+``test_mode``, ``scan_en`` and ``scan_in`` stay low, and ``sclk`` runs only in
+the test-mode phase of the ``apb`` run. The twelve runs take about 5 s together,
+against the 40 s that sign-off allows.
 
 Testbench
 ---------
@@ -103,7 +104,9 @@ cases of its second round (1 to 6) that each run covers.
        sixteen behind it has finished. Over half the ring, batches of 32 reads
        have their younger half answered only after the older half has left.
        Then one pass of the ring with even tags and sixteen rounds with odd
-       tags, so every slot is reused under a new tag. Each round finishes up to
+       tags, so every slot is reused under a new tag. Four times, 200 finished
+       single-beat reads wait behind an open head and must leave without an
+       idle lclk cycle once it is answered, within 200 lclk and 2 fclk periods. Each round finishes up to
        twelve reads behind an open head, announces one to three reads into the
        next slots and leaves them open, and answers the head. The head and the
        finished reads must leave within 300 ns, and the open reads must neither
@@ -168,7 +171,12 @@ cases of its second round (1 to 6) that each run covers.
      - Reset values, every register, write-to-clear counters, an ignored write
        to ``OUTSTANDING``, ``pslverr`` on unmapped and unaligned addresses.
        Then ``prst_n`` during an APB access in mid-traffic and an access in the
-       first pclk cycle after it. The lclk registers keep their values.
+       first pclk cycle after it. The lclk registers keep their values. Last, a
+       test-mode phase: the functional clocks stop, ``test_mode`` is high,
+       ``scan_en`` low and ``sclk`` runs at 10 ns. Traffic of every class must
+       pass from ``rx_`` to ``eg_``, and an APB access in the first sclk cycle
+       after ``prst_n`` rises takes as many wait states as any other. The run
+       then returns to the functional clocks and drains new traffic.
      -
    * - ``backpressure``
      - Random traffic of every class while ``eg_ready`` is random, in bursts, low
@@ -267,7 +275,8 @@ Sign-off measures coverage and mutants only when every run passes. The Before
 and After columns come from the same checks with the failing runs of the trial
 RTL left out of the run list (``bank_conflict`` before, ``bank_conflict`` and
 ``stamp_wrap`` after). The Current column is the frozen RTL with all twelve runs
-passing (commit 00f4252).
+passing (commit 00f4252), and the Now column the same RTL with the bench of
+commit b66c10d (a test-mode phase and the long burst behind an open head).
 
 .. list-table::
    :header-rows: 1
@@ -276,55 +285,82 @@ passing (commit 00f4252).
      - Before
      - After
      - Current
+     - Now
      - Bar
    * - lines
      - 99.1%
      - 100.0%
+     - 99.87%
      - 99.87%
      - 90%
    * - branches
      - 98.1%
      - 99.4%
      - 99.29%
+     - 99.43%
      - 90%
    * - mutants, all modules
      - 19 of 30
      - 26 of 30
      - 26 of 30
+     - 28 of 30
      - 26 of 30
    * - mutants, control logic
      - 17 of 20
      - 18 of 20
      - 18 of 20
+     - 19 of 20
      - 14 of 20
 
 Two points are excluded in the sign-off configuration, each with its reason:
 the APB register codes 6 and 7, which no mapped address loads, and the ingress
 beat count at 15, which no TLP within the Max_Payload_Size reaches. The branch
-that passes the raw reset in test mode stays uncovered, since every run holds
-``test_mode`` low. So do a cached head record whose done bit is still clear
-and the restart of the record walk after the head has moved past it. The walk
-restart is also missed on the RTL of commit f4b1781.
+that passes the raw reset in test mode is now covered by the test-mode phase.
+A cached head record whose done bit is still clear and the restart of the
+record walk after the head has moved past it stay uncovered. The walk restart
+is also missed on the RTL of commit f4b1781.
 
-These mutants survive:
+The test-mode phase kills the two test-mode mutants (the fclk clock mux input,
+where eight TLPs never reach ``eg_``, and the pclk reset bypass, where the first
+access after ``prst_n`` takes three wait states instead of one). The burst of
+200 reads behind an open head kills bit 6 of the free pointer (226.0 ns against
+a bound of 201.7 ns, where the design takes 199.3 to 200.2 ns over seeds 1 to 9).
+Three mutants survive, and by our reasoning none can be seen at the ports:
 
-- Two in test mode (the fclk clock mux input and the pclk reset bypass). No run
-  toggles ``sclk``, which has no period in the design description.
-- The egress write register loading while idle. It changes only data that is
-  never written.
-- The frst acknowledge taken before it arrives. No run shows it at the ports.
-- The drop of a second copy of the head's record from one cache entry when the
-  head leaves. The copy then holds its entry until its slot is allocated again,
-  which no run shows at the ports.
-- Bit 6 of the free pointer that voids a fetch in flight when its slot is
-  freed. No run frees a slot while its record is being fetched, the case of
-  review row R16, whose run is still planned.
+- The egress write register loading while idle. It feeds only the egress
+  macro's write port, which writes only when the register holds a valid beat,
+  and a valid beat is loaded in the same way.
+- The frst acknowledge taken during the settle count. The flush release then
+  differs only while the flush request is high, when the FIFO is stopped
+  anyway, and both designs release when the request drops.
+- The drop of a second copy of the head's record from cache entry 10 when the
+  head leaves. The copy holds its entry until its slot is allocated again. No
+  run needed more than 13 records at once, so a cache of 15 entries never
+  drops a record that 16 entries keep. This is a weakness of the bench, not
+  shown to be an equivalence.
+
+Review row R16 asked for a run that frees a slot while its record is being
+fetched. By our reading of the RTL this cannot happen: a fetch is issued only
+for a finished slot whose record is held nowhere, and the head's own tag-table
+read waits until no fetch is outstanding, so the slot cannot leave the head
+while its fetch is in flight. A probe of the RTL that was not kept found no
+fetch voided by a free in any run or seed. The burst behind an open head frees
+slots while other slots' records are fetched, which is the nearest case.
 
 Open misses
 -----------
 
-No run fails on the frozen RTL. The ``latency`` run once counted the posted
-writes that an ID-based completion left behind at the first lclk edge after the
+Every run passes on the frozen RTL with the default seed. Two bounds of the
+bench fail from other seeds and are being derived again from the specification:
+
+- ``bank_conflict`` on the synthesized netlist from the second random start of
+  the sign-off gate-level check: 64 single-beat completions out of order took
+  until 2720.9 ns against a bound of 2716.7 ns. The bound does not allow for the completions of the reads
+  announced during the drain, which is the likely cause.
+- ``timeout`` with ``+seed=1``, 3, 4 and 6: a tag released 5161.0 ns after its
+  announce, about 1 ns past 2.5 *T*, in the phase with a timeout of 2.
+
+Earlier, the ``latency`` run counted the posted writes that an ID-based completion left behind at the first lclk edge after the
 completion's last beat, so a write that followed without a gap was counted as
 ahead (tag 0x3c, 5 of 16 where four were ahead). It now counts only the writes
 whose first beat was on ``eg_`` before the completion's, and fails if the
