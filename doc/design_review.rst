@@ -101,7 +101,7 @@ cause.
      - Slot-map registers behind a closed gate kept stale done bits through reset.
      - minor
      - Reset is ORed into every clock gate enable.
-     - four-state run after reset (planned)
+     - four-state run after reset (``make xcheck``)
    * - R14
      - EP was lost in reassembly, and an over-long completion wrapped onto line 0.
      - minor
@@ -164,8 +164,9 @@ cause.
      - A walk read at the allocation write of its slot is passed over. Each
        fetch keeps its slot until the record returns and turns void when the
        slot is freed, so a cached record always carries the slot's current tag.
-     - slot reuse after a full ring with one read left open, ``workload`` with
-       random tag order (both planned)
+     - slot reuse rounds in ``ordering`` and random tag order in ``workload``.
+       A free during a fetch of the same slot cannot occur, by the reasoning in
+       the verification notes (Coverage and mutants)
    * - R17
      - 40 reads of 4 bytes finished behind an open 128-byte head, then 200 posted
        writes passed them. Each wrapped stamp waited 15 cycles at the head before
@@ -177,8 +178,8 @@ cause.
        in a stamp has arrived an edge before the finish, so no wait is needed,
        and a wrapped stamp either counts as drained or waits for held TLPs
        that always drain. The plan gives the wrap point of this rule.
-     - ``stamp_wrap`` for the hang (in the testbench, not yet in its run list),
-       rate of reads behind a wrapped stamp (planned)
+     - ``stamp_wrap``, which also bounds the rate of reads behind a wrapped
+       stamp
    * - R18
      - Rows R2, R3 and S1 still called ``bank_conflict`` and ``workload``
        failing and the announce queue two entries deep, after both runs passed
