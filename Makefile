@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: all test ci synth floorplan pdn place repair cts grt route eco final signoff model lint clean check-floorplan own-checks views
+.PHONY: all test ci synth floorplan pdn place repair cts grt route timing eco final signoff model lint clean check-floorplan own-checks views
 
 all: final
 
@@ -53,19 +53,27 @@ grt: cts
 
 # The router's result does not depend on its thread count, so it gets more threads
 route: grt
-	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_route "flow/setup.tcl flow/detail_route.tcl" "6_grt" \
+	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_droute "flow/setup.tcl flow/detail_route.tcl" "6_grt" \
 	  $(OPENROAD) flow/detail_route.tcl
+	$(STAGE) 7_route "flow/setup.tcl flow/fill.tcl" "7_droute" $(OPENROAD) flow/fill.tcl
 
-# Timing ECO on the routed database: extracted parasitics, sizing for setup, buffers for hold
 # Each routed stage is extracted in a session of its own, whose report gives its timing
-eco: route
+timing: route
 	EXTRACT_STAGE=7_route $(STAGE) 7_route_rc "flow/setup.tcl flow/extract.tcl" "7_route" $(OPENROAD) flow/extract.tcl
+
+# Timing ECO on the routed database: extracted parasitics, sizing for setup, buffers for hold.
+# It is meant for the last few violations, once the route is close to timing, and the final
+# stage takes its database when asked: make eco final FINAL_SOURCE=7_eco
+eco: timing
 	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco "flow/setup.tcl flow/eco.tcl" "7_route_rc" $(OPENROAD) flow/eco.tcl
 	EXTRACT_STAGE=7_eco $(STAGE) 7_eco_rc "flow/setup.tcl flow/extract.tcl" "7_eco" $(OPENROAD) flow/extract.tcl
 
 # The final database, its DEF and netlist go where the flow's GDS step reads them
-final: eco
-	$(STAGE) 6_final "flow/setup.tcl flow/final.tcl" "7_eco" $(OPENROAD) flow/final.tcl
+FINAL_SOURCE := 7_route
+export FINAL_SOURCE
+
+final: route
+	$(STAGE) 6_final "flow/setup.tcl flow/final.tcl" "$(FINAL_SOURCE)" $(OPENROAD) flow/final.tcl
 	$(STAGE) gds "" "6_final" $(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/6_final.gds
 

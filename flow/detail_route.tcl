@@ -6,11 +6,4 @@ set_thread_count $::env(ROUTE_THREADS)
 # The layers are those that the global route stage set: M1 to M7, since the guides stop there
 detailed_route -output_drc $::env(BUILD)/reports/route_drc.rpt -drc_report_iter_step 5 \
   -save_guide_updates -verbose 1
-
-# FILL
-# Fillers only: decap cells placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-global_connect
-check_placement -verbose
-check_antennas
-save_stage 7_route
+save_stage 7_droute

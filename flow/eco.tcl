@@ -33,7 +33,8 @@ set before [snapshot]
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.005 -skip_buffering -skip_gate_cloning -skip_pin_swap
+# Sizing passes are capped, since a path that sizing cannot mend would take every pass
+repair_timing -setup -setup_margin 0.005 -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 0 -max_passes 10
 repair_timing -hold -hold_margin 0.010 -max_buffer_percent 2
 set after [snapshot]
 set changed 0
@@ -71,7 +72,8 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_antennas

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 7_eco
+load_stage $::env(FINAL_SOURCE)
 
 # VIEWS FOR SIGN-OFF AND THE GDS STEP
 save_stage 6_final
