@@ -249,6 +249,8 @@ module pcie_rxtl_tb;
   realtime line_time[$];
   int line_bank[$];
   int line_slot[$];
+  realtime header_time[$];          // completion headers accepted on rx_
+  realtime history_ns = 100.0;      // how long line and header records are kept
 
   realtime window_start = -1.0;
   realtime window_end = -1.0;
@@ -560,7 +562,7 @@ module pcie_rxtl_tb;
       used = 4 * t.pay - (lower % 4);
       if (used > rd.remaining)
         used = rd.remaining;
-      while (line_time.size() > 0 && line_time[0] < $realtime - 100.0) begin
+      while (line_time.size() > 0 && line_time[0] < $realtime - history_ns) begin
         void'(line_time.pop_front());
         void'(line_bank.pop_front());
         void'(line_slot.pop_front());
@@ -589,6 +591,28 @@ module pcie_rxtl_tb;
         worst = count - 2;
     end
     return worst;
+  endfunction
+
+  // Lines written to each completion bank in (from, to], beyond the two that its buffer holds
+  function automatic int lines_beyond_two(realtime from, realtime to);
+    int total = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      int count = 0;
+      foreach (line_time[i])
+        if (line_bank[i] == bank && line_time[i] > from && line_time[i] <= to)
+          count++;
+      if (count > 2)
+        total += count - 2;
+    end
+    return total;
+  endfunction
+
+  function automatic int headers_between(realtime from, realtime to);
+    int count = 0;
+    foreach (header_time[i])
+      if (header_time[i] > from && header_time[i] <= to)
+        count++;
+    return count;
   endfunction
 
   // A completion that finishes the head read with nothing to wait for gets the latency bound
@@ -655,7 +679,12 @@ module pcie_rxtl_tb;
           nonposted_expect.push_back(rx_cur);
           nonposted_charge.push_back(rx_cur);
         end
-        default: completion_received(rx_cur);
+        default: begin
+          header_time.push_back($realtime);
+          while (header_time[0] < $realtime - history_ns)
+            void'(header_time.pop_front());
+          completion_received(rx_cur);
+        end
       endcase
     end
     if ($realtime > window_start && $realtime <= window_end)
@@ -1925,10 +1954,14 @@ module pcie_rxtl_tb;
     repeat (64)
       short_reads.push_back(request_read(0, 4, 1'b0));
     wait_announced(short_reads[63]);
+    history_ns = 2000.0;
     begin
       Read order[$] = short_reads;
       realtime last_in;
       realtime last_out = 0.0;
+      int held = 0;
+      int headers;
+      int lines;
       order.shuffle();
       foreach (order[i])
         complete_read(order[i], $realtime);
@@ -1942,14 +1975,26 @@ module pcie_rxtl_tb;
       foreach (short_reads[i]) begin
         if (short_reads[i].t0 > last_in)
           last_in = short_reads[i].t0;
-        if (short_reads[i].emit_time > last_out)
-          last_out = short_reads[i].emit_time;
+        if (short_reads[i].launch_time > last_out)
+          last_out = short_reads[i].launch_time;
       end
-      bound = last_in + 13.0 * lclk_period + 5.0 * FCLK_PERIOD + 1.25 * 64.0 * lclk_period;
-      if (last_out > bound)
-        mismatch($sformatf("64 single-beat completions out of order took until %0.1f ns, bound %0.1f ns", last_out,
-                           bound));
+      foreach (short_reads[i])
+        if (short_reads[i].launch_time > last_in)
+          held++;
+
+      // The first held completion gets the latency bound and each later one a cycle. Completions of the
+      // 32 new reads arrive meanwhile. Each header holds the tag table's read port for a cycle, which
+      // delays a head record read, and each of their lines beyond two per bank delays a head line read.
+      headers = headers_between(last_in, last_out);
+      lines = lines_beyond_two(last_in - 4.0 * lclk_period, last_out);
+      bound = last_in + 13.0 * lclk_period + 5.0 * FCLK_PERIOD + real'(held - 1 + headers + lines) * lclk_period;
+      $display("64 single-beat completions: %0d held after the last one finished, %0d headers and %0d %s %0.1f ns",
+               held, headers, lines, "bank lines beyond two meanwhile, margin", bound - last_out);
+      if (last_out > bound + 0.001)
+        mismatch($sformatf("64 single-beat completions out of order: the last presented at %0.1f ns, bound %0.1f ns",
+                           last_out, bound));
     end
+    history_ns = 100.0;
     drain(3000.0);
     check_counters();
   endtask
