@@ -198,6 +198,7 @@ module pcie_rxtl_tb;
   bit tags_random = 1'b0;           // any free tag, else the oldest
   int tag_parity = -1;              // 0 or 1 takes only even or odd tags
   int slot_last_tag[256];
+  realtime slot_release_time[256];  // last rq_done of a read in each slot
   int slot_tag_changes = 0;         // announces into a used slot with another tag
   Read announce_q[$];
   Read announce_cur;
@@ -925,9 +926,10 @@ module pcie_rxtl_tb;
       else if (timeout_watch && rd.emitted && $realtime < rd.launch_time + timeout_ns - 50.0)
         mismatch($sformatf("tag 0x%02x released %0.1f ns after its timed-out completion, under T", rq_done_tag,
                            $realtime - rd.launch_time));
-      else if (timeout_watch && $realtime > quarantine_due(rd, timeout_ns) + 40.0 + 2.0 * rd.group_index)
-        mismatch($sformatf("tag 0x%02x released %0.1f ns after its announce, past 2.5 T", rq_done_tag,
-                           $realtime - rd.announce_time));
+      else if (timeout_watch && $realtime > release_due(rd, timeout_ns) + 0.001)
+        mismatch($sformatf("tag 0x%02x of slot %0d released %0.1f ns after its announce, past 2.5 T, and %0.1f ns %s",
+                           rq_done_tag, rd.slot, $realtime - rd.announce_time,
+                           $realtime - slot_release_time[(rd.slot + 255) % 256], "after the slot ahead"));
       if (rd.state == READ_OPEN) begin
         rd.state = READ_TIMED_OUT;
         rd.status = STATUS_TIMEOUT;
@@ -939,6 +941,7 @@ module pcie_rxtl_tb;
     end
     rd.released = 1'b1;
     rd.release_time = $realtime;
+    slot_release_time[rd.slot] = $realtime;
     if ($realtime <= frst_loss_until && !rd.emitted)
       rd.lossable = 1'b1;
     tag_owner[rq_done_tag] = null;
@@ -1206,6 +1209,14 @@ module pcie_rxtl_tb;
     if (rd.emitted && rd.emit_time + 1.25 * timeout_ns > due)
       due = rd.emit_time + 1.25 * timeout_ns;
     return due;
+  endfunction
+
+  // A slot is freed only after the slot ahead of it, and at most one tag is released per cycle, so a
+  // tag whose quarantine has ended may still wait until the cycle after the slot ahead was freed.
+  function automatic realtime release_due(Read rd, realtime timeout_ns);
+    realtime due = quarantine_due(rd, timeout_ns) + 40.0 + 2.0 * rd.group_index;
+    realtime behind = slot_release_time[(rd.slot + 255) % 256] + lclk_period;
+    return (behind > due) ? behind : due;
   endfunction
 
   function automatic void check_completion(Read rd);
