@@ -63,9 +63,11 @@ module pcie_rxtl_tb;
   end
 
   // PORTS
-  logic          lrst_n = 1'b0;
-  logic          frst_n = 1'b0;
-  logic          prst_n = 1'b0;
+  // The resets start high and fall at time 0, so the asynchronous stages of the reset synchronizers
+  // see an edge. A reset that is low from the start acts only at the first clock edge.
+  logic          lrst_n = 1'b1;
+  logic          frst_n = 1'b1;
+  logic          prst_n = 1'b1;
   logic          test_mode = 1'b0;
   logic          scan_en = 1'b0;
   logic [15:0]   scan_in = '0;
