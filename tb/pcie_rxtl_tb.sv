@@ -63,9 +63,11 @@ module pcie_rxtl_tb;
   end
 
   // PORTS
-  logic          lrst_n = 1'b0;
-  logic          frst_n = 1'b0;
-  logic          prst_n = 1'b0;
+  // The resets start high and fall at time 0, so the asynchronous stages of the reset synchronizers
+  // see an edge. A reset that is low from the start acts only at the first clock edge.
+  logic          lrst_n = 1'b1;
+  logic          frst_n = 1'b1;
+  logic          prst_n = 1'b1;
   logic          test_mode = 1'b0;
   logic          scan_en = 1'b0;
   logic [15:0]   scan_in = '0;
@@ -198,6 +200,7 @@ module pcie_rxtl_tb;
   bit tags_random = 1'b0;           // any free tag, else the oldest
   int tag_parity = -1;              // 0 or 1 takes only even or odd tags
   int slot_last_tag[256];
+  realtime slot_release_time[256];  // last rq_done of a read in each slot
   int slot_tag_changes = 0;         // announces into a used slot with another tag
   Read announce_q[$];
   Read announce_cur;
@@ -249,6 +252,8 @@ module pcie_rxtl_tb;
   realtime line_time[$];
   int line_bank[$];
   int line_slot[$];
+  realtime header_time[$];          // completion headers accepted on rx_
+  realtime history_ns = 100.0;      // how long line and header records are kept
 
   realtime window_start = -1.0;
   realtime window_end = -1.0;
@@ -560,7 +565,7 @@ module pcie_rxtl_tb;
       used = 4 * t.pay - (lower % 4);
       if (used > rd.remaining)
         used = rd.remaining;
-      while (line_time.size() > 0 && line_time[0] < $realtime - 100.0) begin
+      while (line_time.size() > 0 && line_time[0] < $realtime - history_ns) begin
         void'(line_time.pop_front());
         void'(line_bank.pop_front());
         void'(line_slot.pop_front());
@@ -589,6 +594,28 @@ module pcie_rxtl_tb;
         worst = count - 2;
     end
     return worst;
+  endfunction
+
+  // Lines written to each completion bank in (from, to], beyond the two that its buffer holds
+  function automatic int lines_beyond_two(realtime from, realtime to);
+    int total = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      int count = 0;
+      foreach (line_time[i])
+        if (line_bank[i] == bank && line_time[i] > from && line_time[i] <= to)
+          count++;
+      if (count > 2)
+        total += count - 2;
+    end
+    return total;
+  endfunction
+
+  function automatic int headers_between(realtime from, realtime to);
+    int count = 0;
+    foreach (header_time[i])
+      if (header_time[i] > from && header_time[i] <= to)
+        count++;
+    return count;
   endfunction
 
   // A completion that finishes the head read with nothing to wait for gets the latency bound
@@ -655,7 +682,12 @@ module pcie_rxtl_tb;
           nonposted_expect.push_back(rx_cur);
           nonposted_charge.push_back(rx_cur);
         end
-        default: completion_received(rx_cur);
+        default: begin
+          header_time.push_back($realtime);
+          while (header_time[0] < $realtime - history_ns)
+            void'(header_time.pop_front());
+          completion_received(rx_cur);
+        end
       endcase
     end
     if ($realtime > window_start && $realtime <= window_end)
@@ -896,9 +928,10 @@ module pcie_rxtl_tb;
       else if (timeout_watch && rd.emitted && $realtime < rd.launch_time + timeout_ns - 50.0)
         mismatch($sformatf("tag 0x%02x released %0.1f ns after its timed-out completion, under T", rq_done_tag,
                            $realtime - rd.launch_time));
-      else if (timeout_watch && $realtime > quarantine_due(rd, timeout_ns) + 40.0 + 2.0 * rd.group_index)
-        mismatch($sformatf("tag 0x%02x released %0.1f ns after its announce, past 2.5 T", rq_done_tag,
-                           $realtime - rd.announce_time));
+      else if (timeout_watch && $realtime > release_due(rd, timeout_ns) + 0.001)
+        mismatch($sformatf("tag 0x%02x of slot %0d released %0.1f ns after its announce, past 2.5 T, and %0.1f ns %s",
+                           rq_done_tag, rd.slot, $realtime - rd.announce_time,
+                           $realtime - slot_release_time[(rd.slot + 255) % 256], "after the slot ahead"));
       if (rd.state == READ_OPEN) begin
         rd.state = READ_TIMED_OUT;
         rd.status = STATUS_TIMEOUT;
@@ -910,6 +943,7 @@ module pcie_rxtl_tb;
     end
     rd.released = 1'b1;
     rd.release_time = $realtime;
+    slot_release_time[rd.slot] = $realtime;
     if ($realtime <= frst_loss_until && !rd.emitted)
       rd.lossable = 1'b1;
     tag_owner[rq_done_tag] = null;
@@ -1177,6 +1211,14 @@ module pcie_rxtl_tb;
     if (rd.emitted && rd.emit_time + 1.25 * timeout_ns > due)
       due = rd.emit_time + 1.25 * timeout_ns;
     return due;
+  endfunction
+
+  // A slot is freed only after the slot ahead of it, and at most one tag is released per cycle, so a
+  // tag whose quarantine has ended may still wait until the cycle after the slot ahead was freed.
+  function automatic realtime release_due(Read rd, realtime timeout_ns);
+    realtime due = quarantine_due(rd, timeout_ns) + 40.0 + 2.0 * rd.group_index;
+    realtime behind = slot_release_time[(rd.slot + 255) % 256] + lclk_period;
+    return (behind > due) ? behind : due;
   endfunction
 
   function automatic void check_completion(Read rd);
@@ -1925,10 +1967,14 @@ module pcie_rxtl_tb;
     repeat (64)
       short_reads.push_back(request_read(0, 4, 1'b0));
     wait_announced(short_reads[63]);
+    history_ns = 2000.0;
     begin
       Read order[$] = short_reads;
       realtime last_in;
       realtime last_out = 0.0;
+      int held = 0;
+      int headers;
+      int lines;
       order.shuffle();
       foreach (order[i])
         complete_read(order[i], $realtime);
@@ -1942,14 +1988,26 @@ module pcie_rxtl_tb;
       foreach (short_reads[i]) begin
         if (short_reads[i].t0 > last_in)
           last_in = short_reads[i].t0;
-        if (short_reads[i].emit_time > last_out)
-          last_out = short_reads[i].emit_time;
+        if (short_reads[i].launch_time > last_out)
+          last_out = short_reads[i].launch_time;
       end
-      bound = last_in + 13.0 * lclk_period + 5.0 * FCLK_PERIOD + 1.25 * 64.0 * lclk_period;
-      if (last_out > bound)
-        mismatch($sformatf("64 single-beat completions out of order took until %0.1f ns, bound %0.1f ns", last_out,
-                           bound));
+      foreach (short_reads[i])
+        if (short_reads[i].launch_time > last_in)
+          held++;
+
+      // The first held completion gets the latency bound and each later one a cycle. Completions of the
+      // 32 new reads arrive meanwhile. Each header holds the tag table's read port for a cycle, which
+      // delays a head record read, and each of their lines beyond two per bank delays a head line read.
+      headers = headers_between(last_in, last_out);
+      lines = lines_beyond_two(last_in - 4.0 * lclk_period, last_out);
+      bound = last_in + 13.0 * lclk_period + 5.0 * FCLK_PERIOD + real'(held - 1 + headers + lines) * lclk_period;
+      $display("64 single-beat completions: %0d held after the last one finished, %0d headers and %0d %s %0.1f ns",
+               held, headers, lines, "bank lines beyond two meanwhile, margin", bound - last_out);
+      if (last_out > bound + 0.001)
+        mismatch($sformatf("64 single-beat completions out of order: the last presented at %0.1f ns, bound %0.1f ns",
+                           last_out, bound));
     end
+    history_ns = 100.0;
     drain(3000.0);
     check_counters();
   endtask
