@@ -350,15 +350,39 @@ slots while other slots' records are fetched, which is the nearest case.
 Open misses
 -----------
 
-Every run passes on the frozen RTL with the default seed. Two bounds of the
-bench fail from other seeds and are being derived again from the specification:
+Every run passes on the frozen RTL with the default seed, and every run passes
+on the synthesized netlist from three random starts and from all ones. One run
+fails from other seeds:
 
-- ``bank_conflict`` on the synthesized netlist from the second random start of
-  the sign-off gate-level check: 64 single-beat completions out of order took
-  until 2720.9 ns against a bound of 2716.7 ns. The bound does not allow for the completions of the reads
-  announced during the drain, which is the likely cause.
-- ``timeout`` with ``+seed=1``, 3, 4 and 6: a tag released 5161.0 ns after its
-  announce, about 1 ns past 2.5 *T*, in the phase with a timeout of 2.
+- ``timeout`` with ``+seed=1``, 3, 4, 6 and 7, in the phase with a timeout of 2.
+  A quarantined tag must be released by the end of its quarantine or one lclk
+  after the release of the slot ahead of it, whichever is later, because slots
+  are freed in order and at most one tag is released per cycle. The RTL frees
+  one slot every two lclk cycles (the free side shares the two-cycle slot-map
+  read with the head), so with ``+seed=1`` tag 0x31 is released at 12306.5 ns
+  against a bound of 12305.5 ns. The Interface of pcie_rxtl gives no rate for
+  slot frees, so this is a gap in the specification or a miss of the design,
+  and the check stays as it is until the rate is specified.
+
+Two bounds were derived again from the specification after they failed:
+
+- ``bank_conflict`` failed on the synthesized netlist from the second random
+  start of the sign-off gate-level check (64 single-beat completions out of
+  order took until 2720.9 ns against 2716.7 ns). The drain bound now counts
+  13 lclk and 5 fclk periods from the last completion, plus one lclk cycle for
+  each further completion still held, for each completion header accepted on
+  ``rx_`` meanwhile (each takes the tag table's read port for a cycle) and for
+  each line beyond two per bank. The RTL keeps 35.6 to 50.3 ns of margin over
+  random starts 1 to 20. Without the header and line terms it fails by 14.8 ns
+  on the default start, and a mutant whose fetched records are never marked
+  valid fails by 338.0 ns.
+- ``timeout`` took the in-order frees into account as described above. A
+  scratch mutant with a quarantine of seven tick boundaries instead of five
+  fails it 441 times on the default seed.
+
+The resets of the bench now start high and fall at time 0, so power-on asserts
+them with an edge. With a reset low from time 0, random starts 8 and 19 saw the
+reset one edge later than the three edges that the bench allows.
 
 Earlier, the ``latency`` run counted the posted writes that an ID-based completion left behind at the first lclk edge after the
 completion's last beat, so a write that followed without a gap was counted as
