@@ -151,6 +151,19 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain changes clock domain."
 
+# UNUSED APB BITS
+# The widest register field is CPL_TIMEOUT's 23:0, so bits 31:24 of a read are always 0
+# and bits 31:24 of a write are ignored (Interface of pcie_rxtl, Registers).
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "No register has a field above bit 23, and undefined bits read as 0."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "No register has a field above bit 23, so a write ignores bits 31:24."
+
 # COVERAGE
 [[coverage.exclude]]
 module = "rxtl_apb_regs"
