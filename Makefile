@@ -132,7 +132,7 @@ own-checks:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/report_utilization.tcl 2>&1 | tee $(BUILD)/logs/utilization.log \
 	  | grep -E '^(utilization|report_utilization)' ; grep -q 'report_utilization: PASS' $(BUILD)/logs/utilization.log || status=1; \
-	ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/slow.spef openroad -no_init -exit scripts/report_clock_tree.tcl \
+	ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef openroad -no_init -exit scripts/report_clock_tree.tcl \
 	  > $(BUILD)/logs/clock_tree.log 2>&1 || status=1; grep -E '^(mode|report_clock_tree|note)' $(BUILD)/logs/clock_tree.log; \
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/report_cell_shares.tcl 2>&1 | tee $(BUILD)/logs/cell_shares.log \
 	  | grep -vE '^\[|^OpenROAD|^Features|^This program|^Components' ; grep -q 'report_cell_shares: PASS' $(BUILD)/logs/cell_shares.log || status=1; \
