@@ -61,8 +61,12 @@ Clocks and resets
 - Port budgets count from the mean clock arrival at the block's registers, so the
   chip balances its clock to the block's clock pins with the insertion delay that
   the final timing views will state. At placement the block's own trees give
-  about 396 ps on lclk, 182 ps on fclk and 98 ps on pclk at SS (run P8), so lclk
+  about 390 ps on lclk, 183 ps on fclk and 97 ps on pclk at SS (run P9), so lclk
   is over the block's budget of 350 ps; skew is within 80 ps in every domain.
+  On the first routed layout (run P9, extracted by sign-off) lclk grows to
+  730 ps with 363 ps of skew, because its tree nets detour around the north
+  macro row like the data nets. fclk (188 ps, 29 ps of skew) and pclk (97 ps)
+  stay close to their placed figures. The lclk figures will change.
 
 Test
 ----

@@ -108,3 +108,14 @@ instances in the database, taps and fill cells included where placed.
      - 18,082
      - 126,716
      - p8_frozen_rtl.rst
+   * - P9
+     - frozen RTL of 3e0a772, flow of 33eebb3 to global route, d282eb7 after it (15 um bank channels)
+     - detailed route with 0 violations, fill, GDS, full sign-off run
+     - -2.50 after the trees; -545.8 on global routes (propagated clocks)
+     - -0.004 after the trees; -384.6 on global routes
+     - -0.84 ps after repair (placement estimates)
+     - 68 after 15 iterations
+     - 0 router violations; sign-off drc passed
+     - 18,059
+     - 126,381 without fill (965,334 fillers)
+     - p9_first_route.rst
