@@ -106,6 +106,46 @@ saved its database, so the route was lost. Fill now takes the filler cells of
 all three threshold voltages, and the routed database is saved before fill, in
 a stage of its own.
 
+The second detailed route took 76 minutes on 12 threads (13.6 CPU hours, 24.8 GB
+peak) and ended with 0 violations. Fill placed 965,334 filler cells; no antenna
+rule applies in this kit.
+
+::
+
+    Total wire length = 1580670 um.
+    Total number of vias = 1736391.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed wirelength is 1.39 times the legalized HPWL.
+
+Sign-off and own checks on the final layout
+-------------------------------------------
+
+``signoff run signoff/pcie_rxtl.toml --record -j 14`` on the final database and
+GDS of this run (SIGNOFF_SECTION), and the project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift simulation of the final netlist, all 16 chains
+     - pass, 1,027 bits compared in 1,400 sclk cycles
+   * - utilization
+     - pass: outline as frozen, cells and macros 56.4% of the core
+   * - SLVT share, hold and delay buffers
+     - pass: 11.6%, 1.82% of standard-cell area
+   * - clock trees with sign-off's SS parasitics, func
+     - fail: lclk 729.7 ps insertion and 363.3 ps skew, fclk 188.0 / 28.6 ps,
+       pclk 97.2 / 1.3 ps
+   * - clock trees, shift
+     - fail: lclk 694.1 / 363.3 ps, fclk 304.0 / 28.6 ps, pclk 98.7 / 1.3 ps
+
+The lclk tree lost what run P7 gained: its nets detour around the north row as
+the data nets do. Before the next route, the tree's nets should be routed ahead
+of the data and kept out of the macro row, and the insertion read at global
+route.
+
 What is open
 ------------
 

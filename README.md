@@ -9,40 +9,45 @@ relaxed-ordering and ID-based bypass. 22 SRAM macros hold the data, the headers,
 the tag table and the egress FIFO. APB on pclk gives the control and status
 registers, and 16 scan chains shift on sclk.
 
-![clock tree database of run P7](runs/cts.png)
+![routed layout of run P9](runs/route.png)
 
-The picture is the database of run P7 after the clock trees and their repair (see runs/runs.rst):
-completion banks along the north edge with the monitor keep-out between banks 1 and 2,
-posted banks on the south edge, tag table and header queues in the west column,
-egress register files in the east strip. Supply straps are drawn over it.
+The picture is the routed database of run P9 before fill (see runs/runs.rst):
+completion banks along the north edge with the monitor keep-out between banks 1
+and 2, posted banks on the south edge, tag table and header queues in the west
+column, egress register files east of bank 3. Supply straps are drawn over it.
 
 ## Targets and results
 
-Figures come from the runs and commits named in the last column (records in `runs/`). The
-flow has reached clock trees and global routing; detailed routing, the GDS and
-the full sign-off run are still to come, so nothing is signed off. Timing up to
-the clock tree uses placement parasitic estimates.
+The frozen RTL has been through the whole flow once (run P9): placement, clock
+trees, global and detailed routing with no router violation, fill and a GDS, and
+the full sign-off run. Timing is far from met on the routed layout, because
+east-west nets across the north macro row detour around the banks (below), so
+nothing is signed off. Figures name the run and commit that made them; the
+sign-off figures come from `signoff run` on the layout of run P9 (flow of commit
+d282eb7, final stage of that commit).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| lclk and fclk setup slack, SS, 5% OCV | 0 at sign-off | -3.77 ps worst (TNS -14.4 ps) after the clock trees and repair, propagated clocks | run P8, frozen RTL, flow of commit 13e2678 |
-| Hold, SS/TT/FF, both modes | 0 ps | -0.53 ps worst after hold repair at the slow and fast corners; TT not yet timed | run P8 (placement estimates) |
-| Clock skew per domain | 80 ps | lclk 67.1 ps, fclk 24.0 ps, pclk 1.3 ps (both modes) | run P8, slow corner, `scripts/report_clock_tree.tcl` |
-| Insertion delay, lclk and fclk | 350 ps | lclk 395.7 ps (missed, pending), fclk 182.0 ps | run P8 |
-| SLVT share of cells | at most 35% | 11.7% | run P8, `scripts/report_cell_shares.tcl` |
-| Hold and delay buffers | under 10% of standard-cell area | 1.96% (lclk 0.74%, macro inputs 1.21%) | run P8 |
-| Starting utilization | 54% | 54.0% (core 315.9 x 210.6 um) | floorplan of run P8, frozen RTL |
-| Static IR drop per rail | 2% | not run | |
-| Global route overflow | 0 | 125 after 30 iterations on the trial RTL (run P7); 1,050 after 5 on the frozen RTL with 15 um channels, from placement (trial of run P8) | runs P7, P8 |
-| Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | bench of commit 00f4252 on the frozen RTL |
-| Egress rate, workload run | at least 252 Gb/s | 253.93 Gb/s with random tags (3 of seeds 1 to 8 fall below 252, 251.29 the lowest) | bench of commit 00f4252 on the frozen RTL |
-| Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst (15.61 to 16.27 ns over seeds 1 to 10) | bench of commit 00f4252 on the frozen RTL |
-| Size | about 50,000 cells (ceiling 100,000) | 115,904 synthesized (frozen RTL), 107,706 on the trial RTL | synthesis of run P8, run P5 |
-| Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains | run P8 |
-| Bench runs | all pass | 12 of 12 on the frozen RTL | bench of commit 00f4252 |
-| Coverage | 90% of lines and branches | 99.87% of lines, 99.29% of branches, 3 of 926 points excluded with reasons | sign-off coverage check, commit 00f4252 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20; survivors 11, 14 (test mode), 16, 24, 94 and 109 still want better tests | sign-off mutants check, commit 00f4252 |
-| Four-state outputs after reset | none unknown | none unknown, broken copy caught (`make xcheck`) | commit 00f4252 |
+| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | SETUP_ROW | SLACK_SOURCE |
+| Hold slack, SS/TT/FF, both modes | 0 at sign-off | HOLD_ROW | SLACK_SOURCE |
+| Clock skew per domain | 80 ps | lclk 363.3 ps (missed), fclk 28.6 ps, pclk 1.3 ps, both modes | run P9, `scripts/report_clock_tree.tcl` with sign-off's SS parasitics |
+| Insertion delay, lclk and fclk | 350 ps | lclk 729.7 ps (missed), fclk 188.0 ps (func; 304.0 ps through sclk in shift) | as above; 390.1 and 183.4 ps at the clock tree stage |
+| SLVT share of cells | at most 35% | 11.6% | run P9, `scripts/report_cell_shares.tcl` |
+| Hold and delay buffers | under 10% of standard-cell area | 1.82% (lclk 0.69%, macro inputs 1.12%) | run P9 |
+| Starting utilization, outline | 54%, outline fixed at freeze | outline as frozen; cells and macros 56.4% of the core after repair and trees | run P9, `scripts/report_utilization.tcl` |
+| Static IR drop per rail | 2% | IR_ROW | sign-off ir, run P9 |
+| Global route overflow | 0 | 68 after 15 iterations | run P9 |
+| Detailed route, DRC, LVS | no violation | 0 router violations; sign-off drc and lvs pass | run P9 |
+| Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench in the run on P9 |
+| Egress rate, workload run | at least 252 Gb/s | 253.93 Gb/s (3 of seeds 1 to 8 fall below 252) | sign-off bench in the run on P9 |
+| Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | sign-off bench in the run on P9 |
+| Size | about 50,000 cells (ceiling 100,000) | 115,904 synthesized, 126,381 placed and routed without fill | run P9 |
+| Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains; the shift simulation of the final netlist passes | run P9, `scripts/check_scan_shift.py` |
+| Bench runs | all pass | 12 of 12 on the RTL; every run on the synthesized and final netlists from three random starts and all ones | sign-off bench and gatesim in the run on P9 |
+| Coverage | 90% of lines and branches | 99.87% of lines, 99.43% of branches, 3 of 926 points excluded with reasons | sign-off coverage, same run |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 | sign-off mutants, same run |
+| Equivalence, RTL to final netlist | equal | equal with scan_en and test_mode at 0 | sign-off equiv, same run |
+| Four-state outputs after reset | none unknown | none unknown, broken copy caught (`make xcheck`) | commit e81a374 |
 
 ## RTL freeze
 
@@ -59,33 +64,39 @@ starting utilization and 3:2:
 
 ## State
 
-Open work, in the order it is taken:
+Open, in the order it is taken:
 
-- Run P8 took the frozen RTL through the clock trees (skew met, setup -3.8 ps,
-  hold -0.5 ps) on a floorplan with 22 um bank channels. Its global route
-  overflowed in a stripe along bank 1 (3,815 after 15 iterations). A trial on
-  the same netlist showed the wider channels as the cause (5,635 against 1,050
-  after five iterations with 15 um channels, runs/p8_frozen_rtl.rst), so the
-  floorplan is back to 15 um. Next: the flow again on the frozen RTL with 15 um
-  channels, detailed routing, GDS, the hand-off views (`make views`, written but
-  not yet run) and the full sign-off run in both modes with `make signoff`,
-  which also runs the scan shift simulation on the final netlist, the
-  four-state check, utilization, clock tree and cell share reports. None of
-  these has run on a routed layout.
-- lclk insertion delay: 394.5 ps against 350. The port lies 145 um from the root
-  mux on the west edge; trunk and mux take 112 ps (pending).
+- Routed timing. On the global routes of run P9 the worst path is -545.8 ps
+  (TNS -384.6 ns). Over a macro only M6 runs horizontally, so a net between two
+  bank channels of the north row, such as the line data of banks 1 and 3, leaves
+  through the channels and detours through the middle of the die (a 114 um net
+  with about 510 um of wire). A trial that fenced each bank's registers into its
+  own channel was worse (runs/p9_first_route.rst). Next: the line buffers of
+  banks 2 and 3 east of the keep-out gap, or a gap in the macro row for the line
+  data, judged at global route, then the routed ECO stage (`make eco`, written
+  but not yet run) for the last violations.
+- Sign-off items that fail on run P9 stand in `signoff/pending` with their
+  figures, together with lclk insertion delay (pending since run P7).
+- The clock tree stage names each buffer's output net after the buffer. The
+  final stage renames those 880 nets, since a Verilog module has one namespace;
+  the tree script itself should name them apart.
+- The hand-off views (`make views`) are written but not yet run.
+- The `timeout` run fails from seeds 1, 3, 4, 6 and 7: the RTL frees one slot
+  every two lclk cycles, and the specification gives no rate for slot frees
+  (doc/verification.rst, Open misses).
 - The design is about twice the size estimate (the plan, Sizing parameter).
-- The workload's egress rate is marginal over seeds (252.08 Gb/s on the default).
-- Six mutants survive and want better tests: 11 and 14 act only in test mode,
-  which no run drives because sclk has no period in the bench; 16 (the drop of a
-  second copy of the head's record), 24 (the egress write register loading while
-  idle), 94 (the free pointer that voids a fetch in flight, the case of review
-  row R16 whose run is still planned) and 109 (the frst acknowledge).
+- The workload's egress rate is marginal over seeds (three of seeds 1 to 8 fall
+  below 252 Gb/s).
+- Three mutants survive: two that we reason cannot be seen at the ports, and
+  one (a stale second copy of the head record) that a 15-entry record cache
+  would hide (doc/verification.rst).
 
 Closed: specification and review table (rows R1 to R20), reference model and
-Murphi models, RTL of every unit, self-checking testbench with twelve runs and
-random tags, constraints for both modes, floorplan, power grid, placement, own
-clock trees with skew met in every domain, the four-state check, and in the
+Murphi models, RTL of every unit, self-checking testbench with twelve runs
+(including a test-mode phase), constraints for both modes, floorplan, power
+grid, placement, own clock trees with skew met in every domain, detailed
+routing without violations, fill and GDS, the scan shift simulation on the final
+netlist, the four-state check, the utilization and cell share checks, and in the
 landing checks the sign-off of the sources, the model tests, the four-state
 check, coverage, the flow through placement, the floorplan check and the early
 sign-off of the placed database.
@@ -101,7 +112,7 @@ sign-off of the placed database.
 | `model/` | Python reference model with its tests, and the Murphi models |
 | `constraints/` | functional and shift SDC, and the flow's SDC |
 | `flow/` | synthesis settings and the Tcl stages: floorplan, scan, power grid, placement, clock tree, routing |
-| `scripts/` | own checks and reports (floorplan, scan shift, clock tree, cell shares) |
+| `scripts/` | own checks and reports (floorplan, scan shift, utilization, clock tree, cell shares) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | plan, interface, units, design review, verification and integration notes |
 | `runs/` | table of runs, records of the runs that decided something, pictures |
@@ -120,8 +131,10 @@ KLayout with its Python module (`PYTHON_EXE`), Python 3 with pytest, and rumur
 |---|---|
 | `make test` | the landing checks (`.ci/run`): sign-off of lock, design, bench and coverage, model tests, four-state check, flow through placement, floorplan check, early sign-off of the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make cts`, `make grt`, `make route`, `make final` | one flow stage each, rerun only when its inputs' content changes; databases in `build/pcie_rxtl/`, the GDS from `make final` |
+| `make timing` | extracted timing of the routed database |
+| `make eco`, then `make final FINAL_SOURCE=7_eco` | timing ECO on the routed database, and the final database from it |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty per corner, both SDCs |
-| `make signoff` | the full flow, `signoff run` and the project's own checks on the final layout |
+| `make signoff` | the full flow, `signoff run` and the project's own checks on the final layout (`make own-checks` alone: scan shift, four-state, utilization, clock tree, cell shares) |
 | `make xcheck` | four-state simulation after reset, with a broken copy that must fail |
 | `make model` | both Murphi models (outside CI) |
 | `make lint` | Verilator lint of the RTL |
