@@ -28,14 +28,14 @@ d282eb7, final stage of that commit).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | SETUP_ROW | SLACK_SOURCE |
-| Hold slack, SS/TT/FF, both modes | 0 at sign-off | HOLD_ROW | SLACK_SOURCE |
+| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | func: -219.1 ps at TT, -31.7 ps at FF; SS still running in the sign-off run when this was written (-545.8 ps on the global routes); shift meets by over 4 ns | sign-off timing reports of the run on P9 |
+| Hold slack, SS/TT/FF, both modes | 0 at sign-off | -295.6 ps at FF, -283.2 ps at TT, -272.2 ps at SS (shift), from the lclk tree's routed skew | sign-off timing reports of the run on P9 |
 | Clock skew per domain | 80 ps | lclk 363.3 ps (missed), fclk 28.6 ps, pclk 1.3 ps, both modes | run P9, `scripts/report_clock_tree.tcl` with sign-off's SS parasitics |
 | Insertion delay, lclk and fclk | 350 ps | lclk 729.7 ps (missed), fclk 188.0 ps (func; 304.0 ps through sclk in shift) | as above; 390.1 and 183.4 ps at the clock tree stage |
 | SLVT share of cells | at most 35% | 11.6% | run P9, `scripts/report_cell_shares.tcl` |
 | Hold and delay buffers | under 10% of standard-cell area | 1.82% (lclk 0.69%, macro inputs 1.12%) | run P9 |
 | Starting utilization, outline | 54%, outline fixed at freeze | outline as frozen; cells and macros 56.4% of the core after repair and trees | run P9, `scripts/report_utilization.tcl` |
-| Static IR drop per rail | 2% | IR_ROW | sign-off ir, run P9 |
+| Static IR drop per rail | 2% | not yet reported by the sign-off run when this was written | sign-off ir, run P9 |
 | Global route overflow | 0 | 68 after 15 iterations | run P9 |
 | Detailed route, DRC, LVS | no violation | 0 router violations; sign-off drc and lvs pass | run P9 |
 | Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench in the run on P9 |
@@ -48,6 +48,17 @@ d282eb7, final stage of that commit).
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 | sign-off mutants, same run |
 | Equivalence, RTL to final netlist | equal | equal with scan_en and test_mode at 0 | sign-off equiv, same run |
 | Four-state outputs after reset | none unknown | none unknown, broken copy caught (`make xcheck`) | commit e81a374 |
+
+The full sign-off run on the layout of run P9 (`signoff run signoff/pcie_rxtl.toml
+--record -j 14`, started from commit d282eb7's final stage) had passed lock, design,
+size, bench, coverage, equiv, mutants, gatesim, rtl, drc, lvs, grid and placement
+when this was written. Two checks failed on the configuration and were corrected
+after it: structure (APB data bits 31:24, which no register uses, are now allowed
+with their reason) and crossings (a binary register that the final netlist no longer
+merges into the published token pointer, named as a crossing; crossings passes on
+its own since). The slow-corner timing, power, IR and the remaining layout checks
+had not reported yet; the timing reports already written show the misses above,
+which stand in `signoff/pending`.
 
 ## RTL freeze
 
