@@ -28,8 +28,8 @@ d282eb7, final stage of that commit).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | func: -219.1 ps at TT, -31.7 ps at FF; SS still running in the sign-off run when this was written (-545.8 ps on the global routes); shift meets by over 4 ns | sign-off timing reports of the run on P9 |
-| Hold slack, SS/TT/FF, both modes | 0 at sign-off | -295.6 ps at FF, -283.2 ps at TT, -272.2 ps at SS (shift), from the lclk tree's routed skew | sign-off timing reports of the run on P9 |
+| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | func: -627.2 ps at SS (6,548 of 46,207 endpoints, -708.2 ns in all), -219.1 ps at TT, -31.7 ps at FF; rq_ready output -59.8 ps at SS; shift meets by over 4 ns | sign-off timing reports of the run on P9 |
+| Hold slack, SS/TT/FF, both modes | 0 at sign-off | -295.6 ps at FF (1,782 endpoints), -283.2 ps at TT, -272.2 ps at SS, in both modes, from the lclk tree's routed skew | sign-off timing reports of the run on P9 |
 | Clock skew per domain | 80 ps | lclk 363.3 ps (missed), fclk 28.6 ps, pclk 1.3 ps, both modes | run P9, `scripts/report_clock_tree.tcl` with sign-off's SS parasitics |
 | Insertion delay, lclk and fclk | 350 ps | lclk 729.7 ps (missed), fclk 188.0 ps (func; 304.0 ps through sclk in shift) | as above; 390.1 and 183.4 ps at the clock tree stage |
 | SLVT share of cells | at most 35% | 11.6% | run P9, `scripts/report_cell_shares.tcl` |
@@ -51,14 +51,14 @@ d282eb7, final stage of that commit).
 
 The full sign-off run on the layout of run P9 (`signoff run signoff/pcie_rxtl.toml
 --record -j 14`, started from commit d282eb7's final stage) had passed lock, design,
-size, bench, coverage, equiv, mutants, gatesim, rtl, drc, lvs, grid and placement
-when this was written. Two checks failed on the configuration and were corrected
+size, bench, coverage, equiv, mutants, gatesim, rtl, drc, lvs, grid, placement,
+parasitics and corners, and failed slack and electrical, when this was written. Two checks failed on the configuration and were corrected
 after it: structure (APB data bits 31:24, which no register uses, are now allowed
 with their reason) and crossings (a binary register that the final netlist no longer
 merges into the published token pointer, named as a crossing; crossings passes on
-its own since). The slow-corner timing, power, IR and the remaining layout checks
-had not reported yet; the timing reports already written show the misses above,
-which stand in `signoff/pending`.
+its own since). Power, IR, clocks, routing, macros and record had not reported when the
+session's runs ended, so the run left no verdict and no runs/signoff.csv. The
+misses above stand in `signoff/pending`.
 
 ## RTL freeze
 
