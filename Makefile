@@ -46,7 +46,7 @@ repair: place
 	$(STAGE) 4_repair "flow/setup.tcl flow/repair.tcl" "4_place" $(OPENROAD) flow/repair.tcl
 
 cts: repair
-	$(STAGE) 5_cts "flow/setup.tcl flow/cts.tcl" "4_repair" $(OPENROAD) flow/cts.tcl
+	$(STAGE) 5_cts "flow/setup.tcl flow/cts.tcl flow/channels.tcl" "4_repair" $(OPENROAD) flow/cts.tcl
 
 grt: cts
 	$(STAGE) 6_grt "flow/setup.tcl flow/global_route.tcl" "5_cts" $(OPENROAD) flow/global_route.tcl

@@ -4,6 +4,8 @@ set_thread_count $::env(THREADS)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $::env(FLOW_DIR)/channels.tcl
+set channels [macro_channels]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 # ROOT MUXES AT THE SINK CENTROIDS
@@ -53,7 +55,7 @@ foreach {port mux} {lclk u_lclk_mux.u_mux fclk u_fclk_mux.u_mux pclk u_pclk_mux.
     set fraction [expr {double($index) / $count}]
     set buffer [odb::dbInst_create $block $trunk_master "${port}_trunk_$index"]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${port}_trunk_$index"]
+    set net [odb::dbNet_create $block "${port}_trunk_${index}_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {round($pin_x + $fraction * ($mux_x - $pin_x))}] \
@@ -86,7 +88,23 @@ proc span {points} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Groups hold at most size registers within a half perimeter of max_span
+# Groups hold at most size registers within a half perimeter of max_span, and never
+# reach across a macro: the points are first parted by macro channel (run P9: a gate
+# clone and a leaf buffer that served two channels had their nets detour around the
+# macro between them)
+proc bisect_by_channel {points size} {
+  global channels
+  set parts {}
+  foreach point $points {
+    dict lappend parts [channel_of $channels [lindex $point 1] [lindex $point 2]] $point
+  }
+  set groups {}
+  foreach part [lsort -integer [dict keys $parts]] {
+    set groups [concat $groups [bisect [dict get $parts $part] $size]]
+  }
+  return $groups
+}
+
 proc bisect {points size} {
   global dbu
   set max_span [expr {25 * $dbu}]
@@ -111,7 +129,7 @@ foreach gate [$block getInsts] {
       lappend points [list $iterm [lindex $location 0] [lindex $location 1]]
     }
   }
-  set groups [bisect $points $gate_group_size]
+  set groups [bisect_by_channel $points $gate_group_size]
   set index 0
   foreach group $groups {
     set sum_x 0
@@ -189,16 +207,27 @@ set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 set leaf_group_size 24
 set node_fanout 12
 
+# A buffer whose children lie in different channels, or in a channel and the open core,
+# goes out of the macro row through the mouth, so that its wires reach each child
+# through that child's channel mouth
 proc place_at_centre {inst points} {
+  global channels
   set sum_x 0
   set sum_y 0
+  set parts {}
   foreach point $points {
     incr sum_x [lindex $point 1]
     incr sum_y [lindex $point 2]
+    dict set parts [channel_of $channels [lindex $point 1] [lindex $point 2]] 1
   }
-  $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+  set x [expr {$sum_x / [llength $points]}]
+  set y [expr {$sum_y / [llength $points]}]
+  if {[dict size $parts] > 1} {
+    lassign [out_of_rows $channels $x $y] x y
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  return [list $inst [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  return [list $inst $x $y]
 }
 
 # Builds the tree over points {iterm x y} and returns the top buffer as a point
@@ -209,7 +238,7 @@ proc build_node {domain level points} {
   set name "clktree_${domain}_${level}_$index"
   set master [expr {$level < 2 ? "BUFx24_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
   set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   if {[llength $points] <= $node_fanout} {
@@ -262,10 +291,10 @@ foreach {domain mux} {lclk u_lclk_mux.u_mux fclk u_fclk_mux.u_mux pclk u_pclk_mu
     }
   }
   set leaves 0
-  foreach group [bisect $registers $leaf_group_size] {
+  foreach group [bisect_by_channel $registers $leaf_group_size] {
     set name "clkleaf_${domain}_$leaves"
     set leaf [odb::dbInst_create $block $leaf_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$leaf findITerm Y] connect $net
     foreach point $group {
@@ -296,27 +325,42 @@ set macro_buffers 0
 foreach entry $macro_clock_pins {
   lassign $entry inst iterm root_name
   set domain [dict get $domain_of_root $root_name]
+  # The buffer stands outside the macro's edge beside the clock pin, in the pin's
+  # channel, and joins the nearest bottom buffer of that channel if it has one
   set box [$inst getBBox]
-  set pin_x [$box xMin]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [iterm_point $iterm] pin_x pin_y
+  if {$pin_x - [$box xMin] > [$box xMax] - $pin_x} {
+    set buffer_x [expr {min([$core xMax] - 2 * $dbu, [$box xMax] + $dbu / 2)}]
+  } else {
+    set buffer_x [expr {max([$core xMin], [$box xMin] - 2 * $dbu)}]
+  }
+  set pin_channel [channel_of $channels $buffer_x $pin_y]
   set best ""
   set best_distance 0
-  foreach node [dict get $bottom_nodes $domain] {
-    lassign [$node getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best == "" || $distance < $best_distance} {
-      set best $node
-      set best_distance $distance
+  foreach same_channel {1 0} {
+    foreach node [dict get $bottom_nodes $domain] {
+      lassign [$node getLocation] x y
+      if {$same_channel && [channel_of $channels $x $y] != $pin_channel} {
+        continue
+      }
+      set distance [expr {abs($x - $buffer_x) + abs($y - $pin_y)}]
+      if {$best == "" || $distance < $best_distance} {
+        set best $node
+        set best_distance $distance
+      }
+    }
+    if {$best != ""} {
+      break
     }
   }
   set parent [[$best findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_master "clkmacro_$macro_buffers"]
-  set net [odb::dbNet_create $block "clkmacro_$macro_buffers"]
+  set net [odb::dbNet_create $block "clkmacro_${macro_buffers}_net"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {max([$core xMin], $pin_x - 2 * $dbu)}] $pin_y
+  $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   incr macro_buffers
   puts [format "%s/%s joins %s through clkmacro_%d (%.1f um from its bottom buffer)" [$inst getName] \

@@ -1,4 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
+# The constraints see the built trees, so the port budgets follow the clocks' latency
+set ::clock_tree_built 1
 load_stage 5_cts
 set_thread_count $::env(THREADS)
 set_propagated_clock [all_clocks]
@@ -14,6 +16,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion \
   -congestion_report_file $::env(BUILD)/reports/congestion.rpt -verbose
 
+save_stage 6_grt
+
 # REPORT
 # No repair here: on run P7 each buffer that repair_design added on global routes
 # rerouted its dirty nets through the congested grid, and the first iteration had
@@ -23,4 +27,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-save_stage 6_grt
+# The trees' latency and skew on the global routes, read before detailed routing
+report_clock_skew -setup -corner slow
+report_clock_latency

@@ -11,6 +11,12 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1 -routability_driven
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# TIE CELLS
+# One tie cell per load, beside it: on run P9 one TIEHI drove 300 pins (147 fF), and the
+# reset synchronizers' inputs on that net had a slew of 31 ns at sign-off
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
