@@ -117,18 +117,21 @@ views: final
 # The sign-off command judges the final layout first; the project's own checks cover
 # the targets that it does not measure. Every step runs, and the target fails if any failed.
 SIGNOFF_OUT := $(CURDIR)/build/signoff/pcie_rxtl
+# The sign-off run has the machine to itself, and writes its figures to runs/signoff.csv
+SIGNOFF_JOBS := 14
 FINAL_ODB := $(BUILD)/6_final.odb
 
 signoff: final
 	status=0; \
-	signoff run signoff/pcie_rxtl.toml -j $(THREADS) 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	{ signoff run signoff/pcie_rxtl.toml --record -j $(SIGNOFF_JOBS) 2>&1; echo $$? > $(BUILD)/logs/signoff.status; } \
+	  | tee $(BUILD)/logs/signoff.log; test "$$(cat $(BUILD)/logs/signoff.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 own-checks:
 	status=0; \
 	$(PYTHON_EXE) scripts/check_scan_shift.py $(RESULTS)/6_final.v $(BUILD)/chains.txt --work $(BUILD)/scan_shift \
-	  2>&1 | tee $(BUILD)/logs/scan_shift.log || status=1; \
+	  2>&1 | tee $(BUILD)/logs/scan_shift.log; grep -q '^check_scan_shift: PASS' $(BUILD)/logs/scan_shift.log || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/report_utilization.tcl 2>&1 | tee $(BUILD)/logs/utilization.log \
 	  | grep -E '^(utilization|report_utilization)' ; grep -q 'report_utilization: PASS' $(BUILD)/logs/utilization.log || status=1; \

@@ -397,6 +397,17 @@ As built (``flow/cts.tcl``), the trees are our own rather than the tree builder'
 - Three passes size each leaf driver toward its domain's median arrival.
 - Each macro clock pin has its own buffer on the parent of the nearest bottom
   buffer, so it is one leaf stage ahead of its registers.
+- No group reaches across a macro. Over the macros only M6 runs east-west, so a
+  net between two channels of one macro row leaves one channel through its mouth
+  and enters the other through its own (run P9: one lclk tree net had 237 um of
+  wire for a 45 um half perimeter; routed, lclk had 729.7 ps of insertion and
+  363.3 ps of skew).
+  The registers of each gate and the free registers are parted by channel
+  (``flow/channels.tcl`` finds the channels from the placed macros) before they
+  are bisected; a tree buffer whose children lie in different channels, or in a
+  channel and the open core, stands outside the row, beyond the mouth; and each
+  macro clock buffer stands outside the macro's edge on the pin's side and joins
+  a bottom buffer of its own channel.
 
 Measured on run P7 at placement estimates, lclk comes to 394.5 ps of insertion
 with 73.9 ps of skew. The trunk from the west pin and the mux take 112 ps against
