@@ -4,6 +4,8 @@ read_db $build/7_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# Repair needs the wire estimates for the buffers it adds, though timing uses the extracted parasitics
+set_estimate_rc
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set block [ord::get_db_block]
 
