@@ -119,3 +119,14 @@ instances in the database, taps and fill cells included where placed.
      - 18,059
      - 126,381 without fill (965,334 fillers)
      - p9_first_route.rst
+   * - P10
+     - frozen RTL of 3e0a772, flow of 6f49404, from an empty build folder
+     - detailed route with 0 violations, fill, GDS, full sign-off run and own checks
+     - -298.5 at placement, +0.01 after the trees; -468.5 on global routes; -606.4 at sign-off (propagated clocks)
+     - -29.4 at placement; -361.0 on global routes
+     - -46.6 ps at SS, -78.7 ps at FF at sign-off
+     - 56 after 15 iterations
+     - 0 router violations; sign-off drc and routing passed
+     - 17,950
+     - 125,957 without fill (969,064 fillers)
+     - p10_channel_trees.rst

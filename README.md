@@ -9,56 +9,62 @@ relaxed-ordering and ID-based bypass. 22 SRAM macros hold the data, the headers,
 the tag table and the egress FIFO. APB on pclk gives the control and status
 registers, and 16 scan chains shift on sclk.
 
-![routed layout of run P9](runs/route.png)
+![routed layout of run P10](runs/route.png)
 
-The picture is the routed database of run P9 before fill (see runs/runs.rst):
+The picture is the routed database of run P10 before fill (see runs/runs.rst):
 completion banks along the north edge with the monitor keep-out between banks 1
 and 2, posted banks on the south edge, tag table and header queues in the west
 column, egress register files east of bank 3. Supply straps are drawn over it.
 
 ## Targets and results
 
-The frozen RTL has been through the whole flow once (run P9): placement, clock
-trees, global and detailed routing with no router violation, fill and a GDS, and
-the full sign-off run. Timing is far from met on the routed layout, because
-east-west nets across the north macro row detour around the banks (below), so
-nothing is signed off. Figures name the run and commit that made them; the
-sign-off figures come from `signoff run` on the layout of run P9 (flow of commit
-d282eb7, final stage of that commit).
+The frozen RTL has been through the whole flow from an empty build folder (run
+P10, flow of commit 6f49404): placement, clock trees kept within the macro
+channels, global and detailed routing with no router violation, fill and a GDS,
+the full sign-off run in both modes at SS, TT and FF, and the project's own
+checks. Timing is far from met on the routed layout, because east-west nets
+across the north macro row detour around the banks, and the static IR drop is
+twice its limit at the egress register files, so nothing is signed off. Figures
+name the run that made them; the sign-off figures come from `make signoff` on
+the layout of run P10 (`signoff run signoff/pcie_rxtl.toml --record -j 14` and
+the own checks), at commit 17c1983.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | func: -627.2 ps at SS (6,548 of 46,207 endpoints, -708.2 ns in all), -219.1 ps at TT, -31.7 ps at FF; rq_ready output -59.8 ps at SS; shift meets by over 4 ns | sign-off timing reports of the run on P9 |
-| Hold slack, SS/TT/FF, both modes | 0 at sign-off | -295.6 ps at FF (1,782 endpoints), -283.2 ps at TT, -272.2 ps at SS, in both modes, from the lclk tree's routed skew | sign-off timing reports of the run on P9 |
-| Clock skew per domain | 80 ps | lclk 363.3 ps (missed), fclk 28.6 ps, pclk 1.3 ps, both modes | run P9, `scripts/report_clock_tree.tcl` with sign-off's SS parasitics |
-| Insertion delay, lclk and fclk | 350 ps | lclk 729.7 ps (missed), fclk 188.0 ps (func; 304.0 ps through sclk in shift) | as above; 390.1 and 183.4 ps at the clock tree stage |
-| SLVT share of cells | at most 35% | 11.6% | run P9, `scripts/report_cell_shares.tcl` |
-| Hold and delay buffers | under 10% of standard-cell area | 1.82% (lclk 0.69%, macro inputs 1.12%) | run P9 |
-| Starting utilization, outline | 54%, outline fixed at freeze | outline as frozen; cells and macros 56.4% of the core after repair and trees | run P9, `scripts/report_utilization.tcl` |
-| Static IR drop per rail | 2% | not yet reported by the sign-off run when this was written | sign-off ir, run P9 |
-| Global route overflow | 0 | 68 after 15 iterations | run P9 |
-| Detailed route, DRC, LVS | no violation | 0 router violations; sign-off drc and lvs pass | run P9 |
-| Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench in the run on P9 |
-| Egress rate, workload run | at least 252 Gb/s | 253.93 Gb/s (3 of seeds 1 to 8 fall below 252) | sign-off bench in the run on P9 |
-| Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | sign-off bench in the run on P9 |
-| Size | about 50,000 cells (ceiling 100,000) | 115,904 synthesized, 126,381 placed and routed without fill | run P9 |
-| Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains; the shift simulation of the final netlist passes | run P9, `scripts/check_scan_shift.py` |
-| Bench runs | all pass | 12 of 12 on the RTL; every run on the synthesized and final netlists from three random starts and all ones | sign-off bench and gatesim in the run on P9 |
-| Coverage | 90% of lines and branches | 99.87% of lines, 99.43% of branches, 3 of 926 points excluded with reasons | sign-off coverage, same run |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 | sign-off mutants, same run |
-| Equivalence, RTL to final netlist | equal | equal with scan_en and test_mode at 0 | sign-off equiv, same run |
-| Four-state outputs after reset | none unknown | none unknown, broken copy caught (`make xcheck`) | commit e81a374 |
+| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | func: -606.4 ps at SS (6,437 of 46,045 endpoints, -731.1 ns in all), -232.4 ps at TT (482 endpoints), -55.5 ps at FF (3); rq_ready output -63.8 ps at SS; shift meets | sign-off slack, run P10 (P9: -627.2 ps at SS) |
+| Hold slack, SS/TT/FF, both modes | 0 at sign-off | -78.7 ps at FF (964 endpoints), -55.6 ps at TT (355), -46.6 ps at SS (78), in both modes | sign-off slack, run P10 (P9: -295.6 ps at FF) |
+| Clock skew per domain | 80 ps | lclk 179.3 ps (missed), fclk 27.3 ps, pclk 1.2 ps, both modes (P9: lclk 363.3 ps) | run P10, `scripts/report_clock_tree.tcl` with sign-off's SS parasitics |
+| Insertion delay, lclk and fclk | 350 ps | lclk 523.7 ps (missed; 475.7 ps through sclk in shift), fclk 183.8 ps (func; 305.9 ps through sclk in shift) (P9: lclk 729.7 ps) | as above; 404.7 and 182.8 ps at the clock tree stage |
+| Clock slew | 60 ps | 61.1 ps at TT on 16 of 21,410 clock pins (bank 3 incoming data registers), both modes; met at SS and FF | sign-off clocks, run P10 |
+| SLVT share of cells | at most 35% | 11.6% (14,557 of 125,957 cells) | run P10, `scripts/report_cell_shares.tcl` |
+| Hold and delay buffers | under 10% of standard-cell area | 1.30% (lclk 0.87%, macro inputs 0.42%) | run P10 |
+| Starting utilization, outline | 54%, outline fixed at freeze | outline as frozen; cells and macros 56.3% of the core | run P10, `scripts/report_utilization.tcl` |
+| Power, workload run at TT | reported | 190.5 mW (macros 144.7 mW) | sign-off power, run P10 |
+| Static IR drop per rail | 2% | VDD 4.07% (28.5 mV), VSS 4.71% (33.0 mV), both at the egress register file u_egress_fifo.u_rf0 in the north-east corner | sign-off ir, run P10 |
+| Slew and capacitance | the kit's limits | slew over 320 ps on 4,526 pins at SS (1,372 at FF), worst 2.0 ns on the line data into bank 3; 107 pins over 46.08 fF, worst 70 fF on the header queue's read data | sign-off electrical, run P10 (P9: 31.0 ns on the reset synchronizer's tie net) |
+| Global route overflow | 0 | 56 after 15 iterations | run P10 (P9: 68) |
+| Detailed route, DRC, LVS | no violation | 0 router violations; sign-off drc, lvs, grid, routing (0 opens, 0 shorts, 0 rule violations) and macros pass | run P10 |
+| Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench, run P10 |
+| Egress rate, workload run | at least 252 Gb/s | 253.93 Gb/s (3 of seeds 1 to 8 fall below 252) | sign-off bench, run P10 |
+| Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | sign-off bench, run P10 |
+| Size | about 50,000 cells (ceiling 100,000) | 115,882 synthesized (105,015 logic cells, buffers and ties aside; 21,407 registers), 125,957 placed and routed without fill | run P10 |
+| Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains; the shift simulation of the final netlist passes (1,027 bits compared in 1,400 sclk cycles) | run P10, `scripts/check_scan_shift.py` |
+| Bench runs | all pass | 12 of 12 on the RTL; every run on the synthesized and final netlists from three random starts and all ones | sign-off bench and gatesim, run P10 |
+| Coverage | 90% of lines and branches | 99.87% of lines (1,595 of 1,597), 99.43% of branches (700 of 704), 3 points excluded with reasons | sign-off coverage, run P10 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 | sign-off mutants, run P10 |
+| Equivalence, RTL to final netlist | equal | equal with scan_en and test_mode at 0 | sign-off equiv, run P10 |
+| Four-state outputs after reset | none unknown | none unknown, broken copy caught (`make xcheck`) | run P10, own checks |
 
-The full sign-off run on the layout of run P9 (`signoff run signoff/pcie_rxtl.toml
---record -j 14`, started from commit d282eb7's final stage) had passed lock, design,
-size, bench, coverage, equiv, mutants, gatesim, rtl, drc, lvs, grid, placement,
-parasitics and corners, and failed slack and electrical, when this was written. Two checks failed on the configuration and were corrected
-after it: structure (APB data bits 31:24, which no register uses, are now allowed
-with their reason) and crossings (a binary register that the final netlist no longer
-merges into the published token pointer, named as a crossing; crossings passes on
-its own since). Power, IR, clocks, routing, macros and record had not reported when the
-session's runs ended, so the run left no verdict and no runs/signoff.csv. The
-misses above stand in `signoff/pending`.
+`make signoff` on the layout of run P10 ended `SIGNOFF FAIL pcie_rxtl (not signed
+off): 24 passed; failed: ir, clocks; open: slack, electrical`. Lock, size, design,
+structure, bench, coverage, crossings, equiv, gatesim, placement, mutants, rtl,
+drc, grid, lvs, parasitics, corners, power, exceptions, sdc, constrained, macros,
+routing and goals passed; IR and the clock slew at TT had no pending row when the
+run started, since no earlier run had reported them, and now stand in
+`signoff/pending` with the other misses. The run's figures are in
+`runs/signoff.csv`, which `signoff run --record` writes, the worst setup and hold path of each mode and corner in
+`runs/p10_paths.txt` (cut from the sign-off timing reports by
+`scripts/path_excerpts.py`), and the run's record in `runs/p10_channel_trees.rst`.
 
 ## RTL freeze
 
@@ -77,20 +83,25 @@ starting utilization and 3:2:
 
 Open, in the order it is taken:
 
-- Routed timing. On the global routes of run P9 the worst path is -545.8 ps
-  (TNS -384.6 ns). Over a macro only M6 runs horizontally, so a net between two
-  bank channels of the north row, such as the line data of banks 1 and 3, leaves
-  through the channels and detours through the middle of the die (a 114 um net
-  with about 510 um of wire). A trial that fenced each bank's registers into its
-  own channel was worse (runs/p9_first_route.rst). Next: the line buffers of
-  banks 2 and 3 east of the keep-out gap, or a gap in the macro row for the line
-  data, judged at global route, then the routed ECO stage (`make eco`, written
-  but not yet run) for the last violations.
-- Sign-off items that fail on run P9 stand in `signoff/pending` with their
-  figures, together with lclk insertion delay (pending since run P7).
-- The clock tree stage names each buffer's output net after the buffer. The
-  final stage renames those 880 nets, since a Verilog module has one namespace;
-  the tree script itself should name them apart.
+- Routed timing. On the global routes of run P10 the worst path is -468.5 ps
+  (TNS -361.0 ns). Over a macro only M6 runs horizontally, so a net between two
+  bank channels of the north row leaves through the channels and detours through
+  the middle of the die. Three ways were tried on run P10 and dropped: buffers at
+  the channel mouths (20,000 or more overflowed edges after five congestion
+  iterations, -3,141 ps on global routes), the same with each bank's cells fenced
+  into its channel (-892.5 ps at placement, repair did not finish), and mouth
+  buffers added only at the clock tree stage (-2,469 ps on global routes). Next: the line buffers of banks 2 and 3
+  east of the keep-out gap, or a gap in the macro row for the line data, judged at
+  global route, then the routed ECO stage (`make eco`, written but not yet run)
+  for the last violations.
+- The lclk tree. Its groups no longer reach across a macro, but the gate clones
+  deep in the bank channels (up to 75 um from the mouth) hang below tree buffers
+  that stand outside the row, and come 70 ps after the median at the clock tree
+  stage (skew 97.8 ps on placement estimates). Next: one tree branch per channel,
+  with its buffer at the mouth.
+- Hold buffers: 2,149 at the clock tree stage of run P10 (run P9: 568).
+- Sign-off items that fail on run P10 stand in `signoff/pending` with their
+  figures, together with the lclk insertion delay and skew.
 - The hand-off views (`make views`) are written but not yet run.
 - The `timeout` run fails from seeds 1, 3, 4, 6 and 7: the RTL frees one slot
   every two lclk cycles, and the specification gives no rate for slot frees
@@ -105,12 +116,13 @@ Open, in the order it is taken:
 Closed: specification and review table (rows R1 to R20), reference model and
 Murphi models, RTL of every unit, self-checking testbench with twelve runs
 (including a test-mode phase), constraints for both modes, floorplan, power
-grid, placement, own clock trees with skew met in every domain, detailed
-routing without violations, fill and GDS, the scan shift simulation on the final
-netlist, the four-state check, the utilization and cell share checks, and in the
-landing checks the sign-off of the sources, the model tests, the four-state
-check, coverage, the flow through placement, the floorplan check and the early
-sign-off of the placed database.
+grid, placement, own clock trees kept within the macro channels, one tie cell per
+tied pin, detailed routing without violations, fill and GDS, the full sign-off
+run and the project's own checks on a layout made from an empty build folder
+(run P10), the scan shift simulation on the final netlist, the four-state check,
+the utilization and cell share checks, and in the landing checks the sign-off of
+the sources, the model tests, the four-state check, coverage, the flow through
+placement, the floorplan check and the early sign-off of the placed database.
 
 ## Layout of the repository
 
@@ -123,7 +135,7 @@ sign-off of the placed database.
 | `model/` | Python reference model with its tests, and the Murphi models |
 | `constraints/` | functional and shift SDC, and the flow's SDC |
 | `flow/` | synthesis settings and the Tcl stages: floorplan, scan, power grid, placement, clock tree, routing |
-| `scripts/` | own checks and reports (floorplan, scan shift, utilization, clock tree, cell shares) |
+| `scripts/` | own checks and reports (floorplan, scan shift, utilization, clock tree, cell shares, path excerpts of the sign-off timing reports) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | plan, interface, units, design review, verification and integration notes |
 | `runs/` | table of runs, records of the runs that decided something, pictures |
