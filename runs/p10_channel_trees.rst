@@ -232,7 +232,20 @@ The ECO stage was started on the routed database for the first time. It stopped 
 ``[ERROR RSZ-0089] Could not find a resistance value for any corner`` after its
 opening report (setup -606.42 ps, hold -78.67 ps, TNS -731.1 ns, equal to the
 sign-off figures), since it loaded the database without the wire estimates that
-repair needs for buffers; the script now sets them (commit f1bd2e3). Its second start was still running when this record was written; its first ten sizing passes took setup from -606.4 to -487.8 ps on the extracted parasitics, and its figures are not sign-off figures.
+repair needs for buffers; the script now sets them (commit f1bd2e3). On its second start, ten sizing passes took setup from -606.4 to -487.8 ps on the
+extracted parasitics (1,697 cells resized, 1,549 of them to another threshold
+voltage), and hold repair added only 6 buffers, leaving -78.7 ps; 3,593 cells had
+changed and 7,397 nets lost their wires. The incremental detailed route went from
+22,572 violations to 1,315 in its first two iterations and then stopped:
+
+::
+
+    [ERROR DRT-1231] Pin u_order_engine.ring_data\[2\]\[96\]$_DFFE_PP_/SE does not have access point
+
+so the stage saved no database, and none of its figures is a sign-off figure. The
+next start must also free the wires of the nets on pins that lose their access
+points (a scan enable pin here), and hold repair must be let through while setup
+still fails.
 
 What is open
 ------------
@@ -247,4 +260,6 @@ What is open
   per channel, its buffer at the mouth.
 - IR: reinforce the grid at the egress register files.
 - Clock slew at TT on 16 pins of bank 3's incoming data registers.
+- The ECO stage: DRT-1231 in its incremental route, and hold repair that added 6
+  buffers for 964 failing endpoints (above).
 

@@ -83,17 +83,20 @@ starting utilization and 3:2:
 
 Open, in the order it is taken:
 
-- Routed timing. On the global routes of run P10 the worst path is -468.5 ps
-  (TNS -361.0 ns). Over a macro only M6 runs horizontally, so a net between two
+- Routed timing. At sign-off run P10 misses setup by 606.4 ps at SS (-468.5 ps,
+  TNS -361.0 ns, on its global routes). Over a macro only M6 runs horizontally, so a net between two
   bank channels of the north row leaves through the channels and detours through
   the middle of the die. Three ways were tried on run P10 and dropped: buffers at
   the channel mouths (20,000 or more overflowed edges after five congestion
   iterations, -3,141 ps on global routes), the same with each bank's cells fenced
   into its channel (-892.5 ps at placement, repair did not finish), and mouth
-  buffers added only at the clock tree stage (-2,469 ps on global routes). Next: the line buffers of banks 2 and 3
-  east of the keep-out gap, or a gap in the macro row for the line data, judged at
-  global route, then the routed ECO stage (`make eco`, written but not yet run)
-  for the last violations.
+  buffers added only at the clock tree stage (-2,469 ps on global routes).
+  Next: the line buffers of banks 2 and 3 east of the keep-out gap, or a gap in
+  the macro row for the line data, judged at global route, then the routed ECO stage for the last violations. `make eco`
+  was started on run P10 for the first time: sizing took setup from -606.4 to
+  -487.8 ps on the extracted parasitics, hold repair added only 6 buffers, and
+  its incremental route stopped on DRT-1231 (a scan enable pin without an access
+  point), so it saved no database (runs/p10_channel_trees.rst).
 - The lclk tree. Its groups no longer reach across a macro, but the gate clones
   deep in the bank channels (up to 75 um from the mouth) hang below tree buffers
   that stand outside the row, and come 70 ps after the median at the clock tree
