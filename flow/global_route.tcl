@@ -27,13 +27,37 @@ set_global_routing_layer_adjustment M7 0.10
 global_route -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion \
   -congestion_report_file $::env(BUILD)/reports/congestion.rpt -verbose
 
+# REPAIR ON GLOBAL ROUTES
+# Placement estimates miss the detours around the macro rows, so weak gates end up on
+# long routed nets. Each round writes the global routes' parasitics, reads them back
+# as SPEF, repairs on them and reroutes the changed nets. Reading them back keeps the
+# resizer from rerouting each net as it changes, which had not ended its first pass
+# after 45 minutes (trial H). Setup is repaired by sizing and pin swaps only, so that
+# routed nets keep their pins. Hold is repaired in the first round, with a margin for
+# the step from estimated to extracted wires, while setup still misses elsewhere.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+foreach round {1 2} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing -spef_file $::env(BUILD)/6_grt_round$round.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD)/6_grt_round${round}_${corner}.spef
+  }
+  puts "grt repair round $round: before"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -repair_tns 100 -max_passes 10
+  if {$round == 1} {
+    repair_timing -hold -hold_margin 20 -allow_setup_violations -max_buffer_percent 5
+  }
+  detailed_placement
+  global_route -end_incremental -verbose
+}
+
 save_stage 6_grt
 
 # REPORT
-# No repair here: on run P7 each buffer that repair_design added on global routes
-# rerouted its dirty nets through the congested grid, and the first iteration had
-# not ended after 40 minutes. Timing is repaired before the route and, where the
-# extracted layout needs it, by an ECO on the routed database.
 # The estimate is also written out, one file a corner (6_grt_slow.spef for SS), so that
 # scripts/report_clock_tree.tcl can measure the trees on global routes in both modes
 estimate_parasitics -global_routing -spef_file $::env(BUILD)/6_grt.spef
