@@ -2694,7 +2694,52 @@ module pcie_rxtl_tb;
     wait_ns(1500.0);
     eg_mode = EG_BURSTS;
     drain(8000.0);
+    completion_burst();
     check_counters();
+  endtask
+
+  // COMPLETION BURST
+  // Sixteen 128-byte reads are answered at once while eg_ready is low, so that
+  // their five-beat completions fill the 32 completion rows of the egress FIFO.
+  // Zero to four single-beat completions go first, which moves the point where
+  // the rows run out through every beat of a five-beat completion. Tags are
+  // released only once a completion is written toward the fabric, so a full
+  // region shows at the ports as reads that stay unreleased.
+  task automatic completion_burst();
+    for (int round = 0; round < 10; round++) begin
+      Read reads[$];
+      int released = 0;
+      int held_beats = 0;
+      eg_mode = EG_LOW;
+      repeat (round % 5)
+        reads.push_back(request_read(4 * rnd_range(0, 31), 4, 1'b0));
+      repeat (16)
+        reads.push_back(request_read(0, 128, 1'b0));
+      wait_announced(reads[reads.size() - 1]);
+      foreach (reads[i])
+        complete_read(reads[i], $realtime);
+      while (reads[reads.size() - 1].t0 == 0.0)
+        @(posedge lclk);
+      wait_ns(400.0);
+
+      // the burst stalls on the full region
+      foreach (reads[i]) begin
+        if (reads[i].emitted)
+          mismatch($sformatf("completion for tag 0x%02x on eg_ while eg_ready is low", reads[i].tag));
+        if (reads[i].released) begin
+          released++;
+          held_beats += (3 + (reads[i].length + 3) / 4 + 7) / 8;
+        end
+      end
+      $display("completion burst %0d: %0d of %0d reads released with eg_ready low, %0d beats", round, released,
+               reads.size(), held_beats);
+      if (released == reads.size() || held_beats < 28)
+        mismatch($sformatf("completion burst %0d: %0d of %0d reads released with eg_ready low, %0d beats, %s", round,
+                           released, reads.size(), held_beats, "so the completion rows never filled"));
+
+      eg_mode = (round < 5) ? EG_HIGH : EG_BURSTS;
+      drain(4000.0);
+    end
   endtask
 
   // POSTED STAMP WRAP
