@@ -8,8 +8,10 @@ builds the same bench under Verilator (``--binary --timing``) and picks its test
 with ``+test=NAME`` and an optional ``+seed=N``. The clocks run at the periods of
 the design description (lclk from ``+period_ns``, fclk 0.8333 ns, pclk 10 ns).
 ``test_mode``, ``scan_en`` and ``scan_in`` stay low, and ``sclk`` runs only in
-the test-mode phase of the ``apb`` run. The twelve runs take about 5 s together,
-against the 40 s that sign-off allows.
+the test-mode phase of the ``apb`` run. The twelve runs simulate 179 us and take
+3.5 to 4.4 s together, against the 40 s that sign-off allows (``signoff run
+signoff/pcie_rxtl.toml --only bench -j 2``, 92 s with the build, bench of commit
+5855f1c). The completion bursts added 9 us to the ``backpressure`` run.
 
 Testbench
 ---------
@@ -184,7 +186,9 @@ cases of its second round (1 to 6) that each run covers.
      -
    * - ``backpressure``
      - Random traffic of every class while ``eg_ready`` is random, in bursts, low
-       for 1 us and mostly high.
+       for 1 us and mostly high. Then ten completion bursts, described under
+       Completion rows full, fill the completion region of the egress FIFO while
+       ``eg_ready`` is low.
      - R7, R8
    * - ``stamp_wrap``
      - Reads that finish behind an unanswered head while 129 to 300 posted TLPs
@@ -349,6 +353,91 @@ The ingress figures do not change. The egress stays 0.4 to 1.4 Gb/s under the
 ingress because the beats held inside the block grow by 22 to 53 over the
 window. The run in the sign-off list uses the default seed.
 
+Completion rows full
+--------------------
+
+The completion region of the egress FIFO has 32 rows. The drain needs space in
+it for every beat of a completion, not only the first, so when the region fills
+in the middle of a completion the rest of that completion must wait until the
+fabric takes beats. Since the egress fix no run filled the region in the middle
+of a completion, and a design that wrote the remaining beats over unread rows
+passed every run.
+
+The ``backpressure`` run therefore ends with ten completion bursts. For each,
+``eg_ready`` is held low, and zero to four reads of 4 bytes followed by sixteen
+reads of 128 bytes at address 0 are announced and answered at once. A 128-byte
+read leaves as a completion of five beats, so the sixteen need 80 rows. Each
+single-beat completion ahead of them moves the point where the rows run out by
+one beat, so over five bursts that point falls on every beat of a five-beat
+completion, whatever the number of beats the fclk output stage takes from the
+region. 400 ns after the last completion has been accepted on ``rx_``, the
+bench checks at the ports that the burst has stalled on a full region:
+
+- no completion of the burst is on ``eg_``,
+- at least one of its reads is still unreleased, because a slot is freed only
+  once its completion has been written toward the fabric,
+- the released completions hold at least 28 beats, which is the 32 rows less
+  the four beats that a part-written completion of five beats can hold.
+
+``eg_ready`` then goes high for the first five bursts and in bursts for the
+last five. The scoreboard checks each completion in slot order and byte for
+byte, as in every other run, and the drain must leave nothing outstanding.
+The figures below are the same on the default seed and on seeds 1 to 8 (bench
+of commit 5855f1c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bursts
+     - Single-beat reads ahead
+     - Reads released with ``eg_ready`` low
+     - Beats released
+   * - 0 and 5
+     - 0
+     - 7 of 16
+     - 35
+   * - 1 and 6
+     - 1
+     - 8 of 17
+     - 36
+   * - 2 and 7
+     - 2
+     - 8 of 18
+     - 32
+   * - 3 and 8
+     - 3
+     - 9 of 19
+     - 33
+   * - 4 and 9
+     - 4
+     - 10 of 20
+     - 34
+
+We read the largest figure, 36 beats in bursts 1 and 6, as what the block holds
+toward the fabric with ``eg_ready`` low, reached there at a completion boundary.
+The other bursts then stop with a completion part-written, after one, four,
+three and two of its beats.
+
+We built mutant 108 by hand in a copy of the RTL outside the work tree, with
+the completion region's space term in ``ef_wr_ready`` of
+``rxtl_egress_fifo.sv`` (``region_space[1]``) stuck at 1. The ``backpressure``
+run fails on it with the default seed and with ``+seed=1`` to ``+seed=8``, each
+time in the first burst::
+
+   completion burst 0: 8 of 16 reads released with eg_ready low, 40 beats
+   9712.347 ns  MISMATCH  eg_eop 0 on beat 5 of a TLP of 5 beats
+
+The mutant releases 40 beats against 35 on the RTL, because the last four
+beats of the eighth completion were written over rows that the fclk side had
+not read. The overwritten eop flags give the first mismatch. A copy with the
+same term stuck at 1 where the order engine loads a completion beat into its
+egress write register fails in the same way.
+
+The fill check was seen to fail once too. A scratch copy of the bench with five
+128-byte reads per burst instead of sixteen ends on the RTL with::
+
+   9629.500 ns  MISMATCH  completion burst 0: 5 of 5 reads released with eg_ready low, 25 beats, so the completion rows never filled
+
 Coverage and mutants
 --------------------
 
@@ -360,7 +449,9 @@ passing (commit 00f4252), and the Now column the same RTL with the bench of
 commit b66c10d (a test-mode phase and the long burst behind an open head). The
 Egress fix column is the RTL of commit 65b20cc with the bench that checks the
 slot free rate (``signoff run signoff/pcie_rxtl.toml --only
-bench,coverage,mutants``, with all twelve runs passing).
+bench,coverage,mutants``, with all twelve runs passing). The Bursts column is the
+same RTL with the completion bursts of commit 5855f1c (``--only bench,coverage``
+and ``--only bench,mutants``, each with ``-j 2``).
 
 .. list-table::
    :header-rows: 1
@@ -371,12 +462,14 @@ bench,coverage,mutants``, with all twelve runs passing).
      - Current
      - Now
      - Egress fix
+     - Bursts
      - Bar
    * - lines
      - 99.1%
      - 100.0%
      - 99.87%
      - 99.87%
+     - 99.88%
      - 99.88%
      - 90%
    * - branches
@@ -385,11 +478,13 @@ bench,coverage,mutants``, with all twelve runs passing).
      - 99.29%
      - 99.43%
      - 99.44%
+     - 99.44%
      - 90%
    * - mutants, all modules
      - 19 of 30
      - 26 of 30
      - 26 of 30
+     - 28 of 30
      - 28 of 30
      - 28 of 30
      - 26 of 30
@@ -399,6 +494,7 @@ bench,coverage,mutants``, with all twelve runs passing).
      - 18 of 20
      - 19 of 20
      - 18 of 20
+     - 19 of 20
      - 14 of 20
 
 Two points are excluded in the sign-off configuration, each with its reason:
@@ -414,27 +510,36 @@ where eight TLPs never reach ``eg_``, and the pclk reset bypass, where the first
 access after ``prst_n`` takes three wait states instead of one). The burst of
 200 reads behind an open head kills bit 6 of the free pointer (226.0 ns against
 a bound of 201.7 ns, where the design takes 199.3 to 200.2 ns over seeds 1 to 9).
-On the RTL of commit 65b20cc four mutants survive. By our reasoning the first
-three cannot be seen at the ports, and the fourth is a weakness of the bench:
+With the completion bursts (bench of commit 5855f1c, RTL of commit 65b20cc,
+``signoff run signoff/pcie_rxtl.toml --only bench,mutants -j 2``), mutant 108 is
+caught by the ``backpressure`` run and three mutants survive. The summary line
+and its two items in the report::
 
-- The egress write register loading while idle. It feeds only the egress
-  macro's write port, which writes only when the register holds a valid beat,
-  and a valid beat is loaded in the same way.
-- The frst acknowledge taken during the settle count. The flush release then
-  differs only while the flush request is high, when the FIFO is stopped
-  anyway, and both designs release when the request drops.
+   PASS  mutants      2 of 2 items passed, 952 s
+   all      93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+By our reasoning the first two survivors cannot be seen at the ports, and the
+third is a weakness of the bench:
+
+- The egress write register loading while idle (mutant 24). It feeds only the
+  egress macro's write port, which writes only when the register holds a valid
+  beat, and a valid beat is loaded in the same way.
+- The frst acknowledge taken during the settle count (mutant 109). The flush
+  release then differs only while the flush request is high, when the FIFO is
+  stopped anyway, and both designs release when the request drops.
 - The drop of a second copy of the head's record from cache entry 10 when the
-  head leaves. The copy holds its entry until its slot is allocated again. No
-  run needed more than 13 records at once, so a cache of 15 entries never
-  drops a record that 16 entries keep. This is a weakness of the bench, not
-  shown to be an equivalence.
-- The completion region's space flag stuck at 1 in ``ef_wr_ready`` (mutant
-  108). The first beat of a completion still needs space, so the mutant only
-  overwrites rows when the region fills in the middle of a completion. Before
-  commit 65b20cc completions piled up behind open request TLPs and filled the
-  region, and the mutant was caught. No run fills it mid-completion now. It
-  needs a run that holds ``eg_ready`` low while a long burst of completions
-  is released, which is not written yet.
+  head leaves (mutant 16). The copy holds its entry until its slot is allocated
+  again. No run needed more than 13 records at once, so a cache of 15 entries
+  never drops a record that 16 entries keep. This is a weakness of the bench,
+  not shown to be an equivalence.
+
+Mutant 108, the completion region's space flag stuck at 1 in ``ef_wr_ready``,
+survived the bench of the egress fix. The first beat of a completion still
+needs space, so the mutant only overwrites rows when the region fills in the
+middle of a completion. Before commit 65b20cc completions piled up behind open
+request TLPs and filled the region, and after it no run did. The completion
+bursts now fill it, as described under Completion rows full.
 
 Review row R16 asked for a run that frees a slot while its record is being
 fetched. By our reading of the RTL this cannot happen: a fetch is issued only
@@ -447,10 +552,11 @@ slots while other slots' records are fetched, which is the nearest case.
 Open misses
 -----------
 
-Every run passes on the RTL of commit 65b20cc with the default seed and with
-``+seed=1`` to ``+seed=8``. The synthesized netlist from three random starts and
-from all ones was last run on the frozen RTL, before that commit, and passed. No
-run is a listed miss.
+Every run of the bench of commit 5855f1c passes on the RTL of commit 65b20cc
+with the default seed and with ``+seed=1`` to ``+seed=8``. The synthesized
+netlist from three random starts and from all ones was last run on the frozen
+RTL, before that commit, and passed. The completion bursts have not been run on
+a netlist. No run is a listed miss.
 
 Slot free rate
 --------------
