@@ -32,9 +32,10 @@ global_route -congestion_iterations 15 -congestion_report_iter_step 5 -allow_con
 # long routed nets. Each round writes the global routes' parasitics, reads them back
 # as SPEF, repairs on them and reroutes the changed nets. Reading them back keeps the
 # resizer from rerouting each net as it changes, which had not ended its first pass
-# after 45 minutes (trial H). Setup is repaired by sizing and pin swaps only, so that
-# routed nets keep their pins. Hold is repaired in the first round, with a margin for
-# the step from estimated to extracted wires, while setup still misses elsewhere.
+# after 45 minutes (trial H). Hold is repaired in the first round while setup still
+# misses elsewhere, with a margin of 10 ps for the step from estimated to extracted
+# wires. At 20 ps, 18,658 endpoints fell inside the margin and the repair had not
+# ended its first pass after 25 minutes.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 foreach round {1 2} {
   global_route -start_incremental
@@ -47,9 +48,9 @@ foreach round {1 2} {
   report_worst_slack -min
   report_tns
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -repair_tns 100 -max_passes 10
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
   if {$round == 1} {
-    repair_timing -hold -hold_margin 20 -allow_setup_violations -max_buffer_percent 5
+    repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
   }
   detailed_placement
   global_route -end_incremental -verbose
