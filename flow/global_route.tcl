@@ -50,7 +50,9 @@ foreach round {1 2} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
   if {$round == 1} {
+    unset_dont_use [get_lib_cells HB*]
     repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
+    set_dont_use [get_lib_cells HB*]
   }
   detailed_placement
   global_route -end_incremental -verbose
