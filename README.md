@@ -52,7 +52,7 @@ whole layout.
 | Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains; the shift simulation of the final netlist passes (1,027 bits compared in 1,400 sclk cycles) | run P10, `scripts/check_scan_shift.py` |
 | Bench runs | all pass | 12 of 12 on the RTL on the default seed and on seeds 1 to 8 (108 runs), the `timeout` run included; every run on run P10's synthesized and final netlists from three random starts and all ones | bench on the RTL of 65b20cc; sign-off gatesim, run P10 |
 | Coverage | 90% of lines and branches | 99.88% of lines (1,607 of 1,609), 99.44% of branches (705 of 709), 3 points excluded with reasons | `signoff run --only bench,coverage,mutants` on the RTL of 65b20cc |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 | as above (run P10: 28 and 19) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 | `signoff run --only bench,mutants` on the RTL of 65b20cc with the bench of 5855f1c (run P10: 28 and 19) |
 | Equivalence, RTL to final netlist | equal | equal with scan_en and test_mode at 0 | sign-off equiv, run P10 |
 | Four-state outputs after reset | none unknown | none unknown, broken copy caught (`make xcheck`) | run P10, own checks |
 | Hand-off views | LEF, Liberty per corner, GDS, netlist, SPEF, SDC | built by `make views` from run P10's final database; the LEF's 685 signal pins match the database, the models' 1,256 arcs lie within 3.6 ps of the block's own port paths at each corner, and the committed LEF and models equal the rebuilt ones | `make views`, `make check-views`, sign-off rebuilt on run P10's layout |
@@ -136,10 +136,11 @@ Open, in the order it is taken:
 - Sign-off items that fail on run P10 stand in `signoff/pending` with their
   figures, together with the lclk insertion delay and skew.
 - The design is about twice the size estimate (the plan, Sizing parameter).
-- Four mutants survive: two that we reason cannot be seen at the ports, one (a
-  stale second copy of the head record) that a 15-entry record cache would hide,
-  and one (the completion region's space flag stuck at 1) that no run reaches
-  since the order engine fix (doc/verification.rst).
+- Three mutants survive: two that we reason cannot be seen at the ports, and one (a
+  stale second copy of the head record) that a 15-entry record cache would hide
+  (doc/verification.rst). The completion burst phase of the `backpressure` run
+  now fills the completion rows in the middle of a completion and catches the
+  completion region's space flag stuck at 1; it has not been run on a netlist.
 - The committed LEF and timing models are those of run P10's layout, and must be
   built and committed again with the next layout.
 
