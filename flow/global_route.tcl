@@ -32,10 +32,11 @@ global_route -congestion_iterations 15 -congestion_report_iter_step 5 -allow_con
 # long routed nets. Each round writes the global routes' parasitics, reads them back
 # as SPEF, repairs on them and reroutes the changed nets. Reading them back keeps the
 # resizer from rerouting each net as it changes, which had not ended its first pass
-# after 45 minutes (trial H). Hold is repaired in the first round while setup still
-# misses elsewhere, with a margin of 10 ps for the step from estimated to extracted
-# wires. At 20 ps, 18,658 endpoints fell inside the margin and the repair had not
-# ended its first pass after 25 minutes.
+# after 45 minutes (trial H). Hold is repaired in the first round, without margin:
+# at 10 ps, 3,602 endpoints fell inside it (18,658 at 20 ps), and the repair had not
+# ended its first pass after 10 minutes, while without margin it mended 172 endpoints
+# with 162 buffers at once (trial P). The ECO stage repairs hold with its margin on
+# the extracted wires.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 foreach round {1 2} {
   global_route -start_incremental
@@ -51,7 +52,7 @@ foreach round {1 2} {
   repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
   if {$round == 1} {
     unset_dont_use [get_lib_cells HB*]
-    repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
+    repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 5
     set_dont_use [get_lib_cells HB*]
   }
   detailed_placement
