@@ -9,9 +9,10 @@ relaxed-ordering and ID-based bypass. 22 SRAM macros hold the data, the headers,
 the tag table and the egress FIFO. APB on pclk gives the control and status
 registers, and 16 scan chains shift on sclk.
 
-![routed layout of run P10](runs/route.png)
+![routed layout of run P13](runs/route.png)
 
-The picture is the routed database of run P10 before fill (see runs/runs.rst):
+The picture is the routed database of run P13 before fill (see runs/runs.rst;
+run P10's is runs/route_p10.png):
 completion banks along the north edge with the monitor keep-out between banks 1
 and 2, posted banks on the south edge, tag table and header queues in the west
 column, egress register files east of bank 3. Supply straps are drawn over it.
