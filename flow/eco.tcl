@@ -39,11 +39,15 @@ global_route -start_incremental
 # the macros carry far more wire than placement saw (run P10: 2.0 ns of slew and 70 fF)
 repair_design -slew_margin 10 -cap_margin 10
 # Sizing passes are capped, since a path that sizing cannot mend would take every pass
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 0 -max_passes 10
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 100 -max_passes 10
 # Hold is repaired while setup still fails elsewhere, since hold paths here are the
 # short scan and bank paths that setup repair does not touch (run P10: without
-# -allow_setup_violations hold repair added 6 buffers for 964 failing endpoints)
-repair_timing -hold -hold_margin 25 -allow_setup_violations -max_buffer_percent 5
+# -allow_setup_violations hold repair added 6 buffers for 964 failing endpoints).
+# The margin is small because the stage times extracted wires, not an estimate: at
+# 25 ps, 21,665 endpoints of run P13 fell inside it.
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 5
+set_dont_use [get_lib_cells HB*]
 set after [snapshot]
 set changed 0
 set locked {}
