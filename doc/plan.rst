@@ -658,6 +658,16 @@ detailed router needs it: 30% on M2 and 25% on M3, where it reaches the pins,
 On run P10's placement this routes globally with no overflow and 10% less wire
 (runs/p11_line_registers.rst, trial L).
 
+Placement repair works on Steiner estimates, which miss the detours around the
+macro rows, so the global routes lost 180 to 470 ps of setup against placement
+(runs P10 to P12). The global route stage therefore repairs on its own routes in
+two rounds: it writes their parasitics, reads them back as SPEF, mends slew and
+capacitance, then setup (buffering allowed) and, in the first round, hold without
+margin, and reroutes the changed nets incrementally. On run P13 this took setup
+from -262.2 ps to +14.2 ps and hold from -23.7 ps to -1.5 ps on the global
+routes, for 733 buffers, 162 hold buffers and 26 minutes
+(runs/p13_grt_repair.rst).
+
 Power
 -----
 

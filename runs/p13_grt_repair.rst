@@ -93,3 +93,117 @@ had not ended its first pass after 10 minutes, so hold is repaired without
 margin here and with 25 ps by the ECO stage on the extracted wires.
 Trial P ran the committed script at 4 threads; the global route before repair
 gave the same figures as at 8 threads.
+
+Run P13
+-------
+
+Run P13 is the committed flow (RTL of 65b20cc, flow of commit 7bbe474)
+from an empty build folder. The tree stage ended at +0.92 ps setup and -0.27 ps
+hold with 1,800 hold buffers. The global route stage took 37 minutes, 11 of them
+for the first global route, and wrote a database equal, byte for byte, to trial
+P's:
+
+::
+
+    grt repair round 1: before
+    worst slack max -262.20
+    worst slack min -23.74
+    tns max -8452.72
+    [INFO RSZ-0034] Found 345 slew violations.
+    [INFO RSZ-0036] Found 36 capacitance violations.
+    [INFO RSZ-0038] Inserted 711 buffers in 348 nets.
+    [INFO RSZ-0040] Inserted 20 buffers.
+    [INFO RSZ-0032] Inserted 162 hold buffers.
+    [INFO GRT-0009] rerouting 1893 nets.
+    grt repair round 2: before
+    worst slack max 8.63
+    worst slack min -2.53
+    tns max 0.00
+    ...
+    Total          8815129       2463983           27.95%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1689193 um
+    worst slack max 14.23
+    worst slack min -1.51
+    tns max 0.00
+
+The worst lclk endpoints are now spread over the order engine and bank 1
+(``request_entry[18]`` +14.2 ps, ``completion_clear`` +14.4 ps,
+``g_bank[1].captured[187]`` +16.0 ps), fclk keeps +21.7 ps at the egress clock
+gates, and no pin misses its slew or capacitance limit. On the global routes
+lclk measures 388.2 ps of insertion and 69.9 ps of skew, fclk 187.9 and 14.2 ps,
+pclk 138.0 and 1.6 ps (``scripts/report_clock_tree.tcl`` on ``6_grt_slow.spef``,
+func mode), so lclk insertion still misses 350 ps. With setup met and no
+overflow, the run went on to detailed routing.
+
+Detailed route and sign-off timing
+----------------------------------
+
+The detailed route took 73 minutes at 14 threads and ended with no violation
+after 26 iterations (46,201 after the first, against run P10's 59,195). Fill,
+the final database, the GDS and the views followed (``make final``, ``make
+views``; ``make check-views`` passes with the models' 1,256 arcs within 4.1 ps of
+the block's paths). The timing and ir groups of sign-off then judged the final
+database (``signoff run signoff/pcie_rxtl.toml --only timing,ir -j 10``, commit
+1bb0032):
+
+::
+
+    OPEN  slack        39 of 42 items passed, 2840 s
+        fail setup/func/SS: -0.04419 ns (at least 0), u_order_engine.pack_offset[1]$_SDFF_PP0_/QN
+             to u_order_engine.ef_wr_data[73]$_SDFF_PP0_/D; 52 of 46048 endpoints miss, by 0.5621 ns in all
+        fail hold/func/FF: -0.00298 ns (at least 0), u_egress_fifo.g_entry[1].data[65]$_DFF_P_/QN
+             to u_egress_fifo.g_entry[0].data[65]$_DFF_P_/SI; 57 of 45999 endpoints miss, by 0.05464 ns in all
+        fail hold/shift/FF: the same path; 57 of 45776 endpoints miss
+    OPEN  electrical   1 of 13 items passed, 2818 s
+        fail slew/func/SS: 158 pins over; worst _140419_/B 0.4081 ns (at most 0.32)
+        fail capacitance/func/SS: 1 pins over; worst _190511_/Y 24.28 fF (at most 23.04)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run P10 (sign-off)
+     - Run P13 (sign-off)
+   * - Setup, func, SS / TT / FF
+     - -606.4 / -232.4 / -55.5 ps
+     - -44.2 / +147.6 / +199.4 ps
+   * - Setup endpoints missed, TNS
+     - 6,437, -731.1 ns
+     - 52, -0.56 ns
+   * - Hold, FF / TT / SS
+     - -78.7 / -55.6 / -46.6 ps
+     - -3.0 / +5.0 / +8.0 ps
+   * - rq_ready output budget
+     - -63.8 ps
+     - met
+   * - Pins over the slew limit, SS
+     - 4,526 (worst 2.0 ns)
+     - 158 (worst 408 ps)
+   * - Pins over the capacitance limit
+     - 107 (worst 70 fF)
+     - 1 (24.3 fF)
+   * - lclk insertion / skew, func, SS
+     - 523.7 / 179.3 ps
+     - 393.3 / 70.7 ps
+
+The routed layout lost 58 ps of setup against the global routes, all of it in
+the order engine: the 13-gate path from the job and pack registers to the egress
+write data stays the worst, as on every run since the order engine fix. The hold
+misses are scan paths between neighbouring egress FIFO flops with no cell
+between them, 3 ps short at FF. The flow's own extraction of the routed layout
+(``make timing``) gave the same worst setup slack, -44.19 ps, and -2.98 ps of
+hold. The clock figures are ``scripts/report_clock_tree.tcl`` with sign-off's
+SS parasitics.
+
+ECO on run P13
+--------------
+
+The ECO stage on the routed layout first asked for 25 ps of hold margin, which
+put 21,665 endpoints inside it, so it now asks for 5 ps, with the HB delay
+cells, and sizes for setup over every failing endpoint rather than the worst
+alone (commit 0fd81fe). On the flow's extraction it mended 262 slew and 5
+capacitance misses with 202 buffers, took setup from -44.19 to -10.50 ps by
+resizing 62 cells, and added 862 hold buffers, then freed and rerouted 2,285
+nets. Its detailed route reported ``DRT-1231`` on a scan enable pin of bank 2
+and went on; it had not ended when this work stopped, so there is no ECO
+database and no sign-off figure for it.

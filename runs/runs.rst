@@ -187,3 +187,14 @@ instances in the database, taps and fill cells included where placed.
      - 17,675 (after repair)
      - not counted
      - p11_line_registers.rst
+   * - P13
+     - RTL of 65b20cc, flow of 7bbe474 (trial N's placement repair, tree stage hold without margin, two rounds of repair on the global routes), from an empty build folder
+     - detailed route, fill, final, GDS, views; sign-off timing and ir groups only
+     - -262.2 on global routes before their repair, +14.2 after it; -44.2 at sign-off (SS, 52 endpoints)
+     - -8.45 on global routes before their repair, 0 after it; -0.56 at sign-off
+     - -1.5 ps on global routes (1,800 hold buffers at the tree stage, 162 on global routes); -3.0 ps at sign-off (FF, 57 endpoints)
+     - 0 (global route and its repair in 37 minutes)
+     - 0 router violations after 26 iterations (73 minutes at 14 threads); sign-off drc not run
+     - 17,675 after repair, 18,146 final
+     - 126,871 final, without fill
+     - p13_grt_repair.rst

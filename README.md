@@ -19,33 +19,31 @@ column, egress register files east of bank 3. Supply straps are drawn over it.
 
 ## Targets and results
 
-The frozen RTL has been through the whole flow from an empty build folder (run
-P10, flow of commit 6f49404): placement, clock trees kept within the macro
-channels, global and detailed routing with no router violation, fill and a GDS,
-the full sign-off run in both modes at SS, TT and FF, and the project's own
-checks. Timing is far from met on that layout, because east-west nets across the
-north macro row detour around the banks, and its static IR drop is twice the
-limit at the egress register files, so nothing is signed off. The sign-off
-figures below come from `make signoff` on the layout of run P10 (`signoff run
-signoff/pcie_rxtl.toml --record -j 14` and the own checks) at commit 17c1983.
-Figures from later work name their own run; none of them is a sign-off of a
-whole layout.
+Two layouts of the RTL have been through the whole flow from an empty build
+folder. Run P10 (frozen RTL, flow of commit 6f49404) had the only complete
+sign-off run so far, `make signoff` at commit 17c1983, with setup missed by
+606.4 ps on the line data that detoured around the north macro row. Run P13 (RTL
+of 65b20cc, flow of commit 7bbe474) repairs timing on its own global routes and
+is routed with no router violation. Of sign-off, only the timing and ir groups
+have judged it (`signoff run signoff/pcie_rxtl.toml --only timing,ir -j 10` on
+its final database, commit 1bb0032). Nothing is signed off. Rows name their run,
+and run P13's figures replace run P10's where that run measured them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | func: -606.4 ps at SS (6,437 of 46,045 endpoints, -731.1 ns in all), -232.4 ps at TT (482 endpoints), -55.5 ps at FF (3); rq_ready output -63.8 ps at SS; shift meets | sign-off slack, run P10 (P9: -627.2 ps at SS) |
-| Hold slack, SS/TT/FF, both modes | 0 at sign-off | -78.7 ps at FF (964 endpoints), -55.6 ps at TT (355), -46.6 ps at SS (78), in both modes | sign-off slack, run P10 (P9: -295.6 ps at FF) |
+| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | func: -44.2 ps at SS (52 of 46,048 endpoints, -0.56 ns in all, order engine job and pack registers to egress write data), met at TT (+147.6 ps) and FF (+199.4 ps); rq_ready meets; shift meets (run P10: -606.4 ps, 6,437 endpoints) | sign-off slack, run P13 |
+| Hold slack, SS/TT/FF, both modes | 0 at sign-off | -3.0 ps at FF on 57 endpoints (-54.6 ps in all) in both modes, scan paths between neighbouring egress FIFO flops; +8.0 ps at SS and +5.0 ps at TT (run P10: -78.7 ps at FF, 964 endpoints) | sign-off slack, run P13 |
 | Clock skew per domain | 80 ps | lclk 179.3 ps (missed), fclk 27.3 ps, pclk 1.2 ps, both modes (P9: lclk 363.3 ps); run P12 on global routes: lclk 71.4 ps, fclk 14.2 ps, pclk 1.9 ps | run P10, `scripts/report_clock_tree.tcl` with sign-off's SS parasitics; run P12 on its global-route estimate |
 | Insertion delay, lclk and fclk | 350 ps | lclk 523.7 ps (missed; 475.7 ps through sclk in shift), fclk 183.8 ps (func; 305.9 ps through sclk in shift) (P9: lclk 729.7 ps); run P12 on global routes: lclk 387.8 ps, fclk 187.6 ps | as above; 404.7 and 182.8 ps at run P10's clock tree stage |
 | Clock slew | 60 ps | 61.1 ps at TT on 16 of 21,410 clock pins (bank 3 incoming data registers), both modes; met at SS and FF | sign-off clocks, run P10 |
-| SLVT share of cells | at most 35% | 11.6% (14,557 of 125,957 cells) | run P10, `scripts/report_cell_shares.tcl` |
-| Hold and delay buffers | under 10% of standard-cell area | 1.30% (lclk 0.87%, macro inputs 0.42%) | run P10, on its final netlist |
-| Starting utilization, outline | 54%, outline fixed at freeze | outline as frozen (die 68,821.7 um2, goal at most 68,822); cells and macros 56.3% of the core | run P10, `scripts/report_utilization.tcl`; sign-off goals |
+| SLVT share of cells | at most 35% | 14.8% (18,801 of 126,871 cells) | run P13, `scripts/report_cell_shares.tcl` on its final netlist |
+| Hold and delay buffers | under 10% of standard-cell area | 1.10% (lclk 0.59%, macro inputs 0.49%, pclk 0.01%, fclk 0.00%) | run P13, on its final netlist |
+| Starting utilization, outline | 54%, outline fixed at freeze | outline as frozen (die 68,821.7 um2, goal at most 68,822); cells and macros 56.5% of the core | run P13, `scripts/report_utilization.tcl` |
 | Power, workload run at TT | reported | 190.5 mW (macros 144.7 mW) | sign-off power, run P10 |
 | Static IR drop per rail | 2% | VDD 4.07% (28.5 mV), VSS 4.71% (33.0 mV), both at the egress register file u_egress_fifo.u_rf0 in the north-east corner; with the register-file grid now in the flow, 1.65% and 0.96% on run P10's cells (estimate, not a routed layout of its own) | sign-off ir, run P10; runs/ir_grid.rst |
-| Slew and capacitance | the kit's limits | slew over 320 ps on 4,526 pins at SS (1,372 at FF), worst 2.0 ns on the line data into bank 3; 107 pins over 46.08 fF, worst 70 fF on the header queue's read data | sign-off electrical, run P10 (P9: 31.0 ns on the reset synchronizer's tie net) |
-| Global route overflow | 0 | 56 after 15 iterations on run P10; 0 on run P12 (capacity kept back by layer) | run P10 (P9: 68); run P12, runs/p11_line_registers.rst |
-| Detailed route, DRC, LVS | no violation | 0 router violations; sign-off drc, lvs, grid, routing (0 opens, 0 shorts, 0 rule violations) and macros pass | run P10 |
+| Slew and capacitance | the kit's limits | slew over 320 ps on 158 pins at SS (worst 408 ps) and 34 at TT and FF; one pin at 24.3 fF against 23.04 (run P10: 4,526 pins, worst 2.0 ns) | sign-off electrical, run P13 |
+| Global route overflow | 0 | 0 on run P13, whose global route stage also repairs setup, hold and slew on its own routes (-262.2 to +14.2 ps of setup) | run P13, runs/p13_grt_repair.rst (run P10: 56) |
+| Detailed route, DRC, LVS | no violation | run P13: 0 router violations after 26 iterations; sign-off drc, lvs, grid and routing not yet run on it (run P10: all passed) | run P13; sign-off, run P10 |
 | Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench, run P10 |
 | Egress rate, workload run | at least 252 Gb/s | 254.57 Gb/s on the default seed, 253.80 to 254.95 Gb/s on seeds 1 to 8 (RTL of 65b20cc; run P10's RTL gave 253.93, and 251.29 to 253.21) | bench on the RTL, doc/verification.rst |
 | Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst, unchanged by the order engine fix | sign-off bench, run P10; bench on the RTL of 65b20cc |
@@ -89,47 +87,27 @@ the macros) and the 19,475.5 um2 of macros at 54% starting utilization and 3:2:
 
 Open, in the order it is taken:
 
-- Routed timing. At sign-off run P10 misses setup by 606.4 ps at SS (-468.5 ps on
-  its global routes) on the line data from the ingress into the completion banks,
-  whose nets went around the north macro row (runs/p11_line_registers.rst). With
-  routing capacity kept back by layer (10% on M6, the one layer that runs
-  east-west over the macros, and on M7, up to 30% on M2) and the channel-branch
-  lclk tree, run P10's own placement routes globally with no overflow and
-  -179.0 ps, and no line path is among the worst (trial L, which changes both
-  together, so the share of each is not measured). The
-  worst paths are now in the order engine (job register to egress write data, 13
-  gates with weak drivers on long nets). Blocks of line registers placed by hand
-  overflowed (F to F3) or cost 69 ps against L (K), and run P11, which took one of
-  them, stopped at global route with 17,772 overflows. Run P12 (RTL of 65b20cc,
-  L's flow with the register-file grid) routes globally with no overflow in 11
-  minutes at -235.7 ps (TNS -34.7 ns, hold -30.8 ps), worst from a bank's read
-  line into the order engine's ring, where gates sized for placement's wires
-  drive 18 to 26 fF with over 300 ps of slew. It was not routed, since setup is
-  not yet within 20 ps of zero. Placement repair aiming 150 ps past zero with
-  buffers on nets over 100 um (trial N) reached -183.3 ps and TNS -12.3 ns on
-  global routes, and the flow now does so. Next: the bank read path into the
-  ring at placement, then the route and the routed ECO stage.
-- The lclk tree. The channel-branch tree (runs/lclk_tree.rst) measures 387.8 ps
-  of insertion and 71.4 ps of skew on run P12's global routes (trial L: 409.3 and
-  95.1 ps; run P10 on its global routes: 521.0 and 175.9 ps), so skew now meets
-  80 ps there and insertion still misses 350. fclk (187.6 / 14.2 ps) and pclk
-  meet.
-- Hold. The ECO stage now repairs slew and capacitance on the extracted wires,
-  then setup by sizing, then hold while setup still fails, and frees the nets on
-  pins that lose their access point before its detailed route starts again
-  (runs/p10_eco.rst). On run P10's routed layout it took the flow's figures from
-  -606.4 to -351.8 ps of setup and from -78.7 to +0.03 ps of hold (2,423 hold
-  buffers), with no slew or capacitance miss left. Its hold margin was then
-  written as 0.025, which the tool reads as picoseconds, so the stage now asks
-  for 25 ps (commit 12d856c). The tree stage repairs hold without margin, since
-  15 ps there took 11,873 hold buffers and still left -61 ps (trial N). The ECO's detailed
-  route of 10,085 nets was stopped halfway through its first iteration when this
-  work had to end, so no ECO database or sign-off figure exists yet.
-- The `rq_ready` port budget (-63.8 ps at SS on run P10). Its logic takes two
-  slot-count registers of the order engine, and fixing them beside the pin cost
-  more elsewhere than it gained (trial M), so the next fix is a registered copy
-  of the ready condition in the tag table, an RTL change with the budget report
-  as its reason.
+- Routed timing of run P13. The global route stage now repairs on its own routes
+  (runs/p13_grt_repair.rst): placement repair sees Steiner estimates, which miss
+  the detours around the macro rows, so earlier runs lost 180 to 470 ps between
+  placement and global route. Two rounds of repair on the global routes' own
+  parasitics, read back as SPEF, each followed by an incremental global route,
+  took run P13 from -262.2 to +14.2 ps of setup and from -23.7 to -1.5 ps of
+  hold there, with no overflow. The routed layout then lost 58 ps: sign-off reads
+  -44.2 ps at SS on 52 endpoints in the order engine (pack and job registers to
+  egress write data, 13 gates) and -3.0 ps of hold at FF on 57 scan paths.
+- The ECO stage on run P13's routed layout (hold margin 5 ps, since 25 ps put
+  21,665 endpoints inside it) mended 262 slew and 5 capacitance misses with 202
+  buffers, took setup from -44.2 to -10.5 ps by sizing and added 862 hold
+  buffers on the flow's extraction. Its detailed route had not ended when this
+  work stopped, so it has no database, and no sign-off run has judged it.
+- The rest of sign-off on run P13: function, logic, layout and decks groups, the
+  rebuilt views and the goals, and then release 1.0. None of them has run on
+  this layout, and the release needs `make signoff` from a clean checkout on
+  the final (or ECO) database.
+- The lclk tree. On run P13's routed layout with sign-off's SS parasitics lclk
+  measures 393.3 ps of insertion and 70.7 ps of skew in func mode, so skew meets
+  80 ps and insertion misses 350 ps by 43 ps (runs/lclk_tree.rst).
 - The static IR grid for the register files is in the flow (runs/ir_grid.rst) but
   no routed layout has it yet; the pdngen warnings of run P11 (seven M2 to M5
   vias removed at y 69.9 um beside the west register files) match the weaker
