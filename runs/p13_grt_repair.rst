@@ -204,6 +204,15 @@ cells, and sizes for setup over every failing endpoint rather than the worst
 alone (commit 0fd81fe). On the flow's extraction it mended 262 slew and 5
 capacitance misses with 202 buffers, took setup from -44.19 to -10.50 ps by
 resizing 62 cells, and added 862 hold buffers, then freed and rerouted 2,285
-nets. Its detailed route reported ``DRT-1231`` on a scan enable pin of bank 2
-and went on; it had not ended when this work stopped, so there is no ECO
-database and no sign-off figure for it.
+nets. Its detailed route stopped on ``DRT-1231`` at a scan enable pin of bank 2
+after about seven minutes at 40% of its first iteration (2,395 violations then):
+
+::
+
+    [ERROR DRT-1231] Pin u_cpl_buffer.g_bank\[2\].incoming_data\[31\]$_DFF_P_/SE does not have access point
+    eco: detailed route attempt 1 stopped (DRT-1231), 2128 pins without access point
+
+The retry freed the 2,128 nets on those pins, most of them buffers that the
+stage had just added, and began its second attempt. That attempt was stopped
+during pin access, so that the landing checks could have the machine, and there
+is no ECO database and no sign-off figure for it.
