@@ -212,7 +212,11 @@ after about seven minutes at 40% of its first iteration (2,395 violations then):
     [ERROR DRT-1231] Pin u_cpl_buffer.g_bank\[2\].incoming_data\[31\]$_DFF_P_/SE does not have access point
     eco: detailed route attempt 1 stopped (DRT-1231), 2128 pins without access point
 
-The retry freed the 2,128 nets on those pins, most of them buffers that the
-stage had just added, and began its second attempt. That attempt was stopped
+The retry freed the nets on those 2,128 pins and began its second attempt. Every
+one of them is a pin of a buffer that the stage had just added (1,724 on hold
+buffers, 404 on slew buffers), which have no access points in the database until
+a detailed route has finished, while the pin that stopped the router, on an
+untouched flop, was not among them. So the retry's test for a pin without access
+point is wrong and has to be rewritten around the pin that the router names. That attempt was stopped
 during pin access, so that the landing checks could have the machine, and there
 is no ECO database and no sign-off figure for it.
