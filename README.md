@@ -100,9 +100,11 @@ Open, in the order it is taken:
   21,665 endpoints inside it) mended 262 slew and 5 capacitance misses with 202
   buffers, took setup from -44.2 to -10.5 ps by sizing and added 862 hold
   buffers on the flow's extraction. Its detailed route stopped once on
-  DRT-1231, freed the nets on the 2,128 pins without access point and began
-  again, and that second attempt was stopped unfinished, so the stage has no
-  database and no sign-off run has judged it.
+  DRT-1231 and freed the nets on 2,128 pins without access point, but all of
+  them were pins of its new buffers and not the flop pin that the router named,
+  so the retry's test is wrong and must be rewritten. Its second attempt was
+  stopped unfinished, so the stage has no database and no sign-off run has
+  judged it.
 - The rest of sign-off on run P13: function, logic, layout and decks groups, the
   rebuilt views and the goals, and then release 1.0. None of them has run on
   this layout, and the release needs `make signoff` from a clean checkout on
