@@ -33,8 +33,8 @@ and run P13's figures replace run P10's where that run measured them.
 |---|---|---|---|
 | Setup slack, SS, 5% OCV, both modes | 0 at sign-off | func: -44.2 ps at SS (52 of 46,048 endpoints, -0.56 ns in all, order engine job and pack registers to egress write data), met at TT (+147.6 ps) and FF (+199.4 ps); rq_ready meets; shift meets (run P10: -606.4 ps, 6,437 endpoints) | sign-off slack, run P13 |
 | Hold slack, SS/TT/FF, both modes | 0 at sign-off | -3.0 ps at FF on 57 endpoints (-54.6 ps in all) in both modes, scan paths between neighbouring egress FIFO flops; +8.0 ps at SS and +5.0 ps at TT (run P10: -78.7 ps at FF, 964 endpoints) | sign-off slack, run P13 |
-| Clock skew per domain | 80 ps | lclk 179.3 ps (missed), fclk 27.3 ps, pclk 1.2 ps, both modes (P9: lclk 363.3 ps); run P12 on global routes: lclk 71.4 ps, fclk 14.2 ps, pclk 1.9 ps | run P10, `scripts/report_clock_tree.tcl` with sign-off's SS parasitics; run P12 on its global-route estimate |
-| Insertion delay, lclk and fclk | 350 ps | lclk 523.7 ps (missed; 475.7 ps through sclk in shift), fclk 183.8 ps (func; 305.9 ps through sclk in shift) (P9: lclk 729.7 ps); run P12 on global routes: lclk 387.8 ps, fclk 187.6 ps | as above; 404.7 and 182.8 ps at run P10's clock tree stage |
+| Clock skew per domain | 80 ps | lclk 70.7 ps, fclk 15.4 ps, pclk 2.3 ps, in both modes (run P10: lclk 179.3 ps) | run P13, `scripts/report_clock_tree.tcl` with sign-off's SS parasitics |
+| Insertion delay, lclk and fclk | 350 ps | lclk 393.3 ps in func (missed by 43.3 ps; 380.9 ps through sclk in shift), fclk 181.0 ps in func (300.1 ps through sclk in shift) (run P10: lclk 523.7 ps) | as above |
 | Clock slew | 60 ps | 61.1 ps at TT on 16 of 21,410 clock pins (bank 3 incoming data registers), both modes; met at SS and FF | sign-off clocks, run P10 |
 | SLVT share of cells | at most 35% | 14.8% (18,801 of 126,871 cells) | run P13, `scripts/report_cell_shares.tcl` on its final netlist |
 | Hold and delay buffers | under 10% of standard-cell area | 1.10% (lclk 0.59%, macro inputs 0.49%, pclk 0.01%, fclk 0.00%) | run P13, on its final netlist |
@@ -47,14 +47,14 @@ and run P13's figures replace run P10's where that run measured them.
 | Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench, run P10 |
 | Egress rate, workload run | at least 252 Gb/s | 254.57 Gb/s on the default seed, 253.80 to 254.95 Gb/s on seeds 1 to 8 (RTL of 65b20cc; run P10's RTL gave 253.93, and 251.29 to 253.21) | bench on the RTL, doc/verification.rst |
 | Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst, unchanged by the order engine fix | sign-off bench, run P10; bench on the RTL of 65b20cc |
-| Size | about 50,000 cells (ceiling 100,000) | 115,882 synthesized (105,015 logic cells, buffers and ties aside; 21,407 registers), 125,957 placed and routed without fill | run P10 |
+| Size | about 50,000 cells (ceiling 100,000) | 115,882 synthesized (105,015 logic cells, buffers and ties aside; 21,407 registers), 125,957 placed and routed without fill on run P10, 126,871 on run P13 | runs P10 and P13 |
 | Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains; the shift simulation of the final netlist passes (1,027 bits compared in 1,400 sclk cycles) | run P10, `scripts/check_scan_shift.py` |
 | Bench runs | all pass | 12 of 12 on the RTL on the default seed and on seeds 1 to 8 (108 runs), the `timeout` run included; every run on run P10's synthesized and final netlists from three random starts and all ones | bench on the RTL of 65b20cc; sign-off gatesim, run P10 |
 | Coverage | 90% of lines and branches | 99.88% of lines (1,607 of 1,609), 99.44% of branches (705 of 709), 3 points excluded with reasons | `signoff run --only bench,coverage,mutants` on the RTL of 65b20cc |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 | `signoff run --only bench,mutants` on the RTL of 65b20cc with the bench of 5855f1c (run P10: 28 and 19) |
 | Equivalence, RTL to final netlist | equal | equal with scan_en and test_mode at 0 | sign-off equiv, run P10 |
 | Four-state outputs after reset | none unknown | none unknown, broken copy caught (`make xcheck`) | run P10, own checks |
-| Hand-off views | LEF, Liberty per corner, GDS, netlist, SPEF, SDC | built by `make views` from run P10's final database; the LEF's 685 signal pins match the database, the models' 1,256 arcs lie within 3.6 ps of the block's own port paths at each corner, and the committed LEF and models equal the rebuilt ones | `make views`, `make check-views`, sign-off rebuilt on run P10's layout |
+| Hand-off views | LEF, Liberty per corner, GDS, netlist, SPEF, SDC | built by `make views` from run P13's final database and committed (LEF and models); the LEF's 685 signal pins match the database, and the models' 1,256 arcs lie within 4.1 ps of the block's own port paths at each corner; sign-off's rebuilt check has not run on them (it passed on run P10's) | `make views`, `make check-views`, run P13 |
 
 `make signoff` on the layout of run P10 ended `SIGNOFF FAIL pcie_rxtl (not signed
 off): 24 passed; failed: ir, clocks; open: slack, electrical`. Lock, size, design,
@@ -112,20 +112,23 @@ Open, in the order it is taken:
 - The lclk tree. On run P13's routed layout with sign-off's SS parasitics lclk
   measures 393.3 ps of insertion and 70.7 ps of skew in func mode, so skew meets
   80 ps and insertion misses 350 ps by 43 ps (runs/lclk_tree.rst).
-- The static IR grid for the register files is in the flow (runs/ir_grid.rst) but
-  no routed layout has it yet; the pdngen warnings of run P11 (seven M2 to M5
-  vias removed at y 69.9 um beside the west register files) match the weaker
-  VDD corner of the trial and are not yet explained.
-- Sign-off items that fail on run P10 stand in `signoff/pending` with their
-  figures, together with the lclk insertion delay and skew.
+- Static IR. The register-file grid (runs/ir_grid.rst) is in run P13's layout,
+  but sign-off's ir item had not been reached when its timing and ir run was
+  stopped, so the only sign-off figures are run P10's (4.07% and 4.71%, without
+  that grid) and the trial's 1.65% and 0.96% on run P10's cells. The pdngen
+  warnings (seven M2 to M5 vias removed at y 69.9 um beside the west register
+  files) are not yet explained. The same run was stopped before its clocks,
+  sdc, constrained and exceptions items ended, so run P13's clock slew at TT is
+  not yet judged either.
+- Sign-off items that fail stand in `signoff/pending` with their best figures:
+  run P13's for slack and electrical, run P10's for ir and clocks, together with
+  the lclk insertion delay.
 - The design is about twice the size estimate (the plan, Sizing parameter).
 - Three mutants survive: two that we reason cannot be seen at the ports, and one (a
   stale second copy of the head record) that a 15-entry record cache would hide
   (doc/verification.rst). The completion burst phase of the `backpressure` run
   now fills the completion rows in the middle of a completion and catches the
   completion region's space flag stuck at 1; it has not been run on a netlist.
-- The committed LEF and timing models are those of run P10's layout, and must be
-  built and committed again with the next layout.
 
 Closed: specification and review table (rows R1 to R20), reference model and
 Murphi models, RTL of every unit, self-checking testbench with twelve runs
