@@ -8,7 +8,10 @@ budgets behind these figures are derived in *Plan of pcie_rxtl*.
 
 The figures come from the routed layout of run P10 unless a command is named.
 That layout is not signed off: setup, hold, the lclk tree and the static drop
-still miss their targets. Every timing and IR figure below is an estimate,
+still miss their targets. The committed LEF and timing models are now those of
+run P13, whose sign-off timing gives -44.2 ps of setup at SS, -3.0 ps of hold
+at FF, 393.3 ps of lclk insertion and 70.7 ps of lclk skew (README). The
+figures below are taken again from its full sign-off run once it has one. Every timing and IR figure below is an estimate,
 because the SRAM macros have abstract models with typical timing only.
 
 Outline and pins
