@@ -48,7 +48,7 @@ and run P13's figures replace run P10's where that run measured them.
 | Egress rate, workload run | at least 252 Gb/s | 254.57 Gb/s on the default seed, 253.80 to 254.95 Gb/s on seeds 1 to 8 (RTL of 65b20cc; run P10's RTL gave 253.93, and 251.29 to 253.21) | bench on the RTL, doc/verification.rst |
 | Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst, unchanged by the order engine fix | sign-off bench, run P10; bench on the RTL of 65b20cc |
 | Size | about 50,000 cells (ceiling 100,000) | 115,882 synthesized (105,015 logic cells, buffers and ties aside; 21,407 registers), 125,957 placed and routed without fill on run P10, 126,871 on run P13 | runs P10 and P13 |
-| Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains; the shift simulation of the final netlist passes (1,027 bits compared in 1,400 sclk cycles) | run P10, `scripts/check_scan_shift.py` |
+| Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains; the shift simulation of the final netlist passes (run P13: 1,025 bits compared in 1,400 sclk cycles; run P10: 1,027) | runs P10 and P13, `scripts/check_scan_shift.py` |
 | Bench runs | all pass | 12 of 12 on the RTL on the default seed and on seeds 1 to 8 (108 runs), the `timeout` run included; every run on run P10's synthesized and final netlists from three random starts and all ones | bench on the RTL of 65b20cc; sign-off gatesim, run P10 |
 | Coverage | 90% of lines and branches | 99.88% of lines (1,607 of 1,609), 99.44% of branches (705 of 709), 3 points excluded with reasons | `signoff run --only bench,coverage,mutants` on the RTL of 65b20cc |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 | `signoff run --only bench,mutants` on the RTL of 65b20cc with the bench of 5855f1c (run P10: 28 and 19) |
