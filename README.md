@@ -139,7 +139,8 @@ sign-off run and the project's own checks on a layout made from an empty build
 folder (run P10), the scan shift simulation on the final netlist, the four-state
 check, the utilization and cell share checks, the egress rate on every seed 1 to 8,
 the slot free rate in the specification, model and bench (the `timeout` run passes
-on every seed), the hand-off views with their own checks and the integration notes,
+on every seed), timing repair on the global routes with no overflow (run P13),
+the `rq_ready` port budget and the lclk skew on run P13's routed layout, the hand-off views with their own checks and the integration notes,
 and in the landing checks the sign-off of the sources with mutants, the model
 tests, the four-state check, coverage, the flow through placement, the floorplan
 check and the early sign-off of the placed database.
