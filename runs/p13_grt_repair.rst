@@ -193,7 +193,8 @@ misses are scan paths between neighbouring egress FIFO flops with no cell
 between them, 3 ps short at FF. The flow's own extraction of the routed layout
 (``make timing``) gave the same worst setup slack, -44.19 ps, and -2.98 ps of
 hold. The clock figures are ``scripts/report_clock_tree.tcl`` with sign-off's
-SS parasitics.
+SS parasitics. The worst setup and hold path of each mode and corner are in
+runs/p13_paths.txt (``scripts/path_excerpts.py`` on the run's timing reports).
 
 ECO on run P13
 --------------
