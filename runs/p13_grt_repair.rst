@@ -142,9 +142,11 @@ The detailed route took 73 minutes at 14 threads and ended with no violation
 after 26 iterations (46,201 after the first, against run P10's 59,195). Fill,
 the final database, the GDS and the views followed (``make final``, ``make
 views``; ``make check-views`` passes with the models' 1,256 arcs within 4.1 ps of
-the block's paths). The timing and ir groups of sign-off then judged the final
+the block's paths). A run of sign-off's timing and ir groups then took the final
 database (``signoff run signoff/pcie_rxtl.toml --only timing,ir -j 10``, commit
-1bb0032):
+1bb0032). Its slack, electrical, corners and parasitics items ended, and the
+run was stopped while the clocks, sdc, constrained, exceptions, power and ir
+items were still running, so that the work could land:
 
 ::
 

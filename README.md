@@ -24,9 +24,11 @@ folder. Run P10 (frozen RTL, flow of commit 6f49404) had the only complete
 sign-off run so far, `make signoff` at commit 17c1983, with setup missed by
 606.4 ps on the line data that detoured around the north macro row. Run P13 (RTL
 of 65b20cc, flow of commit 7bbe474) repairs timing on its own global routes and
-is routed with no router violation. Of sign-off, only the timing and ir groups
-have judged it (`signoff run signoff/pcie_rxtl.toml --only timing,ir -j 10` on
-its final database, commit 1bb0032). Nothing is signed off. Rows name their run,
+is routed with no router violation. Of sign-off, only the slack, electrical,
+corners and parasitics items have judged it, in a run of the timing and ir
+groups (`signoff run signoff/pcie_rxtl.toml --only timing,ir -j 10` on its final
+database, commit 1bb0032) that was stopped before its other items ended.
+Nothing is signed off. Rows name their run,
 and run P13's figures replace run P10's where that run measured them.
 
 | Target | Limit | Measured | Source |
