@@ -115,51 +115,109 @@ foreach net [$block getNets] {
 puts "eco: $freed nets to route again"
 
 # DETAILED ROUTE
-# Should the router still stop on a pin that has no access point (DRT-1231), the error
-# names the pin: that pin's net loses its wire too and the route starts again. The
-# router's messages are copied to a file of each attempt to read the name from.
+# Should the router stop on a pin that has no access point (DRT-1231), the error names
+# the pin: that pin's net loses its wire too and the route starts again. The router's
+# messages are copied to a file of each attempt to read the name from.
+# The router's iterations are capped: on trial R's layout the full route reached 2 metal
+# spacing violations early and kept them from then to its 64th iteration (about 40
+# minutes). Violations left after a round are mended in the next one: the nets that the
+# violation report names lose their wires and are routed again, around the others, up to
+# three rounds.
+set route_iterations 30
+
+# Nets named in the router's violation report, whose entries read
+#   violation type: <rule>
+#     srcs: net:<name> net:<name> inst:<name> ...
+#     bbox = ( x1, y1 ) - ( x2, y2 ) on Layer <layer>
+# A violation that names no net cannot be mended by routing again, so it stops the stage.
+proc drc_nets {report} {
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set nets {}
+  set violations 0
+  foreach line $lines {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr violations
+      continue
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line all srcs]} continue
+    set named [regexp -all -inline {net:(\S+)} $srcs]
+    if {[llength $named] == 0} {
+      error "eco: a violation in $report names no net: $line"
+    }
+    foreach {all name} $named {
+      dict set nets $name 1
+    }
+  }
+  if {$violations == 0} {
+    error "eco: no violation read in $report"
+  }
+  return [dict keys $nets]
+}
+
+proc free_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: the violation report names net $name, which the database lacks" }
+  if {[$net isSpecial]} { error "eco: the violation report names supply net $name" }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
 set attempt 1
+set round 1
 while 1 {
   set log $build/reports/eco_droute_$attempt.log
   utl::teeFileBegin $log
-  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 \
+    -droute_end_iter $route_iterations} message]
   utl::teeFileEnd
-  if {!$failed} break
+  if {$failed} {
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    puts "eco: detailed route attempt $attempt stopped ($message), [expr {[llength $pins] / 2}] pins named"
+    if {$attempt == 6 || [llength $pins] == 0} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {all pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on pin $pin" }
+      puts "eco: freeing [[$iterm getNet] getName] at $pin"
+      free_net $block [[$iterm getNet] getName]
+    }
+    incr attempt
+    continue
+  }
+  # A layout with router violations is no ECO result (the incremental route of run P13 ran
+  # all its iterations at 2,514 and the stage still saved its database): the stage fails on
+  # any left after the last round, or on a log that does not give the count, and keeps
+  # the database for reading.
   set file [open $log]
-  set text [read $file]
+  set counts [regexp -all -inline {Number of violations = (\d+)\.} [read $file]]
   close $file
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  puts "eco: detailed route attempt $attempt stopped ($message), [expr {[llength $pins] / 2}] pins named"
-  if {$attempt == 4 || [llength $pins] == 0} {
-    error "eco: detailed route failed: $message"
+  if {[llength $counts] == 0} {
+    error "eco: no violation count in $log"
   }
-  foreach {all pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on pin $pin" }
-    set net [$iterm getNet]
-    puts "eco: freeing [$net getName] at $pin"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set violations [lindex $counts end]
+  puts "eco: detailed route round $round (attempt $attempt) ended with $violations violations"
+  if {$violations == 0} break
+  if {$round == 3} {
+    save_stage 7_eco_violations
+    error "eco: detailed route left $violations violations (database 7_eco_violations.odb, $build/reports/eco_drc.rpt)"
   }
+  set named [drc_nets $build/reports/eco_drc.rpt]
+  puts "eco: round $round: [llength $named] nets named by $violations violations lose their wires: [join $named { }]"
+  foreach name $named {
+    free_net $block $name
+  }
+  file copy -force $build/reports/eco_drc.rpt $build/reports/eco_drc_round$round.rpt
+  incr round
   incr attempt
-}
-# A layout with router violations is no ECO result (the incremental route of run P13 ran
-# all its iterations at 2,514 and the stage still saved its database): the stage fails on
-# any left, or on a log that does not give the count, and keeps the database for reading.
-set file [open $log]
-set counts [regexp -all -inline {Number of violations = (\d+)\.} [read $file]]
-close $file
-if {[llength $counts] == 0} {
-  error "eco: no violation count in $log"
-}
-set violations [lindex $counts end]
-puts "eco: detailed route attempt $attempt ended with $violations violations"
-if {$violations > 0} {
-  save_stage 7_eco_violations
-  error "eco: detailed route left $violations violations (database 7_eco_violations.odb, $build/reports/eco_drc.rpt)"
 }
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
