@@ -519,8 +519,7 @@ and its two items in the report::
    all      93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
    control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
 
-By our reasoning the first two survivors cannot be seen at the ports, and the
-third is a weakness of the bench:
+By our reasoning none of the three survivors can be seen at the ports:
 
 - The egress write register loading while idle (mutant 24). It feeds only the
   egress macro's write port, which writes only when the register holds a valid
@@ -529,10 +528,66 @@ third is a weakness of the bench:
   release then differs only while the flush request is high, when the FIFO is
   stopped anyway, and both designs release when the request drops.
 - The drop of a second copy of the head's record from cache entry 10 when the
-  head leaves (mutant 16). The copy holds its entry until its slot is allocated
-  again. No run needed more than 13 records at once, so a cache of 15 entries
-  never drops a record that 16 entries keep. This is a weakness of the bench,
-  not shown to be an equivalence.
+  head leaves (mutant 16). The copy then holds its entry until its slot is
+  allocated again, so the cache has 15 entries for that time. A record is
+  cached only for a slot within ``FETCH_SPAN`` (14) slots of the head, each
+  such slot has at most one entry, and a fetched record cannot outlive its slot
+  (see review row R16 below). At most 14 entries are therefore valid, and 15
+  with the kept copy, so no record is ever refused an entry.
+
+We tried to catch mutant 16 before settling on this reading. A scratch copy of
+the bench (not kept) ran 300 rounds in which 14 to 40 single-beat reads behind
+an open head, and then the head, were answered in random order over up to
+60 ns. It was run on a scratch copy of the RTL with the mutant and with a probe
+that counted the valid cache entries and the records refused an entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Runs
+     - Second copies in entry 10
+     - Most entries valid
+     - Records refused
+     - Result
+   * - RTL
+     - the twelve runs, default seed
+     - 0
+     - 12
+     - 0
+     - pass
+   * - RTL
+     - stress rounds, default seed
+     - 0
+     - 12
+     - 0
+     - pass
+   * - Mutant
+     - stress rounds, seeds 1 to 4
+     - 5
+     - 13
+     - 0
+     - pass
+   * - Mutant
+     - the twelve runs, default seed
+     - not probed
+     - not probed
+     - not probed
+     - pass
+
+The cache has two entries to spare, and the mutant takes one of them, so the
+bench is left unchanged. With the bench of commit 5855f1c and the RTL of commit
+65b20cc, the command
+``signoff run signoff/pcie_rxtl.toml --only bench,coverage,mutants -j 4``
+gives the same figures as the Bursts column, with the same three survivors::
+
+   PASS  bench        18 of 18 items passed, 91 s
+   PASS  coverage     5 of 5 items passed, 92 s
+   PASS  mutants      2 of 2 items passed, 469 s
+   lines    99.876 % (at least 90), 1607 of 1609 covered
+   branches 99.436 % (at least 90), 705 of 709 covered
+   all      93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
 
 Mutant 108, the completion region's space flag stuck at 1 in ``ef_wr_ready``,
 survived the bench of the egress fix. The first beat of a completion still
