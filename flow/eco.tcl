@@ -39,15 +39,17 @@ global_route -start_incremental
 # Slew and capacitance first, on the extracted wires: nets that the router took around
 # the macros carry far more wire than placement saw (run P10: 2.0 ns of slew and 70 fF)
 repair_design -slew_margin 10 -cap_margin 10
-# Passes are capped, since a path that repair cannot mend would take every pass
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -repair_tns 100 -max_passes 10
-# Hold is repaired while setup still fails elsewhere, since hold paths here are the
-# short scan and bank paths that setup repair does not touch (run P10: without
-# -allow_setup_violations hold repair added 6 buffers for 964 failing endpoints).
-# The margin is small because the stage times extracted wires, not an estimate: at
-# 25 ps, 21,665 endpoints of run P13 fell inside it.
+# Passes are capped, since a path that repair cannot mend would take every pass. The
+# margin covers the change of the parasitics under the full route below: with 5 ps,
+# setup read +5.5 ps before that route and -4.9 ps after it (run P15).
+repair_timing -setup -setup_margin 15 -skip_gate_cloning -repair_tns 100 -max_passes 10
+# Hold buffers must not cost setup. With -allow_setup_violations, run P15's ECO put a
+# 130 ps hold buffer on the eg_ready input, inside its 5 ps margin at FF, and took fclk
+# setup from +34.4 to -105.2 ps. The hold paths left are the short scan and bank paths,
+# whose setup slack is large. The margin is small because the stage times extracted
+# wires, not an estimate: at 25 ps, 21,665 endpoints of run P13 fell inside it.
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use [get_lib_cells HB*]
 set after [snapshot]
 set changed 0
