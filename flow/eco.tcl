@@ -43,14 +43,32 @@ repair_design -slew_margin 10 -cap_margin 10
 # margin covers the change of the parasitics under the full route below: with 5 ps,
 # setup read +5.5 ps before that route and -4.9 ps after it (run P15).
 repair_timing -setup -setup_margin 15 -skip_gate_cloning -repair_tns 100 -max_passes 10
-# Hold buffers must not cost setup. With -allow_setup_violations, run P15's ECO put a
-# 130 ps hold buffer on the eg_ready input, inside its 5 ps margin at FF, and took fclk
-# setup from +34.4 to -105.2 ps. The hold paths left are the short scan and bank paths,
-# whose setup slack is large. The margin is small because the stage times extracted
-# wires, not an estimate: at 25 ps, 21,665 endpoints of run P13 fell inside it.
+# Hold buffers must not cost setup. Run P15's first ECO put a 130 ps hold buffer on the
+# eg_ready input, whose hold slack at FF was +1.6 ps (inside the margin) and setup slack
+# +34.4 ps, and took fclk setup to -105.2 ps. Repair did the same without
+# -allow_setup_violations, so every new hold buffer on a path that now fails setup is
+# taken out again. The margin is small because the stage times extracted wires, not an
+# estimate: at 25 ps, 21,665 endpoints of run P13 fell inside it.
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use [get_lib_cells HB*]
+set costly {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] || ![string match HB* [[$inst getMaster] getName]]} continue
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set setup [get_property $output slack_max]
+  if {$setup < 0} {
+    puts "eco: hold buffer $name fails setup by $setup ps (hold [get_property $output slack_min] ps), removed"
+    lappend costly [get_cells $name]
+  }
+}
+if {[llength $costly] > 0} {
+  remove_buffers $costly
+}
+puts "eco: [llength $costly] hold buffers removed"
+report_worst_slack -max
+report_worst_slack -min
 set after [snapshot]
 set changed 0
 set locked {}
