@@ -280,3 +280,93 @@ violations, so the final database is still the route's (``make final
 FINAL_SOURCE=7_route``), and no sign-off run has judged any ECO. Next: run the
 ECO on run P14's route alone on the machine; if the full route again ends on a
 few violations, free their nets and route again in the stage.
+
+Run P15: the first ECO without router violations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run P15 rebuilt the flow from an empty build folder at commit 0f5904c, whose
+ECO caps the router at 30 iterations and then frees the nets that the violation
+report names for up to two more rounds. Synthesis to fill took 68 minutes, the
+detailed route 32 of them (0 violations), and the flow's extraction gave run
+P13's figures again (-44.19 ps setup, -2.98 ps hold, 158 slew and 1
+capacitance miss). The ECO ran alone on the machine. It repaired as on run P14,
+and its full route ended with 0 violations after 14 iterations in 27 minutes
+(217, 16, 6, 6 and 0 at the last steps, 30.2 GB at its peak), so no extra round
+was needed. The stage took 36 minutes.
+
+The flow's extraction of that database then read::
+
+    worst slack max -105.19
+    worst slack min 2.36
+    tns max -13468.95
+
+Hold was mended, but fclk setup fell from +34.4 to -105.2 ps. The worst path
+shows the cause::
+
+    375.0  547.2 v input external delay
+      3.7  550.9 v eg_ready (in)
+    130.1  681.0 v hold9666/Y (HB4xp67_ASAP7_75t_R)
+    ...
+     43.2  989.8 ^ u_egress_fifo.g_entry[0].u_gate.u_icg/ENA (ICGx3_ASAP7_75t_SL)
+
+Hold repair ran with ``-allow_setup_violations`` (kept from run P10, where
+setup failed on most paths) and put a 130 ps hold buffer on the ``eg_ready``
+input, whose hold slack at FF lay inside the 5 ps margin, although the input's
+setup slack was only 34 ps. The egress clock gates and ``eg_data`` registers
+behind it all failed. On lclk the full route moved setup from the +5.5 ps that
+repair reached to -4.9 ps (``ef_wr_data[193]``), and 70 slew misses reappeared
+(the worst on the scan enable pins of the slot map gate clones, 383 ps, and on
+a hold buffer 34 um from the completion bank input it drives, 386 ps).
+
+The setup margin is now 15 ps instead of 5 and hold repair runs without
+``-allow_setup_violations`` (commit 9e27497). That second ECO found the same 857
+hold endpoints and inserted as many buffers (862). It was stopped during its
+route before we knew whether ``eg_ready`` had a buffer again, and a guard was
+added: after hold repair the stage removes every new hold buffer whose path
+fails setup on its own timing (commit 6e7430c). Read on the first ECO's
+database with its extraction, ``hold9666`` is the only such buffer, and taking
+it out gives ``eg_ready`` +33.4 ps of setup and +0.3 ps of hold.
+
+The third ECO (commit 6e7430c) removed no hold buffer, as none failed setup on
+the stage's timing, and ``eg_ready`` has none. Its route again ended with 0
+violations, in 28 minutes (30.2 GB at its peak). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's extraction
+     - Route (run P15)
+     - First ECO
+     - Third ECO
+   * - Setup WNS, all groups
+     - -44.19 ps (lclk)
+     - -105.19 ps (fclk, eg_ready buffer)
+     - -16.30 ps (lclk)
+   * - Setup TNS
+     - -561.97 ps
+     - -13,468.95 ps
+     - -40.43 ps
+   * - fclk setup
+     - +34.4 ps
+     - -105.2 ps
+     - +30.9 ps
+   * - Hold WNS
+     - -2.98 ps
+     - +2.36 ps
+     - +1.77 ps
+   * - Slew and capacitance misses
+     - 158 and 1
+     - 70 and 0
+     - 105 and 1
+   * - Router violations
+     - 0
+     - 0
+     - 0
+
+Setup repair reached +5.98 ps on its own timing of the third ECO (the 15 ps margin
+was not reached on one endpoint) and the full route took it to -16.30 ps, worst
+at ``g_bank[1].captured[187]`` and the egress write data: a full route moves
+the parasitics of every net, by as much as 22 ps on these paths, so the repair
+before it cannot hold a margin smaller than that. The slew misses that a full
+route brings back are not mended either, because their parasitics exist only
+once it has routed. The third ECO's database is the final one of run P15.

@@ -220,3 +220,14 @@ instances in the database, taps and fill cells included where placed.
      - not counted
      - not counted
      - lclk_tree.rst
+   * - P15
+     - RTL of 65b20cc, flow of 6e7430c (ECO with capped router iterations, hold buffers that cost setup removed), from an empty build folder
+     - ECO with a full route, final, views and sign-off
+     - -44.19 routed (flow's extraction); -16.30 after the third ECO
+     - -0.56 routed; -0.04 after the third ECO
+     - -2.98 ps routed; +1.77 ps after the third ECO (862 hold buffers)
+     - 0 (global route and its repair in 18 minutes)
+     - 0 router violations (32 minutes at 14 threads); ECO route 0 in 28 minutes
+     - CELLAREA
+     - CELLCOUNT
+     - p13_grt_repair.rst
