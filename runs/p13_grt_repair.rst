@@ -370,3 +370,49 @@ the parasitics of every net, by as much as 22 ps on these paths, so the repair
 before it cannot hold a margin smaller than that. The slew misses that a full
 route brings back are not mended either, because their parasitics exist only
 once it has routed. The third ECO's database is the final one of run P15.
+
+Sign-off of run P15
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at commit ad64204 (clean working tree, the third ECO's final
+database, views rebuilt) took 73 minutes at 14 jobs and ended::
+
+    SIGNOFF FAIL pcie_rxtl (not signed off): 26 passed; failed: ir; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run P13 (timing and ir groups, stopped)
+     - Run P15
+   * - setup, func SS / TT / FF
+     - -44.2 / +147.6 / +199.4 ps
+     - -16.3 / +144.8 / +196.3 ps (4 endpoints at SS, -40.4 ps in all)
+   * - hold, func SS / TT / FF
+     - +8.0 / +5.0 / -3.0 ps
+     - +17.0 / +10.0 / +3.1 ps
+   * - hold, shift SS / TT / FF
+     - as func
+     - +17.0 / +10.0 / +3.0 ps
+   * - slew misses, SS / TT / FF
+     - 158 / 34 / 34
+     - 100 / 59 / 68
+   * - capacitance misses
+     - 1
+     - 1 (24.3 fF against 23.04)
+   * - static drop, VDD / VSS
+     - not reached
+     - 1.26% / 0.95%
+   * - lclk insertion / skew (func, SS)
+     - 393.3 / 70.7 ps
+     - 395.8 / 71.1 ps
+
+The ir item failed only on its pending row, which no longer matched a miss:
+the register-file grid brings the drop within 2% on a routed layout for the
+first time, and the row has been removed. Slack and electrical stay open. The
+worst setup path runs from ``g_bank[0].read_row_q[4]`` to
+``g_bank[1].captured[187]``, on the line data between completion banks, and the
+slew misses are mostly on the scan enable tree of the order engine's slot map
+clock gate clones and on repair buffers the ECO's route left with longer wires.
+Not done: the worst hold path from a macro output into a flop at FF was not
+reported separately, and the ECO was not run a second time on its own database.
