@@ -6,13 +6,14 @@ what the chip must provide around it and what it can expect from it. Ports,
 registers and behaviour are in *Interface of pcie_rxtl*, and the floorplan and
 budgets behind these figures are derived in *Plan of pcie_rxtl*.
 
-The figures come from the routed layout of run P10 unless a command is named.
-That layout is not signed off: setup, hold, the lclk tree and the static drop
-still miss their targets. The committed LEF and timing models are now those of
-run P13, whose sign-off timing gives -44.2 ps of setup at SS, -3.0 ps of hold
-at FF, 393.3 ps of lclk insertion and 70.7 ps of lclk skew (README). The
-figures below are taken again from its full sign-off run once it has one. Every timing and IR figure below is an estimate,
-because the SRAM macros have abstract models with typical timing only.
+The block is handed over as release 1.0, the final layout of run P15 (commit
+ad64204), and it is not signed off: setup misses by 16.3 ps at SS on 4
+endpoints, 100 pins at SS exceed the slew limit, and the lclk insertion delay
+is 395.8 ps against 350. Hold passes in both modes at SS, TT and FF, and so
+does the static drop. The clock, power and scan figures below are run P15's.
+The port margins are still those of run P10 and have not been measured again.
+Every timing and IR figure below is an estimate, because the SRAM macros have
+abstract models with typical timing only.
 
 Outline and pins
 ----------------
@@ -71,21 +72,21 @@ mean arrival at the port registers is sign-off's on run P10, with the 5% derate.
      - Mean at port registers SS / TT / FF (ps)
    * - ``lclk``
      - 1.0 ns
-     - 305.1 to 488.9
-     - 247.2 to 416.6
-     - 217.0 to 381.8
+     - 287.9 to 395.6
+     - 229.1 to 322.1
+     - 198.4 to 284.1
      - 364.9 / 297.0 / 261.9
    * - ``fclk``
      - 833.3 ps
-     - 128.9 to 165.3
-     - 100.4 to 133.3
-     - 85.4 to 116.4
+     - 129.6 to 174.1
+     - 100.9 to 133.1
+     - 85.7 to 114.7
      - 159.3 / 121.8 / 102.3
    * - ``pclk``
      - 10 ns
-     - 75.8 to 82.2
-     - 58.6 to 63.3
-     - 49.4 to 53.4
+     - 111.7 to 133.5
+     - 86.6 to 98.6
+     - 73.4 to 80.9
      - 88.7 / 67.0 / 55.7
    * - ``sclk`` (shift)
      - 10 ns
@@ -95,11 +96,10 @@ mean arrival at the port registers is sign-off's on run P10, with the 5% derate.
      - 317.2 / 251.0 / 216.9
 
 Skew over each domain's flip-flops at SS (``scripts/report_clock_tree.tcl`` with
-sign-off's parasitics, run P10) is 179.3 ps on lclk, 27.3 ps on fclk and 1.2 ps
-on pclk, against 80 ps. lclk misses it and its 523.7 ps of insertion misses the
-350 ps limit, so the chip must allow for the lclk figures above until the tree is
-rebuilt. At the port registers the spread is smaller: 31.2 ps on lclk, 12.2 ps on
-fclk and 0.7 ps on pclk around their mean at SS, within sign-off's bars.
+sign-off's parasitics, run P15) is 71.1 ps on lclk, 15.2 ps on fclk and 1.9 ps
+on pclk, against 80 ps. lclk's insertion of 395.8 ps misses the 350 ps limit,
+so the chip must allow for it. The mean arrivals at the port registers in the
+table are still run P10's.
 
 lclk, fclk and pclk are asynchronous to each other, and the block synchronizes
 every crossing. sclk is present in test mode only. It enters each domain at that
@@ -153,9 +153,11 @@ worst path starts or ends at a port of that edge, in functional mode.
      - out 7,695.2 / 93.0
      - out 7,753.9 / 65.2
 
-Each margin is setup / hold. Two budgets are missed at SS: ``rq_ready`` leaves
-the tag table's allocation register 63.8 ps late, and ``eg_ready`` reaches its
-register 0.4 ps late. Both meet at TT and FF.
+Each margin is setup / hold, on run P10. Two budgets were missed there at SS
+(``rq_ready`` by 63.8 ps and ``eg_ready`` by 0.4 ps). On run P15 every port
+path meets its budget at SS, TT and FF, since the only setup misses of its
+sign-off are four endpoints inside the block and hold passes everywhere, but
+the margins of the table have not been read again.
 
 Resets
 ------
@@ -217,7 +219,7 @@ as well, every clock gate is open and 16 chains shift from ``scan_in[i]`` to
      - one each
 
 The chains invert, since ASAP7's scan flop has only QN, and the flow writes their
-order with the layout. The shift simulation of the final netlist of run P10
+order with the layout. The shift simulation of the final netlist of run P15
 passes through every chain (``scripts/check_scan_shift.py``, 1,027 bits compared
 in 1,400 sclk cycles).
 
@@ -232,12 +234,12 @@ bumps along their whole length.
 
 The specification allows a static drop of 2% per rail (14 mV of 0.7 V). In a
 hierarchy the drops of the levels add, so the chip's own grid and bumps must
-leave the block its 2% within the chip's limit. On run P10, fed with ideal
-supplies over its 15 pins, the block drops 28.5 mV (4.07%) on VDD and 33.0 mV
-(4.71%) on VSS at the egress register file in the north-east corner, so it takes
-twice its share until the grid there is reinforced. These figures rest on the
-macro powers of the specification and the workload's activity, and are
-estimates.
+leave the block its 2% within the chip's limit. On run P15, fed with ideal
+supplies over its M9 pins, the block drops 8.82 mV (1.26%) on VDD and 6.66 mV
+(0.95%) on VSS, within its share. The register files have their own M5 and M6
+grid, without which run P10 dropped 4.07% and 4.71% at the egress register file
+in the north-east corner. These figures rest on the macro powers of the
+specification and the workload's activity, and are estimates.
 
 Keep-out
 --------
@@ -295,7 +297,7 @@ Notes for the chip:
   place, and their clock-to-output arcs came out 4 to 27 ps later than the
   block's own paths at SS. The arc check caught it.
 - Each output has one clock-to-output arc, the latest path of its corner. The
-  early paths to an output can be much earlier (up to 373 ps on ``rq_ready`` at
+  early paths to an output can be much earlier (up to 239.5 ps on ``rq_ready`` at
   SS), so hold at the chip on paths from the block's outputs must be judged by
   flat timing with the netlist and SPEF, not by the models.
 - The reference registers in the SDC are the block's own pin names. For flat
@@ -320,7 +322,7 @@ bad input (``make check-views-broken``):
   It fails on the FF model against the SS paths, the fault that several corners
   in one session gave.
 
-Results on the views of run P10 (``make views``, then the commands named):
+Results on the views of run P15 (``make views``, then the commands named; the broken inputs were last run on run P10's views):
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +337,7 @@ Results on the views of run P10 (``make views``, then the commands named):
        in the GDS
    * - model arcs, SS / TT / FF
      - ``make check-views``
-     - pass: 1,256 arcs each, worst difference 3.60 / 2.35 / 1.73 ps
+     - pass: 1,256 arcs each, worst difference 3.84 / 2.43 / 1.75 ps
    * - bad LEF
      - ``make check-views-broken``
      - fails as it must, on ``rx_valid: layer M6 in the LEF, M4 in the database``
@@ -349,5 +351,4 @@ Results on the views of run P10 (``make views``, then the commands named):
 The arc check leaves out the 35 ports that the SDC bounds by ``set_max_delay``
 (``scan_in``, ``scan_out`` and the raw resets) and the early output paths, which
 the models do not carry. The models are for functional mode only, and the scan
-ports are timed at the chip with the shift SDC. The views have not yet been
-built inside a whole ``make signoff`` run.
+ports are timed at the chip with the shift SDC. The views of run P15 were built inside its ``make signoff`` run.

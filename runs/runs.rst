@@ -228,6 +228,6 @@ instances in the database, taps and fill cells included where placed.
      - -2.98 ps routed; +1.77 ps after the third ECO (862 hold buffers)
      - 0 (global route and its repair in 18 minutes)
      - 0 router violations (32 minutes at 14 threads); ECO route 0 in 28 minutes
-     - CELLAREA
-     - CELLCOUNT
+     - 18,252 final (sign-off figure cell_area_um2)
+     - 127,937 final, without fill
      - p13_grt_repair.rst
