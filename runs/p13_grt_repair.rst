@@ -414,5 +414,13 @@ worst setup path runs from ``g_bank[0].read_row_q[4]`` to
 ``g_bank[1].captured[187]``, on the line data between completion banks, and the
 slew misses are mostly on the scan enable tree of the order engine's slot map
 clock gate clones and on repair buffers the ECO's route left with longer wires.
-Not done: the worst hold path from a macro output into a flop at FF was not
-reported separately, and the ECO was not run a second time on its own database.
+The worst hold paths from a macro output into a flop at FF, read in an
+OpenROAD session of the flow's libraries with the functional SDC and
+sign-off's FF parasitics of run P15::
+
+    u_posted_buffer.u_bank0_hi.u_macro/rd_out[111] -> u_posted_buffer.even_capture[239]   +147.0 ps (lclk)
+    u_egress_fifo.u_rf3.u_macro -> u_egress_fifo.g_entry[1].data[216]                      +179.7 ps (fclk)
+
+The macros' clock-to-output (196 ps at FF on the first) comes from their
+typical-only abstract models, so these margins are estimates. Not done: the ECO
+was not run a second time on its own database.
