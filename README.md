@@ -23,7 +23,7 @@ column, egress register files east of bank 3. Supply straps are drawn over it.
 1.0: the flow built from an empty build folder (synthesis to the route at
 commit 0f5904c, the ECO stage again at 6e7430c, no other stage's inputs changed
 between them), and `make signoff` on its final database at commit ad64204, whose
-working tree was clean. That run ended `SIGNOFF FAIL pcie_rxtl (not signed off): 26 passed; failed: ir; open: slack, electrical`, where ir failed only because its pending row had become stale: the drop now meets 2%, and the row has been removed since. Setup misses by
+working tree was clean. That run ended `SIGNOFF FAIL pcie_rxtl (not signed off): 26 passed; failed: ir; open: slack, electrical`, where ir failed only because its pending row had become stale: the drop now meets 2%, and the row has been removed since (`signoff run signoff/pcie_rxtl.toml --only lock,ir` on the same database at commit bae2a90: ir PASS, 2 of 2). Setup misses by
 16.3 ps at SS on 4 endpoints, 100 pins at SS exceed the slew limit, and the lclk
 insertion delay misses 350 ps; hold, static IR and every other sign-off item
 pass. The misses stand in `signoff/pending` with their causes. Rows name their
