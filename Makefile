@@ -22,8 +22,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: all test ci synth floorplan pdn place repair cts grt route timing eco final signoff model lint clean check-floorplan own-checks views \
-  view-physical check-views check-views-broken check-cell-shares-broken
+.PHONY: all test ci synth floorplan pdn place repair cts grt route timing eco trim final signoff model lint clean check-floorplan own-checks views \
+  view-physical check-views check-views-broken check-cell-shares-broken \
+  port-margins port-margins-broken
 
 all: final
 
@@ -70,11 +71,19 @@ eco: timing
 	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco "flow/setup.tcl flow/eco.tcl" "7_route_rc" $(OPENROAD) flow/eco.tcl
 	EXTRACT_STAGE=7_eco $(STAGE) 7_eco_rc "flow/setup.tcl flow/extract.tcl" "7_eco" $(OPENROAD) flow/extract.tcl
 
+# Trim ECO on the timing ECO's database: the last slew, capacitance, setup and hold misses
+# on that database's own extracted wires, and a detailed route of only the nets whose
+# pins changed, around all other wires
+trim: eco
+	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_trim "flow/setup.tcl flow/eco_trim.tcl flow/eco_route.tcl" "7_eco_rc" \
+	  $(OPENROAD) flow/eco_trim.tcl
+	EXTRACT_STAGE=7_trim $(STAGE) 7_trim_rc "flow/setup.tcl flow/extract.tcl" "7_trim" $(OPENROAD) flow/extract.tcl
+
 # The final database, its DEF and netlist go where the flow's GDS step reads them
-FINAL_SOURCE := 7_eco
+FINAL_SOURCE := 7_trim
 export FINAL_SOURCE
 
-final: $(if $(filter 7_eco,$(FINAL_SOURCE)),eco,route)
+final: $(if $(filter 7_trim,$(FINAL_SOURCE)),trim,$(if $(filter 7_eco,$(FINAL_SOURCE)),eco,route))
 	$(STAGE) 6_final "flow/setup.tcl flow/final.tcl" "$(FINAL_SOURCE)" $(OPENROAD) flow/final.tcl
 	$(STAGE) gds "" "6_final" $(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/6_final.gds
@@ -181,7 +190,22 @@ own-checks:
 	NETLIST=$(RESULTS)/6_final.v openroad -no_init -exit scripts/report_cell_shares.tcl 2>&1 | tee $(BUILD)/logs/cell_shares.log \
 	  | grep -vE '^\[|^OpenROAD|^Features|^This program|^Components' ; grep -q 'report_cell_shares: PASS' $(BUILD)/logs/cell_shares.log || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory port-margins || status=1; \
 	exit $$status
+
+# Port margins by edge and the mean clock arrival at the port registers, read from the
+# sign-off run's timing facts, for the integration notes
+port-margins:
+	$(PYTHON_EXE) scripts/port_margins.py $(SIGNOFF_OUT)/timing 2>&1 | tee $(BUILD)/logs/port_margins.log
+	grep -q '^port_margins: PASS' $(BUILD)/logs/port_margins.log
+
+# The port margin report must fail on a slack row that it cannot read
+port-margins-broken:
+	rm -rf $(BUILD)/broken_timing
+	cp -r $(SIGNOFF_OUT)/timing $(BUILD)/broken_timing
+	sed -i '0,/^slack\tmax\tsetup\t0\t/s//slack\tmax\tsetup\t0\tnone\t/' $(BUILD)/broken_timing/func/TT/sta.tsv
+	! $(PYTHON_EXE) scripts/port_margins.py $(BUILD)/broken_timing > $(BUILD)/logs/port_margins_broken.log 2>&1
+	grep '^port_margins: FAIL: .*func/TT/sta.tsv:[0-9]*: unread row' $(BUILD)/logs/port_margins_broken.log
 
 # The share check must fail once 40,000 delay cells are planted in the final netlist
 check-cell-shares-broken:

@@ -420,44 +420,56 @@ As built (``flow/cts.tcl``), the trees are our own rather than the tree builder'
   macro clock buffer stands outside the macro's edge on the pin's side and joins
   a bottom buffer of its own channel.
 
-The trunks and trees as built on run P10 (``flow/cts.tcl``):
+The trunks and trees as built on run P15 (``flow/cts.tcl``, its clock tree
+stage's report):
 
-- lclk: 3 trunk buffers over 165 um from the west pin to the root mux at (150.0,
-  101.1) um, 642 leaf buffers, 754 clock gate clones and 213 tree buffers for
-  20,254 registers
-- fclk: 1 trunk buffer over 24 um to the root mux at (297.0, 118.2) um, 8 leaf
-  buffers, 64 gate clones and 13 tree buffers for 1,109 registers
-- pclk: 1 trunk buffer over 4 um to the root mux at (158.4, 4.1) um, 4 leaf
-  buffers and 1 tree buffer for 66 registers
+- lclk: 3 trunk buffers over 166 um from the west pin to the root mux at (150.3,
+  100.3) um; 646 leaf buffers, 747 clock gate clones, and 183 bottom, 47 branch
+  and 21 upper buffers, for 20,256 registers
+- fclk: 1 trunk buffer over 24 um to the root mux at (301.4, 128.1) um; 4 leaf
+  buffers, 70 gate clones, and 8 bottom, 2 branch and 1 upper buffer, for 1,109
+  registers
+- pclk: 1 trunk buffer over 6 um to the root mux at (158.6, 5.2) um; 4 leaf
+  buffers and 3 tree buffers for 66 registers
 - 32 macro clock pins, each with its own buffer
 
-Insertion delay and skew at SS (``scripts/report_clock_tree.tcl``, func mode):
+Run P10 had 642 leaf buffers, 754 gate clones and 213 tree buffers on lclk.
+
+Insertion delay and skew at SS (``scripts/report_clock_tree.tcl``, func mode,
+from the port to the flip-flops):
 
 .. list-table::
    :header-rows: 1
 
    * - Domain
-     - Clock tree stage, placement estimates
-     - Routed, sign-off parasitics
+     - Run P10, clock tree stage, placement estimates
+     - Run P10, routed, sign-off parasitics
+     - Run P15, routed, sign-off parasitics
      - Target
    * - lclk
      - 404.7 / 97.8 ps
      - 523.7 / 179.3 ps
+     - 395.8 / 71.1 ps
      - 350 / 80 ps
    * - fclk
      - 182.8 / 24.4 ps
      - 183.8 / 27.3 ps
+     - 182.1 / 15.2 ps
      - 350 / 80 ps
    * - pclk
      - 97.2 / 0.7 ps
      - 97.0 / 1.2 ps
+     - 136.6 / 1.9 ps
      - 80 ps skew
 
-lclk misses both targets on the routed layout. Its gate clones deep in the bank
-channels hang below tree buffers that stand outside the row, and the west pin
-lies 165 um from the root mux, so the trunk alone is longer than planned. These
-are estimates, since the macros' clock pins load the tree through typical-only
-models.
+In shift mode, through sclk, run P15 reads 381.4 ps on lclk, 299.6 ps on fclk and
+139.5 ps on pclk, with the same skew.
+
+On run P15 lclk meets its skew target and misses its insertion limit by 45.8 ps.
+The budget of the table above planned 50 ps for the trunk and 200 ps for the
+tree; as built, the west pin lies 166 um from the root mux, and the gate clones
+deep in the bank channels hang six levels below the mux. These are estimates,
+since the macros' clock pins load the tree through typical-only models.
 
 We judge a tree on global routes. The global route stage writes its parasitic
 estimate as SPEF, and ``scripts/report_clock_tree.tcl`` reads it in both modes.
@@ -474,10 +486,10 @@ estimates. The difference lies in wire length, not in the layers:
   which the clock wire estimate assumes. The nets that reach registers are routed
   as signals, mostly on M2 and M3, but they are short.
 
-On run P10's repair database the fixed levels with channel branches gave lclk
-395.8 ps of insertion and 80.6 ps of skew at the clock tree stage (func), against
-404.7 and 97.8 ps, and 1,672 hold buffers against 2,149 (``runs/lclk_tree.rst``).
-They have not yet been globally routed.
+The fixed levels with channel branches (``runs/lclk_tree.rst``) took lclk from
+523.7 to 393.3 ps routed on run P13 and 395.8 ps on run P15, and skew from 179.3
+to 71.1 ps. Wide wires on the trunks and upper tree levels (trial R) read
+341.6 ps on global routes but 401.5 ps routed, and were dropped.
 
 Hold at the macros
 ~~~~~~~~~~~~~~~~~~
