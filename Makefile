@@ -71,12 +71,12 @@ eco: timing
 	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco "flow/setup.tcl flow/eco.tcl" "7_route_rc" $(OPENROAD) flow/eco.tcl
 	EXTRACT_STAGE=7_eco $(STAGE) 7_eco_rc "flow/setup.tcl flow/extract.tcl" "7_eco" $(OPENROAD) flow/extract.tcl
 
-# Trim ECO on the timing ECO's database: the last slew, capacitance, setup and hold misses
-# on that database's own extracted wires, and a detailed route of only the nets whose
-# pins changed, around all other wires
+# Trim ECO on the timing ECO's database: setup and slew misses on that database's own
+# extracted wires, mended only by swapping cells for their twins of another threshold
+# voltage, which keeps every wire as routed
 trim: eco
-	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_trim "flow/setup.tcl flow/eco_trim.tcl flow/eco_route.tcl" "7_eco_rc" \
-	  $(OPENROAD) flow/eco_trim.tcl
+	$(STAGE) 7_trim_swaps "flow/setup.tcl flow/eco_trim.tcl" "7_eco_rc" $(OPENROAD) flow/eco_trim.tcl
+	$(STAGE) 7_trim "flow/setup.tcl flow/eco_trim_apply.tcl" "7_trim_swaps" $(OPENROAD) flow/eco_trim_apply.tcl
 	EXTRACT_STAGE=7_trim $(STAGE) 7_trim_rc "flow/setup.tcl flow/extract.tcl" "7_trim" $(OPENROAD) flow/extract.tcl
 
 # The final database, its DEF and netlist go where the flow's GDS step reads them
