@@ -6,12 +6,13 @@ what the chip must provide around it and what it can expect from it. Ports,
 registers and behaviour are in *Interface of pcie_rxtl*, and the floorplan and
 budgets behind these figures are derived in *Plan of pcie_rxtl*.
 
-The block is handed over as release 1.0, the final layout of run P15 (commit
-ad64204), and it is not signed off: setup misses by 16.3 ps at SS on 4
-endpoints, 100 pins at SS exceed the slew limit, and the lclk insertion delay
-is 395.8 ps against 350. Hold passes in both modes at SS, TT and FF, and so
-does the static drop. The clock, power and scan figures below are run P15's.
-The port margins are still those of run P10 and have not been measured again.
+The block is handed over as release 1.1, the final layout of run P16 (commit
+f1b156f), and it is not signed off: 44 pins at SS (63 at FF) exceed the slew
+limit, one pin its capacitance limit, and the lclk insertion delay is 395.8 ps
+against 350. Setup and hold pass in both modes at SS, TT and FF, and so does
+the static drop. The figures below are run P16's unless a run is named. Run
+P16 is run P15's layout with 71 cells swapped for their SLVT twins, which have
+the same size and pins, so its wires, clock trees and views are run P15's.
 Every timing and IR figure below is an estimate, because the SRAM macros have
 abstract models with typical timing only.
 
@@ -59,7 +60,8 @@ below it. The chip balances its clock to each port with the insertion delay of
 the table. Insertion is the clock tree path from the port to the registers as
 the Liberty model of each corner states it, from the earliest to the latest
 register, without derate (``make views``, printed by ``make check-views``). The
-mean arrival at the port registers is sign-off's on run P10, with the 5% derate.
+mean arrival at the port registers is sign-off's clock arrival at the registers at
+the far end of the port paths (``make port-margins``, ``scripts/port_margins.py``).
 
 .. list-table::
    :header-rows: 1
@@ -75,31 +77,30 @@ mean arrival at the port registers is sign-off's on run P10, with the 5% derate.
      - 287.9 to 395.6
      - 229.1 to 322.1
      - 198.4 to 284.1
-     - 364.9 / 297.0 / 261.9
+     - 327.5 / 261.8 / 227.8
    * - ``fclk``
      - 833.3 ps
      - 129.6 to 174.1
      - 100.9 to 133.1
      - 85.7 to 114.7
-     - 159.3 / 121.8 / 102.3
+     - 157.8 / 120.5 / 101.2
    * - ``pclk``
      - 10 ns
      - 111.7 to 133.5
      - 86.6 to 98.6
      - 73.4 to 80.9
-     - 88.7 / 67.0 / 55.7
+     - 125.6 / 95.9 / 80.5
    * - ``sclk`` (shift)
      - 10 ns
      -
      -
      -
-     - 317.2 / 251.0 / 216.9
+     - 319.1 / 253.2 / 219.0
 
 Skew over each domain's flip-flops at SS (``scripts/report_clock_tree.tcl`` with
-sign-off's parasitics, run P15) is 71.1 ps on lclk, 15.2 ps on fclk and 1.9 ps
+sign-off's parasitics, run P16) is 71.1 ps on lclk, 15.2 ps on fclk and 1.9 ps
 on pclk, against 80 ps. lclk's insertion of 395.8 ps misses the 350 ps limit,
-so the chip must allow for it. The mean arrivals at the port registers in the
-table are still run P10's.
+so the chip must allow for it.
 
 lclk, fclk and pclk are asynchronous to each other, and the block synchronizes
 every crossing. sclk is present in test mode only. It enters each domain at that
@@ -111,8 +112,10 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's port registers, so
 the chip times its side of each port against that arrival. Minimum delays are 0.
-The margins are sign-off's on run P10, the least slack over the endpoints whose
-worst path starts or ends at a port of that edge, in functional mode.
+The margins are sign-off's on run P16, the least slack over the endpoints whose
+worst path starts or ends at a port of that edge, in functional mode, and in
+shift mode for the scan ports (``make port-margins``). The reset inputs are
+bounded by ``set_max_delay`` and left out.
 
 .. list-table::
    :header-rows: 1
@@ -128,36 +131,35 @@ worst path starts or ends at a port of that edge, in functional mode.
      - lclk
      - 400 ps
      - 450 ps
-     - in 224.9 / 61.6, out -63.8 / 81.7
-     - in 314.5 / 39.4, out 35.1 / 49.0
-     - in 364.8 / 25.4, out 85.7 / 29.3
+     - in 221.4 / 51.6, out 56.9 / 145.5
+     - in 337.9 / 28.9, out 154.6 / 95.3
+     - in 397.0 / 12.8, out 207.6 / 66.1
    * - east
      - fclk
      - 375 ps (``eg_ready``)
      - 420 ps
-     - in -0.4 / 72.0, out 195.4 / 99.7
-     - in 131.9 / 42.9, out 261.0 / 66.0
-     - in 198.5 / 27.4, out 298.1 / 46.4
+     - in 29.7 / 71.4, out 174.1 / 99.9
+     - in 144.8 / 45.7, out 247.6 / 65.7
+     - in 196.3 / 27.2, out 289.9 / 46.6
    * - south
      - pclk
      - 5 ns
      - 5 ns
-     - in 4,535.3 / 60.1, out 4,801.5 / 114.2
-     - in 4,667.3 / 34.3, out 4,854.6 / 76.2
-     - in 4,738.8 / 18.9, out 4,885.4 / 54.0
+     - in 4,510.5 / 42.4, out 4,802.9 / 111.8
+     - in 4,654.6 / 22.7, out 4,856.5 / 74.6
+     - in 4,732.8 / 12.5, out 4,886.7 / 53.0
    * - south, scan
      - sclk (shift)
      - 2 ns
      - 2 ns
-     - out 7,599.8 / 141.8
-     - out 7,695.2 / 93.0
-     - out 7,753.9 / 65.2
+     - in 7,628.2 / 36.9, out 7,620.9 / 144.6
+     - in 7,698.1 / 24.9, out 7,705.3 / 99.1
+     - in 7,739.4 / 15.9, out 7,755.3 / 68.2
 
-Each margin is setup / hold, on run P10. Two budgets were missed there at SS
-(``rq_ready`` by 63.8 ps and ``eg_ready`` by 0.4 ps). On run P15 every port
-path meets its budget at SS, TT and FF, since the only setup misses of its
-sign-off are four endpoints inside the block and hold passes everywhere, but
-the margins of the table have not been read again.
+Each margin is setup / hold, on run P16. Every budget is met at SS, TT and FF.
+The least margins are on the east inputs at SS (29.7 ps of setup) and on the
+south inputs at FF (12.5 ps of hold). Run P10 missed two budgets at SS
+(``rq_ready`` by 63.8 ps, ``eg_ready`` by 0.4 ps).
 
 Resets
 ------
@@ -219,8 +221,8 @@ as well, every clock gate is open and 16 chains shift from ``scan_in[i]`` to
      - one each
 
 The chains invert, since ASAP7's scan flop has only QN, and the flow writes their
-order with the layout. The shift simulation of the final netlist of run P15
-passes through every chain (``scripts/check_scan_shift.py``, 1,027 bits compared
+order with the layout. The shift simulation of the final netlist of run P16
+passes through every chain (``scripts/check_scan_shift.py``, 1,025 bits compared
 in 1,400 sclk cycles).
 
 Power
@@ -234,7 +236,7 @@ bumps along their whole length.
 
 The specification allows a static drop of 2% per rail (14 mV of 0.7 V). In a
 hierarchy the drops of the levels add, so the chip's own grid and bumps must
-leave the block its 2% within the chip's limit. On run P15, fed with ideal
+leave the block its 2% within the chip's limit. On run P16, fed with ideal
 supplies over its M9 pins, the block drops 8.82 mV (1.26%) on VDD and 6.66 mV
 (0.95%) on VSS, within its share. The register files have their own M5 and M6
 grid, without which run P10 dropped 4.07% and 4.71% at the egress register file
@@ -322,7 +324,7 @@ bad input (``make check-views-broken``):
   It fails on the FF model against the SS paths, the fault that several corners
   in one session gave.
 
-Results on the views of run P15 (``make views``, then the commands named; the broken inputs were last run on run P10's views):
+Results on the views of run P16, which equal run P15's (``make views``, then the commands named; the broken inputs were last run on run P10's views):
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +334,8 @@ Results on the views of run P15 (``make views``, then the commands named; the br
      - Result
    * - LEF pins and obstructions
      - ``make check-views``
-     - pass: 685 signal pins (305 west and 262 east on M4, 118 south on M5), 15
-       VDD and 15 VSS straps on M9, keep-out open on M1 to M4 and free of metal
+     - pass: 685 signal pins (305 west and 262 east on M4, 118 south on M5), 29
+       VDD and 30 VSS pin shapes on M9 (as the check counts them), keep-out open on M1 to M4 and free of metal
        in the GDS
    * - model arcs, SS / TT / FF
      - ``make check-views``
@@ -351,4 +353,4 @@ Results on the views of run P15 (``make views``, then the commands named; the br
 The arc check leaves out the 35 ports that the SDC bounds by ``set_max_delay``
 (``scan_in``, ``scan_out`` and the raw resets) and the early output paths, which
 the models do not carry. The models are for functional mode only, and the scan
-ports are timed at the chip with the shift SDC. The views of run P15 were built inside its ``make signoff`` run.
+ports are timed at the chip with the shift SDC. The views of run P16 were built by ``make views`` before its ``make signoff`` run, which found them unchanged.

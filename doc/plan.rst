@@ -837,6 +837,9 @@ On the placed and routed cells of run P10 with this grid, sign-off's ir read
 files, and at most 6.2 mV at a macro (run record *Power grid for the register
 files*).
 
+On the final layout of run P16 sign-off's ir reads 8.82 mV (1.26%) on VDD and
+6.66 mV (0.95%) on VSS, within the 14 mV of the limit.
+
 Routing tracks
 ~~~~~~~~~~~~~~
 
@@ -887,7 +890,7 @@ Scan
 ----
 
 - 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), stitched by placement
-  after global placement and balanced within 10%. On run P10 they hold 1,335 to
+  after global placement and balanced within 10%. On runs P10 and P16 they hold 1,335 to
   1,336 flops each, 21,373 in all.
 - A chain that changes domain gets a lockup latch (DLLx1) at the change. At
   least one chain crosses lclk, fclk and pclk. On run P10 chain 0 runs from lclk

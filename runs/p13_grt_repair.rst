@@ -424,3 +424,107 @@ sign-off's FF parasitics of run P15::
 The macros' clock-to-output (196 ps at FF on the first) comes from their
 typical-only abstract models, so these margins are estimates. Not done: the ECO
 was not run a second time on its own database.
+
+Trim ECO on run P15 (run P16)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run P16 is run P15's ECO database with a second ECO stage, the trim ECO
+(``make trim``), which repairs on that database's own extraction
+(``7_eco_rc``: -16.30 ps of setup, +1.77 ps of hold, 105 slew and 1
+capacitance miss). Three versions were run on it, in this order.
+
+1. Repair of slew (20% margin), setup (10 ps) and hold (2 ps), then a detailed
+   route of only the nets whose pins changed, around every other wire (commit
+   5d80ad8's first form). Repair inserted 374 buffers in 384 nets for 409 slew
+   and 11 capacitance misses, resized 36 cells, and gave +11.03 ps of setup and
+   +2.06 ps of hold on its own timing; 414 cells changed and 763 nets lost their
+   wires. The router stopped three times on ``DRT-1231`` (scan enable pins of
+   untouched order engine flops: ``walk_group[7][4]``, ``cache_slot[0][51]``,
+   ``slot_tag[140][3]``), and its fourth attempt read 13,433 violations after
+   the first iteration and 3,402 from the second to the thirtieth (2,007 shorts,
+   145 of them against supply shapes on M3 to M6; 899 end-of-line keep-outs).
+   The stage then stopped on a violation that named the supply net VSS. Run
+   P13's incremental route had stayed at 2,514 in the same way, after two such
+   stops.
+2. The same repair with 25 ps of setup margin and 5 ps of hold margin, then a
+   full route of every signal net from its guide, as the timing ECO does
+   (commit 5d80ad8). Repair reached +25.07 ps of setup and +5.00 ps of hold (374
+   slew buffers, 34 resized, 13 pin swaps, 130 hold buffers; 569 cells
+   changed). The route ended with 0 violations after 18 iterations (48,311,
+   7,861, 5,801, 224, 27 ... 1, 0), and the stage took 40 minutes. The flow's
+   extraction then read -104.94 ps of setup (TNS -1.37 ns), +1.35 ps of hold and
+   57 slew misses (worst 578 ps at ``g_bank[3].incoming_data[1]``). The worst
+   path ends at ``u_order_engine.ring_data[3][176]``: ``_171522_``
+   (NAND2x1) now drives 29.9 fF to the new repeater ``wire10489``, with 481 ps
+   of slew and 203 ps of delay, a detour that the route drew where the repair had
+   estimated a short net. The version was dropped.
+3. Threshold voltage swaps only (commit 9ac49a6). The kit draws the RVT, LVT and
+   SLVT version of each cell alike but for the implant layer (for the 15 cells
+   that the stage swapped, the three LEF macros differ only in the name of
+   that layer), so a swap keeps every pin and wire. ``repair_timing -sequence vt_swap`` swapped 13 cells and took setup
+   from -16.30 to +3.61 ps (``ef_wr_data[73]`` stayed inside the 10 ps margin);
+   then every driver of a net with a pin over 300 ps took its SLVT twin, 58 in
+   the first pass and none in the second, since the rest were SLVT already.
+   No swapped cell's output failed hold at the fast corner. In that session the
+   global router's callbacks took the wires of the swapped cells' nets (49
+   nets; 241 when its incremental mode was ended), so the stage writes the 71
+   swaps (41 RVT and 30 LVT to SLVT) to ``reports/7_trim_swaps.txt`` and makes
+   them on the timing ECO's database in a session of its own
+   (``flow/eco_trim_apply.tcl``), which checks that each swap is a twin and that
+   every signal net keeps its wires. The flow's extraction of the result reads
+   +3.61 ps of setup, +1.77 ps of hold and 65 slew misses and 1 capacitance
+   miss; 60 of the slew misses are scan enable pins of clock gate clones (57 on
+   the order engine's slot map gate), whose far ends are set by the wire of
+   their nets (43 fF on the worst), not by the driver.
+
+The third version is the final database of run P16, and the only one adopted.
+The views rebuilt from it equal run P15's, byte for byte.
+
+Sign-off of run P16
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at commit f1b156f (clean working tree; the trim ECO's final
+database; views rebuilt, equal to the committed ones; the slack pending row
+removed before the run) took 66 minutes at 14 jobs and ended::
+
+    SIGNOFF OPEN pcie_rxtl (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run P15
+     - Run P16
+   * - setup, func SS / TT / FF
+     - -16.3 / +144.8 / +196.3 ps
+     - +3.6 / +144.8 / +196.3 ps
+   * - setup, shift SS
+     - +4,422.6 ps
+     - +4,422.6 ps
+   * - hold, func SS / TT / FF
+     - +17.0 / +10.0 / +3.1 ps
+     - +17.0 / +10.0 / +3.1 ps
+   * - hold, shift SS / TT / FF
+     - +17.0 / +10.0 / +3.0 ps
+     - +17.0 / +10.0 / +3.0 ps
+   * - slew misses, SS / TT / FF
+     - 100 / 59 / 68
+     - 44 / 44 / 63
+   * - capacitance misses
+     - 1 (24.3 fF against 23.04)
+     - 1 (24.3 fF against 23.04, the same pin)
+   * - static drop, VDD / VSS
+     - 1.26% / 0.95%
+     - 1.26% / 0.95%
+   * - power (TT, workload)
+     - 190.04 mW
+     - 190.05 mW
+
+Slack passes in every mode and corner, 42 of 42 items, for the first time. The
+worst setup path at SS now ends at ``u_order_engine.ef_wr_data[73]``
+(+3.6 ps), the path that kept the repair inside its margin. Electrical stays
+open: the worst slew is 376.8 ps at ``wire9391/A`` at SS and 379.0 ps at the scan
+enable pin of ``u_order_engine.u_slot_map_gate.u_icg_clone151`` at FF. Those
+scan enable nets are static in both modes (``scan_en`` is held by case analysis),
+but the limit applies to every pin. The worst path of each mode and corner is
+in ``runs/p16_paths.txt``.

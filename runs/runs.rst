@@ -231,3 +231,14 @@ instances in the database, taps and fill cells included where placed.
      - 18,252 final (sign-off figure cell_area_um2)
      - 127,937 final, without fill
      - p13_grt_repair.rst
+   * - P16
+     - RTL of 65b20cc, flow of 9ac49a6 (run P15's ECO database, then the trim ECO's threshold voltage swaps, no wire changed)
+     - trim ECO, final, views and sign-off
+     - +3.61 (flow's extraction and sign-off, func SS)
+     - 0
+     - +1.77 ps (flow's extraction); sign-off +3.1 ps at FF
+     - 0 (run P15's)
+     - 0 (run P15's wires); sign-off drc, lvs and routing pass
+     - 18,252 final (sign-off figure cell_area_um2)
+     - 127,937 final, without fill (71 cells swapped, none added)
+     - p13_grt_repair.rst

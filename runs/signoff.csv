@@ -11,8 +11,8 @@ pcie_rxtl,exceptions,24
 pcie_rxtl,hold_slack_ns,0.002969
 pcie_rxtl,max_delays_ns,11.833
 pcie_rxtl,period_ns,1
-pcie_rxtl,power_mw,190.041
-pcie_rxtl,setup_slack_ns,-0.016299
+pcie_rxtl,power_mw,190.048
+pcie_rxtl,setup_slack_ns,0.003611
 pcie_rxtl,synth_cells,115865
 pcie_rxtl,timed_endpoints,92747
 pcie_rxtl,wire_length_um,1.43526e+06

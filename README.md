@@ -19,31 +19,33 @@ column, egress register files east of bank 3. Supply straps are drawn over it.
 
 ## Targets and results
 
-**The block is not signed off.** The figures below come from run P15, release
-1.0: the flow built from an empty build folder (synthesis to the route at
-commit 0f5904c, the ECO stage again at 6e7430c, no other stage's inputs changed
-between them), and `make signoff` on its final database at commit ad64204, whose
-working tree was clean. That run ended `SIGNOFF FAIL pcie_rxtl (not signed off): 26 passed; failed: ir; open: slack, electrical`, where ir failed only because its pending row had become stale: the drop now meets 2%, and the row has been removed since (`signoff run signoff/pcie_rxtl.toml --only lock,ir` on the same database at commit bae2a90: ir PASS, 2 of 2). Setup misses by
-16.3 ps at SS on 4 endpoints, 100 pins at SS exceed the slew limit, and the lclk
-insertion delay misses 350 ps; hold, static IR and every other sign-off item
-pass. The misses stand in `signoff/pending` with their causes. Rows name their
-run where it is not run P15.
+**The block is not signed off.** The figures below come from run P16, release
+1.0: run P15's layout (the flow built from an empty build folder, synthesis to
+the route at commit 0f5904c and the ECO stage at 6e7430c), with the trim ECO of
+commit 9ac49a6 on top, which swaps 71 cells for their SLVT twins of the same
+size and pins and changes no wire, and `make signoff` on its final database at
+commit f1b156f, whose working tree was clean. That run ended `SIGNOFF OPEN pcie_rxtl (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record`.
+Setup and hold pass in both modes at SS, TT and FF. What stays open is slew on
+44 pins at SS (63 at FF) and one capacitance pin, and, among the own checks,
+the lclk insertion delay. The misses stand in `signoff/pending` with their
+causes. Rows name their run where it is not run P16.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | func: -16.3 ps at SS (4 of 46,048 endpoints, -40.4 ps in all, completion bank 0 read row register to bank 1 capture, then the order engine's egress write data), +144.8 ps at TT, +196.3 ps at FF; shift +4,422.6 ps at SS (run P13: -44.2 ps; run P10: -606.4 ps) | sign-off slack; runs/p15_paths.txt |
-| Hold slack, SS/TT/FF, both modes | 0 at sign-off | met: func +17.0 / +10.0 / +3.1 ps at SS / TT / FF, shift +17.0 / +10.0 / +3.0 ps (run P13: -3.0 ps at FF; run P10: -78.7 ps) | sign-off slack; runs/p15_paths.txt |
+| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | met: func +3.6 ps at SS (worst at the order engine's egress write data `ef_wr_data[73]`), +144.8 ps at TT, +196.3 ps at FF; shift +4,422.6 ps at SS (run P15: -16.3 ps; run P13: -44.2 ps; run P10: -606.4 ps) | sign-off slack; runs/p16_paths.txt |
+| Hold slack, SS/TT/FF, both modes | 0 at sign-off | met: func +17.0 / +10.0 / +3.1 ps at SS / TT / FF, shift +17.0 / +10.0 / +3.0 ps (run P13: -3.0 ps at FF; run P10: -78.7 ps) | sign-off slack; runs/p16_paths.txt |
 | Clock skew per domain | 80 ps | lclk 71.1 ps, fclk 15.2 ps, pclk 1.9 ps, in both modes (run P10: lclk 179.3 ps) | `scripts/report_clock_tree.tcl` with sign-off's SS parasitics |
 | Insertion delay, lclk and fclk | 350 ps | lclk 395.8 ps in func (missed by 45.8 ps; 381.4 ps through sclk in shift), fclk 182.1 ps in func (299.6 ps through sclk in shift) (run P13: lclk 393.3 ps; run P10: 523.7 ps). Three attempts have missed lclk's limit: run P7's own trees, run P13's channel branches, and wide upper-level clock wires (trial R: 341.6 ps on global routes but 401.5 ps routed, dropped) | as above; trial R with the flow's extraction, runs/lclk_tree.rst |
 | Clock slew | 60 ps | met on every clock pin at SS, TT and FF in both modes (sign-off clocks, 16 of 16 items) | sign-off clocks |
-| SLVT share of cells | at most 35% | 14.7% (18,869 of 127,937 cells) | `scripts/report_cell_shares.tcl` on the final netlist |
+| Port budgets, SS/TT/FF | met at every edge | least setup margin 29.7 ps (east inputs at SS), least hold margin 12.5 ps (south inputs at FF); every edge and corner in doc/integration.rst | `scripts/port_margins.py` on sign-off's timing facts |
+| SLVT share of cells | at most 35% | 14.8% (18,940 of 127,937 cells; run P15: 14.7%) | `scripts/report_cell_shares.tcl` on the final netlist |
 | Hold and delay buffers | under 10% of standard-cell area | 1.57% (lclk 0.92%, macro inputs 0.60%, fclk 0.05%, pclk 0.01%) | `scripts/report_cell_shares.tcl` on the final netlist |
 | Starting utilization, outline | 54%, outline fixed at freeze | outline as frozen (die 68,821.7 um2, goal at most 68,822); cells and macros 56.7% of the core | `scripts/report_utilization.tcl`; sign-off goals |
 | Power, workload run at TT | reported | 190.0 mW (sign-off power, workload activity; the macros at the specification's figures) | sign-off power |
 | Static IR drop per rail | 2% | met: VDD 1.26% (8.82 mV), VSS 0.95% (6.66 mV), with the register-file grid; estimates, since the macro powers are the specification's figures (run P10, before that grid: 4.07% and 4.71%) | sign-off ir |
-| Slew and capacitance | the kit's limits | slew over 320 ps on 100 pins at SS (worst 499 ps), 59 at TT and 68 at FF (worst 379 ps, scan enable pins of the order engine's slot map clock gate clones); one pin at 24.3 fF against 23.04 (run P13: 158 pins at SS; run P10: 4,526) | sign-off electrical |
+| Slew and capacitance | the kit's limits | slew over 320 ps on 44 pins at SS (worst 376.8 ps at `wire9391/A`), 44 at TT and 63 at FF (worst 379.0 ps); 60 of them are scan enable pins of clock gate clones, mostly the order engine's slot map gate; one pin at 24.3 fF against 23.04 (run P15: 100 pins at SS; run P13: 158; run P10: 4,526) | sign-off electrical |
 | Global route overflow | 0 | 0, with repair of setup, hold and slew on the global routes' own parasitics | runs/p13_grt_repair.rst |
-| Detailed route, DRC, LVS | no violation | 0 router violations on the route (32 minutes at 14 threads) and on the ECO's full route (28 minutes); sign-off drc, lvs, grid and routing pass | sign-off |
+| Detailed route, DRC, LVS | no violation | 0 router violations on the route (32 minutes at 14 threads) and on the ECO's full route (28 minutes), and the trim ECO changes no wire; sign-off drc, lvs, grid and routing pass | sign-off |
 | Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench |
 | Egress rate, workload run | at least 252 Gb/s | 254.57 Gb/s on the default seed, 253.80 to 254.95 Gb/s on seeds 1 to 8 | sign-off bench; bench on the RTL of 65b20cc, doc/verification.rst |
 | Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | sign-off bench |
@@ -58,17 +60,16 @@ run where it is not run P15.
 
 In that run lock, rebuilt, size, structure, design, bench, coverage, crossings,
 equiv, gatesim, mutants, lvs, drc, rtl, placement, power, grid, macros,
-parasitics, corners, routing, exceptions, clocks, sdc, constrained and goals
-passed. The ir item measured 1.26% and 0.95% and failed on its stale pending
-row, slack and electrical stay open under theirs, and frozen, antenna, levels,
-faults and record do not apply. The run's figures are in `runs/signoff.csv`
-(`signoff run --record`), and the worst setup and hold path of each mode and
-corner in `runs/p15_paths.txt` (cut from the sign-off timing reports by
-`scripts/path_excerpts.py`). Run P10's complete sign-off run is kept in
-`runs/p10_channel_trees.rst` and `runs/p10_paths.txt`. The own checks that
-`make signoff` runs after the command (scan shift, four-state, utilization,
-cell shares, views) passed, except the clock tree report, which fails on lclk's
-insertion delay, so `make signoff` exits with an error.
+parasitics, slack, corners, routing, exceptions, clocks, sdc, constrained, ir and
+goals passed, electrical stays open under its pending row, and frozen, antenna,
+levels, faults and record do not apply. The run's figures are in
+`runs/signoff.csv` (`signoff run --record`), and the worst setup and hold path of
+each mode and corner in `runs/p16_paths.txt` (cut from the sign-off timing
+reports by `scripts/path_excerpts.py`; run P15's are in `runs/p15_paths.txt`).
+The own checks that `make signoff` runs after the command (scan shift,
+four-state, utilization, cell shares, views, port margins) passed, except the
+clock tree report, which fails on lclk's insertion delay, so `make signoff`
+exits with an error.
 
 ## RTL freeze
 
@@ -89,30 +90,26 @@ the macros) and the 19,475.5 um2 of macros at 54% starting utilization and 3:2:
 
 ## State
 
-Release 1.0 is the final layout of run P15 at commit ad64204, with its views
-from `make views`. It is not signed off. Open, in the order it is taken:
+Release 1.1 is the final layout of run P16, signed off by the command at commit
+f1b156f but for electrical, with its views from `make views` (they equal release
+1.0's). Release 1.0 was run P15's layout at commit ad64204. Neither is signed off.
+Open, in the order it is taken:
 
-- Setup at SS, -16.3 ps on 4 endpoints. The ECO stage (runs/p13_grt_repair.rst)
-  repairs slew, setup and hold on the route's extracted wires, removes any new
-  hold buffer whose path then fails setup, and routes every signal net again
-  from its guides, since an incremental route around the old wires stayed at
-  2,514 violations. Repair reached +6.0 ps on its own timing and the full route
-  moved the worst paths by up to 22 ps, so the repair's margin is smaller than
-  the change that the route brings. Next: a second ECO pass on the ECO's
-  database, whose few changed nets could be routed incrementally, or a setup
-  margin above the route's change.
-- Slew on 100 pins at SS and one capacitance miss, for the same reason: the
-  ECO's full route brings new misses, mostly on the scan enable tree of the
-  order engine's slot map clock gate clones (up to 499 ps).
+- Slew on 44 pins at SS (63 at FF) and one capacitance miss. Sixty are scan
+  enable pins of clock gate clones, whose nets the timing ECO's full route drew
+  long (43 fF of wire on the slot map gate's), and the rest are nets with
+  detours from that route. A threshold voltage swap mends only a miss that the
+  driver sets; the others need new buffers and so a new route, and every new
+  route of this block has brought new detours: the trim ECO's incremental route
+  stayed at 3,402 violations, and its full route, after a repair to +25 ps,
+  read -104.9 ps and 57 slew misses (runs/p13_grt_repair.rst, run P16). Next:
+  a scan enable tree of its own for the clock gate clones, built with the clock
+  trees and routed with them, so that no ECO needs to touch it.
 - The lclk insertion delay, 395.8 ps against 350. Three attempts have missed
   the limit (run P7's own trees, run P13's channel branches, wide upper-level
   clock wires in trial R), and the best stays near run P13's 393.3 ps, limited
-  by the 145 um from the lclk port to the root mux and the depth of the gate
+  by the 166 um trunk from the lclk port to the root mux and the depth of the gate
   clones in the bank channels (runs/lclk_tree.rst). Skew meets 80 ps.
-- Integration notes. doc/integration.rst takes the clock, IR and timing
-  figures of run P15, but its port margin table is still run P10's and has
-  not been measured again on run P15. doc/plan.rst holds the plan, not yet
-  every size as built.
 - The design is about twice the size estimate (the plan, Sizing parameter).
 - Three mutants survive. By our reading of the RTL none can be seen at the
   ports (doc/verification.rst); for mutant 16 this rests on a bound of 14 cached
@@ -120,6 +117,14 @@ from `make views`. It is not signed off. Open, in the order it is taken:
 - The PDN-0195 warnings of the power grid stage (seven M2 to M5 vias removed at
   y 69.9 um beside the west register files) are not explained; static IR passes
   with them.
+- The release run was made in the build folder that ran the flow, at a clean
+  commit, not on a fresh clone.
+- The timing ECO (`flow/eco.tcl`) passes its list of costly hold buffers to
+  `remove_buffers` as one argument; with more than one buffer in it, `get_cells`
+  matches nothing and `remove_buffers` would take out every buffer of the block
+  (seen in a scratch session: a list of two cells matched none). Runs P15 and
+  P16 removed no buffer there, so they are not affected; the trim ECO passes
+  each buffer as its own argument.
 
 Closed: specification and review table (rows R1 to R20), reference model and
 Murphi models, RTL of every unit, self-checking testbench with twelve runs
@@ -131,7 +136,7 @@ folder (run P10), the scan shift simulation on the final netlist, the four-state
 check, the utilization and cell share checks, the egress rate on every seed 1 to 8,
 the slot free rate in the specification, model and bench (the `timeout` run passes
 on every seed), timing repair on the global routes with no overflow (run P13),
-the `rq_ready` port budget, the lclk skew, hold in every mode and corner and static IR on run P15's final layout, an ECO stage whose route ends without violations, the hand-off views with their own checks,
+the `rq_ready` port budget, the lclk skew, setup and hold in every mode and corner and static IR on run P16's final layout, an ECO stage whose route ends without violations, the trim ECO of threshold voltage swaps, the port margins measured at every edge and corner, the hand-off views with their own checks, the integration notes and the plan as built,
 and in the landing checks the sign-off of the sources with mutants, the model
 tests, the four-state check, coverage, the flow through placement, the floorplan
 check and the early sign-off of the placed database.
@@ -168,7 +173,7 @@ KLayout with its Python module (`PYTHON_EXE`), Python 3 with pytest, and rumur
 | `make test` | the landing checks (`.ci/run`): sign-off of lock, design, bench, coverage and mutants beside the flow through placement, model tests, four-state check, floorplan check, early sign-off of the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make cts`, `make grt`, `make route`, `make final` | one flow stage each, rerun only when its inputs' content changes; databases in `build/pcie_rxtl/`, the GDS from `make final` |
 | `make timing` | extracted timing of the routed database |
-| `make eco`, `make final` | timing ECO on the routed database (it fails if its route leaves any violation), and the final database from it; `make final FINAL_SOURCE=7_route` takes the route's database instead |
+| `make eco`, `make trim`, `make final` | timing ECO on the routed database (it fails if its route leaves any violation), the trim ECO of threshold voltage swaps on the ECO's database (no wire changes), and the final database from it; `make final FINAL_SOURCE=7_eco` or `FINAL_SOURCE=7_route` takes an earlier database instead |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty per corner, both SDCs (`make check-views` checks the LEF and the models, `make check-views-broken` shows both checks failing on bad input) |
 | `make signoff` | the full flow and the views, `signoff run` and the project's own checks on the final layout (`make own-checks` alone: scan shift, four-state, utilization, clock tree, cell shares, view checks) |
 | `make xcheck` | four-state simulation after reset, with a broken copy that must fail |
