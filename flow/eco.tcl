@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $costly] > 0} {
-  remove_buffers $costly
+  remove_buffers {*}$costly
 }
 puts "eco: [llength $costly] hold buffers removed"
 report_worst_slack -max

@@ -119,12 +119,13 @@ Open, in the order it is taken:
   with them.
 - The release run was made in the build folder that ran the flow, at a clean
   commit, not on a fresh clone.
-- The timing ECO (`flow/eco.tcl`) passes its list of costly hold buffers to
-  `remove_buffers` as one argument; with more than one buffer in it, `get_cells`
-  matches nothing and `remove_buffers` would take out every buffer of the block
-  (seen in a scratch session: a list of two cells matched none). Runs P15 and
-  P16 removed no buffer there, so they are not affected; the trim ECO passes
-  each buffer as its own argument.
+- The timing ECO (`flow/eco.tcl`) passed its list of costly hold buffers to
+  `remove_buffers` as one argument up to release 1.1; with more than one buffer
+  in it, `get_cells` matches nothing and `remove_buffers` would take out every
+  buffer of the block (seen in a scratch session: a list of two cells matched
+  none). Runs P15 and P16 removed no buffer there, so they were not affected.
+  Each buffer is now its own argument; since the script changed, a build after
+  release 1.1 runs the ECO stage again, and that run has not been made.
 
 Closed: specification and review table (rows R1 to R20), reference model and
 Murphi models, RTL of every unit, self-checking testbench with twelve runs
