@@ -11,7 +11,9 @@ registers, and 16 scan chains shift on sclk.
 
 ![routed layout of run P15](runs/route.png)
 
-The picture is the routed database of run P15 before its ECO and fill (see
+The picture is the routed database of run P15 before its ECO and fill; the ECO
+routed every net again from the same guides, so the release's wires differ in
+detail (see
 runs/runs.rst; run P10's is runs/route_p10.png):
 completion banks along the north edge with the monitor keep-out between banks 1
 and 2, posted banks on the south edge, tag table and header queues in the west
@@ -20,7 +22,7 @@ column, egress register files east of bank 3. Supply straps are drawn over it.
 ## Targets and results
 
 **The block is not signed off.** The figures below come from run P16, release
-1.0: run P15's layout (the flow built from an empty build folder, synthesis to
+1.1: run P15's layout (the flow built from an empty build folder, synthesis to
 the route at commit 0f5904c and the ECO stage at 6e7430c), with the trim ECO of
 commit 9ac49a6 on top, which swaps 71 cells for their SLVT twins of the same
 size and pins and changes no wire, and `make signoff` on its final database at
