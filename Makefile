@@ -191,6 +191,8 @@ own-checks:
 	  | grep -vE '^\[|^OpenROAD|^Features|^This program|^Components' ; grep -q 'report_cell_shares: PASS' $(BUILD)/logs/cell_shares.log || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory port-margins || status=1; \
+	CHECK_DB=$(FINAL_ODB) openroad -no_init -exit scripts/check_macro_vias.tcl 2>&1 | tee $(BUILD)/logs/macro_vias.log \
+	  | grep -E '^(bar without|check_macro_vias)'; grep -q 'check_macro_vias: PASS' $(BUILD)/logs/macro_vias.log || status=1; \
 	exit $$status
 
 # Port margins by edge and the mean clock arrival at the port registers, read from the

@@ -168,6 +168,68 @@ foreach gate [$block getInsts] {
 global_connect
 puts "clock gate clones: $clones"
 
+# SCAN ENABLE OF THE GATE CLONES
+# Every clone's test enable (SE) hangs on the scan enable net with the flops' SE pins, and
+# the later routes drew the branches that reach the clones long: after run P15's ECO, 57
+# clones of the slot map gate missed the 320 ps slew limit, set by 43 fF of wire on one
+# net. So the clones of each gate are parted into groups by channel and by bisection, at
+# most se_group_size clones within se_group_span of half perimeter, and each group gets a
+# buffer of its own at its centre, driven from the scan enable net. The net that reaches
+# a group's clones then stays in their patch of the core. repair_design below buffers the
+# scan enable net above these buffers.
+set se_group_size 8
+set se_group_span 60
+set se_master [$db findMaster BUFx4_ASAP7_75t_R]
+proc bisect_span {points size span} {
+  if {[llength $points] <= $size && ([llength $points] < 2 || [span $points] <= $span)} {
+    return [list $points]
+  }
+  lassign [split_in_two $points] low high
+  return [concat [bisect_span $low $size $span] [bisect_span $high $size $span]]
+}
+set se_by_net {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set se [$gate findITerm SE]
+  set net [$se getNet]
+  if {$net eq "NULL"} { error "clock gate [$gate getName] has no scan enable net" }
+  set location [$gate getLocation]
+  dict lappend se_by_net [$net getName] [list $se [lindex $location 0] [lindex $location 1]]
+}
+set se_buffers 0
+dict for {name points} $se_by_net {
+  set net [$block findNet $name]
+  if {[$net isSpecial] || [llength $points] < 2} continue
+  set parts {}
+  foreach point $points {
+    dict lappend parts [channel_of $channels [lindex $point 1] [lindex $point 2]] $point
+  }
+  foreach part [lsort -integer [dict keys $parts]] {
+    foreach group [bisect_span [dict get $parts $part] $se_group_size [expr {$se_group_span * $dbu}]] {
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        incr sum_x [lindex $point 1]
+        incr sum_y [lindex $point 2]
+      }
+      set buffer [odb::dbInst_create $block $se_master "gate_se_buffer_$se_buffers"]
+      set out [odb::dbNet_create $block "gate_se_net_$se_buffers"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr se_buffers
+    }
+  }
+}
+global_connect
+puts "gate scan enable buffers: $se_buffers"
+
 # The enables now fan out to every clone, so they are buffered before the tree is built
 estimate_parasitics -placement
 repair_design

@@ -34,8 +34,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Three M5 pairs per register file, the middle one on the macro's centre line, each
 # with an M7 pair right above it, so the current of every M6 crossing goes straight
 # up to M8 instead of along M6
+# The grid has no halo above and below the register files, since they stand stacked
+# (the header queue's pairs abut, the egress column stands 32 nm apart). With 0.5 um
+# there, each macro's grid kept its straps clear of its neighbour's halo, so the straps
+# of both stopped short of the seam: the two M4 bars of each macro next to a seam (14
+# bars in all) had no via to M5, pdngen reported the 4 nm overlaps it could not use
+# (PDN-0110), and it removed seven M2 to M5 and M5 to M6 via stacks whose enclosures
+# reached into a halo (PDN-0195; runs P13 to P17). Grids of their own for the stacked
+# macros, with the halo only on the outer edges, left the bottom bar of each upper
+# macro without via again, since its vias stood in the lower macro's grid. Without the
+# halo, the core's M5 straps above the header queue end 36 nm inside an M6 strap, too
+# little for a via (seven PDN-0110 notices at y 69.43 um); they had no via there with
+# the halo either.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
-  -halo {0.5 0.5 0.5 0.5}
+  -halo {0.5 0 0.5 0}
 add_pdn_stripe -grid register_files -layer M5 -width 0.312 -spacing 0.072 -pitch 2.8 -offset 1.032
 add_pdn_stripe -grid register_files -layer M7 -width 0.288 -spacing 0.096 -pitch 2.8 -offset 1.044
 add_pdn_connect -grid register_files -layers {M4 M5}
