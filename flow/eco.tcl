@@ -37,8 +37,9 @@ set before [snapshot]
 remove_fillers
 global_route -start_incremental
 # Slew and capacitance first, on the extracted wires: nets that the router took around
-# the macros carry far more wire than placement saw (run P10: 2.0 ns of slew and 70 fF)
-repair_design -slew_margin 10 -cap_margin 10
+# the macros carry far more wire than placement saw (run P10: 2.0 ns of slew and 70 fF).
+# The margins are 20%, since new buffers' nets are estimated on global routes
+repair_design -slew_margin 20 -cap_margin 20
 # Passes are capped, since a path that repair cannot mend would take every pass. The
 # margin covers the change of the parasitics under the full route below: with 5 ps,
 # setup read +5.5 ps before that route and -4.9 ps after it (run P15).
@@ -118,21 +119,53 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets with changed pins"
 global_route -end_incremental
 
-# Every signal net then loses its wires and keeps its global route as the guide, so the
-# detailed route starts afresh as the route stage's did. Routed around the untouched
-# wires instead, run P13's ECO stuck at 2,514 violations (1,537 shorts between nets on
-# M2 to M6) from its third iteration to its 64th, after it had stopped twice on DRT-1231
-# at scan pins of untouched flops.
-set freed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr freed
+# The changed nets are listed for reading the router's violations against them
+# (scripts/drc_summary.py)
+set file [open $build/reports/eco_changed_nets.txt w]
+puts $file [join [lsort [dict keys $nets]] "\n"]
+close $file
+
+# ECO_ROUTE=full (the default): every signal net then loses its wires and keeps its
+# global route as the guide, so the detailed route starts afresh as the route stage's
+# did. This was the stage's only form on runs P14 to P16, after run P13's route around
+# the untouched wires stuck at 2,514 violations; each full route drew new detours.
+# ECO_ROUTE=incremental routes only the nets whose pins changed, around every other
+# wire; on run P17 its first iteration left over 11,000 violations
+# (runs/p17_incremental_eco.rst), so it is not yet the default.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$route_mode eq "full"} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  puts "eco: full route, $freed nets to route again"
+} elseif {$route_mode ne "incremental"} {
+  error "eco: ECO_ROUTE is $route_mode, not incremental or full"
+} else {
+  puts "eco: incremental route of [dict size $nets] nets"
+}
+
+# ECO_FREE_NETS: nets that lose their wires before the route, for pins on which the
+# router is known to stop with DRT-1231. On run P17 the router, given the routed
+# database without any change, stopped on the scan enable pin of an untouched flop
+# (flow/eco_probe.tcl), and a detailed route run again in the same session after such
+# a stop began with the stopped attempt's violations still counted (11,643 at 10% of
+# its first iteration, runs/p17_incremental_eco.rst), so such a net is freed before
+# the first attempt instead.
+if {[info exists ::env(ECO_FREE_NETS)]} {
+  foreach name $::env(ECO_FREE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} { error "eco: ECO_FREE_NETS names $name, which is no signal net" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco: $name freed before the route"
   }
 }
-puts "eco: $freed nets to route again"
 
 # DETAILED ROUTE
 # Should the router stop on a pin that has no access point (DRT-1231), the error names
@@ -143,7 +176,8 @@ puts "eco: $freed nets to route again"
 # minutes). Violations left after a round are mended in the next one: the nets that the
 # violation report names lose their wires and are routed again, around the others, up to
 # three rounds.
-set route_iterations 30
+set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 30}]
+set route_rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 3}]
 
 # Nets named in the router's violation report, whose entries read
 #   violation type: <rule>
@@ -190,7 +224,7 @@ while 1 {
   set log $build/reports/eco_droute_$attempt.log
   utl::teeFileBegin $log
   set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 \
-    -droute_end_iter $route_iterations} message]
+    -drc_report_iter_step 1 -droute_end_iter $route_iterations} message]
   utl::teeFileEnd
   if {$failed} {
     set file [open $log]
@@ -226,7 +260,7 @@ while 1 {
   set violations [lindex $counts end]
   puts "eco: detailed route round $round (attempt $attempt) ended with $violations violations"
   if {$violations == 0} break
-  if {$round == 3} {
+  if {$round == $route_rounds} {
     save_stage 7_eco_violations
     error "eco: detailed route left $violations violations (database 7_eco_violations.odb, $build/reports/eco_drc.rpt)"
   }

@@ -242,3 +242,25 @@ instances in the database, taps and fill cells included where placed.
      - 18,252 final (sign-off figure cell_area_um2)
      - 127,937 final, without fill (71 cells swapped, none added)
      - p13_grt_repair.rst
+   * - P17
+     - RTL of 65b20cc, flow of 97d4058 with the clock tree stage of 6bdc96f (scan enable buffers for the gate clones), from an empty build folder on a new machine
+     - route and the flow's extraction; ECO trials with the incremental route (not finished)
+     - -47.66 routed (flow's extraction)
+     - -0.42 routed
+     - -7.09 ps routed
+     - 0 (global route and its repair in 35 minutes)
+     - 0 router violations (71 minutes at 14 threads); the ECO's incremental route left 11,643 after its first iteration
+     - not counted
+     - 126,943 after global route
+     - p17_incremental_eco.rst
+   * - P18
+     - as run P17, with the power grid of 6bdc96f (no register-file halo above and below), in a second build folder
+     - global route
+     - -14.33 after the global-route repair (run P17: +13.80)
+     - -0.01 after that repair
+     - -5.23 ps after that repair (run P17: +0.13 ps)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - p17_incremental_eco.rst

@@ -1,0 +1,179 @@
+Run P17: scan enable buffers for the gate clones, the grid at the register-file seams, and the ECO's route read
+=============================================================================================================
+
+Release 1.1 (run P16) left electrical open: slew over 320 ps on 44 pins at SS
+and 63 at FF, 60 of them scan enable (SE) pins of clock gate clones, and one
+capacitance pin. Every new cell needs a new route, and the timing ECO routed the
+whole block again because its incremental route had stuck at 2,514 violations
+(run P13) and 3,402 (trim ECO version 1, run P16), while every full route drew new
+detours. This record covers the work on that class after release 1.1: the clones'
+scan enable in the clock tree stage, a fault of the power grid at the seams of the
+stacked register files, and what the router does with a routed database that it
+reads back. Nothing here has been judged by sign-off.
+
+Run P17 was built on a new machine from an empty build folder, with the flow of
+commit 97d4058 but for the clock tree stage of commit 6bdc96f (the power grid
+stage had already run with the grid of release 1.1), ``make route`` at 14 router
+threads, then the flow's extraction (``7_route_rc``).
+
+Scan enable of the gate clones
+------------------------------
+
+``flow/cts.tcl`` splits each large clock gate into clones, one for each group of
+up to 24 registers, and every clone's SE pin hung on the scan enable net together
+with the flops' SE pins. The stage now parts the clones of each SE net by macro
+channel and by bisection into groups of at most 8 clones within 60 um of half
+perimeter, and gives each group a BUFx4 at its centre, driven from the scan enable
+net; ``repair_design`` then buffers the net above those buffers. On run P17 the
+stage made 788 clones and 136 such buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's extraction of the routed database (``7_route_rc``)
+     - Run P15 (release 1.0 and 1.1 before their ECOs)
+     - Run P17
+   * - setup, worst / total (SS)
+     - -44.19 ps / -0.56 ns
+     - -47.66 ps / -0.42 ns
+   * - hold, worst
+     - -2.98 ps
+     - -7.09 ps
+   * - slew misses / capacitance misses
+     - 158 / 1
+     - 118 / 0
+   * - slew misses on a clone's SE pin
+     - most of the 158 (the slot map gate's clones)
+     - 0
+   * - detailed route
+     - 0 violations, 32 minutes
+     - 0 violations, 71 minutes at 14 threads
+
+The clock trees of run P17, read by ``scripts/report_clock_tree.tcl`` with the
+flow's extraction of the routed database (func, SS): lclk 400.2 ps of insertion
+and 72.7 ps of skew, fclk 179.7 / 13.7 ps, pclk 136.7 / 2.0 ps; in shift mode
+lclk 383.6 / 72.7 ps. Release 1.1's figures (lclk 395.8 / 71.1, fclk 182.1 /
+15.2, pclk 136.6 / 1.9) are sign-off's parasitics on the ECO's final layout, so
+the two are not the same measure: the comparison with the same parasitics waits
+for a sign-off run of a layout with these buffers.
+
+The power grid at the register-file seams
+-----------------------------------------
+
+The power grid stage gave seven PDN-0195 warnings (via stacks removed) and six
+PDN-0110 warnings (no via inserted) beside the register files, on every run since
+P13. Read on run P17's grid database (``3_pdn.odb``) with
+``scripts/check_macro_vias.tcl``, which counts the M4 to M5 vias on every M4
+supply bar of every macro:
+
+::
+
+    check_macro_vias: 22 macros, 3304 M4 supply bars, 14 without a via to M5
+    check_macro_vias: FAIL
+
+The 14 bars are the two bars next to each seam of the stacked register files:
+the top VSS and VDD bars of the header queue's posted macros (y 35.18 and 35.57
+um) and the bottom VSS and VDD bars of the non-posted macros above them (35.76
+and 36.14 um), and the bars beside the three seams of the egress column (y 128.3
+to 184.8 um). Each macro had its own grid with a 0.5 um halo, and each grid kept
+its straps clear of its neighbour's halo, so the register-file M5 straps of both
+macros stopped 0.5 um short of the seam (the posted macros' VSS straps end at y
+35.188 um, 4 nm into the top bar: PDN-0110). The removed via stacks were core
+M2 to M5 stacks on the rail row at y 69.935 um above the non-posted macros (x
+2.65, 8.05, 24.25 and 29.65 um) and M5 to M6 stacks at y 156.03 um between
+egress register files, whose enclosures reached into a halo. No macro supply pin
+was cut off, since every pin kept the vias of its other bars, but the plan
+derives the grid for a via on every bar.
+
+``flow/pdn.tcl`` now gives the register files no halo above and below (commit
+6bdc96f). On the floorplan of run P17 the check then reads 3,304 bars and none
+without a via (PASS), the seven PDN-0195 and six PDN-0110 warnings are gone, and
+seven new PDN-0110 notices say that the core's M5 straps above the header queue
+end 36 nm inside an M6 strap at y 69.43 um, too little for a via; there was no
+via there with the halo either. Grids of their own for the stacked macros, with
+the halo only on their outer edges, were tried first and left the bottom bar of
+each non-posted macro without via (its vias at the seam stood in the other grid
+and were removed, PDN-0195), so the single grid was kept. The check is in
+``make own-checks``. The new grid has not yet been routed or judged by sign-off
+(run P18 below).
+
+The routed database read back by the router
+--------------------------------------------
+
+``flow/eco_probe.tcl`` reads run P17's routed database, takes out the fillers as
+the ECO does, changes nothing else, and runs the detailed router for one
+iteration over the unchanged wires (every signal net has its wires). The router
+ran its pin access again for every instance (545 unique instance patterns), its
+track assignment and its first iteration, which reported 0 violations from 10%
+to 90% of the block (about 12 minutes, 24 GB), and then stopped::
+
+    [ERROR DRT-1231] Pin u_order_engine.ring_data\[2\]\[219\]$_DFFE_PP_/SE does not have access point
+
+So the router's reading of the wires is clean, and its stops on ``DRT-1231`` at
+scan pins of untouched flops, which run P13's and the trim ECO's incremental
+routes met two and three times, come from the router's own pin access run again
+on an unchanged placement, not from the ECO's new cells. The ECO's retry (the
+named pin's net loses its wires and the route starts again) is the answer the
+stage already has; it costs a pin access and a first iteration each time.
+
+The ECO's route of only the changed nets
+----------------------------------------
+
+The timing ECO (``flow/eco.tcl``, ``ECO_ROUTE=incremental``, router capped at 8
+iterations and one round, so that the violation report could be read) on run
+P17's routed database and the flow's extraction of it (-47.66 ps setup, -7.09 ps
+hold, -0.42 ns in all): ``repair_design`` with 20% margins found 532 slew and 18
+capacitance misses and inserted 540 buffers in 491 nets and resized 76 cells;
+setup repair and hold repair (875 endpoints) then gave +15.05 ps of setup and
++5.00 ps of hold on the stage's own timing, with no hold buffer removed for
+costing setup. 1,584 cells were added or resized, and the 3,081 nets on their
+pins lost their wires; every other wire stayed.
+
+First attempt. Pin access and track assignment as in the probe (track
+assignment again worked on the guides of every net, about 1.1 million wires, as
+in a full route), then the first iteration, which reads 0 violations at 10% and
+20% of the block and then climbs: 4,671 at 30%, 8,348 at 50%, 11,643 at 80% and
+90%. At its end the router stopped on ``DRT-1231`` at the same pin as in the
+probe (``u_order_engine.ring_data[2][219]/SE``, net ``net6024``), so this stop
+is the router's own, with or without the ECO's cells.
+
+Second attempt, after the stage freed ``net6024`` and called the router again in
+the same session::
+
+    Completing 10% with 11643 violations.
+    Completing 30% with 16313 violations.
+    Completing 50% with 19998 violations.
+    Completing 80% with 23297 violations.
+    Completing 100% with 25264 violations.
+    [1st optimization iteration]
+    Completing 10% with 27438 violations.
+
+It began with the first attempt's 11,643 violations still counted and added the
+same steps again (+4,670 at 30%, +3,685 at 50%, +3,297 at 80%), so a route run
+again in the same session after a stop keeps the stopped attempt's violation
+markers, which no later iteration clears. Run P13's incremental route and the
+trim ECO's each had such stops (two and three) before the attempt that stayed at
+2,514 and 3,402 violations to its last iteration, which this explains at least in
+part; their reports are not kept, so how much of those counts were stale
+markers is not known. The attempt was stopped in its second iteration.
+
+The stage now takes ``ECO_FREE_NETS``, nets that lose their wires before the first
+attempt, and writes the violation report after every iteration. Third attempt:
+the same ECO in a new session with ``ECO_FREE_NETS=net6024`` and 4 iterations.
+
+Run P18: the new grid through global route
+------------------------------------------
+
+Run P18 is run P17's flow with the power grid of commit 6bdc96f, built from an
+empty build folder in a second checkout while run P17's trials ran. Its
+placement and trees came out as run P17's (the clock tree stage's skew balance
+passes read the same medians and spreads), 788 clones and 136 scan enable
+buffers, and global route had no overflow (28.07% of the resources used, 27.77%
+on run P17). The repair on global routes ended at -14.33 ps of setup and
+-5.23 ps of hold, where run P17 ended at +13.80 and +0.13 ps: the worst path
+runs from the ``eg_ready`` input to the enable of an egress FIFO clock gate clone
+(``u_egress_fifo.g_entry[0].u_gate.u_icg_clone1``, fclk) through an OR2 that
+drives 32.1 fF, beside the egress register-file column whose straps now cross
+the seams. Whether this follows from the grid or from a different global route
+has not been read; the run was not routed, since a second detailed route at the
+same time would not fit the machine's memory.

@@ -73,6 +73,19 @@ four-state, utilization, cell shares, views, port margins) passed, except the
 clock tree report, which fails on lclk's insertion delay, so `make signoff`
 exits with an error.
 
+Since release 1.1 the flow has changed in three places, and no layout made with
+all of them has been routed or judged by the command yet, so the table above
+still describes release 1.1. The clock tree stage gives each group of up to 8
+clock gate clones a scan enable buffer of its own (run P17: on the flow's
+extraction of the route, 118 slew and no capacitance miss, none of them on a
+clone's scan enable pin, where run P15 had 158 and 1). The power grid gives the
+register files no halo above and below, so that every M4 supply bar of every
+macro has a via to M5 (14 bars at the seams of the stacked register files had
+none, which `scripts/check_macro_vias.tcl` now checks in the own checks). The
+timing ECO repairs slew and capacitance with 20% margins and can route only the
+nets whose pins changed (`ECO_ROUTE=incremental`), which does not yet converge
+(runs/p17_incremental_eco.rst), so the full route stays its default.
+
 ## RTL freeze
 
 The RTL was frozen at commit 3e0a772. From there on an RTL change needs a reason
@@ -101,12 +114,16 @@ Open, in the order it is taken:
   enable pins of clock gate clones, whose nets the timing ECO's full route drew
   long (43 fF of wire on the slot map gate's), and the rest are nets with
   detours from that route. A threshold voltage swap mends only a miss that the
-  driver sets; the others need new buffers and so a new route, and every new
-  route of this block has brought new detours: the trim ECO's incremental route
-  stayed at 3,402 violations, and its full route, after a repair to +25 ps,
-  read -104.9 ps and 57 slew misses (runs/p13_grt_repair.rst, run P16). Next:
-  a scan enable tree of its own for the clock gate clones, built with the clock
-  trees and routed with them, so that no ECO needs to touch it.
+  driver sets; the others need new buffers and so a new route, and every full
+  route of this block has brought new detours. Since release 1.1: the clones'
+  scan enable has buffers of its own from the clock tree stage on (run P17: no
+  clone pin among the route's 118 slew misses); the router, given the routed
+  database without any change, stops on `DRT-1231` at an untouched flop's scan
+  enable pin, so those stops come from its own pin access, not from the ECO's
+  cells; and the ECO's route of only its 3,081 changed nets on run P17 left
+  over 11,000 violations after its first iteration
+  (runs/p17_incremental_eco.rst). Next: read those violations by net and layer
+  and fix their cause, then release 1.2 from a fresh clone.
 - The lclk insertion delay, 395.8 ps against 350. Three attempts have missed
   the limit (run P7's own trees, run P13's channel branches, wide upper-level
   clock wires in trial R), and the best stays near run P13's 393.3 ps, limited
@@ -116,18 +133,19 @@ Open, in the order it is taken:
 - Three mutants survive. By our reading of the RTL none can be seen at the
   ports (doc/verification.rst); for mutant 16 this rests on a bound of 14 cached
   records read from the RTL and a scratch stress run, not on a proof.
-- The PDN-0195 warnings of the power grid stage (seven M2 to M5 vias removed at
-  y 69.9 um beside the west register files) are not explained; static IR passes
-  with them.
+- The PDN-0195 warnings of the power grid stage are explained and removed in the
+  flow (14 macro supply bars at the register-file seams had no via; see
+  runs/p17_incremental_eco.rst), but no release has the new grid yet, and its
+  route and static IR have not been run.
 - The release run was made in the build folder that ran the flow, at a clean
   commit, not on a fresh clone.
 - The timing ECO (`flow/eco.tcl`) passed its list of costly hold buffers to
   `remove_buffers` as one argument up to release 1.1; with more than one buffer
   in it, `get_cells` matches nothing and `remove_buffers` would take out every
   buffer of the block (seen in a scratch session: a list of two cells matched
-  none). Runs P15 and P16 removed no buffer there, so they were not affected.
-  Each buffer is now its own argument; since the script changed, a build after
-  release 1.1 runs the ECO stage again, and that run has not been made.
+  none). Each buffer is now its own argument. Runs P15, P16 and P17 removed no
+  buffer there (their lists were empty), so the new form has not yet run on a
+  list of buffers.
 
 Closed: specification and review table (rows R1 to R20), reference model and
 Murphi models, RTL of every unit, self-checking testbench with twelve runs
