@@ -158,8 +158,36 @@ part; their reports are not kept, so how much of those counts were stale
 markers is not known. The attempt was stopped in its second iteration.
 
 The stage now takes ``ECO_FREE_NETS``, nets that lose their wires before the first
-attempt, and writes the violation report after every iteration. Third attempt:
-the same ECO in a new session with ``ECO_FREE_NETS=net6024`` and 4 iterations.
+attempt, and writes the violation report after every iteration (commit 07f4f7a).
+
+Third attempt: the same ECO in a new session (the same repair, to the cell: 1,584
+cells changed, 3,081 nets), with ``ECO_FREE_NETS=net6024`` and the router capped
+at 4 iterations. No ``DRT-1231`` stop. The router's own lines::
+
+    [0th optimization iteration]  Number of violations = 15802.
+    [1st optimization iteration]  Number of violations = 536.
+
+The first iteration's 15,802 were 8,601 shorts (M2 1,672, M3 1,793, M4 1,271, M5
+1,010, M6 876), 3,650 end-of-line keep-outs, 1,029 metal spacing, 1,161 cut
+spacing, 758 end-of-line and 2,179 rechecks, as the new nets were first drawn
+across the untouched ones. ``scripts/drc_summary.py`` on the report after the
+second iteration (``eco_drc.rpt-1.rpt``), with the list of changed nets:
+
+::
+
+    536 violations
+    by sources:
+         328  changed + untouched
+         128  changed
+          72  changed + supply
+           5  changed + instance
+           3  untouched
+    most: 143 shorts on M2, 62 cut spacing on V5, 47 shorts on M3, 42 end-of-line keep-outs on M2
+    10 um squares: 44 at (190, 200) um, all cut spacing on V5 of one changed net (net9213)
+
+So after one search-and-repair pass every violation but three involves a net
+that the ECO rerouted, and the router works them down as it does in a full
+route, where they meet untouched wires and supply shapes.
 
 Run P18: the new grid through global route
 ------------------------------------------
@@ -177,3 +205,27 @@ drives 32.1 fF, beside the egress register-file column whose straps now cross
 the seams. Whether this follows from the grid or from a different global route
 has not been read; the run was not routed, since a second detailed route at the
 same time would not fit the machine's memory.
+
+In the third iteration, at about 40% of the block with 459 violations counted,
+the router stopped again on ``DRT-1231``, at another untouched flop's scan enable
+pin (``u_cpl_buffer.g_bank[2].incoming_data[86]/SE``, net ``net6253``), so these
+stops come during search and repair too, not only at the first iteration. The
+stage's retry in the same session began again with the stopped attempt's 459
+violations counted (5,130 at 30% of its first iteration); it was stopped there, at
+the end of the session's time, and the stage saved no database.
+
+What this settles, and what it does not
+---------------------------------------
+
+- The incremental route does converge where no stale markers are counted: from
+  15,802 after its first iteration to 536 after its second, almost all on the
+  changed nets.
+- A retry after ``DRT-1231`` in the same session is not a clean route: it keeps
+  the stopped attempt's markers. The retry has to start a new session from a
+  saved database (with the named net freed), which the stage does not do yet.
+- Why the router's pin access finds no access point, on a routed database, for
+  scan enable pins that it routed before has not been read; it does so on the
+  unchanged database too.
+- No ECO version of run P17 has reached 0 violations, an extraction or sign-off,
+  so the ECO's repair of the electrical misses on its own extraction is not yet
+  judged, and release 1.1 stays the best signed-off figure.
