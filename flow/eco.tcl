@@ -130,8 +130,10 @@ close $file
 # did. This was the stage's only form on runs P14 to P16, after run P13's route around
 # the untouched wires stuck at 2,514 violations; each full route drew new detours.
 # ECO_ROUTE=incremental routes only the nets whose pins changed, around every other
-# wire; on run P17 its first iteration left over 11,000 violations
-# (runs/p17_incremental_eco.rst), so it is not yet the default.
+# wire; on run P17 it went from 15,802 violations to 536 in two iterations, then the
+# router stopped on DRT-1231 at an untouched pin, and a retry in the same session
+# keeps the stopped attempt's violations (runs/p17_incremental_eco.rst), so it is not
+# yet the default.
 set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
 if {$route_mode eq "full"} {
   set freed 0

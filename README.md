@@ -83,8 +83,9 @@ register files no halo above and below, so that every M4 supply bar of every
 macro has a via to M5 (14 bars at the seams of the stacked register files had
 none, which `scripts/check_macro_vias.tcl` now checks in the own checks). The
 timing ECO repairs slew and capacitance with 20% margins and can route only the
-nets whose pins changed (`ECO_ROUTE=incremental`), which does not yet converge
-(runs/p17_incremental_eco.rst), so the full route stays its default.
+nets whose pins changed (`ECO_ROUTE=incremental`), which has not yet reached
+0 violations (runs/p17_incremental_eco.rst), so the full route stays its
+default.
 
 ## RTL freeze
 
@@ -120,10 +121,15 @@ Open, in the order it is taken:
   clone pin among the route's 118 slew misses); the router, given the routed
   database without any change, stops on `DRT-1231` at an untouched flop's scan
   enable pin, so those stops come from its own pin access, not from the ECO's
-  cells; and the ECO's route of only its 3,081 changed nets on run P17 left
-  over 11,000 violations after its first iteration
-  (runs/p17_incremental_eco.rst). Next: read those violations by net and layer
-  and fix their cause, then release 1.2 from a fresh clone.
+  cells; a retry after such a stop in the same session keeps the stopped
+  attempt's violation markers, which explains at least part of the earlier
+  incremental routes' stuck counts; and the ECO's route of only its 3,081
+  changed nets on run P17 went from 15,802 violations after its first
+  iteration to 536 after its second, all but 3 on changed nets, before another
+  `DRT-1231` stop (runs/p17_incremental_eco.rst). Next: restart the route in a
+  new session from a saved database after each such stop, route the ECO to 0
+  violations and judge it on its extraction and sign-off's, then release 1.2
+  from a fresh clone.
 - The lclk insertion delay, 395.8 ps against 350. Three attempts have missed
   the limit (run P7's own trees, run P13's channel branches, wide upper-level
   clock wires in trial R), and the best stays near run P13's 393.3 ps, limited
