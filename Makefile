@@ -68,7 +68,9 @@ timing: route
 # few violations, once the route is close to timing. The final stage takes its database;
 # make final FINAL_SOURCE=7_route takes the route's instead.
 eco: timing
-	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco "flow/setup.tcl flow/eco.tcl" "7_route_rc" $(OPENROAD) flow/eco.tcl
+	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco_repair "flow/setup.tcl flow/eco.tcl" "7_route_rc" $(OPENROAD) flow/eco.tcl
+	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "7_eco_repair" \
+	  scripts/eco_route.sh
 	EXTRACT_STAGE=7_eco $(STAGE) 7_eco_rc "flow/setup.tcl flow/extract.tcl" "7_eco" $(OPENROAD) flow/extract.tcl
 
 # Trim ECO on the timing ECO's database: setup and slew misses on that database's own
