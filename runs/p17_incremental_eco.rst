@@ -198,13 +198,18 @@ placement and trees came out as run P17's (the clock tree stage's skew balance
 passes read the same medians and spreads), 788 clones and 136 scan enable
 buffers, and global route had no overflow (28.07% of the resources used, 27.77%
 on run P17). The repair on global routes ended at -14.33 ps of setup and
--5.23 ps of hold, where run P17 ended at +13.80 and +0.13 ps: the worst path
-runs from the ``eg_ready`` input to the enable of an egress FIFO clock gate clone
-(``u_egress_fifo.g_entry[0].u_gate.u_icg_clone1``, fclk) through an OR2 that
-drives 32.1 fF, beside the egress register-file column whose straps now cross
-the seams. Whether this follows from the grid or from a different global route
-has not been read; the run was not routed, since a second detailed route at the
-same time would not fit the machine's memory.
+-5.23 ps of hold, where run P17 ended at +13.80 and +0.13 ps. An earlier reading
+of this record named the path from the ``eg_ready`` input to an egress FIFO clock
+gate clone as the worst; that is the worst path of group fclk (+20.27 ps), not a
+miss. Run P19 (below) repeated run P18's global route exactly (-14.33 / -5.23 ps)
+and its stage report was read: setup TNS equals WNS, so one endpoint fails, the
+order engine's egress write data ``u_order_engine.ef_wr_data[73]`` (lclk), the
+endpoint that was also release 1.1's worst at sign-off. Its path ends in an
+AOI21x1 driving 19.8 fF (211.6 ps of slew, 86.5 ps) and an OA21x2 driving
+20.3 fF (118.4 ps of slew) into the register, so the miss is two weak gates on
+long wires of one path, which the timing ECO on extracted wires mends, and not a
+shortage of routing beside the egress column: the global route used 28.07% of
+its resources with no overflow on any layer.
 
 In the third iteration, at about 40% of the block with 459 violations counted,
 the router stopped again on ``DRT-1231``, at another untouched flop's scan enable
