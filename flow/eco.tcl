@@ -125,16 +125,17 @@ set file [open $build/reports/eco_changed_nets.txt w]
 puts $file [join [lsort [dict keys $nets]] "\n"]
 close $file
 
-# ECO_ROUTE=incremental (the default) routes only the nets whose pins changed, around
-# every other wire. On run P17 it went from 15,802 violations to 536 in two iterations
-# and then stopped on DRT-1231 at an untouched pin; each attempt now runs in a session
-# of its own from a saved database (flow/eco_route.tcl), since a retry in the same
-# session kept the stopped attempt's violations (runs/p17_incremental_eco.rst).
-# ECO_ROUTE=full is the fallback: every signal net then loses its wires and keeps its
-# global route as the guide, so the detailed route starts afresh as the route stage's
-# did. This was the stage's only form on runs P14 to P16, after run P13's route around
-# the untouched wires stuck at 2,514 violations; each full route drew new detours.
-set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+# ECO_ROUTE=full (the default): every signal net loses its wires and keeps its global
+# route as the guide, so the detailed route starts afresh as the route stage's did. This
+# was the stage's form on runs P14 to P16 (release 1.1), after run P13's route around the
+# untouched wires stuck at 2,514 violations; each full route drew new detours.
+# ECO_ROUTE=incremental routes only the nets whose pins changed, around every other wire.
+# With each attempt in a session of its own (flow/eco_route.tcl) it reached 0 violations
+# on run P19 (one DRT-1231 restart), but the incremental global route had already given
+# the new buffers' nets in the completion bank area guides three to five times their
+# pins' span, and setup fell from -56.0 ps on the route to -157.1 ps
+# (runs/p17_incremental_eco.rst), so it is not the default.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
 if {$route_mode eq "full"} {
   set freed 0
   foreach net [$block getNets] {
