@@ -189,6 +189,32 @@ So after one search-and-repair pass every violation but three involves a net
 that the ECO rerouted, and the router works them down as it does in a full
 route, where they meet untouched wires and supply shapes.
 
+In the third iteration, at about 40% of the block with 459 violations counted,
+the router stopped again on ``DRT-1231``, at another untouched flop's scan enable
+pin (``u_cpl_buffer.g_bank[2].incoming_data[86]/SE``, net ``net6253``), so these
+stops come during search and repair too, not only at the first iteration. The
+stage's retry in the same session began again with the stopped attempt's 459
+violations counted (5,130 at 30% of its first iteration); it was stopped there, at
+the end of the session's time, and the stage saved no database.
+
+What this settles, and what it does not
+---------------------------------------
+
+- The incremental route does converge where no stale markers are counted: from
+  15,802 after its first iteration to 536 after its second, almost all on the
+  changed nets.
+- A retry after ``DRT-1231`` in the same session is not a clean route: it keeps
+  the stopped attempt's markers. The retry has to start a new session from a
+  saved database (with the named net freed), which the stage did not do then
+  (it does since run P19, below).
+- Why the router's pin access finds no access point, on a routed database, for
+  scan enable pins that it routed before has not been read; it does so on the
+  unchanged database too.
+- No ECO version of run P17 reached 0 violations, an extraction or sign-off
+  (run P19's did reach 0 violations and an extraction, below),
+  so the ECO's repair of the electrical misses on its own extraction is not yet
+  judged, and release 1.1 stays the best signed-off figure.
+
 Run P18: the new grid through global route
 ------------------------------------------
 
@@ -211,26 +237,72 @@ long wires of one path, which the timing ECO on extracted wires mends, and not a
 shortage of routing beside the egress column: the global route used 28.07% of
 its resources with no overflow on any layer.
 
-In the third iteration, at about 40% of the block with 459 violations counted,
-the router stopped again on ``DRT-1231``, at another untouched flop's scan enable
-pin (``u_cpl_buffer.g_bank[2].incoming_data[86]/SE``, net ``net6253``), so these
-stops come during search and repair too, not only at the first iteration. The
-stage's retry in the same session began again with the stopped attempt's 459
-violations counted (5,130 at 30% of its first iteration); it was stopped there, at
-the end of the session's time, and the stage saved no database.
+Run P19: the new grid routed, and the ECO's route in a session per attempt
+--------------------------------------------------------------------------
 
-What this settles, and what it does not
----------------------------------------
+Run P19 is the flow of commit a4aa8bf built with ``make route`` and ``make eco``
+from an empty build folder on a new machine (synthesis to the route unchanged
+since 6bdc96f: the power grid without the register-file halo, the clones' scan
+enable buffers). Its global route repeated run P18's to the figure (no overflow,
+28.07% of the resources, -14.33 / -5.23 ps after the repair). Detailed route:
+0 violations in 74 minutes at 12 threads. The flow's extraction of the route
+(``flow/extract.tcl``, func, slow corner) read -56.03 ps of setup, -0.366 ns of
+TNS, -8.96 ps of hold, 118 slew and no capacitance miss (run P17 on the old
+grid: -47.66, -0.42, -7.09, 118, 0).
 
-- The incremental route does converge where no stale markers are counted: from
-  15,802 after its first iteration to 536 after its second, almost all on the
-  changed nets.
-- A retry after ``DRT-1231`` in the same session is not a clean route: it keeps
-  the stopped attempt's markers. The retry has to start a new session from a
-  saved database (with the named net freed), which the stage does not do yet.
-- Why the router's pin access finds no access point, on a routed database, for
-  scan enable pins that it routed before has not been read; it does so on the
-  unchanged database too.
-- No ECO version of run P17 has reached 0 violations, an extraction or sign-off,
-  so the ECO's repair of the electrical misses on its own extraction is not yet
-  judged, and release 1.1 stays the best signed-off figure.
+The ECO's detailed route now runs in sessions of its own: ``flow/eco.tcl``
+repairs and saves ``7_eco_repair.odb``, and ``scripts/eco_route.sh`` runs
+``flow/eco_route.tcl`` once per attempt in a new OpenROAD session from a saved
+database, so that no attempt starts with a stopped attempt's violation markers.
+A pin without access point frees its net for the next attempt; a round that
+ends with violations frees the nets they name and saves the next round's
+database.
+
+Repair (``ECO_ROUTE=incremental``): 565 slew and 10 capacitance misses found,
+521 buffers in 510 nets and 97 cells resized; 88 setup endpoints, 39 cells
+resized and 10 pin swaps; 806 hold buffers, none removed for costing setup;
+1,455 cells added or resized, 2,856 nets with changed pins; +12.86 ps setup and
++5.00 ps hold on the extracted wires with estimates for the new nets. The route,
+in the router's own lines:
+
+::
+
+    attempt 1: [0th] 15633, [1st] 497, then in the 2nd at 70%:
+    [ERROR DRT-1231] Pin u_egress_fifo.g_entry\[2\].data\[160\]$_DFF_P_/D does not have access point
+    attempt 2 (net _002200_ freed first): 15633, 494, 258, 20, 11, 11, 3, 2, 2, 0
+
+Attempt 2 ended with 0 violations after 11 iterations (pin access 7 minutes,
+route 28 minutes), and the stage took 69 minutes with both attempts; no antenna
+violation. So the incremental route converges once each attempt starts clean,
+and a ``DRT-1231`` stop costs one attempt (about 35 minutes here). This time the
+stop came at a data pin of an untouched flop, not a scan enable pin.
+
+The result is worse in timing. The flow's extraction of ``7_eco`` read
+-157.06 ps of setup, -2.82 ns of TNS, -11.25 ps of hold, 50 slew and no
+capacitance miss. The worst paths end in nets that the repair made:
+``wire9480`` (BUFx2) drives 66.2 fF with 437 ps of slew into
+``u_cpl_buffer.g_bank[3].incoming_data[1]`` (-157.1 ps), and an OR3x1 drives
+35.1 fF into ``wire9539`` on the way to ``u_order_engine.nonposted_below[10]``
+(-116.5 ps). The ECO's nets compared on the two extractions (route and ECO,
+SPEF total capacitance): the 1,529 changed nets that existed before carry
+5,583 fF against 12,403 fF, since the buffers split them, and only 11 grew by
+more than 5 fF; untouched nets are unchanged within 4 fF. The misses are in the
+1,327 new nets: ten of them carry 35 to 65 fF, all buffer outputs in the
+completion bank area (x 100 to 225 um, y 125 to 190 um), nine with pins 44 to
+75 um apart (the tenth, ``net9467``, is the feed of seven clone scan enable
+buffers, 176 um, which now reach 530 ps of slew at their inputs). 65 fF on
+``net9479``, whose pins lie within 72 x 2 um, is about 370 um of wire at the
+platform's 0.17 fF/um. Their global-route guides in ``7_eco_repair.odb``
+already make the detour: ``net9479`` spans 84 x 86 um in 147 guide boxes on
+M1 to M7, ``net9480`` (two pins at one y) 81 x 41 um, ``net9469`` (two pins at
+one y) 69 x 69 um. So the detours come from the incremental global route, which
+finds the bank area's resources taken and sends the new nets round, not from
+the detailed router; the repair had sized those buffers for straight wires.
+
+What follows for the ECO: the incremental route is now a route that ends
+clean, but one repair round sized on estimates of straight wires is not enough
+where the global route detours. The next version repairs a second time on the
+new nets' global routes before the detailed route (as the global route stage's
+rounds do), or keeps new buffers' nets out of the bank area. The full route
+stays the default (commit f4bfd20); run P19's ECO database was not taken
+through the trim ECO, final, views or sign-off.

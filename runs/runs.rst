@@ -264,3 +264,14 @@ instances in the database, taps and fill cells included where placed.
      - not counted
      - not counted
      - p17_incremental_eco.rst
+   * - P19
+     - RTL of 65b20cc, flow of a4aa8bf (the grid and clone scan enable buffers of 6bdc96f; ECO route in a session per attempt, ``ECO_ROUTE=incremental``), from an empty build folder on a new machine
+     - route, the flow's extraction, timing ECO with the incremental route and its extraction
+     - -56.03 routed (flow's extraction); -157.06 after the ECO
+     - -0.37 routed; -2.82 after the ECO
+     - -8.96 ps routed; -11.25 ps after the ECO
+     - 0 (global route and its repair in 43 minutes; -14.33 / -5.23 ps, as run P18)
+     - 0 router violations (74 minutes at 12 threads); ECO route 0 after a DRT-1231 restart (69 minutes, two attempts)
+     - not counted
+     - not counted
+     - p17_incremental_eco.rst

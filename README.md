@@ -73,19 +73,23 @@ four-state, utilization, cell shares, views, port margins) passed, except the
 clock tree report, which fails on lclk's insertion delay, so `make signoff`
 exits with an error.
 
-Since release 1.1 the flow has changed in three places, and no layout made with
-all of them has been routed or judged by the command yet, so the table above
-still describes release 1.1. The clock tree stage gives each group of up to 8
-clock gate clones a scan enable buffer of its own (run P17: on the flow's
-extraction of the route, 118 slew and no capacitance miss, none of them on a
-clone's scan enable pin, where run P15 had 158 and 1). The power grid gives the
-register files no halo above and below, so that every M4 supply bar of every
-macro has a via to M5 (14 bars at the seams of the stacked register files had
-none, which `scripts/check_macro_vias.tcl` now checks in the own checks). The
-timing ECO repairs slew and capacitance with 20% margins and can route only the
-nets whose pins changed (`ECO_ROUTE=incremental`), which has not yet reached
-0 violations (runs/p17_incremental_eco.rst), so the full route stays its
-default.
+Since release 1.1 the flow has changed in four places, and no layout made with
+them has been judged by the command yet, so the table above still describes
+release 1.1. The clock tree stage gives each group of up to 8 clock gate clones a
+scan enable buffer of its own (run P17: on the flow's extraction of the route,
+118 slew and no capacitance miss, none of them on a clone's scan enable pin,
+where run P15 had 158 and 1). The power grid gives the register files no halo
+above and below, so that every M4 supply bar of every macro has a via to M5 (14
+bars at the seams of the stacked register files had none, which
+`scripts/check_macro_vias.tcl` now checks in the own checks); run P19 routed
+that grid with 0 violations. The timing ECO repairs slew and capacitance with
+20% margins, and its detailed route runs in a new OpenROAD session for each
+attempt (`scripts/eco_route.sh`, `flow/eco_route.tcl`), so that a stop on a pin
+without access point (`DRT-1231`) restarts clean with that pin's net freed.
+With that, the route of only the changed nets (`ECO_ROUTE=incremental`) reached
+0 violations on run P19 after one restart, but its new nets took detours in the
+global route and setup fell from -56.0 ps to -157.1 ps on the flow's extraction
+(runs/p17_incremental_eco.rst), so the full route stays the ECO's default.
 
 ## RTL freeze
 
@@ -118,18 +122,17 @@ Open, in the order it is taken:
   driver sets; the others need new buffers and so a new route, and every full
   route of this block has brought new detours. Since release 1.1: the clones'
   scan enable has buffers of its own from the clock tree stage on (run P17: no
-  clone pin among the route's 118 slew misses); the router, given the routed
-  database without any change, stops on `DRT-1231` at an untouched flop's scan
-  enable pin, so those stops come from its own pin access, not from the ECO's
-  cells; a retry after such a stop in the same session keeps the stopped
-  attempt's violation markers, which explains at least part of the earlier
-  incremental routes' stuck counts; and the ECO's route of only its 3,081
-  changed nets on run P17 went from 15,802 violations after its first
-  iteration to 536 after its second, all but 3 on changed nets, before another
-  `DRT-1231` stop (runs/p17_incremental_eco.rst). Next: restart the route in a
-  new session from a saved database after each such stop, route the ECO to 0
-  violations and judge it on its extraction and sign-off's, then release 1.2
-  from a fresh clone.
+  clone pin among the route's 118 slew misses); a retry of the ECO's detailed
+  route in the session of a stopped attempt kept that attempt's violation
+  markers, so each attempt now runs in a session of its own; and run P19's
+  ECO with the route of only its 2,856 changed nets reached 0 violations after
+  one `DRT-1231` restart, but read -157.1 ps of setup, -11.3 ps of hold and 50
+  slew misses on its extraction (route: -56.0 ps, -9.0 ps, 118), because the
+  incremental global route sent ten of the new buffers' nets in the completion
+  bank area round detours of three to five times their span, with buffers sized
+  for straight wires (runs/p17_incremental_eco.rst). Next: a second repair on
+  the new nets' global routes before the detailed route, then the trim ECO and
+  the command on the result, then release 1.2 from a fresh clone.
 - The lclk insertion delay, 395.8 ps against 350. Three attempts have missed
   the limit (run P7's own trees, run P13's channel branches, wide upper-level
   clock wires in trial R), and the best stays near run P13's 393.3 ps, limited
@@ -141,8 +144,8 @@ Open, in the order it is taken:
   records read from the RTL and a scratch stress run, not on a proof.
 - The PDN-0195 warnings of the power grid stage are explained and removed in the
   flow (14 macro supply bars at the register-file seams had no via; see
-  runs/p17_incremental_eco.rst), but no release has the new grid yet, and its
-  route and static IR have not been run.
+  runs/p17_incremental_eco.rst). Run P19 routed the new grid with 0 violations,
+  but no release has it yet, and its static IR has not been run.
 - The release run was made in the build folder that ran the flow, at a clean
   commit, not on a fresh clone.
 - The timing ECO (`flow/eco.tcl`) passed its list of costly hold buffers to
@@ -200,7 +203,7 @@ KLayout with its Python module (`PYTHON_EXE`), Python 3 with pytest, and rumur
 | `make test` | the landing checks (`.ci/run`): sign-off of lock, design, bench, coverage and mutants beside the flow through placement, model tests, four-state check, floorplan check, early sign-off of the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make cts`, `make grt`, `make route`, `make final` | one flow stage each, rerun only when its inputs' content changes; databases in `build/pcie_rxtl/`, the GDS from `make final` |
 | `make timing` | extracted timing of the routed database |
-| `make eco`, `make trim`, `make final` | timing ECO on the routed database (it fails if its route leaves any violation), the trim ECO of threshold voltage swaps on the ECO's database (no wire changes), and the final database from it; `make final FINAL_SOURCE=7_eco` or `FINAL_SOURCE=7_route` takes an earlier database instead |
+| `make eco`, `make trim`, `make final` | timing ECO on the routed database, its repair in one session and its detailed route in a new session for each attempt (it fails if its route leaves any violation; `ECO_ROUTE=incremental` routes only the changed nets), the trim ECO of threshold voltage swaps on the ECO's database (no wire changes), and the final database from it; `make final FINAL_SOURCE=7_eco` or `FINAL_SOURCE=7_route` takes an earlier database instead |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty per corner, both SDCs (`make check-views` checks the LEF and the models, `make check-views-broken` shows both checks failing on bad input) |
 | `make signoff` | the full flow and the views, `signoff run` and the project's own checks on the final layout (`make own-checks` alone: scan shift, four-state, utilization, clock tree, cell shares, view checks) |
 | `make xcheck` | four-state simulation after reset, with a broken copy that must fail |
