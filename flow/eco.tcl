@@ -4,7 +4,11 @@ read_db $build/7_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-# Repair needs the wire estimates for the buffers it adds, though timing uses the extracted parasitics
+# The layers' resistance and capacitance are set for the repair's estimates, though timing
+# uses the extracted parasitics. On run P19 the resizer nevertheless warned EST-0027 (no
+# estimated parasitics, using wire load models, of which the platform has none) at each
+# repair, so by its own words the nets that it made had no wire parasitics; see
+# the global-route round below.
 set_estimate_rc
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set block [ord::get_db_block]
@@ -70,6 +74,40 @@ if {[llength $costly] > 0} {
 puts "eco: [llength $costly] hold buffers removed"
 report_worst_slack -max
 report_worst_slack -min
+# SECOND ROUND ON THE NEW NETS' GLOBAL ROUTES (ECO_GRT_ROUNDS=2; 1 unless set)
+# The first round sizes new buffers for straight wires, but the incremental global route
+# can send their nets round the crowded bank area: on run P19 ten new nets took guides of
+# three to five times their pins' span and the route read -157.1 ps. A second round
+# repairs slew, capacitance and setup on the global routes' parasitics (written as SPEF
+# and read back, as the global route stage does), with every net as globally routed,
+# and routes the nets that it changes globally again.
+# Not yet usable: on run P19 the global routes' parasitics gave the detoured nets the
+# slew that extraction later read (670 ps against 761 at the worst), but setup on them
+# read +117.5 ps against -56.0 extracted, and repair_design stopped with RSZ-0074 on an
+# untouched net (net6453, "found route to 1 pins, expected 6"), whose global route is
+# not held connected in this session. Why the first round needs it: with the extracted
+# parasitics read, the resizer has no estimate for the nets that it makes (EST-0027, and
+# the platform's Liberty has no wire load), so it sizes new buffers for no wire at all.
+set grt_rounds [expr {[info exists ::env(ECO_GRT_ROUNDS)] ? $::env(ECO_GRT_ROUNDS) : 1}]
+for {set grt_round 1} {$grt_round <= $grt_rounds} {incr grt_round} {
+if {$grt_round > 1} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing -spef_file $build/7_eco_grt$grt_round.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/7_eco_grt${grt_round}_${corner}.spef
+  }
+  puts "eco: global-route round $grt_round: before"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators -format end
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 15 -skip_gate_cloning -repair_tns 100 -max_passes 10
+  puts "eco: global-route round $grt_round: after"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 set after [snapshot]
 set changed 0
 set locked {}
@@ -118,6 +156,7 @@ dict for {name net} $nets {
 }
 puts "eco: [dict size $nets] nets with changed pins"
 global_route -end_incremental
+}
 
 # The changed nets are listed for reading the router's violations against them
 # (scripts/drc_summary.py)

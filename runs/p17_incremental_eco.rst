@@ -297,11 +297,37 @@ already make the detour: ``net9479`` spans 84 x 86 um in 147 guide boxes on
 M1 to M7, ``net9480`` (two pins at one y) 81 x 41 um, ``net9469`` (two pins at
 one y) 69 x 69 um. So the detours come from the incremental global route, which
 finds the bank area's resources taken and sends the new nets round, not from
-the detailed router; the repair had sized those buffers for straight wires.
+the detailed router; and the repair had sized those buffers for no wire at all
+(below).
+
+Why the buffers were sized for so little: at each of its three repairs the ECO's
+session warned ``[WARNING EST-0027] no estimated parasitics. Using wire load
+models.``, and the platform's Liberty has no wire load, so by the warning's own
+words the resizer gave the nets that it made no wire parasitics at all (the
+layers' values set by ``set_estimate_rc`` are not used once the extracted SPEF is
+read). The full-route ECO of releases 1.0 and 1.1 ran the same repair, so this
+reading applies to its electrical misses too.
+
+A second repair round on the global routes' parasitics (``ECO_GRT_ROUNDS=2`` in
+``flow/eco.tcl``) was tried on run P19's route, to the end of its first step:
+``estimate_parasitics -global_routing`` after the first round's incremental
+global route, written as SPEF and read back as the global route stage does. It
+found the detours: the worst slew pins were the same as on the ECO's extraction
+(``incoming_data[1]``: 670.3 ps against 761.0 extracted; the clone scan enable
+buffers' inputs 464 ps against 530). But setup read +117.48 ps (extraction of
+the route: -56.03), so the untouched nets' global-route estimates are far lighter
+than their extracted wires, and ``repair_design`` stopped at once with
+``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire6454/Y'
+and net 'net6453' ...: found route to 1 pins, expected 6``, on an untouched net,
+whose global route the session does not hold connected. The option stays in
+the stage, off by default, and is not usable as it stands; the next version
+repairs only the nets that the first round made or changed (their drivers'
+size, or buffers on their global routes), with the extracted parasitics kept
+for the rest.
 
 What follows for the ECO: the incremental route is now a route that ends
-clean, but one repair round sized on estimates of straight wires is not enough
-where the global route detours. The next version repairs a second time on the
+clean, but one repair round that sees no wire on its new nets is not enough, least
+of all where the global route detours. The next version repairs a second time on the
 new nets' global routes before the detailed route (as the global route stage's
 rounds do), or keeps new buffers' nets out of the bank area. The full route
 stays the default (commit f4bfd20); run P19's ECO database was not taken

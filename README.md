@@ -129,10 +129,15 @@ Open, in the order it is taken:
   one `DRT-1231` restart, but read -157.1 ps of setup, -11.3 ps of hold and 50
   slew misses on its extraction (route: -56.0 ps, -9.0 ps, 118), because the
   incremental global route sent ten of the new buffers' nets in the completion
-  bank area round detours of three to five times their span, with buffers sized
-  for straight wires (runs/p17_incremental_eco.rst). Next: a second repair on
-  the new nets' global routes before the detailed route, then the trim ECO and
-  the command on the result, then release 1.2 from a fresh clone.
+  bank area round detours of three to five times their span, with buffers that
+  the repair sized for no wire (it warns EST-0027 on the extracted database: no
+  estimated parasitics for the nets that it makes, and the platform has no wire
+  load; the full-route ECO of release 1.1 ran the same repair). A second repair
+  on the global routes' parasitics found the same detours but stopped on
+  RSZ-0074 at an untouched net (runs/p17_incremental_eco.rst). Next: repair
+  only the nets that the ECO made or changed on their global routes, keeping
+  the extracted parasitics for the rest, then the trim ECO and the command on
+  the result, then release 1.2 from a fresh clone.
 - The lclk insertion delay, 395.8 ps against 350. Three attempts have missed
   the limit (run P7's own trees, run P13's channel branches, wide upper-level
   clock wires in trial R), and the best stays near run P13's 393.3 ps, limited
