@@ -319,7 +319,11 @@ the route: -56.03), so the untouched nets' global-route estimates are far lighte
 than their extracted wires, and ``repair_design`` stopped at once with
 ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire6454/Y'
 and net 'net6453' ...: found route to 1 pins, expected 6``, on an untouched net,
-whose global route the session does not hold connected. The option stays in
+whose global route the session does not hold connected. Placement estimates under the extracted
+parasitics were tried too, in a probe session (``estimate_parasitics -placement``
+before ``read_spef``, so that the nets the resizer makes would get Steiner
+estimates): ``repair_design`` stopped at once with ``[ERROR EST-0104]
+inconsistent parasitics state``, so this OpenROAD does not mix the two. The option stays in
 the stage, off by default, and is not usable as it stands; the next version
 repairs only the nets that the first round made or changed (their drivers'
 size, or buffers on their global routes), with the extracted parasitics kept
