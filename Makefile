@@ -64,8 +64,9 @@ timing: route
 	EXTRACT_STAGE=7_route $(STAGE) 7_route_rc "flow/setup.tcl flow/extract.tcl" "7_route" $(OPENROAD) flow/extract.tcl
 
 # Timing ECO on the routed database: extracted parasitics, repair of slew, setup and hold
-# on them, and a new detailed route of the nets whose pins changed. It is meant for the last
-# few violations, once the route is close to timing. The final stage takes its database;
+# on them, and a new detailed route (of every signal net by default; with ECO_ROUTE=incremental
+# only of the nets whose pins changed), each attempt in an OpenROAD session of its own. It is
+# meant for the last few violations, once the route is close to timing. The final stage takes its database;
 # make final FINAL_SOURCE=7_route takes the route's instead.
 eco: timing
 	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco_repair "flow/setup.tcl flow/eco.tcl" "7_route_rc" $(OPENROAD) flow/eco.tcl
