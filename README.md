@@ -90,6 +90,9 @@ With that, the route of only the changed nets (`ECO_ROUTE=incremental`) reached
 0 violations on run P19 after one restart, but its new nets took detours in the
 global route and setup fell from -56.0 ps to -157.1 ps on the flow's extraction
 (runs/p17_incremental_eco.rst), so the full route stays the ECO's default.
+The ECO in its new form (repair in one session, route in another) has run only
+with the incremental route; its default, the full route, has not run since the
+split.
 
 ## RTL freeze
 
