@@ -64,21 +64,34 @@ timing: route
 	EXTRACT_STAGE=7_route $(STAGE) 7_route_rc "flow/setup.tcl flow/extract.tcl" "7_route" $(OPENROAD) flow/extract.tcl
 
 # Timing ECO on the routed database: extracted parasitics, repair of slew, setup and hold
-# on them, and a new detailed route (of every signal net by default; with ECO_ROUTE=incremental
-# only of the nets whose pins changed), each attempt in an OpenROAD session of its own. It is
+# on them, and a new detailed route of only the nets whose pins changed (ECO_ROUTE=full
+# routes every signal net again), each attempt in an OpenROAD session of its own. It is
 # meant for the last few violations, once the route is close to timing. The final stage takes its database;
 # make final FINAL_SOURCE=7_route takes the route's instead.
+# A second round (7_eco2) repairs again on the first round's own extraction, which is the
+# first time the nets that the first round made are timed with wires, and routes only the
+# nets whose pins it changed. ECO_ROUNDS=1 leaves it out.
+ECO_ROUNDS := 2
+ECO_RESULT := $(if $(filter 1,$(ECO_ROUNDS)),7_eco,7_eco2)
+export ECO_RESULT
 eco: timing
 	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco_repair "flow/setup.tcl flow/eco.tcl" "7_route_rc" $(OPENROAD) flow/eco.tcl
 	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "7_eco_repair" \
 	  scripts/eco_route.sh
 	EXTRACT_STAGE=7_eco $(STAGE) 7_eco_rc "flow/setup.tcl flow/extract.tcl" "7_eco" $(OPENROAD) flow/extract.tcl
+ifneq ($(ECO_ROUNDS),1)
+	ECO_SOURCE=7_eco ECO_NAME=7_eco2 ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(STAGE) 7_eco2_repair "flow/setup.tcl flow/eco.tcl" "7_eco_rc" $(OPENROAD) flow/eco.tcl
+	ECO_NAME=7_eco2 ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco2 \
+	  "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "7_eco2_repair" scripts/eco_route.sh
+	EXTRACT_STAGE=7_eco2 $(STAGE) 7_eco2_rc "flow/setup.tcl flow/extract.tcl" "7_eco2" $(OPENROAD) flow/extract.tcl
+endif
 
 # Trim ECO on the timing ECO's database: setup and slew misses on that database's own
 # extracted wires, mended only by swapping cells for their twins of another threshold
 # voltage, which keeps every wire as routed
 trim: eco
-	$(STAGE) 7_trim_swaps "flow/setup.tcl flow/eco_trim.tcl" "7_eco_rc" $(OPENROAD) flow/eco_trim.tcl
+	$(STAGE) 7_trim_swaps "flow/setup.tcl flow/eco_trim.tcl" "$(ECO_RESULT)_rc" $(OPENROAD) flow/eco_trim.tcl
 	$(STAGE) 7_trim "flow/setup.tcl flow/eco_trim_apply.tcl" "7_trim_swaps" $(OPENROAD) flow/eco_trim_apply.tcl
 	EXTRACT_STAGE=7_trim $(STAGE) 7_trim_rc "flow/setup.tcl flow/extract.tcl" "7_trim" $(OPENROAD) flow/extract.tcl
 
@@ -86,7 +99,7 @@ trim: eco
 FINAL_SOURCE := 7_trim
 export FINAL_SOURCE
 
-final: $(if $(filter 7_trim,$(FINAL_SOURCE)),trim,$(if $(filter 7_eco,$(FINAL_SOURCE)),eco,route))
+final: $(if $(filter 7_trim,$(FINAL_SOURCE)),trim,$(if $(filter 7_eco 7_eco2,$(FINAL_SOURCE)),eco,route))
 	$(STAGE) 6_final "flow/setup.tcl flow/final.tcl" "$(FINAL_SOURCE)" $(OPENROAD) flow/final.tcl
 	$(STAGE) gds "" "6_final" $(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/6_final.gds

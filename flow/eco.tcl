@@ -1,6 +1,14 @@
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(ROUTE_THREADS)
-read_db $build/7_route.odb
+# A round of the ECO reads a routed stage (ECO_SOURCE, 7_route unless set) with its own
+# extraction, reports/<stage>.spef, and saves <ECO_NAME>_repair (ECO_NAME 7_eco unless
+# set). The second round (ECO_SOURCE=7_eco, ECO_NAME=7_eco2) reads the first round's
+# routed and extracted result, so that the wires the first round's new nets were given
+# are seen by a repair at last.
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "7_route"}]
+set eco [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "7_eco"}]
+puts "eco: round $eco from $source"
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -21,7 +29,7 @@ set block [ord::get_db_block]
 # repair adds or resizes are placed incrementally, every other cell stays locked, and
 # only the nets whose pins changed are routed again.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/reports/7_route.spef
+  read_spef -corner $corner $build/reports/$source.spef
 }
 puts "eco: before"
 report_worst_slack -max
@@ -160,21 +168,22 @@ global_route -end_incremental
 
 # The changed nets are listed for reading the router's violations against them
 # (scripts/drc_summary.py)
-set file [open $build/reports/eco_changed_nets.txt w]
+set file [open $build/reports/[string range $eco 2 end]_changed_nets.txt w]
 puts $file [join [lsort [dict keys $nets]] "\n"]
 close $file
 
-# ECO_ROUTE=full (the default): every signal net loses its wires and keeps its global
-# route as the guide, so the detailed route starts afresh as the route stage's did. This
-# was the stage's form on runs P14 to P16 (release 1.1), after run P13's route around the
+# ECO_ROUTE=incremental (the default) routes only the nets whose pins changed, around
+# every other wire. With each attempt in a session of its own (flow/eco_route.tcl) it
+# reached 0 violations on run P19 (one DRT-1231 restart), but the incremental global route
+# had given the first round's new buffers in the completion bank area nets of three to
+# five times their pins' span, and setup fell from -56.0 ps on the route to -157.1 ps. The
+# second round (run P20, from run P19's first) took that to -58.96 ps with its own
+# incremental route, so both rounds route incrementally (runs/p17_incremental_eco.rst).
+# ECO_ROUTE=full: every signal net loses its wires and keeps its global route as the
+# guide, so the detailed route starts afresh as the route stage's did. This was the
+# stage's form on runs P14 to P16 (release 1.1), after run P13's route around the
 # untouched wires stuck at 2,514 violations; each full route drew new detours.
-# ECO_ROUTE=incremental routes only the nets whose pins changed, around every other wire.
-# With each attempt in a session of its own (flow/eco_route.tcl) it reached 0 violations
-# on run P19 (one DRT-1231 restart), but the incremental global route had already given
-# the new buffers' nets in the completion bank area guides three to five times their
-# pins' span, and setup fell from -56.0 ps on the route to -157.1 ps
-# (runs/p17_incremental_eco.rst), so it is not the default.
-set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
 if {$route_mode eq "full"} {
   set freed 0
   foreach net [$block getNets] {
@@ -212,4 +221,4 @@ if {[info exists ::env(ECO_FREE_NETS)]} {
 # The detailed route runs in sessions of its own (flow/eco_route.tcl, scripts/eco_route.sh),
 # each from a saved database: a detailed route run again in the session of a stopped
 # attempt began with that attempt's violations still counted (run P17)
-save_stage 7_eco_repair
+save_stage ${eco}_repair

@@ -1,6 +1,7 @@
 # ECO DETAILED ROUTE: ONE ATTEMPT IN A SESSION OF ITS OWN
 # scripts/eco_route.sh runs this script once per attempt, each time in a new OpenROAD
-# session, and keeps its state in $BUILD/eco_route:
+# session, for the ECO round ECO_NAME (7_eco or 7_eco2; below, 7_eco stands for it), and
+# keeps its state in $BUILD/eco_route (eco2_route for the second round):
 #   source     the stage whose database the attempt reads (7_eco_repair at first)
 #   free_nets  nets that lose their wires after reading it, before the route
 #   round      the round of violation repair (1 at first)
@@ -15,7 +16,9 @@
 # first iteration), so every retry there started from a false count.
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(ROUTE_THREADS)
-set state $build/eco_route
+set eco [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "7_eco"}]
+set tag [string range $eco 2 end]
+set state $build/${tag}_route
 
 proc read_state {name} {
   global state
@@ -89,9 +92,9 @@ proc drc_nets {report} {
   return [dict keys $nets]
 }
 
-set report $build/reports/eco_drc.rpt
+set report $build/reports/${tag}_drc.rpt
 file delete -force $report
-set log $build/reports/eco_droute_$attempt.log
+set log $build/reports/${tag}_droute_$attempt.log
 utl::teeFileBegin $log
 set failed [catch {detailed_route -output_drc $report -verbose 1 \
   -drc_report_iter_step 1 -droute_end_iter $route_iterations} message]
@@ -137,10 +140,10 @@ if {[llength $counts] == 0} {
 set violations [lindex $counts end]
 puts "eco_route: round $round (attempt $attempt) ended with $violations violations"
 if {$violations > 0} {
-  file copy -force $report $build/reports/eco_drc_round$round.rpt
+  file copy -force $report $build/reports/${tag}_drc_round$round.rpt
   if {$round >= $route_rounds} {
-    save_stage 7_eco_violations
-    error "eco_route: detailed route left $violations violations (database 7_eco_violations.odb, $report)"
+    save_stage ${eco}_violations
+    error "eco_route: detailed route left $violations violations (database ${eco}_violations.odb, $report)"
   }
   set named [drc_nets $report]
   puts "eco_route: round $round: [llength $named] nets named by $violations violations lose their wires: [join $named { }]"
@@ -148,8 +151,8 @@ if {$violations > 0} {
     free_net $block $name
   }
   incr round
-  save_stage 7_eco_round$round
-  write_state source 7_eco_round$round
+  save_stage ${eco}_round$round
+  write_state source ${eco}_round$round
   write_state free_nets ""
   write_state round $round
   exit 3
@@ -161,4 +164,4 @@ global_connect
 check_placement -verbose
 check_antennas
 
-save_stage 7_eco
+save_stage $eco

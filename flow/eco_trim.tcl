@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/7_eco.odb
+# ECO_RESULT: the last timing ECO round's stage (7_eco2 unless set)
+set eco_result [expr {[info exists ::env(ECO_RESULT)] ? $::env(ECO_RESULT) : "7_eco2"}]
+read_db $build/$eco_result.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -22,7 +24,7 @@ set block [ord::get_db_block]
 # layer, with the same size and pins, so every wire stays as routed and the timing ECO's
 # extraction stays exact. The stage fails if any other change is made.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/reports/7_eco.spef
+  read_spef -corner $corner $build/reports/$eco_result.spef
 }
 
 proc masters {} {

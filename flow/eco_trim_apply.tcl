@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/7_eco.odb
+# ECO_RESULT: the last timing ECO round's stage (7_eco2 unless set)
+set eco_result [expr {[info exists ::env(ECO_RESULT)] ? $::env(ECO_RESULT) : "7_eco2"}]
+read_db $build/$eco_result.odb
 set block [ord::get_db_block]
 
 # TRIM ECO, SECOND SESSION: the threshold voltage swaps that flow/eco_trim.tcl chose are

@@ -1,14 +1,17 @@
 #!/usr/bin/env bash
 # ECO detailed route: attempts of flow/eco_route.tcl, each in a new OpenROAD session, from
-# the timing ECO's database 7_eco_repair until one ends with no router violation (exit 0).
+# the timing ECO round's database (ECO_NAME, 7_eco unless set: 7_eco_repair) until one
+# ends with no router violation (exit 0).
 # An attempt that exits 3 asks for another (a pin without access point, or a round of
 # violation repair); any other end fails the stage, as does a tenth attempt.
 # usage: scripts/eco_route.sh   (BUILD, FLOW_DIR and ROUTE_THREADS from the Makefile)
 set -euo pipefail
-state=$BUILD/eco_route
+eco=${ECO_NAME:-7_eco}
+export ECO_NAME=$eco
+state=$BUILD/${eco#7_}_route
 rm -rf "$state"
 mkdir -p "$state"
-echo 7_eco_repair > "$state/source"
+echo "${eco}_repair" > "$state/source"
 : > "$state/free_nets"
 echo 1 > "$state/round"
 max_attempts=${ECO_ROUTE_ATTEMPTS:-10}
