@@ -68,23 +68,32 @@ timing: route
 # routes every signal net again), each attempt in an OpenROAD session of its own. It is
 # meant for the last few violations, once the route is close to timing. The final stage takes its database;
 # make final FINAL_SOURCE=7_route takes the route's instead.
-# A second round (7_eco2) repairs again on the first round's own extraction, which is the
-# first time the nets that the first round made are timed with wires, and routes only the
-# nets whose pins it changed. ECO_ROUNDS=1 leaves it out.
-ECO_ROUNDS := 2
-ECO_RESULT := $(if $(filter 1,$(ECO_ROUNDS)),7_eco,7_eco2)
+# Later rounds repair again on the previous round's own extraction, which is the first
+# time the nets that it made are timed with wires, and route only the nets whose pins they
+# change: the second (7_eco2) as the first, the third (7_eco3) by sizing alone
+# (ECO_SIZE_ONLY=1 in flow/eco.tcl), whose every change is timed on extracted wires.
+# ECO_ROUNDS=1 or 2 stops earlier.
+ECO_ROUNDS := 3
+ECO_RESULT := $(if $(filter 1,$(ECO_ROUNDS)),7_eco,7_eco$(ECO_ROUNDS))
 export ECO_RESULT
+# eco_round SOURCE NAME ENVIRONMENT
+define eco_round
+	ECO_SOURCE=$(1) ECO_NAME=$(2) $(3) ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(STAGE) $(2)_repair "flow/setup.tcl flow/eco.tcl" "$(1)_rc" $(OPENROAD) flow/eco.tcl
+	ECO_NAME=$(2) ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) $(2) \
+	  "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "$(2)_repair" scripts/eco_route.sh
+	EXTRACT_STAGE=$(2) $(STAGE) $(2)_rc "flow/setup.tcl flow/extract.tcl" "$(2)" $(OPENROAD) flow/extract.tcl
+endef
 eco: timing
 	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco_repair "flow/setup.tcl flow/eco.tcl" "7_route_rc" $(OPENROAD) flow/eco.tcl
 	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "7_eco_repair" \
 	  scripts/eco_route.sh
 	EXTRACT_STAGE=7_eco $(STAGE) 7_eco_rc "flow/setup.tcl flow/extract.tcl" "7_eco" $(OPENROAD) flow/extract.tcl
-ifneq ($(ECO_ROUNDS),1)
-	ECO_SOURCE=7_eco ECO_NAME=7_eco2 ROUTE_THREADS=$(ROUTE_THREADS) \
-	  $(STAGE) 7_eco2_repair "flow/setup.tcl flow/eco.tcl" "7_eco_rc" $(OPENROAD) flow/eco.tcl
-	ECO_NAME=7_eco2 ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco2 \
-	  "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "7_eco2_repair" scripts/eco_route.sh
-	EXTRACT_STAGE=7_eco2 $(STAGE) 7_eco2_rc "flow/setup.tcl flow/extract.tcl" "7_eco2" $(OPENROAD) flow/extract.tcl
+ifneq ($(filter 2 3,$(ECO_ROUNDS)),)
+	$(call eco_round,7_eco,7_eco2,)
+endif
+ifeq ($(ECO_ROUNDS),3)
+	$(call eco_round,7_eco2,7_eco3,ECO_SIZE_ONLY=1)
 endif
 
 # Trim ECO on the timing ECO's database: setup and slew misses on that database's own
@@ -99,7 +108,7 @@ trim: eco
 FINAL_SOURCE := 7_trim
 export FINAL_SOURCE
 
-final: $(if $(filter 7_trim,$(FINAL_SOURCE)),trim,$(if $(filter 7_eco 7_eco2,$(FINAL_SOURCE)),eco,route))
+final: $(if $(filter 7_trim,$(FINAL_SOURCE)),trim,$(if $(filter 7_eco 7_eco2 7_eco3,$(FINAL_SOURCE)),eco,route))
 	$(STAGE) 6_final "flow/setup.tcl flow/final.tcl" "$(FINAL_SOURCE)" $(OPENROAD) flow/final.tcl
 	$(STAGE) gds "" "6_final" $(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/6_final.gds

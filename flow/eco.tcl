@@ -48,14 +48,133 @@ set before [snapshot]
 
 remove_fillers
 global_route -start_incremental
+
+# SIZING-ONLY ROUNDS (ECO_SIZE_ONLY=1, the second round and later)
+# Run P20 read why a round's repair, judged on the extracted wires, came out
+# better than the route that followed it (+15.75 ps estimated, -58.96 ps extracted):
+# a pin swap moved net _051174_ from _189333_/B2 to B1, and the extracted network has
+# no node for B1, so the repair timed that pin with no wire; the extraction after the
+# route gave it its wire back. A buffer that repair adds, or removes, leaves pins in
+# the same state, and the nets that it makes have no wire at all (EST-0027). Sizing
+# and threshold voltage swaps keep every pin on its net under the same name, so
+# their effect is timed on the extracted wires. In these rounds slew and capacitance
+# are mended by sizing drivers up (below), and setup by sizing alone.
+set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)}]
+
+# Driver sizing against slew: every pin that misses 80% of its slew limit (the 20%
+# margin that repair_design takes), or its capacitance limit, names its net's driver;
+# each such driver is tried in the larger sizes of its own function and threshold
+# voltage, or SLVT, smallest first, and keeps the first one under which every pin of
+# its net meets the margin and its output's setup slack is no worse (or not negative).
+# Otherwise it keeps the candidate with the least slew that costs no setup, or its
+# own size.
+proc slew_violators {} {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line all pin]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+proc net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+proc size_drivers_for_slew {limit} {
+  set_max_transition $limit [current_design]
+  set violators [slew_violators]
+  puts "eco: [llength $violators] pins over [expr {$limit}] ps of slew or over their capacitance limit"
+  set drivers {}
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] [list $driver $net]
+  }
+  set resized 0
+  set kept 0
+  dict for {inst_name pair} $drivers {
+    lassign $pair driver net
+    set inst [get_cells $inst_name]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master all function size fast vt]} continue
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fake)} $function]} continue
+    # Each cell is in the slow and the fast corner's library: the first serves
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set candidates {}
+    set seen {}
+    foreach lib_cell [get_lib_cells -quiet "*/${function}x*_ASAP7_75t_*"] {
+      set cell_name [get_name $lib_cell]
+      if {![regexp "^${function}x(\\d+)f?_ASAP7_75t_(R|L|SL)\$" $cell_name all csize cvt]} continue
+      if {$cvt ne $vt && $cvt ne "SL"} continue
+      if {[dict exists $seen $cell_name]} continue
+      dict set seen $cell_name 1
+      set carea [get_property $lib_cell area]
+      if {$carea <= $area} continue
+      lappend candidates [list $cell_name $carea]
+    }
+    if {[llength $candidates] == 0} continue
+    set candidates [lsort -real -index 1 $candidates]
+    set slew0 [net_slew $net]
+    set slack0 [get_property $driver slack_max]
+    set floor [expr {min($slack0, 0.0)}]
+    set best $master
+    set best_slew $slew0
+    set chosen ""
+    foreach candidate $candidates {
+      set cell_name [lindex $candidate 0]
+      replace_cell $inst $cell_name
+      set slew [net_slew $net]
+      set slack [get_property $driver slack_max]
+      if {$slack >= $floor && $slew <= $limit} {
+        set chosen $cell_name
+        break
+      }
+      if {$slack >= $floor && $slew < $best_slew} {
+        set best $cell_name
+        set best_slew $slew
+      }
+    }
+    if {$chosen eq ""} { set chosen $best }
+    if {$chosen ne [get_property $inst ref_name]} { replace_cell $inst $chosen }
+    if {$chosen ne $master} {
+      incr resized
+      puts "eco: $inst_name $master -> $chosen, slew [format %.1f $slew0] -> [format %.1f [net_slew $net]] ps"
+    } else {
+      incr kept
+    }
+  }
+  puts "eco: [dict size $drivers] drivers of slew or capacitance misses: $resized sized up, $kept left as they were"
+  # Back to the Liberty's own limit (320 ps on every cell of the platform)
+  set_max_transition 320 [current_design]
+}
+
 # Slew and capacitance first, on the extracted wires: nets that the router took around
 # the macros carry far more wire than placement saw (run P10: 2.0 ns of slew and 70 fF).
 # The margins are 20%, since new buffers' nets are estimated on global routes
-repair_design -slew_margin 20 -cap_margin 20
+if {$size_only} {
+  size_drivers_for_slew 256
+} else {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 # Passes are capped, since a path that repair cannot mend would take every pass. The
 # margin covers the change of the parasitics under the full route below: with 5 ps,
 # setup read +5.5 ps before that route and -4.9 ps after it (run P15).
-repair_timing -setup -setup_margin 15 -skip_gate_cloning -repair_tns 100 -max_passes 10
+if {$size_only} {
+  repair_timing -setup -setup_margin 15 -skip_gate_cloning -skip_pin_swap -skip_buffering \
+    -skip_buffer_removal -repair_tns 100 -max_passes 10
+} else {
+  repair_timing -setup -setup_margin 15 -skip_gate_cloning -repair_tns 100 -max_passes 10
+}
 # Hold buffers must not cost setup. Run P15's first ECO put a 130 ps hold buffer on the
 # eg_ready input, whose hold slack at FF was +1.6 ps (inside the margin) and setup slack
 # +34.4 ps, and took fclk setup to -105.2 ps. Repair did the same without

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
-# ECO_RESULT: the last timing ECO round's stage (7_eco2 unless set)
-set eco_result [expr {[info exists ::env(ECO_RESULT)] ? $::env(ECO_RESULT) : "7_eco2"}]
+# ECO_RESULT: the last timing ECO round's stage (7_eco3 unless set)
+set eco_result [expr {[info exists ::env(ECO_RESULT)] ? $::env(ECO_RESULT) : "7_eco3"}]
 read_db $build/$eco_result.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
