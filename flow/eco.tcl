@@ -102,12 +102,17 @@ proc size_drivers_for_slew {limit} {
   }
   set resized 0
   set kept 0
+  set unsized {}
   dict for {inst_name pair} $drivers {
     lassign $pair driver net
     set inst [get_cells $inst_name]
     set master [get_property $inst ref_name]
     if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master all function size fast vt]} continue
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fake)} $function]} continue
+    if {[regexp {^(DFF|SDF)} $function]} {
+      lappend unsized [list $inst_name $driver $net]
+      continue
+    }
+    if {[regexp {^(ICG|DHL|DLL|fake)} $function]} continue
     # Each cell is in the slow and the fast corner's library: the first serves
     set area [get_property [lindex [get_lib_cells */$master] 0] area]
     set candidates {}
@@ -122,7 +127,10 @@ proc size_drivers_for_slew {limit} {
       if {$carea <= $area} continue
       lappend candidates [list $cell_name $carea]
     }
-    if {[llength $candidates] == 0} continue
+    if {[llength $candidates] == 0} {
+      lappend unsized [list $inst_name $driver $net]
+      continue
+    }
     set candidates [lsort -real -index 1 $candidates]
     set slew0 [net_slew $net]
     set slack0 [get_property $driver slack_max]
@@ -153,7 +161,37 @@ proc size_drivers_for_slew {limit} {
       incr kept
     }
   }
-  puts "eco: [dict size $drivers] drivers of slew or capacitance misses: $resized sized up, $kept left as they were"
+  puts "eco: [dict size $drivers] drivers of slew or capacitance misses: $resized sized up, $kept left as they were, [llength $unsized] flops or gates of the largest size"
+  # ECO_DRIVER_BUFFERS=1 (off; tried as a fourth round on run P22 and dropped: its 68
+  # buffers sped up the write data nets into the completion SRAMs, whose wire had been
+  # their hold margin, and hold read -2.00 ps; runs/p20_eco_rounds.rst): a flop, or a gate that has no larger size,
+  # gets a BUFx6f beside it that drives its whole net, if its output has the 20 ps of
+  # setup slack that the buffer costs. The net keeps its wire to the loads, and the
+  # new net between driver and buffer is a few sites long, so the buffer's effect does
+  # not rest on a wire estimate; its timing here does (the extracted network of the
+  # net has no node for the buffer's pin), so the extraction after the route judges it.
+  if {[info exists ::env(ECO_DRIVER_BUFFERS)] && $::env(ECO_DRIVER_BUFFERS)} {
+    set buffered 0
+    foreach entry $unsized {
+      lassign $entry inst_name driver net
+      set slack [get_property $driver slack_max]
+      if {$slack < 20} {
+        puts "eco: $inst_name left unbuffered, its output has [format %.1f $slack] ps of setup slack"
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+      set box [$inst getBBox]
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set x [expr {double([$box xMax]) / $dbu}]
+      set y [expr {double([$box yMin]) / $dbu}]
+      set net_name [get_full_name $net]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net $net_name -location [list $x $y] \
+        -buffer_name eco_slew_buf_$buffered -net_name eco_slew_net_$buffered
+      incr buffered
+      puts "eco: $inst_name buffered beside ($x, $y) on $net_name (setup slack [format %.1f $slack] ps)"
+    }
+    puts "eco: $buffered drivers buffered"
+  }
   # Back to the Liberty's own limit (320 ps on every cell of the platform)
   set_max_transition 320 [current_design]
 }

@@ -275,3 +275,36 @@ instances in the database, taps and fill cells included where placed.
      - not counted
      - not counted
      - p17_incremental_eco.rst
+   * - P20
+     - RTL of 65b20cc, flow of 362e4ae: run P19's build folder, a second ECO round as the first on run P19's ECO and its extraction, then the trim ECO
+     - second ECO round, trim ECO, final, GDS; sign-off parasitics, slack, electrical and clocks only
+     - -58.96 after the round (flow's extraction); -44.36 after the trim ECO; sign-off -44.37 at SS (func), 1 of 46,048 endpoints
+     - -0.076 after the round; -0.044 after the trim ECO
+     - +4.88 ps (flow's extraction and sign-off)
+     - not run again
+     - ECO route 0 after a DRT-1231 restart (53 minutes, two attempts); sign-off slew 19 / 7 / 7 pins at SS / TT / FF, capacitance 1 pin (23.08 fF against 23.04); clocks 16 of 16
+     - not counted
+     - not counted
+     - p20_eco_rounds.rst
+   * - P21
+     - RTL of 65b20cc, flow of c4838c2: run P20's second round, then a third round that sizes only, then the trim ECO
+     - third ECO round, trim ECO, final, GDS; sign-off parasitics, slack and electrical only
+     - +8.11 after the round (flow's extraction); +14.00 after the trim ECO; sign-off +14.00 (slack 42 of 42 items)
+     - 0
+     - +4.87 ps (flow's extraction and sign-off)
+     - not run again
+     - ECO route 0 in one attempt (32 minutes); sign-off slew none over 320 ps at any corner, capacitance 1 pin (``_190842_/Y``, 23.07 / 23.11 / 23.17 fF against 23.04)
+     - not counted
+     - not counted
+     - p20_eco_rounds.rst
+   * - P22
+     - RTL of 65b20cc: run P21's third round, then a fourth with buffers beside flops and largest-size gates (``ECO_DRIVER_BUFFERS=1``); dropped
+     - fourth ECO round and its extraction
+     - +7.86 (flow's extraction)
+     - 0
+     - -2.00 ps at a completion SRAM's write data input
+     - not run again
+     - ECO route 0 in one attempt (28 minutes); no slew or capacitance miss on the flow's extraction
+     - not counted
+     - not counted
+     - p20_eco_rounds.rst

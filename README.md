@@ -45,7 +45,7 @@ causes. Rows name their run where it is not run P16.
 | Starting utilization, outline | 54%, outline fixed at freeze | outline as frozen (die 68,821.7 um2, goal at most 68,822); cells and macros 56.7% of the core | `scripts/report_utilization.tcl`; sign-off goals |
 | Power, workload run at TT | reported | 190.0 mW (sign-off power, workload activity; the macros at the specification's figures) | sign-off power |
 | Static IR drop per rail | 2% | met: VDD 1.26% (8.82 mV), VSS 0.95% (6.66 mV), with the register-file grid; estimates, since the macro powers are the specification's figures (run P10, before that grid: 4.07% and 4.71%) | sign-off ir |
-| Slew and capacitance | the kit's limits | slew over 320 ps on 44 pins at SS (worst 376.8 ps at `wire9391/A`), 44 at TT and 63 at FF (worst 379.0 ps); 60 of them are scan enable pins of clock gate clones, mostly the order engine's slot map gate; one pin at 24.3 fF against 23.04 (run P15: 100 pins at SS; run P13: 158; run P10: 4,526) | sign-off electrical |
+| Slew and capacitance | the kit's limits | slew over 320 ps on 44 pins at SS (worst 376.8 ps at `wire9391/A`), 44 at TT and 63 at FF (worst 379.0 ps); 60 of them are scan enable pins of clock gate clones, mostly the order engine's slot map gate; one pin at 24.3 fF against 23.04 (run P15: 100 pins at SS; run P13: 158; run P10: 4,526). Since then run P21, no release: none over 320 ps, one pin at 23.07 to 23.17 fF against 23.04 | sign-off electrical (run P21: `--only parasitics,slack,electrical`) |
 | Global route overflow | 0 | 0, with repair of setup, hold and slew on the global routes' own parasitics | runs/p13_grt_repair.rst |
 | Detailed route, DRC, LVS | no violation | 0 router violations on the route (32 minutes at 14 threads) and on the ECO's full route (28 minutes), and the trim ECO changes no wire; sign-off drc, lvs, grid and routing pass | sign-off |
 | Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench |
@@ -73,26 +73,30 @@ four-state, utilization, cell shares, views, port margins) passed, except the
 clock tree report, which fails on lclk's insertion delay, so `make signoff`
 exits with an error.
 
-Since release 1.1 the flow has changed in four places, and no layout made with
-them has been judged by the command yet, so the table above still describes
-release 1.1. The clock tree stage gives each group of up to 8 clock gate clones a
-scan enable buffer of its own (run P17: on the flow's extraction of the route,
-118 slew and no capacitance miss, none of them on a clone's scan enable pin,
-where run P15 had 158 and 1). The power grid gives the register files no halo
-above and below, so that every M4 supply bar of every macro has a via to M5 (14
-bars at the seams of the stacked register files had none, which
-`scripts/check_macro_vias.tcl` now checks in the own checks); run P19 routed
-that grid with 0 violations. The timing ECO repairs slew and capacitance with
-20% margins, and its detailed route runs in a new OpenROAD session for each
-attempt (`scripts/eco_route.sh`, `flow/eco_route.tcl`), so that a stop on a pin
-without access point (`DRT-1231`) restarts clean with that pin's net freed.
-With that, the route of only the changed nets (`ECO_ROUTE=incremental`) reached
-0 violations on run P19 after one restart, but its new nets took detours in the
-global route and setup fell from -56.0 ps to -157.1 ps on the flow's extraction
-(runs/p17_incremental_eco.rst), so the full route stays the ECO's default.
-The ECO in its new form (repair in one session, route in another) has run only
-with the incremental route; its default, the full route, has not run since the
-split.
+Since release 1.1 the flow has changed in four places, and no release has been
+made with them, so the table above still describes release 1.1. The clock tree
+stage gives each group of up to 8 clock gate clones a scan enable buffer of its
+own (run P17: on the flow's extraction of the route, 118 slew and no capacitance
+miss, none of them on a clone's scan enable pin, where run P15 had 158 and 1). The
+power grid gives the register files no halo above and below, so that every M4
+supply bar of every macro has a via to M5 (14 bars at the seams of the stacked
+register files had none, which `scripts/check_macro_vias.tcl` now checks in the
+own checks); run P19 routed that grid with 0 violations. The timing ECO's detailed
+route runs in a new OpenROAD session for each attempt (`scripts/eco_route.sh`,
+`flow/eco_route.tcl`), so that a stop on a pin without access point (`DRT-1231`)
+restarts clean with that pin's net freed, and it routes only the nets whose pins
+changed. And the ECO runs in three rounds, each repaired on the previous round's
+own extraction, the third by sizing alone, since a pin swap or a new buffer is
+timed there without its wire (runs/p20_eco_rounds.rst). On run P19's route
+(-56.0 ps on the flow's extraction) the first round read -157.1 ps, the second
+(run P20) -59.0 ps, the third (run P21) +8.1 ps and, after the trim ECO, +14.0 ps
+with no slew or capacitance miss. Sign-off, run with `--only
+parasitics,slack,electrical` on run P21's final layout at commit c4838c2, passed
+parasitics and slack (42 of 42 items: setup +14.00 ps, hold +4.87 ps, both modes,
+SS, TT and FF) and left electrical open on one pin: no slew over 320 ps at any
+corner, and `_190842_/Y` at 23.07 fF (SS) to 23.17 fF (FF) against 23.04, an
+AOI21x1 that needs a buffer. Run P21 was made in run P19's build folder from
+databases of earlier commits, its other checks were not run, and it is no release.
 
 ## RTL freeze
 
@@ -118,29 +122,17 @@ f1b156f but for electrical, with its views from `make views` (they equal release
 1.0's). Release 1.0 was run P15's layout at commit ad64204. Neither is signed off.
 Open, in the order it is taken:
 
-- Slew on 44 pins at SS (63 at FF) and one capacitance miss. Sixty are scan
-  enable pins of clock gate clones, whose nets the timing ECO's full route drew
-  long (43 fF of wire on the slot map gate's), and the rest are nets with
-  detours from that route. A threshold voltage swap mends only a miss that the
-  driver sets; the others need new buffers and so a new route, and every full
-  route of this block has brought new detours. Since release 1.1: the clones'
-  scan enable has buffers of its own from the clock tree stage on (run P17: no
-  clone pin among the route's 118 slew misses); a retry of the ECO's detailed
-  route in the session of a stopped attempt kept that attempt's violation
-  markers, so each attempt now runs in a session of its own; and run P19's
-  ECO with the route of only its 2,856 changed nets reached 0 violations after
-  one `DRT-1231` restart, but read -157.1 ps of setup, -11.3 ps of hold and 50
-  slew misses on its extraction (route: -56.0 ps, -9.0 ps, 118), because the
-  incremental global route sent ten of the new buffers' nets in the completion
-  bank area round detours of three to five times their span, with buffers that
-  the repair sized for no wire (it warns EST-0027 on the extracted database: no
-  estimated parasitics for the nets that it makes, and the platform has no wire
-  load; the full-route ECO of release 1.1 ran the same repair). A second repair
-  on the global routes' parasitics found the same detours but stopped on
-  RSZ-0074 at an untouched net (runs/p17_incremental_eco.rst). Next: repair
-  only the nets that the ECO made or changed on their global routes, keeping
-  the extracted parasitics for the rest, then the trim ECO and the command on
-  the result, then release 1.2 from a fresh clone.
+- Electrical: release 1.1 has slew over 320 ps on 44 pins at SS (63 at FF) and
+  one capacitance miss. Run P21 (three ECO rounds and the trim ECO on run P19's
+  route; sign-off parasitics, slack and electrical only) has no slew miss and
+  one capacitance pin, `_190842_/Y`, 23.07 fF at SS to 23.17 fF at FF against
+  23.04: an AOI21x1, the largest AOI21, driving 22.6 fF of wire to its one load,
+  which no threshold voltage swap mends. Next: one buffer beside that driver in
+  an ECO round whose rule admits a driver at its capacitance limit with positive
+  slack (run P22's rule, which buffered 68 other drivers, asked 20 ps, had 8.1,
+  and cost a hold miss at an SRAM input, so it was dropped), judged on sign-off;
+  then release 1.2 from a fresh clone, a run of about eleven hours that spans
+  sessions and resumes from its stamped stages (runs/p20_eco_rounds.rst).
 - The lclk insertion delay, 395.8 ps against 350. Three attempts have missed
   the limit (run P7's own trees, run P13's channel branches, wide upper-level
   clock wires in trial R), and the best stays near run P13's 393.3 ps, limited
@@ -211,7 +203,7 @@ KLayout with its Python module (`PYTHON_EXE`), Python 3 with pytest, and rumur
 | `make test` | the landing checks (`.ci/run`): sign-off of lock, design, bench, coverage and mutants beside the flow through placement, model tests, four-state check, floorplan check, early sign-off of the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make cts`, `make grt`, `make route`, `make final` | one flow stage each, rerun only when its inputs' content changes; databases in `build/pcie_rxtl/`, the GDS from `make final` |
 | `make timing` | extracted timing of the routed database |
-| `make eco`, `make trim`, `make final` | timing ECO on the routed database, its repair in one session and its detailed route in a new session for each attempt (it fails if its route leaves any violation; `ECO_ROUTE=incremental` routes only the changed nets), the trim ECO of threshold voltage swaps on the ECO's database (no wire changes), and the final database from it; `make final FINAL_SOURCE=7_eco` or `FINAL_SOURCE=7_route` takes an earlier database instead |
+| `make eco`, `make trim`, `make final` | timing ECO on the routed database in three rounds (`ECO_ROUNDS`), each repaired in one session on the previous stage's own extraction, the third by sizing alone, and each detailed route in a new session for each attempt, of only the nets whose pins changed (it fails if any violation is left; `ECO_ROUTE=full` routes every net again); the trim ECO of threshold voltage swaps on the last round's database (no wire changes); and the final database from it; `make final FINAL_SOURCE=7_eco3` or `FINAL_SOURCE=7_route` takes an earlier database instead |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty per corner, both SDCs (`make check-views` checks the LEF and the models, `make check-views-broken` shows both checks failing on bad input) |
 | `make signoff` | the full flow and the views, `signoff run` and the project's own checks on the final layout (`make own-checks` alone: scan shift, four-state, utilization, clock tree, cell shares, view checks) |
 | `make xcheck` | four-state simulation after reset, with a broken copy that must fail |
