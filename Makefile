@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: all test ci synth floorplan pdn place repair cts grt route timing eco trim final signoff model lint clean check-floorplan own-checks views \
+.PHONY: all test ci synth floorplan pdn place repair cts grt route timing eco trim cap final signoff model lint clean check-floorplan own-checks views \
   view-physical check-views check-views-broken check-cell-shares-broken \
   port-margins port-margins-broken
 
@@ -104,11 +104,22 @@ trim: eco
 	$(STAGE) 7_trim "flow/setup.tcl flow/eco_trim_apply.tcl" "7_trim_swaps" $(OPENROAD) flow/eco_trim_apply.tcl
 	EXTRACT_STAGE=7_trim $(STAGE) 7_trim_rc "flow/setup.tcl flow/extract.tcl" "7_trim" $(OPENROAD) flow/extract.tcl
 
+# Capacitance ECO on the trim ECO's database: a buffer beside each driver that
+# flow/eco_cap_drivers.txt lists (pins that sign-off reads over their capacitance limit
+# where the flow's extraction reads them under, whose drivers have no larger size),
+# routed incrementally and extracted
+cap: trim
+	ECO_SOURCE=7_trim ECO_NAME=7_cap ECO_DRIVER_LIST=flow/eco_cap_drivers.txt ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(STAGE) 7_cap_repair "flow/setup.tcl flow/eco.tcl flow/eco_cap_drivers.txt" "7_trim_rc" $(OPENROAD) flow/eco.tcl
+	ECO_NAME=7_cap ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_cap \
+	  "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "7_cap_repair" scripts/eco_route.sh
+	EXTRACT_STAGE=7_cap $(STAGE) 7_cap_rc "flow/setup.tcl flow/extract.tcl" "7_cap" $(OPENROAD) flow/extract.tcl
+
 # The final database, its DEF and netlist go where the flow's GDS step reads them
-FINAL_SOURCE := 7_trim
+FINAL_SOURCE := 7_cap
 export FINAL_SOURCE
 
-final: $(if $(filter 7_trim,$(FINAL_SOURCE)),trim,$(if $(filter 7_eco 7_eco2 7_eco3,$(FINAL_SOURCE)),eco,route))
+final: $(if $(filter 7_cap,$(FINAL_SOURCE)),cap,$(if $(filter 7_trim,$(FINAL_SOURCE)),trim,$(if $(filter 7_eco 7_eco2 7_eco3,$(FINAL_SOURCE)),eco,route)))
 	$(STAGE) 6_final "flow/setup.tcl flow/final.tcl" "$(FINAL_SOURCE)" $(OPENROAD) flow/final.tcl
 	$(STAGE) gds "" "6_final" $(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/6_final.gds

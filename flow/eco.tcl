@@ -196,6 +196,48 @@ proc size_drivers_for_slew {limit} {
   set_max_transition 320 [current_design]
 }
 
+# LISTED DRIVER BUFFERS (ECO_DRIVER_LIST, a file; no other repair)
+# Each line names a driver instance, its present master and a buffer cell, with the
+# reason after a '#': the buffer is put beside the driver and drives the driver's whole
+# net. It is for a pin that sign-off finds over its capacitance limit where the flow's
+# extraction reads it just under, and whose driver has no larger size (run P21:
+# _190842_/Y, an AOI21x1). The stage fails if a listed instance is missing or has
+# another master, so that a list cannot act on a changed netlist.
+set driver_list [expr {[info exists ::env(ECO_DRIVER_LIST)] ? $::env(ECO_DRIVER_LIST) : ""}]
+if {$driver_list ne ""} {
+  set file [open $driver_list]
+  set entries [split [read $file] "\n"]
+  close $file
+  set listed 0
+  foreach entry $entries {
+    set entry [string trim [lindex [split $entry "#"] 0]]
+    if {$entry eq ""} continue
+    if {[llength $entry] != 3} { error "eco: $driver_list: '$entry' is not: instance master buffer" }
+    lassign $entry inst_name master buffer
+    set cell [get_cells -quiet $inst_name]
+    if {[llength $cell] != 1} { error "eco: $driver_list names $inst_name, which is not in the netlist" }
+    if {[get_property $cell ref_name] ne $master} {
+      error "eco: $inst_name is a [get_property $cell ref_name], not the listed $master"
+    }
+    set driver [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $driver] != 1} { error "eco: $inst_name has [llength $driver] outputs" }
+    set net [get_nets -of_objects $driver]
+    set slack [get_property $driver slack_max]
+    set inst [sta::sta_to_db_inst $cell]
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {double([$box xMax]) / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    report_net -digits 3 [get_full_name $net]
+    insert_buffer -buffer_cell $buffer -net [get_full_name $net] -location [list $x $y] \
+      -buffer_name eco_listed_buf_$listed -net_name eco_listed_net_$listed
+    incr listed
+    puts "eco: $inst_name ($master) buffered by $buffer beside ($x, $y), setup slack before [format %.1f $slack] ps"
+  }
+  if {$listed == 0} { error "eco: $driver_list lists no driver" }
+  report_worst_slack -max
+  report_worst_slack -min
+} else {
 # Slew and capacitance first, on the extracted wires: nets that the router took around
 # the macros carry far more wire than placement saw (run P10: 2.0 ns of slew and 70 fF).
 # The margins are 20%, since new buffers' nets are estimated on global routes
@@ -239,6 +281,7 @@ if {[llength $costly] > 0} {
 puts "eco: [llength $costly] hold buffers removed"
 report_worst_slack -max
 report_worst_slack -min
+}
 # SECOND ROUND ON THE NEW NETS' GLOBAL ROUTES (ECO_GRT_ROUNDS=2; 1 unless set)
 # The first round sizes new buffers for straight wires, but the incremental global route
 # can send their nets round the crowded bank area: on run P19 ten new nets took guides of
