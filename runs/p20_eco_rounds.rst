@@ -138,16 +138,49 @@ wire had been their hold margin. Since the third round with the trim ECO already
 reads no slew miss and passes hold, the fourth round is not in the flow
 (``ECO_DRIVER_BUFFERS`` stays off), and its database was not taken further.
 
+Run P23: a buffer beside the last capacitance driver
+----------------------------------------------------
+
+Flow of commit dfb46a8: the capacitance ECO (``make cap``), a round of
+``flow/eco.tcl`` with ``ECO_DRIVER_LIST=flow/eco_cap_drivers.txt`` from run P21's
+trim database (``7_trim`` with its extraction) and no other repair. The list names
+``_190842_`` (AOI21x1_ASAP7_75t_SL) and a BUFx4f; the stage checks that the instance
+exists with that master, reports its net (``_056222_``: 22.55 fF of wire, 22.87 to
+23.07 fF in all, driver at x 261 um and its one load at x 221 um, so the wire is about
+three times the pins' distance) and puts the buffer beside the driver, driving the
+net. One cell added, 0.1 um of displacement, 2 nets routed again. The route ended
+clean in one attempt (7, 1, 0; 1,988 s, nearly all of it pin access and the
+router's passes over the whole block). The flow's extraction of ``7_cap``: setup
++14.13 ps (``ef_wr_data[87]``; ``ef_wr_data[73]`` +14.34), hold +4.87 ps, no slew or
+capacitance miss. Final database and GDS from it, and sign-off on a copy of the
+checkout with that database, ``--only parasitics,slack,electrical``:
+
+::
+
+    FAIL  electrical   13 of 14 items passed
+          fail pending/*: nothing fails under the pending row pcie_rxtl:electrical: remove the row
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    figures: period_ns=1 setup_slack_ns=0.014123 hold_slack_ns=0.00487
+
+Every slew, capacitance and fanout item passed in both modes at SS, TT and FF; the
+one failing item is the pending row, which no longer has a miss under it, and so was
+removed. Setup +14.12 ps and hold +4.87 ps in both modes at every corner. This is a
+partial run on a layout made in run P19's build folder from databases of several
+commits (route of a4aa8bf, rounds of a4aa8bf, 362e4ae and c4838c2, capacitance ECO of
+dfb46a8), with the other checks not run, so it is no release; worst paths in
+``runs/p23_paths.txt``.
+
 What follows
 ------------
 
-``make eco`` now runs three rounds (``ECO_ROUNDS := 3``): the first two repair as
-before, the third sizes only, all three route incrementally. The last capacitance
-pin needs one buffer beside ``_190842_`` with its load's timing judged after the
-route, in a round whose rule admits a driver at its capacitance limit with
-positive slack (a capacitance margin on the flow's extraction, which reads the pin
-under the limit). Release 1.2 then needs ``make signoff`` on a fresh clone into an
-empty build folder. By the stage times of runs P19 to P21 the three rounds take
-about three and a half hours, some two and a half more than release 1.1's single
-ECO, on top of the 7.5 hours of release 1.1's run, so that run spans more than one
-session and resumes from its stamped stages.
+The flow now runs three ECO rounds (``ECO_ROUNDS := 3``: the first two repair as
+before, the third sizes only, all route incrementally), the trim ECO, and the
+capacitance ECO of ``flow/eco_cap_drivers.txt`` (``FINAL_SOURCE := 7_cap``). Its
+list names one instance of run P21's netlist; on a rebuild the stage stops if that
+instance is missing or has another master, and a pin that a rebuild puts over its
+limit elsewhere would need the list read again from sign-off. Release 1.2 then needs
+``make signoff`` on a fresh clone into an empty build folder. By the stage times of
+runs P19 to P23 the ECO rounds and the capacitance ECO take about four hours, some
+three more than release 1.1's single ECO, on top of the 7.5 hours of release 1.1's
+run, so that run spans more than one session and resumes from its stamped stages.

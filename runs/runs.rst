@@ -308,3 +308,14 @@ instances in the database, taps and fill cells included where placed.
      - not counted
      - not counted
      - p20_eco_rounds.rst
+   * - P23
+     - RTL of 65b20cc, flow of dfb46a8: run P21's trim database, then the capacitance ECO (one buffer beside ``_190842_``)
+     - capacitance ECO, final, GDS; sign-off parasitics, slack and electrical only
+     - +14.13 (flow's extraction); sign-off +14.12 (slack 42 of 42 items)
+     - 0
+     - +4.87 ps (flow's extraction and sign-off)
+     - not run again
+     - ECO route 0 in one attempt (33 minutes, 2 nets); sign-off electrical: every slew, capacitance and fanout item passes at SS, TT and FF in both modes
+     - not counted
+     - not counted
+     - p20_eco_rounds.rst

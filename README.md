@@ -45,7 +45,7 @@ causes. Rows name their run where it is not run P16.
 | Starting utilization, outline | 54%, outline fixed at freeze | outline as frozen (die 68,821.7 um2, goal at most 68,822); cells and macros 56.7% of the core | `scripts/report_utilization.tcl`; sign-off goals |
 | Power, workload run at TT | reported | 190.0 mW (sign-off power, workload activity; the macros at the specification's figures) | sign-off power |
 | Static IR drop per rail | 2% | met: VDD 1.26% (8.82 mV), VSS 0.95% (6.66 mV), with the register-file grid; estimates, since the macro powers are the specification's figures (run P10, before that grid: 4.07% and 4.71%) | sign-off ir |
-| Slew and capacitance | the kit's limits | slew over 320 ps on 44 pins at SS (worst 376.8 ps at `wire9391/A`), 44 at TT and 63 at FF (worst 379.0 ps); 60 of them are scan enable pins of clock gate clones, mostly the order engine's slot map gate; one pin at 24.3 fF against 23.04 (run P15: 100 pins at SS; run P13: 158; run P10: 4,526). Since then run P21, no release: none over 320 ps, one pin at 23.07 to 23.17 fF against 23.04 | sign-off electrical (run P21: `--only parasitics,slack,electrical`) |
+| Slew and capacitance | the kit's limits | slew over 320 ps on 44 pins at SS (worst 376.8 ps at `wire9391/A`), 44 at TT and 63 at FF (worst 379.0 ps); 60 of them are scan enable pins of clock gate clones, mostly the order engine's slot map gate; one pin at 24.3 fF against 23.04 (run P15: 100 pins at SS; run P13: 158; run P10: 4,526). Since then run P21, no release: none over 320 ps, one pin at 23.07 to 23.17 fF against 23.04; run P23, no release: met at every corner in both modes | sign-off electrical (runs P21 and P23: `--only parasitics,slack,electrical`) |
 | Global route overflow | 0 | 0, with repair of setup, hold and slew on the global routes' own parasitics | runs/p13_grt_repair.rst |
 | Detailed route, DRC, LVS | no violation | 0 router violations on the route (32 minutes at 14 threads) and on the ECO's full route (28 minutes), and the trim ECO changes no wire; sign-off drc, lvs, grid and routing pass | sign-off |
 | Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench |
@@ -95,8 +95,13 @@ parasitics,slack,electrical` on run P21's final layout at commit c4838c2, passed
 parasitics and slack (42 of 42 items: setup +14.00 ps, hold +4.87 ps, both modes,
 SS, TT and FF) and left electrical open on one pin: no slew over 320 ps at any
 corner, and `_190842_/Y` at 23.07 fF (SS) to 23.17 fF (FF) against 23.04, an
-AOI21x1 that needs a buffer. Run P21 was made in run P19's build folder from
-databases of earlier commits, its other checks were not run, and it is no release.
+AOI21x1 that needs a buffer. The capacitance ECO (`make cap`, run P23 at commit
+dfb46a8) put a BUFx4f beside it; sign-off with the same `--only` on run P23's final
+layout passed parasitics, slack (setup +14.12 ps, hold +4.87 ps) and every slew,
+capacitance and fanout item of electrical at SS, TT and FF in both modes, so the
+electrical pending row was removed (runs/p20_eco_rounds.rst, runs/p23_paths.txt).
+Runs P21 and P23 were made in run P19's build folder from databases of several
+commits, their other checks were not run, and neither is a release.
 
 ## RTL freeze
 
@@ -122,17 +127,15 @@ f1b156f but for electrical, with its views from `make views` (they equal release
 1.0's). Release 1.0 was run P15's layout at commit ad64204. Neither is signed off.
 Open, in the order it is taken:
 
-- Electrical: release 1.1 has slew over 320 ps on 44 pins at SS (63 at FF) and
-  one capacitance miss. Run P21 (three ECO rounds and the trim ECO on run P19's
-  route; sign-off parasitics, slack and electrical only) has no slew miss and
-  one capacitance pin, `_190842_/Y`, 23.07 fF at SS to 23.17 fF at FF against
-  23.04: an AOI21x1, the largest AOI21, driving 22.6 fF of wire to its one load,
-  which no threshold voltage swap mends. Next: one buffer beside that driver in
-  an ECO round whose rule admits a driver at its capacitance limit with positive
-  slack (run P22's rule, which buffered 68 other drivers, asked 20 ps, had 8.1,
-  and cost a hold miss at an SRAM input, so it was dropped), judged on sign-off;
-  then release 1.2 from a fresh clone, a run of about eleven hours that spans
-  sessions and resumes from its stamped stages (runs/p20_eco_rounds.rst).
+- Release 1.2. Release 1.1 fails electrical (slew over 320 ps on 44 pins at SS,
+  63 at FF, one capacitance pin). The flow as it now stands passes it on run
+  P23 (three ECO rounds, the trim ECO and the capacitance ECO on run P19's
+  route; sign-off parasitics, slack and electrical only, setup +14.12 ps, hold
+  +4.87 ps). What is open is the release itself: `make signoff` on a fresh clone
+  into an empty build folder, all checks, then `--release`. With the ECO rounds
+  it is a run of about eleven hours, so it spans sessions and resumes from its
+  stamped stages; the capacitance ECO's list names one instance of run P21's
+  netlist and stops the stage if a rebuild differs (runs/p20_eco_rounds.rst).
 - The lclk insertion delay, 395.8 ps against 350. Three attempts have missed
   the limit (run P7's own trees, run P13's channel branches, wide upper-level
   clock wires in trial R), and the best stays near run P13's 393.3 ps, limited
