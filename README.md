@@ -29,8 +29,9 @@ size and pins and changes no wire, and `make signoff` on its final database at
 commit f1b156f, whose working tree was clean. That run ended `SIGNOFF OPEN pcie_rxtl (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record`.
 Setup and hold pass in both modes at SS, TT and FF. What stays open is slew on
 44 pins at SS (63 at FF) and one capacitance pin, and, among the own checks,
-the lclk insertion delay. The misses stand in `signoff/pending` with their
-causes. Rows name their run where it is not run P16.
+the lclk insertion delay. The misses stood in `signoff/pending` with their
+causes; the electrical row was removed once run P23's layout passed electrical
+(below), so a new run on release 1.1 would read electrical as failed. Rows name their run where it is not run P16.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
