@@ -354,6 +354,8 @@ module pcie_rxtl
     .finish_slot                (finish_slot),
     .finish_record              (finish_record),
     .finish_lines               (finish_lines),
+    .lookup_valid               (lookup_valid),
+    .lookup_tag                 (lookup_tag),
     .record_request_valid       (record_request_valid),
     .record_request_tag         (record_request_tag),
     .record_valid               (record_valid),

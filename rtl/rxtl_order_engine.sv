@@ -25,6 +25,9 @@ module rxtl_order_engine
   input  head_record_t       finish_record,
   input  logic [3:0]         finish_lines,
 
+  input  logic               lookup_valid,
+  input  logic [7:0]         lookup_tag,
+
   output logic               record_request_valid,
   output logic [7:0]         record_request_tag,
   input  logic               record_valid,
@@ -270,6 +273,9 @@ module rxtl_order_engine
   logic         record_take;
   logic         request_start;
   logic         expire_now;
+  logic [1:0]   lookup_seen_valid; // completion in the tag table's lookup and update registers
+  logic [7:0]   lookup_seen_tag [2];
+  logic         head_lookup_busy;
   logic         head_data_ok;
   logic         release_completion;
 
@@ -1099,11 +1105,29 @@ module rxtl_order_engine
   assign request_start = head_exists && !head_record_valid && !head_expired && !head_requesting
                          && head_done && !cache_hit && !finish_to_current && (fetch_count == '0);
 
+  // COMPLETIONS IN FLIGHT
+  // The tag table still matches a tag for two cycles after the decision to expire it,
+  // so the decision waits while a completion for the head's tag is in its lookup or
+  // update register. Such a completion then either finishes the read whole, or comes
+  // after the decision and is unexpected.
+  always_ff @(posedge clk) begin
+    lookup_seen_tag[0] <= lookup_tag;
+    lookup_seen_tag[1] <= lookup_seen_tag[0];
+    if (reset) begin
+      lookup_seen_valid <= '0;
+    end else begin
+      lookup_seen_valid <= {lookup_seen_valid[0], lookup_valid};
+    end
+  end
+
+  assign head_lookup_busy = (lookup_seen_valid[0] && (lookup_seen_tag[0] == head_tag))
+                            || (lookup_seen_valid[1] && (lookup_seen_tag[1] == head_tag));
+
   // Ages count tick boundaries, so five of them mean at least four whole ticks
   // and a read ends between T and 1.25 T after its announce.
   assign expire_now = timeout_enabled && head_exists && !head_record_valid && !head_expired
                       && head_view_valid && !head_done && !cache_hit && !finish_to_current
-                      && (head_age >= 3'd5);
+                      && !head_lookup_busy && (head_age >= 3'd5);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1307,15 +1331,18 @@ module rxtl_order_engine
   // arrives here at least an edge before that completion's finish, so any
   // other offset means that the stamp's TLPs have all drained. That holds for
   // a stamp that has wrapped while its read waited behind older slots too.
-  function automatic logic [7:0] stamp_offset(input logic [7:0] stamp);
-    return stamp + ~posted_drained;
+  // Both functions take the drain state as arguments, since an event-driven simulator
+  // evaluates a continuous assignment again only when one of its operands changes.
+  function automatic logic [7:0] stamp_offset(input logic [7:0] stamp, input logic [7:0] drained);
+    return stamp + ~drained;
   endfunction
 
-  function automatic logic posted_cleared(input logic [7:0] stamp);
-    return stamp_offset(stamp) >= posted_held;
+  function automatic logic posted_cleared(input logic [7:0] stamp, input logic [7:0] drained,
+                                          input logic [7:0] held);
+    return stamp_offset(stamp, drained) >= held;
   endfunction
 
-  assign nonposted_all_drained = stamp_offset(nonposted_head_stamp) >= posted_held;
+  assign nonposted_all_drained = posted_cleared(nonposted_head_stamp, posted_drained, posted_held);
 
   // The drained flag of the head is worked out from the record that is being
   // loaded, so a completion with nothing older to wait for is not delayed. It
@@ -1325,10 +1352,10 @@ module rxtl_order_engine
   // Each source gets its own compare, kept so that synthesis does not share
   // one adder behind the release select. A record taken from the cache gets
   // its flag a cycle later, to keep the cache read mux out of this path.
-  assign ahead_cleared = posted_cleared(ahead_record.posted_stamp);
-  assign finish_cleared = posted_cleared(finish_event_record.posted_stamp);
-  assign record_cleared = head_expired ? (posted_held == '0) : posted_cleared(record.posted_stamp);
-  assign head_cleared = posted_cleared(head_record.posted_stamp);
+  assign ahead_cleared = posted_cleared(ahead_record.posted_stamp, posted_drained, posted_held);
+  assign finish_cleared = posted_cleared(finish_event_record.posted_stamp, posted_drained, posted_held);
+  assign record_cleared = head_expired ? (posted_held == '0) : posted_cleared(record.posted_stamp, posted_drained, posted_held);
+  assign head_cleared = posted_cleared(head_record.posted_stamp, posted_drained, posted_held);
 
   always_ff @(posedge clk) begin
     if (release_completion) begin
