@@ -105,18 +105,21 @@ trim: eco
 	EXTRACT_STAGE=7_trim $(STAGE) 7_trim_rc "flow/setup.tcl flow/extract.tcl" "7_trim" $(OPENROAD) flow/extract.tcl
 
 # Capacitance ECO on the trim ECO's database: a buffer beside each driver that
-# flow/eco_cap_drivers.txt lists (pins that sign-off reads over their capacitance limit
-# where the flow's extraction reads them under, whose drivers have no larger size),
-# routed incrementally and extracted
+# CAP_DRIVERS lists (pins that sign-off reads over their capacitance limit where the
+# flow's extraction reads them under, whose drivers have no larger size), routed
+# incrementally and extracted. A list names instances of one netlist, so it is written
+# from a sign-off run of that layout, and the final stage takes the ECO only when
+# FINAL_SOURCE=7_cap. The list of run P23 is runs/p23_cap_drivers.txt.
+CAP_DRIVERS := flow/eco_cap_drivers.txt
 cap: trim
-	ECO_SOURCE=7_trim ECO_NAME=7_cap ECO_DRIVER_LIST=flow/eco_cap_drivers.txt ROUTE_THREADS=$(ROUTE_THREADS) \
-	  $(STAGE) 7_cap_repair "flow/setup.tcl flow/eco.tcl flow/eco_cap_drivers.txt" "7_trim_rc" $(OPENROAD) flow/eco.tcl
+	ECO_SOURCE=7_trim ECO_NAME=7_cap ECO_DRIVER_LIST=$(CAP_DRIVERS) ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(STAGE) 7_cap_repair "flow/setup.tcl flow/eco.tcl $(CAP_DRIVERS)" "7_trim_rc" $(OPENROAD) flow/eco.tcl
 	ECO_NAME=7_cap ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_cap \
 	  "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "7_cap_repair" scripts/eco_route.sh
 	EXTRACT_STAGE=7_cap $(STAGE) 7_cap_rc "flow/setup.tcl flow/extract.tcl" "7_cap" $(OPENROAD) flow/extract.tcl
 
 # The final database, its DEF and netlist go where the flow's GDS step reads them
-FINAL_SOURCE := 7_cap
+FINAL_SOURCE := 7_trim
 export FINAL_SOURCE
 
 final: $(if $(filter 7_cap,$(FINAL_SOURCE)),cap,$(if $(filter 7_trim,$(FINAL_SOURCE)),trim,$(if $(filter 7_eco 7_eco2 7_eco3,$(FINAL_SOURCE)),eco,route)))
