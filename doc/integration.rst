@@ -167,7 +167,8 @@ Resets
 Each domain has its own asynchronous, active-low reset. The block synchronizes
 the release, so a reset can be released at any time, and it must be held for at
 least 3 cycles of its running clock. At power-on all three are asserted together.
-A port closes by the third edge of its clock after its reset is asserted.
+A port can still take a transfer, and ``fc_*`` can still release credits, at the
+third edge of its clock after its reset is asserted, and none after it.
 
 .. list-table::
    :header-rows: 1
@@ -179,17 +180,21 @@ A port closes by the third edge of its clock after its reset is asserted.
      - ``rx_ready`` and ``rq_ready`` low; ``rx_ready`` rises within 16 lclk
        cycles of the release
      - all lclk state, credits and outstanding reads are lost, so the link must
-       retrain; TLPs already published to fclk still leave whole on ``eg_``
+       retrain, and every register returns to its reset value. TLPs already
+       published to fclk still leave whole on ``eg_``
    * - ``frst_n``
      - ``eg_valid`` low from the third fclk edge
      - TLPs in the egress FIFO are dropped, credits and tags are still released,
        and the next TLP starts with ``eg_sop``; nothing in the lclk queues is lost
    * - ``prst_n``
      - ``apb_pready`` low
-     - the APB slave clears; the lclk registers keep their values
+     - the APB slave clears and the registers keep their values
 
-An APB access during an lclk reset, or before the pclk side has seen its end,
-completes with ``apb_pslverr``.
+An APB access is judged when the pclk side takes it, at the edge that samples
+its access phase, and one already waiting when ``prst_n`` is released is taken at
+the fifth or sixth pclk edge after the release. It completes with
+``apb_pslverr``, and a write has no effect, if lclk logic is in reset when the
+access is taken or the pclk side has not yet acknowledged the end of that reset.
 
 Test and scan
 -------------

@@ -36,12 +36,14 @@ Each domain has its own asynchronous, active-low reset (``lrst_n``, ``frst_n``,
 clock runs. At power-on all three resets are asserted together. Deassertion is
 synchronized inside the block, so a reset may be released at any time.
 
-No port accepts a transfer while the logic behind it is in reset. A port closes
-by the third edge of its clock after its reset is asserted, and ``rx_ready``
-rises within 16 lclk cycles after ``lrst_n`` is released: ``rx_ready``
-and ``rq_ready`` are low while lclk logic is in reset, ``eg_valid`` is low from
-the third fclk edge after ``frst_n`` falls (when the synchronized reset reaches
-the fclk logic) until that logic is out of reset, and ``apb_pready`` is low while pclk logic is in reset.
+No port accepts a transfer while the logic behind it is in reset. A port can
+still take a transfer, and ``fc_*`` can still release credits, at the third edge
+of its clock after its reset is asserted, and none after it. ``rx_ready`` and
+``rq_ready`` are low while lclk logic is in reset, and ``rx_ready`` rises within
+16 lclk cycles after ``lrst_n`` is released. ``eg_valid`` is low from the third
+fclk edge after ``frst_n`` falls (when the synchronized reset reaches the fclk
+logic) until that logic is out of reset, and ``apb_pready`` is low while pclk
+logic is in reset.
 
 Ports
 -----
@@ -273,7 +275,11 @@ carries no data, are announced with length 0.
 The block gives each announce the next of 256 order slots. Completions leave the
 block in slot order. ``rq_ready`` is low while all 256 slots are in use, while
 three announces wait in the announce register and queue, and in lclk reset.
-Otherwise an announce can be taken in every cycle.
+A queued announce is written into the tag table in a cycle in which no
+completion write-back uses the half of the table (even or odd tag) that holds
+its tag. So ``rq_ready`` can stay low with free slots only while completions on
+tags of that parity are written back in consecutive cycles. Otherwise an
+announce can be taken in every cycle.
 
 A tag must not be announced again before ``rq_done_valid`` has released it.
 ``rq_done_valid`` pulses for one cycle with the tag when the tag's slot is freed.
@@ -365,8 +371,10 @@ Each finished read leaves the block as one TLP on ``eg_``:
      - length of the read
      - bytes still expected when it ended
    * - Requester ID
-     - ``REQUESTER_ID`` register
-     - ``REQUESTER_ID`` register
+     - the value that ``REQUESTER_ID`` holds when the completion is released
+       from the head, which is after its finish and before its first beat on
+       ``eg_``
+     - as for a successful read
    * - Tag
      - the read's tag
      - the read's tag
@@ -383,21 +391,40 @@ Completion timeout
 ~~~~~~~~~~~~~~~~~~
 
 ``CPL_TIMEOUT`` sets the timeout *T* in units of 1,024 lclk cycles; 0 disables
-it. Time is kept in ticks of *T*/4. A read that is still not finished when it is
-at the head of the slot order ends with status 111b once five tick boundaries
-have passed since its announce. A read is therefore ended between *T* and
-1.25 *T* after its announce, if every older slot has left by then.
+it. Time is kept in ticks of *T*/4, counted in steps of 256 lclk cycles. While
+``CPL_TIMEOUT`` is 0, no tick boundary passes. A new value applies to the tick in
+progress, which ends once it has lasted a quarter of the new *T*, or at the next
+256-cycle step if it has already lasted that long.
+
+A read that is still not finished when it is at the head of the slot order ends
+with status 111b once five tick boundaries have passed since its announce. A
+read is therefore ended between *T* and 1.25 *T* after its announce, if every
+older slot has left by then.
+
+When a completion and the timeout meet, the outcome is the whole of one of them.
+The timeout decision for the head waits while a completion for the head's tag
+is in the tag table's lookup register or update register, which is in the two
+cycles after that completion's header is looked up. A completion that reaches
+the tag table before the decision counts in full, with its data, its error
+status (UR or CA) or its count in ``MALFORMED_CPL``. One that reaches it after
+the decision is unexpected, dropped and counted in ``UNEXPECTED_CPL``, and the
+read ends with status 111b and a Byte Count of the bytes still expected. The
+decision waits at most two cycles for each such completion, and each one either
+finishes the read or lowers its count, so the bound above holds for a read that
+gets no completion.
 
 Reads that time out together leave the head one after another, because each
 needs its entry read back from the tag table. While ``eg_`` takes every beat,
 read *n* of such a group (counting from 0) ends by 1.25 *T* + 7 *n* lclk cycles
 after its announce, plus one cycle for each completion header accepted on
-``rx_`` in the meantime. A group long enough to keep its last reads from the
+``rx_`` in the meantime and up to two more for each of them that carries the
+tag of the read at the head. A group long enough to keep its last reads from the
 head for more than 1.75 *T* meets the age wrap described below.
 
 After a timeout the tag is not released at once. It stays quarantined until
 another five tick boundaries have passed, so a late completion for it is dropped
 as unexpected. Quarantined tags hold their slots, and slots are freed in order.
+Writing 0 to ``CPL_TIMEOUT`` also ends every quarantine at once.
 
 Ages are kept as 3-bit counts of tick boundaries. A read that reaches the head
 only after eight boundaries have passed since its announce (1.75 *T* to 2 *T*),
@@ -405,12 +432,13 @@ because older reads waited that long on the ordering rules, on ``eg_ready`` or
 behind a long group of timeouts, can be seen as younger than it is and waits at
 most another 2 *T*.
 
-Order on eg_
-------------
+Order on eg\_
+-------------
 
 Every TLP leaves on ``eg_`` once, whole, and in a single run of beats from
-``eg_sop`` to ``eg_eop``. ``eg_valid`` may drop between beats. The block keeps
-three orders:
+``eg_sop`` to ``eg_eop``. A beat once offered keeps ``eg_valid``, ``eg_data``,
+``eg_sop`` and ``eg_eop`` until ``eg_ready`` takes it. ``eg_valid`` may drop
+between beats. The block keeps three orders:
 
 - Posted TLPs leave in the order received.
 - Non-posted requests leave in the order received.
@@ -472,11 +500,17 @@ Registers
 ---------
 
 APB3 on pclk with 12-bit byte addresses. Every register is 32 bits. Reads of
-undefined bits return 0. An access to an address not listed completes with
-``apb_pslverr``, as does any access while lclk logic is in reset or before the
-pclk side has acknowledged the end of that reset. Registers in the lclk domain are reached
-through a handshake, so an access takes several pclk cycles, with
-``apb_pready`` low until it completes.
+undefined bits return 0. All six registers are in the lclk domain and are
+reached through a handshake, so an access takes several pclk cycles, with
+``apb_pready`` low until it completes. An access to an address not listed
+completes with ``apb_pslverr``.
+
+An access is judged when the pclk side takes it, at the edge that samples its
+access phase. An access that is already waiting when ``prst_n`` is released is
+taken when the pclk logic leaves reset, at the fifth or sixth pclk edge after
+the release. The access completes with ``apb_pslverr``, and a write has no
+effect, if lclk logic is in reset when the access is taken, or if the pclk side
+has not yet acknowledged the end of that reset.
 
 .. list-table::
    :header-rows: 1
@@ -531,19 +565,19 @@ lrst_n
 
 All lclk state clears except the published part of the egress FIFO. Credits
 return to their initial values, ``rx_ready`` and ``rq_ready`` are low, all
-outstanding reads and their tags are forgotten without ``rq_done_valid``, and the
-lclk registers ``REQUESTER_ID`` and ``CPL_TIMEOUT`` return to their reset
-values. TLPs still in the lclk queues are lost. The link must retrain, which is
-the normal reason for this reset.
+outstanding reads and their tags are forgotten without ``rq_done_valid``, and
+every register returns to its reset value. TLPs still in the lclk queues are
+lost. The link must retrain, which is the normal reason for this reset.
 
 The fclk side keeps sending every whole TLP that was published to it before the
 reset, so ``eg_`` never carries a cut TLP. Beats written toward the egress FIFO
 but not yet published are discarded. After the reset the lclk side starts after
 the last published TLP.
 
-An APB access during an lclk reset, or started before the pclk side has seen the
-reset end, completes with ``apb_pslverr``. The lclk side holds an in-reset flag
-until the pclk side has acknowledged it, so even a 3-cycle lrst_n is seen.
+APB accesses that the pclk side takes during the reset, or before it has
+acknowledged the end of it, complete with ``apb_pslverr`` as stated under
+Registers. The lclk side holds an in-reset flag until the pclk side has
+acknowledged it, so even a 3-cycle lrst_n is seen.
 
 frst_n
 ~~~~~~
@@ -559,8 +593,9 @@ queues is lost.
 prst_n
 ~~~~~~
 
-The APB slave clears and ``apb_pready`` is low. The lclk registers keep their
-values. An access in progress when prst_n is asserted is abandoned.
+The APB slave clears and ``apb_pready`` is low. The registers keep their
+values. An access in progress when prst_n is asserted is abandoned, and a write
+abandoned this way may still take effect.
 
 Requests that meet
 ------------------
@@ -579,6 +614,9 @@ Requests that meet
        in one cycle.
    * - A second completion after the read finished
      - Unexpected.
+   * - A completion for the head's tag as the head times out
+     - The completion counts in full and the timeout waits, or the read times
+       out and the completion is unexpected (Completion timeout).
    * - A late completion after a timeout, during quarantine
      - Unexpected.
    * - Announce when all slots are used
@@ -589,10 +627,17 @@ Requests that meet
      - The order among them is free within the rules above.
    * - Completion line write and head read on one bank
      - The read goes first; the line waits in the bank's buffer.
+   * - Request beat write and drain read on one posted buffer bank
+     - The read goes first, and the beat waits in a one-beat hold register.
+       ``rx_ready`` stays high.
    * - APB write to a counter while it counts
      - The count in that lclk cycle is lost.
-   * - APB access during lclk reset
-     - Completes with ``apb_pslverr``; writes have no effect.
+   * - APB access taken during lclk reset, or before the pclk side has
+       acknowledged its end
+     - Completes with ``apb_pslverr``, and a write has no effect.
+   * - APB access already waiting when ``prst_n`` is released
+     - Taken at the fifth or sixth pclk edge after the release and judged then,
+       as stated under Registers.
 
 Test mode
 ---------

@@ -35,7 +35,8 @@ Units and memories
      - 256 slots of 128 bytes, two-line write buffer per bank
      - 8 x 256x128 SRAM as 4 banks of 256 bits
    * - ``rxtl_posted_buffer``
-     - data beats of posted (448) and non-posted (64) TLPs, two rings
+     - data beats of posted (448) and non-posted (64) TLPs, two rings, one-beat
+       hold register
      - 4 x 256x128 SRAM as 2 banks of 256 bits
    * - ``rxtl_header_queue``
      - 128 posted and 128 non-posted headers of 128 bits
@@ -121,10 +122,26 @@ The tag entry holds length (8 bits), remaining bytes (8), slot (8), start addres
 (2), 63 bits in all. Splitting the table by tag parity lets an announce be written
 into one macro while a completion write-back uses the other.
 
-The posted buffer banks by beat address parity. Ingress writes and drain reads
-both step through consecutive beats, so after a write wins a conflict and the read
-waits one cycle, the two run in opposite banks. The ring boundary at 448 is even,
-so a wrap keeps the parity.
+The posted buffer has two single-port banks by beat address parity. A drain read
+always gets its bank. An ingress write to the bank being read is held in a
+one-beat hold register (address and 256 data bits) and written in the next cycle
+in which its bank is not read. A new write to the other bank goes straight in, so
+the held beat and a new write to different banks are written in the same cycle.
+A read is refused only when it cannot be served this way:
+
+- the hold register holds a beat of the read's bank and a new write to that bank
+  arrives in the same cycle,
+- the read names the held beat, or
+- the read names the beat being written in that cycle.
+
+The refused read is retried in the next cycle, in which the held beat is
+written. The ingress never stalls. Within a TLP reads and writes alternate
+banks, so the held beat is written in the cycle after it is held. Header-only
+TLPs, which move the drain without a read and the ingress without a write, can
+therefore be mixed in without costing a cycle. The held beat is one of the 512
+already counted (448 + 64), so the hold register changes neither the capacity
+nor the credit arithmetic, and it adds nothing to the read latency. The ring
+boundary at 448 is even, so a wrap keeps the parity.
 
 The completion buffer puts line *k* of slot *s* in bank (*k* + *s*) mod 4, so the
 four lines of one read sit in four banks, and short reads to consecutive slots
@@ -320,11 +337,41 @@ Reads announced together time out together, and they leave one after another
 from the head. Each needs its record read back for the Cpl, so the head's
 request leaves in the same cycle as the timeout decision. A timed-out head then
 leaves every seven cycles, so the 24th read of a group that was announced in 24
-consecutive cycles ends 161 cycles after the first. At the smallest timeout
-(*T* = 1,024 cycles) a group of more than about 110 reads keeps its last reads
-from the head until eight tick boundaries have passed, and the 3-bit age wrap
-then holds them for up to another 2 *T*. Of 200 reads announced in
-consecutive cycles, the first ends at 1.19 *T* and the last at 3.60 *T*.
+consecutive cycles ends 161 cycles after the first, provided that no tick
+boundary falls between the first and the last announce. Reads announced after a
+boundary take the next tick and time out a tick later.
+
+The decision waits while a completion for the head's tag is in the tag table's
+lookup or update register, because the table still matches the tag for two
+cycles after the decision. That completion then either counts in full, or it
+reaches the table after the decision and is unexpected while the read times
+out. The wait lasts at most two cycles for each completion, and each one
+finishes the read or lowers its count, so a read that gets no completion keeps
+the bound of *T* to 1.25 *T*.
+
+At the smallest timeout (*T* = 1,024 cycles, ticks of 256) a long group meets
+the age wrap. A read is timed out at the fifth tick boundary after its announce
+at the earliest, and only until the eighth, when its 3-bit age returns to 0.
+Those three ticks (768 cycles) hold 110 decisions at seven cycles each. The
+rest of the group is seen as young again and times out from the thirteenth
+boundary, 2 *T* later. Take 200 reads announced in consecutive cycles, the first
+*s* cycles after a tick boundary, with *s* from 0 to 108:
+
+- The first is timed out at the fifth boundary, 1,280 - *s* cycles after its
+  announce.
+- Reads 110 to 199 are timed out from the thirteenth boundary, 3,328 cycles
+  after the boundary at or before the first announce. The last is the 90th of
+  them, at 3,328 + 7 x 89 = 3,951 cycles, which is 3,752 - *s* cycles after its
+  own announce.
+
+With *s* above 108 some of the reads that take the next tick reach the head
+before their own thirteenth boundary and wait for it.
+
+For a group whose first announce falls on the edge at which a tick boundary
+passes (*s* = 0), the first read ends 1.25 *T* and the last 3.66 *T* after its
+own announce (3.86 *T* after the first announce). Each Cpl starts on ``eg_``
+about ten cycles after its decision. Over all phases the last read ends between
+3.45 *T* and 3.77 *T* after its own announce.
 
 We keep this rate and state it in the specification. Leaving one timed-out head
 per cycle would need the walk to read each slot's tick as well and fetch the

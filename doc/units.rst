@@ -276,8 +276,11 @@ a two-line write buffer and a capture register per bank.
 rxtl_posted_buffer
 ------------------
 
-Two banks (even and odd beat address), each two ``rxtl_ram_256x128``. A write
-always wins; a read to the bank being written waits a cycle.
+Two banks (even and odd beat address), each two ``rxtl_ram_256x128``. A read
+always gets its bank. A write to the bank being read waits in a one-beat hold
+register and is written in the next cycle in which its bank is free. A read is
+refused (``pb_rd_ready`` low) only when the held beat and a new write both need
+its bank, or when it names a beat that is not yet in its bank.
 
 .. list-table::
    :header-rows: 1
