@@ -8,10 +8,12 @@ builds the same bench under Verilator (``--binary --timing``) and picks its test
 with ``+test=NAME`` and an optional ``+seed=N``. The clocks run at the periods of
 the design description (lclk from ``+period_ns``, fclk 0.8333 ns, pclk 10 ns).
 ``test_mode``, ``scan_en`` and ``scan_in`` stay low, and ``sclk`` runs only in
-the test-mode phase of the ``apb`` run. The twelve runs simulate 179 us and take
-3.5 to 4.4 s together, against the 40 s that sign-off allows (``signoff run
-signoff/pcie_rxtl.toml --only bench -j 2``, 92 s with the build, bench of commit
-5855f1c). The completion bursts added 9 us to the ``backpressure`` run.
+the test-mode phase of the ``apb`` run. The twelve runs simulate 257 us and take
+2.7 s together, against the 40 s that sign-off allows (``signoff run
+signoff/pcie_rxtl.toml --only bench -j 2``, 48 s with the build, RTL of commit
+96b4a62). The completion bursts added 9 us to the ``backpressure`` run, the
+rate mixes 27 us to ``bank_conflict`` and the timeout race 50 us to
+``timeout``.
 
 Testbench
 ---------
@@ -144,6 +146,7 @@ cases of its second round (1 to 6) that each run covers.
      - 4-byte reads at address 0 whose single-beat completions stream around the
        completion of a 128-byte head read, for each slot phase. Then 64
        single-beat completions out of order, with announces arriving meanwhile.
+       Then the rate mixes, described under Rate with mixed TLPs.
      - R2, R3, case 1
    * - ``timeout``
      - Two groups of unanswered reads with a 1,024-cycle timeout. Each ends
@@ -157,7 +160,8 @@ cases of its second round (1 to 6) that each run covers.
        unexpected. Then 128 reads with odd tags time out one after another
        while completions for the reads with the even tags below them arrive,
        swept over 24 cycles around each timeout, and must finish those reads.
-       Timeout 0 disables it.
+       Timeout 0 disables it. Then the timeout race, described under
+       Completion meeting the timeout.
      - case 4
    * - ``reset_l``
      - ``lrst_n`` while a 9-beat write is held on ``eg_`` after each of its beat
@@ -197,6 +201,10 @@ cases of its second round (1 to 6) that each run covers.
        after the last beat of the completion ahead of it.
      -
 
+Sign-off accepts at most twelve runs, so the rate mixes and the timeout race
+are placed at the end of the two runs whose subject they share. Each can also
+be run alone, as ``+test=rate_mix`` and ``+test=timeout_race``.
+
 R13 is covered when sign-off repeats every run on the netlists from random
 starts. Findings R9, R10 and R15 and case 6 concern the floorplan, the clock
 tree, scan and the clock-domain crossings. The bench does not cover them, and
@@ -214,9 +222,9 @@ and accepts every behaviour that the text allows.
   reset reaches the logic. ``eg_valid`` must be low from the third fclk edge
   after ``frst_n`` falls, and ``rx_ready`` high within 16 lclk cycles after
   ``lrst_n`` is released, as specified.
-- An APB access that starts in the first pclk cycle after ``lrst_n`` is
-  released must end with ``pslverr``, because the pclk side cannot have seen
-  the reset end by then.
+- An APB access that the pclk side takes in the first pclk cycle after
+  ``lrst_n`` is released, with ``prst_n`` high, must end with ``pslverr``,
+  because the pclk side cannot have seen the reset end by then.
 - For a read ended by an error or a malformed completion, EP, RO and IDO may
   include the ending completion or leave it out.
 - A timed-out read must wait for every posted TLP received before its
@@ -352,6 +360,143 @@ which the next request beat had not come back from the posted buffer.
 The ingress figures do not change. The egress stays 0.4 to 1.4 Gb/s under the
 ingress because the beats held inside the block grow by 22 to 53 over the
 window. The run in the sign-off list uses the default seed.
+
+Rate with mixed TLPs
+--------------------
+
+The posted buffer keeps the beats of posted and non-posted TLPs in two banks by
+beat parity, and a TLP without data stores no beat. When header-only and data
+TLPs are mixed, the drain's reads and the ingress writes therefore change parity
+from one TLP to the next, which the ``workload`` run never does. The rate mixes
+cover this case. For each mix a beat is offered on ``rx_`` in every lclk cycle,
+``eg_ready`` is high, and the bench counts credits back in the cycle in which
+``fc_*`` releases them. Beats accepted on ``rx_`` and taken on ``eg_`` are
+counted over 6,000 lclk cycles after 500 cycles of warm-up, and each rate must
+reach 252 Gb/s. The scoreboard checks every TLP as in the other runs, and the
+block is drained between mixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mix
+     - TLPs, chosen at random
+   * - 0
+     - MWr with a 3-DW header and 1 DW of data, and Msg with a 4-DW header and
+       no data, 50/50, one beat each
+   * - 1
+     - MRd, and CfgWr0 with 1 DW of data, 50/50, one beat each
+   * - 2
+     - Posted TLPs of every kind in thirds: MWr with a 3- or 4-DW header and 1 to
+       64 DWs, Msg without data, and MsgD with 1 to 64 DWs
+   * - 3
+     - MWr with 1 to 64 DWs, and one MRd in nine on average
+
+Run alone, the mixes take 27,315 lclk cycles (27 us, 0.27 s). On the RTL of
+commit 03f3cab every mix fails, and the run stops at the first line::
+
+   6908.500 ns  MISMATCH  rate mix 0 (1-DW writes and messages): ingress 235.01 Gb/s under 252
+
+The figures below come from ``+test=rate_mix`` with ``+verilator+error+limit+1000``,
+so that the run goes on past the first mismatch. On the old RTL the posted
+buffer refused a drain read whenever the ingress wrote the bank of the same
+parity. The backlog grew until credits held back the link, which is why the
+ingress falls too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mix
+     - Ingress, 03f3cab (Gb/s)
+     - Egress, 03f3cab (Gb/s)
+     - Ingress, 96b4a62 (Gb/s)
+     - Egress, 96b4a62 (Gb/s)
+   * - 0
+     - 235.01
+     - 232.58
+     - 256.00
+     - 256.00
+   * - 1
+     - 232.11
+     - 229.76
+     - 256.00
+     - 256.00
+   * - 2
+     - 246.19
+     - 236.84
+     - 256.00
+     - 256.00
+   * - 3
+     - 254.08
+     - 245.03
+     - 256.00
+     - 255.79
+
+On the RTL of commit 96b4a62 the ingress of every mix is 256.00 Gb/s and the
+egress lies between 255.79 and 256.21 Gb/s, in the ``bank_conflict`` run with
+the default seed and seeds 1 to 8 and in the mixes run alone. A TLP cut at
+either end of the window moves the egress count by a few beats, so that figure
+can pass 256.
+
+Completion meeting the timeout
+------------------------------
+
+When a completion and the timeout of its read meet, either may win, but the
+outcome must be the whole of one (Interface of pcie_rxtl, Completion timeout
+and Matching and reassembly). The timeout race sets ``CPL_TIMEOUT`` to 1
+(*T* = 1,024 lclk cycles) and sends no other traffic. A 32-byte read at address
+0 is announced and left unanswered, and d0 is the number of whole lclk cycles
+from its announce to its Cpl 111b on ``eg_``. Each later read is announced a
+multiple of 1,024 cycles after it, so at the same phase of the timeout tick,
+and gets one completion whose header is accepted on ``rx_`` exactly d0 - *k*
+cycles after the announce, for *k* from 18 down to 4. There are three kinds of
+completion, 15 reads each:
+
+- a CplD with Lower Address 0, Length 8 and status SC, which finishes the read,
+- a Cpl with status UR,
+- a Cpl with status SC and no data, which is malformed for a read of 32 bytes.
+
+The scoreboard applies a completion when its header is accepted. When the read
+leaves as a Cpl with status 111b instead, the bench takes the timeout as the
+winner and expects Byte Count 32, completer ID 0, EP, RO and IDO 0, the Cpl no
+earlier than *T* after the announce, and the completion counted in
+``UNEXPECTED_CPL`` and not in ``MALFORMED_CPL``. Otherwise it expects the
+completion's own outcome: the CplD with its 32 bytes, Cpl UR, or Cpl CA with
+``MALFORMED_CPL`` + 1. After each read, ``UNEXPECTED_CPL``, ``MALFORMED_CPL`` and
+``TIMEOUT_COUNT`` are read over APB and cleared. Both outcomes must occur for
+each kind, which shows that the sweep crossed the decision. Each read is
+announced while the one ahead of it is still open, and the one ahead is checked
+meanwhile, so the race takes 50,195 lclk cycles (50 us, 0.4 s) when run alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header accepted at
+     - RTL of commit 03f3cab
+     - RTL of commit 96b4a62
+   * - d0 - 18 to d0 - 13
+     - completion wins whole
+     - completion wins whole
+   * - d0 - 12 and d0 - 11
+     - timeout wins, completion half applied
+     - completion wins whole
+   * - d0 - 10 to d0 - 4
+     - timeout wins whole
+     - timeout wins whole
+
+d0 is 1,150 cycles when the race runs alone and 1,189 cycles at the end of the
+``timeout`` run, on both RTLs. On the old RTL the six reads at d0 - 12 and
+d0 - 11 fail. The CplD leaves as a Cpl 111b with Byte Count 0, the UR is not
+counted as unexpected, and the malformed Cpl is counted as malformed. The first
+read of each kind gives::
+
+   9532.203 ns  MISMATCH  completion for tag 0x07 has DW1 0x0000e000, expected 0x0000e020
+   9615.000 ns  MISMATCH  APB read of 0x00c returned 0x00000000, expected 0x00000001
+   9755.000 ns  CplD race with the header at d0 - 12, tag 0x07, failed above
+   24975.000 ns  MISMATCH  APB read of 0x00c returned 0x00000000, expected 0x00000001
+   25115.000 ns  Cpl UR race with the header at d0 - 12, tag 0x16, failed above
+   40335.000 ns  MISMATCH  APB read of 0x00c returned 0x00000000, expected 0x00000001
+   40405.000 ns  MISMATCH  APB read of 0x010 returned 0x00000001, expected 0x00000000
+   40475.000 ns  Cpl SC without data race with the header at d0 - 12, tag 0x25, failed above
 
 Completion rows full
 --------------------
@@ -608,7 +753,10 @@ Open misses
 -----------
 
 Every run of the bench of commit 5855f1c passes on the RTL of commit 65b20cc
-with the default seed and with ``+seed=1`` to ``+seed=8``. The synthesized
+with the default seed and with ``+seed=1`` to ``+seed=8``. With the rate mixes
+and the timeout race, every run passes on the RTL of commit 96b4a62 with the
+default seed and with ``+seed=1`` to ``+seed=8``. Neither has been run on a
+netlist yet. The synthesized
 netlist from three random starts and from all ones was last run on the frozen
 RTL, before that commit, and passed. The completion bursts have not been run on
 a netlist. No run is a listed miss.
@@ -681,11 +829,12 @@ see an edge as they do at power-on. Each reset is released after 3 rising edges
 of its own clock, the shortest reset that the specification allows. Every input
 is held at a known value, with ``test_mode``, ``scan_en`` and ``sclk`` at 0.
 ``eg_ready`` stays low for the first 1,000 fclk cycles, so an unknown
-``eg_valid`` cannot be cleared by a transfer. From 1.5 us on, one announce, the
-Cpl that ends it, a one-DW memory write and an APB read of ``CPL_TIMEOUT`` make
-every output below carry a transfer once. The run ends after 300 pclk cycles
-(3,022 lclk and 3,624 fclk cycles) with one more sample of the control outputs
-between clock edges.
+``eg_valid`` cannot be cleared by a transfer. From 1.5 us on, two reads are
+announced with length 0 and each is ended by a Cpl. A one-DW memory write goes
+ahead of the first Cpl, which must then wait for it to drain, and another
+follows the second Cpl. With an APB read of ``CPL_TIMEOUT``, every output below
+carries a transfer. The run ends after 300 pclk cycles (3,022 lclk and 3,624
+fclk cycles) with one more sample of the control outputs between clock edges.
 
 Each output is sampled at every rising edge of its clock from the first edge
 after its reset is released, before the design updates it, which is the value a
@@ -734,11 +883,32 @@ DWs that the TLP's header gives. The credit counts ``fc_pd`` and ``fc_npd`` are
 checked in every cycle, because the link layer may add them without looking at
 ``fc_ph`` or ``fc_nph``. ``scan_out`` is tied low in the RTL and is not checked.
 
+The bench also counts the transfers at the ports. Both writes and both Cpls must
+leave on ``eg_``, each tag must come back once on ``rq_done_valid``, and
+``fc_ph`` must pulse twice. A count that differs fails the run.
+
+On the RTL of commit 03f3cab a Cpl held behind a posted write is never
+released in Icarus. ``head_cleared`` and four other continuous assignments in
+``rxtl_order_engine.sv`` called functions that read ``posted_drained`` and
+``posted_held`` without taking them as arguments. An event-driven simulator
+does not evaluate such an assignment again when only those registers change,
+while Verilator and synthesis do. The Cpl behind the write stays at the head,
+so the second Cpl waits behind it. The check on that RTL ends with::
+
+   transfer                       expected     seen
+   MWr on eg_                            2        2
+   Cpl behind a write on eg_             1        0
+   Cpl ahead of a write on eg_           1        0
+   rq_done for the first tag             1        0
+   rq_done for the second tag            1        0
+   fc_ph pulses                          2        2
+   design: FAIL 4 transfers differ from those expected
+
 To show that the check can fail, the same bench also runs on a copy of the RTL
 in which ``sed`` has removed the reset of ``eg_valid`` from
 ``rxtl_egress_fifo.sv``. That run must end with ``XCHECK FAIL`` on ``eg_valid``.
-The target fails when it does not, when the RTL run finds an unknown output, and
-when either run does not compile or does not finish with one verdict. Its last
+The target fails when it does not, when the RTL run finds an unknown output or a
+missing transfer, and when either run does not compile or does not finish with one verdict. Its last
 line is ``XCHECK PASS`` or ``XCHECK FAIL``.
 
 Icarus 13 does not elaborate the two ``always_comb`` blocks of
@@ -751,7 +921,7 @@ further select (``queue_entry[i].length``, ``queue_tag[i][0]``)::
 No option of iverilog accepts them. The check therefore simulates a copy in
 ``build/xcheck/`` in which ``tests/xcheck/unroll_loops.py`` has unrolled those
 loops, and yosys proves the copy equivalent to ``rtl/rxtl_tag_table.sv``
-(``equiv_simple``, 1,663 cells) before the runs. Icarus also prints
+(``equiv_simple``, 1,922 cells on the RTL of commit 96b4a62) before the runs. Icarus also prints
 ``sorry: constant selects in always_* processes are not fully supported``, which
 only widens the sensitivity of those blocks, and
 ``sorry: ifnone with an edge-sensitive path`` for kit cells that the design does
@@ -762,24 +932,18 @@ not use.
 
    * - Run
      - Result
-   * - RTL
-     - PASS, no unknown sample
+   * - RTL of commit 96b4a62
+     - PASS, no unknown sample, every transfer made
    * - Copy without the ``eg_valid`` reset
-     - FAIL, ``eg_valid`` unknown in 2,770 of 3,625 samples from 2.919 ns
+     - FAIL, ``eg_valid`` unknown in 2,764 of 3,625 samples from 2.919 ns
+   * - RTL of commit 03f3cab
+     - FAIL, neither Cpl leaves and neither tag comes back
 
-The whole target takes about 15 s.
+The whole target takes about 5 s.
 
-Two observations go beyond the check:
+One observation goes beyond the check. With a reset that is low from time 0
+without an edge, the synchronizer stages clear only at the first clock edge, and ``rq_done_valid``, ``fc_*`` and
+``eg_valid`` are unknown at the first sample after a 3-cycle reset. After an
+asserting edge they are known from the third edge on, as specified, so a
+3-cycle reset has no edge to spare.
 
-- With a reset that is low from time 0 without an edge, the synchronizer stages
-  clear only at the first clock edge, and ``rq_done_valid``, ``fc_*`` and
-  ``eg_valid`` are unknown at the first sample after a 3-cycle reset. After an
-  asserting edge they are known from the third edge on, as specified, so a
-  3-cycle reset has no edge to spare.
-- The Cpl is sent ahead of the write. In the opposite order, which the plusarg
-  ``+write_first`` selects, the completion is never released in Icarus.
-  ``head_cleared``, ``ahead_cleared``, ``finish_cleared``, ``record_cleared``
-  and ``nonposted_all_drained`` in ``rxtl_order_engine.sv`` are continuous
-  assignments whose functions read ``posted_drained`` and ``posted_held``
-  without taking them as arguments. An event-driven simulator does not evaluate
-  them again when only those registers change, while Verilator and synthesis do.

@@ -542,6 +542,8 @@ module pcie_rxtl_tb;
       expect_unexpected++;
       return;
     end
+    rd.remaining_before = rd.remaining;
+    rd.header_time = $realtime;
     rd.ep_before = rd.ep;
     rd.ro_before = rd.ro;
     rd.ido_before = rd.ido;
@@ -561,6 +563,7 @@ module pcie_rxtl_tb;
       end_read(rd, t, READ_ENDED, status);
     end else if (!with_data || t.pay > ((lower % 4) + rd.remaining + 3) / 4) begin
       expect_malformed++;
+      rd.malformed = 1'b1;
       end_read(rd, t, READ_ENDED, STATUS_CA);
     end else begin
       used = 4 * t.pay - (lower % 4);
@@ -834,6 +837,45 @@ module pcie_rxtl_tb;
     void'(request_read(0, chance(50) ? 4 : 0, 1'b1));
   endfunction
 
+  // RATE MIXES
+  // Header-only and data TLPs mixed at random, so that the posted buffer's read and
+  // write beats change parity from one TLP to the next.
+  localparam int MIX_WRITE_MESSAGE = 0;   // 1-DW MWr, 3-DW header, and Msg, 4-DW header, 50/50
+  localparam int MIX_READ_CONFIG = 1;     // MRd and 1-DW CfgWr0, 50/50
+  localparam int MIX_POSTED_ANY = 2;      // MWr, Msg and MsgD of any length
+  localparam int MIX_WRITE_READ = 3;      // MWr of any length, one MRd in nine
+  localparam int MIXES = 4;
+
+  int rate_mix = -1;                      // mix kept on rx_, -1 for none
+
+  function automatic Tlp make_mix_tlp(int mix);
+    logic [15:0] requester = pick_requester();
+    case (mix)
+      MIX_WRITE_MESSAGE:
+        return chance(50) ? make_request(3'b010, 5'b00000, 1, 1, requester, 1'b0, 1'b0, 1'b0)
+                          : make_message(0, requester, 1'b0);
+      MIX_READ_CONFIG:
+        return chance(50) ? make_memory_read(requester, 1'b0, 1'b0, 1'b0)
+                          : make_request(3'b010, 5'b00100, 1, 1, requester, 1'b0, 1'b0, 1'b0);
+      MIX_POSTED_ANY:
+        case (rnd_range(0, 2))
+          0: return make_write(rnd_range(1, 64), requester, 1'b0, 1'b0, 1'b0);
+          1: return make_message(0, requester, 1'b0);
+          default: return make_message(rnd_range(1, 64), requester, 1'b0);
+        endcase
+      default:
+        return (rnd_range(0, 8) == 0) ? make_memory_read(requester, 1'b0, 1'b0, 1'b0)
+                                      : make_write(rnd_range(1, 64), requester, 1'b0, 1'b0, 1'b0);
+    endcase
+  endfunction
+
+  function automatic void feed_rate_mix();
+    if (rate_mix < 0)
+      return;
+    while (rx_q.size() < 4)
+      push_rx(make_mix_tlp(rate_mix));
+  endfunction
+
   // LCLK SIDE
   always @(posedge lclk) begin : lclk_side
     lclk_cycles += 1;
@@ -863,6 +905,7 @@ module pcie_rxtl_tb;
       if (rx_valid && rx_ready && rx_cur != null)
         beat_taken();
       feed();
+      feed_rate_mix();
       drive_rq();
       drive_rx();
     end
@@ -1259,6 +1302,24 @@ module pcie_rxtl_tb;
       if (pair_watch)
         answer_pair(rd);
     end
+
+    // The bench applied the completion at its header. When the timeout won the race
+    // instead, the read ends as if the completion had come after it.
+    if (rd.race && rd.state != READ_OPEN && dw1[15:13] === STATUS_TIMEOUT) begin
+      if (eg_tlp_launch < rd.announce_time + timeout_ns)
+        mismatch($sformatf("completion for tag 0x%02x timed out %0.1f ns after its announce, under T", rd.tag,
+                           eg_tlp_launch - rd.announce_time));
+      if (rd.malformed)
+        expect_malformed--;
+      rd.state = READ_TIMED_OUT;
+      rd.status = STATUS_TIMEOUT;
+      rd.end_remaining = rd.remaining_before;
+      rd.end_completer_id = '0;
+      rd.requester_id = requester_id_reg;
+      rd.race_timed_out = 1'b1;
+      expect_timeout++;
+      expect_unexpected++;
+    end
     rd.emitted = 1'b1;
     rd.emit_time = $realtime;
     cpl_last_end = $realtime;
@@ -1597,6 +1658,43 @@ module pcie_rxtl_tb;
       mismatch($sformatf("ingress rate %0.2f Gb/s under 252", ingress_gbps));
     if (egress_gbps < 252.0)
       mismatch($sformatf("egress rate %0.2f Gb/s under 252", egress_gbps));
+    check_counters();
+  endtask
+
+  // RATE WITH MIXED TLPS
+  // A beat is offered in every lclk cycle, eg_ready is high and credits come back in
+  // the cycle they are released. Each mix is measured over 6,000 lclk cycles after
+  // 500 of warm-up, and both directions must reach 252 Gb/s.
+  task automatic test_rate_mix();
+    string names[MIXES] = '{"1-DW writes and messages", "reads and configuration writes",
+                            "posted TLPs of every kind and length", "writes with one read in nine"};
+    watchdog_ns = $realtime + 40000.0;
+    eg_mode = EG_HIGH;
+    rx_gap_permille = 0;
+    for (int mix = 0; mix < MIXES; mix++) begin
+      real ingress_gbps;
+      real egress_gbps;
+      realtime span = 6000.0 * lclk_period;
+      @(posedge lclk);
+      window_rx_beats = 0;
+      window_eg_beats = 0;
+      window_start = $realtime + 501.0 * lclk_period;
+      window_end = window_start + span;
+      rate_mix = mix;
+      wait_ns(window_end + 1.0 - $realtime);
+      rate_mix = -1;
+      drain(5000.0);
+      ingress_gbps = real'(window_rx_beats) * 256.0 / span;
+      egress_gbps = real'(window_eg_beats) * 256.0 / span;
+      $display("rate mix %0d, %s: ingress %0.2f Gb/s, egress %0.2f Gb/s", mix, names[mix], ingress_gbps,
+               egress_gbps);
+      if (ingress_gbps < 252.0)
+        mismatch($sformatf("rate mix %0d (%s): ingress %0.2f Gb/s under 252", mix, names[mix], ingress_gbps));
+      if (egress_gbps < 252.0)
+        mismatch($sformatf("rate mix %0d (%s): egress %0.2f Gb/s under 252", mix, names[mix], egress_gbps));
+    end
+    window_start = -1.0;
+    window_end = -1.0;
     check_counters();
   endtask
 
@@ -2301,6 +2399,134 @@ module pcie_rxtl_tb;
     check_counters();
   endtask
 
+  // TIMEOUT RACE
+  // A 32-byte read at address 0 whose single completion arrives in the cycles around
+  // its timeout decision. d0 is first measured from the announce to the Cpl 111b on
+  // eg_ of a read left unanswered. Each later read is announced a whole number of
+  // ticks after that one, so its decision falls at the same distance, and its
+  // completion header is accepted from d0 - 18 to d0 - 4 cycles after the announce.
+  localparam int RACE_FIRST_OFFSET = 18;
+  localparam int RACE_LAST_OFFSET = 4;
+  localparam int RACE_SPACING = 1024;     // lclk cycles between announces, four ticks at T = 1,024
+
+  string race_kinds[3] = '{"CplD", "Cpl UR", "Cpl SC without data"};
+  string race_outcomes[3] = '{"", "", ""};
+  int race_completion_wins[3] = '{0, 0, 0};
+  int race_timeout_wins[3] = '{0, 0, 0};
+
+  function automatic Read race_read(int fault);
+    Read rd = new_read(0, 32);
+    rd.tag = take_tag();
+    rd.respond = 1'b0;
+    rd.fault = fault;
+    rd.split_pct = 0;
+    rd.ro_pct = 0;
+    rd.ido_pct = 0;
+    rd.ep_pct = 0;
+    rd.digest_pct = 0;
+    rd.mixed_pct = 0;
+    rd.completer_id = 16'h0400;
+    return rd;
+  endfunction
+
+  // Announce accepted on the lclk edge at the given time
+  task automatic announce_at(Read rd, realtime when);
+    while ($realtime < when - 1.6 * lclk_period)
+      @(negedge lclk);
+    announce_q.push_back(rd);
+    wait_announced(rd);
+    if (rd.announce_time < when - 0.01 || rd.announce_time > when + 0.01)
+      mismatch($sformatf("tag 0x%02x announced at %0.3f ns instead of %0.3f ns", rd.tag, rd.announce_time, when));
+  endtask
+
+  // The scoreboard checks the completion on eg_. The counters are checked here and
+  // cleared, so that each trial stands on its own.
+  task automatic check_race(Read rd, int kind, int offset, int d0);
+    int errors_before = errors;
+    int accepted;
+    wait_emitted(rd, 3000.0);
+    if (!rd.emitted) begin
+      mismatch($sformatf("%s race: read of tag 0x%02x never left", race_kinds[kind], rd.tag));
+      return;
+    end
+    accepted = int'($floor((rd.header_time - rd.announce_time) / lclk_period + 0.5));
+    if (rd.completions != 1 || accepted != d0 - offset)
+      mismatch($sformatf("%s race: header for tag 0x%02x accepted %0d cycles after the announce, not %0d",
+                         race_kinds[kind], rd.tag, accepted, d0 - offset));
+    race_outcomes[kind] = {race_outcomes[kind], rd.race_timed_out ? "T" : "C"};
+    if (rd.race_timed_out)
+      race_timeout_wins[kind]++;
+    else
+      race_completion_wins[kind]++;
+    wait_ns(20.0);
+    apb_check(REG_UNEXPECTED_CPL, 32'(expect_unexpected));
+    apb_check(REG_MALFORMED_CPL, 32'(expect_malformed));
+    apb_check(REG_TIMEOUT_COUNT, 32'(expect_timeout));
+    if (errors > errors_before)
+      $display("%0.3f ns  %s race with the header at d0 - %0d, tag 0x%02x, failed above", $realtime,
+               race_kinds[kind], offset, rd.tag);
+    apb_write(REG_UNEXPECTED_CPL, 32'h0);
+    apb_write(REG_MALFORMED_CPL, 32'h0);
+    apb_write(REG_TIMEOUT_COUNT, 32'h0);
+  endtask
+
+  task automatic test_timeout_race();
+    int faults[3] = '{FAULT_NONE, FAULT_STATUS, FAULT_NO_DATA};
+    int trial = 1;
+    int d0;
+    int previous_kind = 0;
+    int previous_offset = 0;
+    realtime start;
+    Read rd;
+    Read previous = null;
+    watchdog_ns = $realtime + 60000.0;
+    eg_mode = EG_HIGH;
+    rx_gap_permille = 0;
+    timeout_watch = 1'b1;
+    apb_write(REG_CPL_TIMEOUT, 32'd1);
+
+    // decision without a completion
+    @(posedge lclk);
+    start = $realtime + 64.0 * lclk_period;
+    rd = race_read(FAULT_NONE);
+    announce_at(rd, start);
+    wait_emitted(rd, 3000.0);
+    if (!rd.emitted || rd.state != READ_TIMED_OUT) begin
+      mismatch($sformatf("unanswered read of tag 0x%02x did not time out", rd.tag));
+      return;
+    end
+    d0 = int'($floor((rd.launch_time - rd.announce_time) / lclk_period));
+    $display("timeout race: Cpl 111b presented %0.3f ns after the announce, d0 = %0d cycles",
+             rd.launch_time - rd.announce_time, d0);
+
+    // One completion of each kind across the decision. Each read is announced before
+    // the one ahead of it has ended, and that one is checked meanwhile.
+    foreach (race_kinds[kind])
+      for (int offset = RACE_FIRST_OFFSET; offset >= RACE_LAST_OFFSET; offset--) begin
+        trial++;
+        rd = race_read(faults[kind]);
+        rd.race = 1'b1;
+        announce_at(rd, start + real'(trial * RACE_SPACING) * lclk_period);
+        complete_read(rd, rd.announce_time + (real'(d0 - offset) - 1.5) * lclk_period);
+        if (previous != null)
+          check_race(previous, previous_kind, previous_offset, d0);
+        previous = rd;
+        previous_kind = kind;
+        previous_offset = offset;
+      end
+    check_race(previous, previous_kind, previous_offset, d0);
+
+    foreach (race_kinds[kind]) begin
+      $display("timeout race, %s at d0 - %0d to d0 - %0d: %s (C completion, T timeout)", race_kinds[kind],
+               RACE_FIRST_OFFSET, RACE_LAST_OFFSET, race_outcomes[kind]);
+      if (race_completion_wins[kind] == 0 || race_timeout_wins[kind] == 0)
+        mismatch($sformatf("%s race: the sweep did not cross the timeout decision (%s)", race_kinds[kind],
+                           race_outcomes[kind]));
+    end
+    drain(6000.0);
+    check_counters();
+  endtask
+
   // RESETS
   task automatic mark_presented();
     logic [31:0] words[8];
@@ -2849,8 +3075,16 @@ module pcie_rxtl_tb;
       "latency": test_latency();
       "errors": test_errors();
       "credits": test_credits();
-      "bank_conflict": test_bank_conflict();
-      "timeout": test_timeout();
+      "bank_conflict": begin
+        test_bank_conflict();
+        test_rate_mix();
+      end
+      "rate_mix": test_rate_mix();
+      "timeout": begin
+        test_timeout();
+        test_timeout_race();
+      end
+      "timeout_race": test_timeout_race();
       "reset_l": test_reset_l();
       "reset_f": test_reset_f();
       "apb": begin

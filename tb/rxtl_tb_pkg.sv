@@ -133,6 +133,11 @@ package rxtl_tb_pkg;
     bit qualified;
     realtime bound;
     int group_index;
+    bit race;                    // its completion meets the timeout decision
+    bit race_timed_out;          // the timeout won
+    bit malformed;               // counted in MALFORMED_CPL
+    int remaining_before;        // bytes expected before the last completion
+    realtime header_time;        // header of the last completion accepted on rx_
   endclass
 
 endpackage

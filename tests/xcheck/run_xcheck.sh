@@ -97,5 +97,5 @@ broken=$?
 [[ $broken -ne 2 ]] || fail "the broken copy did not compile or finish"
 grep -q ' eg_valid is unknown' "$build/broken/run.log" && [[ $broken -eq 1 ]] \
   || fail "the copy without the eg_valid reset was not caught"
-[[ $design -eq 0 ]] || fail "control outputs unknown after reset, see the table above"
-echo "XCHECK PASS no control output unknown after reset, broken copy caught, ${SECONDS} s"
+[[ $design -eq 0 ]] || fail "control outputs unknown after reset or transfers missing, see the tables above"
+echo "XCHECK PASS no control output unknown after reset, every transfer made, broken copy caught, ${SECONDS} s"

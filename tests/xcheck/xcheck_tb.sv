@@ -230,14 +230,27 @@ module xcheck_tb;
   end
 
   // LINK TRAFFIC
-  // An announce, the Cpl that ends it and a one-DW memory write give eg_, rq_done and
-  // fc_ a transfer each. The Cpl goes ahead of the write, because a completion held
-  // behind a posted write is never released in an event-driven simulator. head_cleared
-  // is a continuous assignment whose function reads posted_drained without taking it as
-  // an argument, so the drain does not wake it. +write_first sends the write first.
-  localparam logic [7:0]   TAG = 8'd5;
-  localparam logic [255:0] CPL_BEAT = {160'd0, 16'h0000, TAG, 8'h00, 32'h0200_0000, 32'h0a00_0000};
+  // Two reads announced with length 0, each ended by a Cpl, and a one-DW memory write
+  // beside each. The first write goes ahead of its Cpl, so the Cpl must wait for the
+  // write to drain. The second write follows its Cpl.
+  localparam logic [7:0]   WRITE_FIRST_TAG = 8'd5;
+  localparam logic [7:0]   CPL_FIRST_TAG = 8'd6;
   localparam logic [255:0] WRITE_BEAT = {128'd0, 32'ha5a5_5a5a, 32'h1000_0000, 32'h0100_000f, 32'h4000_0001};
+
+  function automatic logic [255:0] cpl_beat(input logic [7:0] tag);
+    return {160'd0, 16'h0000, tag, 8'h00, 32'h0200_0000, 32'h0a00_0000};
+  endfunction
+
+  task automatic announce(input logic [7:0] tag);
+    rq_valid <= 1'b1;
+    rq_tag <= tag;
+    rq_addr <= '0;
+    rq_len <= '0;
+    @(posedge lclk);
+    while (rq_ready !== 1'b1) @(posedge lclk);
+    rq_valid <= 1'b0;
+    rq_tag <= '0;
+  endtask
 
   task automatic send_beat(input logic [255:0] beat);
     rx_valid <= 1'b1;
@@ -256,20 +269,43 @@ module xcheck_tb;
     wait (lclk_checks > 0 && fclk_checks > 0 && pclk_checks > 0);
     repeat (1500) @(posedge lclk);
 
-    rq_valid <= 1'b1;
-    rq_tag <= TAG;
-    rq_addr <= '0;
-    rq_len <= '0;
-    @(posedge lclk);
-    while (rq_ready !== 1'b1) @(posedge lclk);
-    rq_valid <= 1'b0;
-    rq_tag <= '0;
-
+    // write ahead of the Cpl
+    announce(WRITE_FIRST_TAG);
     repeat (4) @(posedge lclk);
-    send_beat($test$plusargs("write_first") ? WRITE_BEAT : CPL_BEAT);
-
+    send_beat(WRITE_BEAT);
     repeat (4) @(posedge lclk);
-    send_beat($test$plusargs("write_first") ? CPL_BEAT : WRITE_BEAT);
+    send_beat(cpl_beat(WRITE_FIRST_TAG));
+
+    // Cpl ahead of the write
+    repeat (200) @(posedge lclk);
+    announce(CPL_FIRST_TAG);
+    repeat (4) @(posedge lclk);
+    send_beat(cpl_beat(CPL_FIRST_TAG));
+    repeat (4) @(posedge lclk);
+    send_beat(WRITE_BEAT);
+  end
+
+  // DELIVERY
+  // Every TLP sent must leave on eg_, and each tag and posted credit must come back.
+  int writes_out = 0;
+  int cpls_out [2] = '{0, 0};
+  int tags_released [2] = '{0, 0};
+  int posted_credits = 0;
+
+  always @(posedge fclk) begin
+    if (frst_n && eg_valid === 1'b1 && eg_ready === 1'b1 && eg_sop === 1'b1) begin
+      if (eg_data[31:0] === 32'h4000_0001) writes_out++;
+      if (eg_data[31:24] === 8'h0a && eg_data[79:72] === WRITE_FIRST_TAG) cpls_out[0]++;
+      if (eg_data[31:24] === 8'h0a && eg_data[79:72] === CPL_FIRST_TAG) cpls_out[1]++;
+    end
+  end
+
+  always @(posedge lclk) begin
+    if (lrst_n) begin
+      if (rq_done_valid === 1'b1 && rq_done_tag === WRITE_FIRST_TAG) tags_released[0]++;
+      if (rq_done_valid === 1'b1 && rq_done_tag === CPL_FIRST_TAG) tags_released[1]++;
+      if (fc_ph === 1'b1) posted_credits++;
+    end
   end
 
   // APB READ
@@ -292,6 +328,7 @@ module xcheck_tb;
 
   // REPORT
   int failed = 0;
+  int lost = 0;
   bit functional = 1'b1;
   real final_sample;
 
@@ -323,12 +360,23 @@ module xcheck_tb;
         $display("%-14s %-15s %8d %8d %12s", name[index], rule[index], checked[index], 0, "-");
       end
     end
+
+    $display("%-30s %8s %8s", "transfer", "expected", "seen");
+    $display("%-30s %8d %8d", "MWr on eg_", 2, writes_out);
+    $display("%-30s %8d %8d", "Cpl behind a write on eg_", 1, cpls_out[0]);
+    $display("%-30s %8d %8d", "Cpl ahead of a write on eg_", 1, cpls_out[1]);
+    $display("%-30s %8d %8d", "rq_done for the first tag", 1, tags_released[0]);
+    $display("%-30s %8d %8d", "rq_done for the second tag", 1, tags_released[1]);
+    $display("%-30s %8d %8d", "fc_ph pulses", 2, posted_credits);
+    lost = (writes_out != 2) + (cpls_out[0] != 1) + (cpls_out[1] != 1) + (tags_released[0] != 1) +
+           (tags_released[1] != 1) + (posted_credits != 2);
     $display("cycles checked: lclk %0d, fclk %0d, pclk %0d, and once at %0.3f ns", lclk_checks, fclk_checks,
              pclk_checks, final_sample);
 
     if (!functional) $display("XCHECK FAIL test_mode or scan_en not 0 at the final sample");
     else if (failed > 0) $display("XCHECK FAIL %0d outputs unknown after reset", failed);
-    else $display("XCHECK PASS no output unknown after reset");
+    else if (lost > 0) $display("XCHECK FAIL %0d transfers differ from those expected", lost);
+    else $display("XCHECK PASS no output unknown after reset, every transfer made");
     $finish;
   end
 
