@@ -165,13 +165,15 @@ module rxtl_order_engine
   logic [2:0]   slot_tick [256];
   logic [255:0] slot_done;
   logic [255:0] slot_expired;
+  logic [255:0] slot_finished;
   logic [255:0] alloc_select;
   logic [255:0] done_select;
   logic [255:0] expire_select;
-  logic [12:0]  slot_words [256];
-  logic [12:0]  view_word;
-  logic [12:0]  group_word [16];
-  logic [12:0]  view_group [16];
+  logic [255:0] finish_select;
+  logic [13:0]  slot_words [256];
+  logic [13:0]  view_word;
+  logic [13:0]  group_word [16];
+  logic [13:0]  view_group [16];
   logic [3:0]   view_high;
   logic         view_for_free;
   logic         head_read_stale;
@@ -183,6 +185,7 @@ module rxtl_order_engine
   logic         head_done_event;   // a done event for the head slot, matched a cycle early
   logic         head_view_valid;
   logic         head_view_done;
+  logic         head_view_finished;
   logic [7:0]   head_view_tag;
   logic [2:0]   head_view_tick;
   logic [8:0]   free_read_pointer;
@@ -594,7 +597,7 @@ module rxtl_order_engine
     alloc_write_tick <= tick_now;
   end
 
-  assign slot_map_enable = alloc_write_valid || done_event_valid || expire_valid || reset;
+  assign slot_map_enable = alloc_write_valid || done_event_valid || expire_valid || finish_event_valid || reset;
 
   rxtl_clock_gate u_slot_map_gate (
     .clk         (clk),
@@ -619,14 +622,17 @@ module rxtl_order_engine
   assign alloc_select = alloc_write_valid ? decode_slot(alloc_write_slot) : '0;
   assign done_select = done_event_valid ? decode_slot(done_event_slot) : '0;
   assign expire_select = expire_valid ? decode_slot(expire_slot) : '0;
+  assign finish_select = finish_event_valid ? decode_slot(finish_event_slot) : '0;
 
   always_ff @(posedge slot_map_clk) begin
     if (reset) begin
       slot_done <= '0;
       slot_expired <= '0;
+      slot_finished <= '0;
     end else begin
       slot_done <= (slot_done | done_select) & ~alloc_select;
       slot_expired <= (slot_expired | expire_select) & ~alloc_select;
+      slot_finished <= (slot_finished | finish_select) & ~alloc_select;
     end
   end
 
@@ -649,14 +655,14 @@ module rxtl_order_engine
   // takes the rest. The read takes two cycles: each group of sixteen slots is
   // muxed and registered, then one group is selected.
   for (genvar i = 0; i < 256; i++) begin : g_slot_word
-    assign slot_words[i] = {slot_expired[i], slot_done[i], slot_tick[i], slot_tag[i]};
+    assign slot_words[i] = {slot_finished[i], slot_expired[i], slot_done[i], slot_tick[i], slot_tag[i]};
   end
 
   assign view_slot = read_free ? free_read_pointer[7:0] : head_read_pointer;
 
   always_comb begin
     for (int group = 0; group < 16; group++) begin
-      logic [12:0] level [16];
+      logic [13:0] level [16];
       for (int i = 0; i < 16; i++) begin
         level[i] = slot_words[16 * group + i];
       end
@@ -720,6 +726,7 @@ module rxtl_order_engine
   always_ff @(posedge clk) begin
     if (!view_for_free) begin
       head_view_done <= view_word[11] || head_read_done || head_done_event;
+      head_view_finished <= view_word[13];
       head_view_tick <= view_word[10:8];
       head_view_tag <= view_word[7:0];
     end else if (head_done_event) begin
@@ -903,8 +910,9 @@ module rxtl_order_engine
   // reading tag and done bit from a slot-map port of its own. A done slot whose
   // record is held nowhere is fetched from the tag table, so records that were
   // not cached at their finish reach the cache in slot order. A slot that is not
-  // done yet is passed over, because its finish will come while it lies inside
-  // the span and is cached then.
+  // done yet is passed over. Its finish either comes while it lies inside the span
+  // and is cached then, or came earlier, in which case its finished bit keeps it
+  // from timing out and the head asks for its record once it is done.
   assign walk_offset = walk_pointer - head_pointer;
   assign walk_restart = walk_offset[7];
   assign fetch_space = (fetch_count + 4'(walk_read_valid) + 4'(fetch_valid)) < 4'(FETCH_DEPTH);
@@ -1124,10 +1132,11 @@ module rxtl_order_engine
                             || (lookup_seen_valid[1] && (lookup_seen_tag[1] == head_tag));
 
   // Ages count tick boundaries, so five of them mean at least four whole ticks
-  // and a read ends between T and 1.25 T after its announce.
+  // and a read ends between T and 1.25 T after its announce. A finished head whose
+  // lines are still on their way is never timed out.
   assign expire_now = timeout_enabled && head_exists && !head_record_valid && !head_expired
-                      && head_view_valid && !head_done && !cache_hit && !finish_to_current
-                      && !head_lookup_busy && (head_age >= 3'd5);
+                      && head_view_valid && !head_done && !head_view_finished && !cache_hit
+                      && !finish_to_current && !head_lookup_busy && (head_age >= 3'd5);
 
   always_ff @(posedge clk) begin
     if (reset) begin
