@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, and the
 second review of the plan checked the fixes. The record prefetch, the posted
 stamp wrap rule and the three-entry announce queue, which changed the
-architecture later, were reviewed in the same way (rows R16 to R20). Each row
+architecture later, were reviewed in the same way (rows R16 to R20), as were
+the posted buffer's hold register and the timeout decision that waits for a
+completion in flight (rows R21 to R28). Each row
 gives the case that failed, its severity, what the design now does, and the run
 that covers it. Bench runs are named as in the testbench. Runs marked planned do
 not exist yet, and a run marked failing stands in the pending list with its
@@ -211,3 +213,65 @@ cause.
      - minor
      - Growth measured per unit and added to the size section of the plan.
      - generic synthesis of each unit
+   * - R21
+     - A completion for the head's tag accepted on ``rx_`` the cycle before
+       the timeout decision. The plan said the tag table still matches the tag
+       for two cycles after the decision, so it would be applied to a read that
+       has timed out.
+     - serious as written
+     - The table stops matching the tag for every lookup from the decision's
+       cycle on; only a completion already in its lookup or update register is
+       applied, and the decision waits for it. Plan wording corrected.
+     - ``timeout`` (timeout race, headers d0 - 18 to d0 - 4)
+   * - R22
+     - A CplD finishes a read more than 14 slots behind the head, and
+       ``rx_valid`` drops before its last beat until the reads ahead have timed
+       out. Not cached and not done, the read reached the head and timed out
+       with a finished record (Cpl 111b, Byte Count 0), and its late lines set
+       the done bit of a freed slot.
+     - serious
+     - A finished bit per slot in the slot map keeps a finished head from
+       timing out; it waits for its done bit (commit ecc1eb2).
+     - ``timeout`` (finished read behind a group timeout)
+   * - R23
+     - Completions without data and status SC for the head's tag, one a cycle,
+       would hold the decision off for as long as they come.
+     - minor
+     - Such a completion is malformed for a read of nonzero length and ends
+       the read with CA, so the first one ends the wait. The plan says so, and
+       that every other completion lowers the count by at least 4 bytes.
+     - ``timeout`` (timeout race, Cpl SC without data), ``errors``
+   * - R24
+     - The plan gave *T* to 1.25 *T* for any read without completions. In a
+       group the 24th read ends 1,418 - *s* cycles after its announce.
+     - minor
+     - The plan says a lone read; the specification gives the group bound.
+     - ``timeout``
+   * - R25
+     - Seven cycles per timed-out head assume a free tag-table read cycle;
+       64 completion headers for other tags meanwhile delay the next head by
+       about 64 cycles.
+     - minor
+     - The plan states the extra cycle per header, as the specification does.
+     - ``timeout`` (odd-tag group with completions for the even tags)
+   * - R26
+     - The 200-read figure 3,752 - *s* holds up to *s* = 109, not 108.
+     - minor
+     - Plan corrected.
+     - this table
+   * - R27
+     - The plan said a refused read is retried in the next cycle, in which the
+       held beat is written; read that way, a new beat arriving in the refused
+       cycle has no place.
+     - minor (text)
+     - The refused cycle writes the held beat and the new beat takes the hold
+       register; every held beat is written within two cycles.
+     - ``bank_conflict`` (rate mixes with the scoreboard on)
+   * - R28
+     - "A drain read always gets its bank", "written in the cycle after it is
+       held" and "adds nothing to the read latency" contradict the refusal
+       cases and the ring switches.
+     - minor (text)
+     - Reworded: a served read gets its bank, a held beat is written within two
+       cycles, and a read of a beat just arrived waits one or two cycles.
+     - this table

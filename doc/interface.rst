@@ -399,7 +399,8 @@ progress, which ends once it has lasted a quarter of the new *T*, or at the next
 A read that is still not finished when it is at the head of the slot order ends
 with status 111b once five tick boundaries have passed since its announce. A
 read is therefore ended between *T* and 1.25 *T* after its announce, if every
-older slot has left by then.
+older slot has left by then. A read that a completion has finished is never
+timed out, even while the data beats of that completion are still arriving.
 
 When a completion and the timeout meet, the outcome is the whole of one of them.
 The timeout decision for the head waits while a completion for the head's tag

@@ -123,7 +123,7 @@ The tag entry holds length (8 bits), remaining bytes (8), slot (8), start addres
 into one macro while a completion write-back uses the other.
 
 The posted buffer has two single-port banks by beat address parity. A drain read
-always gets its bank. An ingress write to the bank being read is held in a
+that is served gets its bank. An ingress write to the bank being read is held in a
 one-beat hold register (address and 256 data bits) and written in the next cycle
 in which its bank is not read. A new write to the other bank goes straight in, so
 the held beat and a new write to different banks are written in the same cycle.
@@ -134,14 +134,18 @@ A read is refused only when it cannot be served this way:
 - the read names the held beat, or
 - the read names the beat being written in that cycle.
 
-The refused read is retried in the next cycle, in which the held beat is
-written. The ingress never stalls. Within a TLP reads and writes alternate
-banks, so the held beat is written in the cycle after it is held. Header-only
-TLPs, which move the drain without a read and the ingress without a write, can
-therefore be mixed in without costing a cycle. The held beat is one of the 512
-already counted (448 + 64), so the hold register changes neither the capacity
-nor the credit arithmetic, and it adds nothing to the read latency. The ring
-boundary at 448 is even, so a wrap keeps the parity.
+In a refused cycle the held beat is written and a new beat takes the hold
+register, and the drain asks again in the next cycle. The ingress never stalls,
+and a held beat is written within two cycles. Within a TLP reads and writes
+alternate banks, so a beat held there is written in the next cycle. Neither side
+uses one bank three cycles running, even where the posted and non-posted rings
+take turns, so refusals of the first kind come singly and cost the drain one
+cycle each. Header-only TLPs, which move the drain without a read and the
+ingress without a write, therefore cost no cycle. The last two cases delay only
+a read of a beat that has just arrived, by one or two cycles. The held beat is
+one of the 512 already counted (448 + 64), so the hold register changes neither
+the capacity nor the credit arithmetic, and a served read returns its beat with
+the same latency. The ring boundary at 448 is even, so a wrap keeps the parity.
 
 The completion buffer puts line *k* of slot *s* in bank (*k* + *s*) mod 4, so the
 four lines of one read sit in four banks, and short reads to consecutive slots
@@ -341,13 +345,29 @@ consecutive cycles ends 161 cycles after the first, provided that no tick
 boundary falls between the first and the last announce. Reads announced after a
 boundary take the next tick and time out a tick later.
 
-The decision waits while a completion for the head's tag is in the tag table's
-lookup or update register, because the table still matches the tag for two
-cycles after the decision. That completion then either counts in full, or it
-reaches the table after the decision and is unexpected while the read times
-out. The wait lasts at most two cycles for each completion, and each one
-finishes the read or lowers its count, so a read that gets no completion keeps
-the bound of *T* to 1.25 *T*.
+The tag table stops matching the tag for every lookup from the cycle of the
+decision on, so a completion looked up then or later is unexpected. A completion
+looked up in the two cycles before is already in the table's lookup or update
+register and would still be applied, so the decision waits while one for the
+head's tag is there. That completion then counts in full. The wait lasts at most
+two cycles for each completion. Each one finishes the read or lowers its count
+by at least 4 bytes, since a completion without data for a read of nonzero
+length is malformed and ends it, so a lone read that gets no completion keeps
+the bound of *T* to 1.25 *T*. A read in a group leaves up to 7 cycles later
+for each read ahead of it, as the interface states.
+
+A read that a completion has finished is never timed out, even while that
+completion's data beats are still on their way (``rx_valid`` may drop inside a
+TLP). A finish for a read beyond the 14 slots after the head whose records are
+cached is not kept, and the walk passes over slots that are not done, so the
+slot map keeps
+a finished bit per slot, and the timeout decision reads it with the head's tag
+and age. The head then waits for its done bit and asks for its record as any
+finished head does.
+
+Seven cycles per timed-out head assume that the tag table has a free read cycle.
+A completion lookup takes the read port first, so each completion header
+accepted meanwhile adds a cycle.
 
 At the smallest timeout (*T* = 1,024 cycles, ticks of 256) a long group meets
 the age wrap. A read is timed out at the fifth tick boundary after its announce
@@ -355,7 +375,7 @@ at the earliest, and only until the eighth, when its 3-bit age returns to 0.
 Those three ticks (768 cycles) hold 110 decisions at seven cycles each. The
 rest of the group is seen as young again and times out from the thirteenth
 boundary, 2 *T* later. Take 200 reads announced in consecutive cycles, the first
-*s* cycles after a tick boundary, with *s* from 0 to 108:
+*s* cycles after a tick boundary, with *s* from 0 to 109:
 
 - The first is timed out at the fifth boundary, 1,280 - *s* cycles after its
   announce.
@@ -364,7 +384,7 @@ boundary, 2 *T* later. Take 200 reads announced in consecutive cycles, the first
   them, at 3,328 + 7 x 89 = 3,951 cycles, which is 3,752 - *s* cycles after its
   own announce.
 
-With *s* above 108 some of the reads that take the next tick reach the head
+With *s* above 109 some of the reads that take the next tick reach the head
 before their own thirteenth boundary and wait for it.
 
 For a group whose first announce falls on the edge at which a tick boundary
