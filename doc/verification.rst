@@ -8,12 +8,12 @@ builds the same bench under Verilator (``--binary --timing``) and picks its test
 with ``+test=NAME`` and an optional ``+seed=N``. The clocks run at the periods of
 the design description (lclk from ``+period_ns``, fclk 0.8333 ns, pclk 10 ns).
 ``test_mode``, ``scan_en`` and ``scan_in`` stay low, and ``sclk`` runs only in
-the test-mode phase of the ``apb`` run. The twelve runs simulate 257 us and take
-2.7 s together, against the 40 s that sign-off allows (``signoff run
-signoff/pcie_rxtl.toml --only bench -j 2``, 48 s with the build, RTL of commit
-96b4a62). The completion bursts added 9 us to the ``backpressure`` run, the
-rate mixes 27 us to ``bank_conflict`` and the timeout race 50 us to
-``timeout``.
+the test-mode phase of the ``apb`` run. The twelve runs simulate 278 us and take
+2.6 s together, against the 40 s that sign-off allows (``signoff run
+signoff/pcie_rxtl.toml --only bench -j 2``, 42 s with the build, RTL of commit
+ecc1eb2). The completion bursts added 9 us to the ``backpressure`` run, the
+rate mixes 27 us to ``bank_conflict``, and the timeout race 50 us and the
+finish straddle 22 us to ``timeout``.
 
 Testbench
 ---------
@@ -161,7 +161,8 @@ cases of its second round (1 to 6) that each run covers.
        while completions for the reads with the even tags below them arrive,
        swept over 24 cycles around each timeout, and must finish those reads.
        Timeout 0 disables it. Then the timeout race, described under
-       Completion meeting the timeout.
+       Completion meeting the timeout, and the finish straddle, described
+       under Finish straddling a timeout.
      - case 4
    * - ``reset_l``
      - ``lrst_n`` while a 9-beat write is held on ``eg_`` after each of its beat
@@ -201,9 +202,10 @@ cases of its second round (1 to 6) that each run covers.
        after the last beat of the completion ahead of it.
      -
 
-Sign-off accepts at most twelve runs, so the rate mixes and the timeout race
-are placed at the end of the two runs whose subject they share. Each can also
-be run alone, as ``+test=rate_mix`` and ``+test=timeout_race``.
+Sign-off accepts at most twelve runs, so the rate mixes, the timeout race and
+the finish straddle are placed at the end of the runs whose subject they share.
+Each can also be run alone, as ``+test=rate_mix``, ``+test=timeout_race`` and
+``+test=finish_straddle``.
 
 R13 is covered when sign-off repeats every run on the netlists from random
 starts. Findings R9, R10 and R15 and case 6 concern the floorplan, the clock
@@ -498,6 +500,61 @@ read of each kind gives::
    40405.000 ns  MISMATCH  APB read of 0x010 returned 0x00000001, expected 0x00000000
    40475.000 ns  Cpl SC without data race with the header at d0 - 12, tag 0x25, failed above
 
+Finish straddling a timeout
+---------------------------
+
+A read is finished when the header of the completion that brings its remaining
+count to zero is looked up, and ``rx_valid`` may drop between that header and
+the last data beat (Interface of pcie_rxtl, Beat format, Matching and
+reassembly and Completion timeout). Such a read is no longer open and must not
+time out, even when it reaches the head with its age expired before its data
+has arrived.
+
+The finish straddle sets ``CPL_TIMEOUT`` to 1 and measures d0 as the timeout
+race does. Each trial announces 24 unanswered 32-byte reads at address 0 in
+consecutive cycles, the last of them at the tick phase of the measured read.
+That read saw its fifth tick boundary before its Cpl 111b, so no boundary falls
+in the 1,280 - d0 cycles before its announce, and all 24 reads have one age.
+Read X, at position 15, 19 or 23 of the group (more than 14 slots behind the
+head), gets a CplD with Length 8, Byte Count 32, Lower Address 0 and status SC.
+Its header beat is accepted d0 - 16 cycles after the last announce, just before
+the first decision, and ``rx_valid`` then stays low for 320, 400 or 480 cycles
+before its last beat. The nine trials are 2,048 cycles apart.
+
+The bench expects every other read of the group to leave as a Cpl 111b with
+Byte Count 32, and X to leave after its last beat as the CplD with its 32 bytes.
+Per trial ``TIMEOUT_COUNT`` must count 23 reads, and ``UNEXPECTED_CPL`` and
+``MALFORMED_CPL`` must stay at 0. The bench also checks that the header and
+the last beat were accepted in the planned cycles and that every read ahead of
+X left before that beat. With X at position 23 and a gap of 320 cycles, the last
+read ahead of X left 151 ns before the last beat. Run alone, the straddle takes
+21,565 lclk cycles (22 us, 0.19 s), and d0 is 1,150 cycles. At the end of the
+``timeout`` run it adds 21,560 cycles, and d0 is 1,185 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - Commit 96b4a62
+     - All nine trials fail. X leaves as a Cpl 111b with Byte Count 0, about
+       7 ns after the last read ahead of it and before its last beat, and
+       ``TIMEOUT_COUNT`` is one too high. The late beat gives no second
+       completion.
+   * - Commit ecc1eb2
+     - All nine trials pass. The twelve runs pass with the default seed and
+       with ``+seed=1`` to ``+seed=8``.
+
+The first trial on the RTL of commit 96b4a62, run alone with
+``+verilator+error+limit+1000``, gives::
+
+   3493.209 ns  MISMATCH  completion for tag 0x10 has DW0 0x0a000000 (format, type, zero fields or length 8)
+   3493.209 ns  MISMATCH  completion for tag 0x10 has DW1 0x0000e000, expected 0x04000020
+   3493.209 ns  MISMATCH  completion for tag 0x10 has byte 0x00 at address 0, expected 0x68
+   4286.500 ns  MISMATCH  finish straddle: tag 0x10 presented at 3492.375 ns, before its last beat at 3692.500 ns
+   4515.000 ns  MISMATCH  APB read of 0x014 returned 0x00000019, expected 0x00000018
+   4515.000 ns  finish straddle of read 15 with a gap of 320, tag 0x10, failed above
+
 Completion rows full
 --------------------
 
@@ -753,10 +810,10 @@ Open misses
 -----------
 
 Every run of the bench of commit 5855f1c passes on the RTL of commit 65b20cc
-with the default seed and with ``+seed=1`` to ``+seed=8``. With the rate mixes
-and the timeout race, every run passes on the RTL of commit 96b4a62 with the
-default seed and with ``+seed=1`` to ``+seed=8``. Neither has been run on a
-netlist yet. The synthesized
+with the default seed and with ``+seed=1`` to ``+seed=8``. With the rate mixes,
+the timeout race and the finish straddling a timeout, every run passes on the
+RTL of commit ecc1eb2 with the default seed and with ``+seed=1`` to ``+seed=8``.
+None of the three has been run on a netlist yet. The synthesized
 netlist from three random starts and from all ones was last run on the frozen
 RTL, before that commit, and passed. The completion bursts have not been run on
 a netlist. No run is a listed miss.

@@ -2439,6 +2439,25 @@ module pcie_rxtl_tb;
       mismatch($sformatf("tag 0x%02x announced at %0.3f ns instead of %0.3f ns", rd.tag, rd.announce_time, when));
   endtask
 
+  // Decision without a completion, for a read announced at the returned start. d0 is -1
+  // when the read did not time out.
+  task automatic measure_decision(input string name, output realtime start, output int d0);
+    Read rd;
+    d0 = -1;
+    @(posedge lclk);
+    start = $realtime + 64.0 * lclk_period;
+    rd = race_read(FAULT_NONE);
+    announce_at(rd, start);
+    wait_emitted(rd, 3000.0);
+    if (!rd.emitted || rd.state != READ_TIMED_OUT) begin
+      mismatch($sformatf("unanswered read of tag 0x%02x did not time out", rd.tag));
+      return;
+    end
+    d0 = int'($floor((rd.launch_time - rd.announce_time) / lclk_period));
+    $display("%s: Cpl 111b presented %0.3f ns after the announce, d0 = %0d cycles", name,
+             rd.launch_time - rd.announce_time, d0);
+  endtask
+
   // The scoreboard checks the completion on eg_. The counters are checked here and
   // cleared, so that each trial stands on its own.
   task automatic check_race(Read rd, int kind, int offset, int d0);
@@ -2484,20 +2503,9 @@ module pcie_rxtl_tb;
     rx_gap_permille = 0;
     timeout_watch = 1'b1;
     apb_write(REG_CPL_TIMEOUT, 32'd1);
-
-    // decision without a completion
-    @(posedge lclk);
-    start = $realtime + 64.0 * lclk_period;
-    rd = race_read(FAULT_NONE);
-    announce_at(rd, start);
-    wait_emitted(rd, 3000.0);
-    if (!rd.emitted || rd.state != READ_TIMED_OUT) begin
-      mismatch($sformatf("unanswered read of tag 0x%02x did not time out", rd.tag));
+    measure_decision("timeout race", start, d0);
+    if (d0 < 0)
       return;
-    end
-    d0 = int'($floor((rd.launch_time - rd.announce_time) / lclk_period));
-    $display("timeout race: Cpl 111b presented %0.3f ns after the announce, d0 = %0d cycles",
-             rd.launch_time - rd.announce_time, d0);
 
     // One completion of each kind across the decision. Each read is announced before
     // the one ahead of it has ended, and that one is checked meanwhile.
@@ -2523,6 +2531,154 @@ module pcie_rxtl_tb;
         mismatch($sformatf("%s race: the sweep did not cross the timeout decision (%s)", race_kinds[kind],
                            race_outcomes[kind]));
     end
+    drain(6000.0);
+    check_counters();
+  endtask
+
+  // FINISH STRADDLING A TIMEOUT
+  // A group of unanswered 32-byte reads announced in consecutive cycles times out one
+  // read after another. One read of the group, more than 14 slots behind the head, gets
+  // a CplD whose header is accepted just before the first decision and whose last beat
+  // is held back until every read ahead of it has timed out and left.
+  localparam int STRADDLE_READS = 24;
+  localparam int STRADDLE_HEADER = 16;      // header accepted d0 - 16 cycles after the group's last announce
+  localparam int STRADDLE_SPACING = 2048;   // lclk cycles between groups, eight ticks at T = 1,024
+  localparam int STRADDLE_QUIET = 1280;     // 1.25 T
+
+  int straddle_positions[3] = '{15, 19, 23};
+  int straddle_gaps[3] = '{320, 400, 480};
+
+  // Announces the group in consecutive cycles, the last on the lclk edge at the given time
+  task automatic announce_group(Read group[$], realtime last);
+    realtime first = last - real'(group.size() - 1) * lclk_period;
+    while ($realtime < first - 1.6 * lclk_period)
+      @(negedge lclk);
+    foreach (group[i])
+      announce_q.push_back(group[i]);
+    wait_announced(group[group.size() - 1]);
+    foreach (group[i])
+      if (group[i].announce_time < first + real'(i) * lclk_period - 0.01 ||
+          group[i].announce_time > first + real'(i) * lclk_period + 0.01)
+        mismatch($sformatf("tag 0x%02x announced at %0.3f ns instead of %0.3f ns", group[i].tag,
+                           group[i].announce_time, first + real'(i) * lclk_period));
+  endtask
+
+  task automatic wait_finished(Read rd, realtime limit_ns);
+    realtime stop = $realtime + limit_ns;
+    while (rd.t0 == 0.0 && $realtime < stop)
+      @(posedge lclk);
+  endtask
+
+  // The scoreboard checks every completion of the group on eg_. The stimulus, the order
+  // of events and the counters are checked here, and the counters are cleared.
+  task automatic check_straddle(Read group[$], int position, int gap, int d0, realtime last);
+    int errors_before = errors;
+    Read finished = group[position];
+    realtime ahead_left = 0.0;
+    int header_cycle;
+    int hold;
+    foreach (group[i]) begin
+      wait_emitted(group[i], 3000.0);
+      if (!group[i].emitted) begin
+        mismatch($sformatf("finish straddle: read %0d of the group, tag 0x%02x, never left", i, group[i].tag));
+        return;
+      end
+    end
+    wait_finished(finished, 3000.0);
+    if (finished.t0 == 0.0) begin
+      mismatch($sformatf("finish straddle: last beat of the CplD for tag 0x%02x never accepted", finished.tag));
+      return;
+    end
+
+    header_cycle = int'($floor((finished.header_time - last) / lclk_period + 0.5));
+    hold = int'($floor((finished.t0 - finished.header_time) / lclk_period + 0.5));
+    if (finished.completions != 1 || header_cycle != d0 - STRADDLE_HEADER || hold != gap + 1)
+      mismatch($sformatf("finish straddle: CplD for tag 0x%02x accepted at d0 - %0d, last beat %0d cycles later, %s",
+                         finished.tag, d0 - header_cycle, hold, "not as sent"));
+    foreach (group[i]) begin
+      if (i == position)
+        continue;
+      if (group[i].state != READ_TIMED_OUT)
+        mismatch($sformatf("finish straddle: read %0d of the group, tag 0x%02x, did not time out", i, group[i].tag));
+      if (i > position)
+        continue;
+      if (group[i].launch_time > ahead_left)
+        ahead_left = group[i].launch_time;
+      if (group[i].launch_time >= finished.t0)
+        mismatch($sformatf("finish straddle: tag 0x%02x ahead of tag 0x%02x presented at %0.3f ns, %s %0.3f ns",
+                           group[i].tag, finished.tag, group[i].launch_time, "after the held last beat at",
+                           finished.t0));
+    end
+    if (finished.launch_time <= finished.t0)
+      mismatch($sformatf("finish straddle: tag 0x%02x presented at %0.3f ns, before its last beat at %0.3f ns",
+                         finished.tag, finished.launch_time, finished.t0));
+    $display("finish straddle, read %0d of %0d, gap %0d: header %0.3f ns, reads ahead left by %0.3f ns, %s",
+             position, group.size(), gap, finished.header_time, ahead_left,
+             $sformatf("last beat %0.3f ns, tag 0x%02x presented %0.3f ns", finished.t0, finished.tag,
+                       finished.launch_time));
+
+    wait_ns(20.0);
+    apb_check(REG_UNEXPECTED_CPL, 32'(expect_unexpected));
+    apb_check(REG_MALFORMED_CPL, 32'(expect_malformed));
+    apb_check(REG_TIMEOUT_COUNT, 32'(expect_timeout));
+    if (errors > errors_before)
+      $display("%0.3f ns  finish straddle of read %0d with a gap of %0d, tag 0x%02x, failed above", $realtime,
+               position, gap, finished.tag);
+    apb_write(REG_UNEXPECTED_CPL, 32'h0);
+    apb_write(REG_MALFORMED_CPL, 32'h0);
+    apb_write(REG_TIMEOUT_COUNT, 32'h0);
+  endtask
+
+  task automatic test_finish_straddle();
+    int trial = 0;
+    int d0;
+    int previous_position = 0;
+    int previous_gap = 0;
+    realtime start;
+    realtime last;
+    realtime previous_last = 0.0;
+    Read group[$];
+    Read previous[$];
+    watchdog_ns = $realtime + 40000.0;
+    eg_mode = EG_HIGH;
+    rx_gap_permille = 0;
+    timeout_watch = 1'b1;
+    apb_write(REG_CPL_TIMEOUT, 32'd1);
+    measure_decision("finish straddle", start, d0);
+    if (d0 < 0)
+      return;
+
+    // The measured read saw its fifth tick boundary before its Cpl 111b, so no boundary
+    // falls in the 1.25 T - d0 cycles up to its announce. A group that ends at the same
+    // phase and fits in that span has one age for all its reads.
+    if (STRADDLE_READS > STRADDLE_QUIET - d0) begin
+      mismatch($sformatf("finish straddle: d0 = %0d leaves %0d cycles without a tick boundary for %0d announces",
+                         d0, STRADDLE_QUIET - d0, STRADDLE_READS));
+      return;
+    end
+
+    // each position with each gap
+    foreach (straddle_gaps[g])
+      foreach (straddle_positions[p]) begin
+        trial++;
+        last = start + real'(trial * STRADDLE_SPACING) * lclk_period;
+        group.delete();
+        for (int i = 0; i < STRADDLE_READS; i++) begin
+          Read rd = race_read(FAULT_NONE);
+          rd.group_index = i;
+          group.push_back(rd);
+        end
+        group[straddle_positions[p]].beat_gap = straddle_gaps[g];
+        announce_group(group, last);
+        complete_read(group[straddle_positions[p]], last + (real'(d0 - STRADDLE_HEADER) - 1.5) * lclk_period);
+        if (previous.size() > 0)
+          check_straddle(previous, previous_position, previous_gap, d0, previous_last);
+        previous = group;
+        previous_position = straddle_positions[p];
+        previous_gap = straddle_gaps[g];
+        previous_last = last;
+      end
+    check_straddle(previous, previous_position, previous_gap, d0, previous_last);
     drain(6000.0);
     check_counters();
   endtask
@@ -3083,8 +3239,10 @@ module pcie_rxtl_tb;
       "timeout": begin
         test_timeout();
         test_timeout_race();
+        test_finish_straddle();
       end
       "timeout_race": test_timeout_race();
+      "finish_straddle": test_finish_straddle();
       "reset_l": test_reset_l();
       "reset_f": test_reset_f();
       "apb": begin
