@@ -21,8 +21,10 @@ column, egress register files east of bank 3. Supply straps are drawn over it.
 
 ## Targets and results
 
-**The block is not signed off.** The figures below come from run P16, release
-1.1: run P15's layout (the flow built from an empty build folder, synthesis to
+**The block is not signed off.** Its present RTL (commit ecc1eb2) has not yet been
+laid out to the end (State, below). The figures below come from run P16, release
+1.1, a layout of the RTL before commit 96b4a62, except where a row names the RTL
+of ecc1eb2: run P15's layout (the flow built from an empty build folder, synthesis to
 the route at commit 0f5904c and the ECO stage at 6e7430c), with the trim ECO of
 commit 9ac49a6 on top, which swaps 71 cells for their SLVT twins of the same
 size and pins and changes no wire, and `make signoff` on its final database at
@@ -50,13 +52,13 @@ causes; the electrical row was removed once run P23's layout passed electrical
 | Global route overflow | 0 | 0, with repair of setup, hold and slew on the global routes' own parasitics | runs/p13_grt_repair.rst |
 | Detailed route, DRC, LVS | no violation | 0 router violations on the route (32 minutes at 14 threads) and on the ECO's full route (28 minutes), and the trim ECO changes no wire; sign-off drc, lvs, grid and routing pass | sign-off |
 | Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench |
-| Egress rate, workload run | at least 252 Gb/s | 254.57 Gb/s on the default seed, 253.80 to 254.95 Gb/s on seeds 1 to 8 | sign-off bench; bench on the RTL of 65b20cc, doc/verification.rst |
+| Egress rate, workload run | at least 252 Gb/s | 254.57 Gb/s on the default seed, 253.80 to 254.95 Gb/s on seeds 1 to 8; on the RTL of ecc1eb2 254.54 Gb/s, and 255.79 to 256.21 Gb/s in the four rate mixes of header-only and data TLPs (229.8 to 245.0 Gb/s before 96b4a62) | sign-off bench; bench on the RTL of 65b20cc and ecc1eb2, doc/verification.rst |
 | Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | sign-off bench |
 | Size | about 50,000 cells (ceiling 100,000) | 115,865 synthesized (run P10: 115,882, of which 105,015 logic cells, buffers and ties aside, and 21,407 registers); 127,937 placed and routed without fill | sign-off size; `scripts/report_utilization.tcl` |
 | Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains; the shift simulation of the final netlist passes through every chain (1,025 bits compared in 1,400 sclk cycles) | `scripts/check_scan_shift.py` on the final netlist |
-| Bench runs | all pass | 12 of 12 on the RTL, and every run on the synthesized and final netlists (sign-off gatesim, 24 of 24); seeds 1 to 8 on the RTL of 65b20cc (108 runs) | sign-off bench and gatesim; doc/verification.rst |
-| Coverage | 90% of lines and branches | 99.88% of lines (1,607 of 1,609), 99.44% of branches (705 of 709), 3 points excluded with reasons | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20; the three survivors are read as unseen at the ports (doc/verification.rst) | sign-off mutants |
+| Bench runs | all pass | 12 of 12 on the RTL, and every run on the synthesized and final netlists (sign-off gatesim, 24 of 24); seeds 1 to 8 on the RTL of 65b20cc (108 runs). On the RTL of ecc1eb2 with the rate mixes, the timeout race and the finish straddling a timeout: 12 of 12, and seeds 1 to 8 (108 runs); not yet on a netlist | sign-off bench and gatesim; doc/verification.rst |
+| Coverage | 90% of lines and branches | 99.88% of lines (1,607 of 1,609), 99.44% of branches (705 of 709), 3 points excluded with reasons; on the RTL of ecc1eb2 99.88% (1,629 of 1,631) and 99.45% (717 of 721) | sign-off coverage (ecc1eb2: `--only lock,design,bench,coverage,mutants`) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20; the three survivors are read as unseen at the ports (doc/verification.rst); on the RTL of ecc1eb2 28 of 30 (4 more proved equivalent) and 20 of 20, survivors 16 and 24 | sign-off mutants |
 | Equivalence, RTL to final netlist | equal | equal with scan_en and test_mode at 0 | sign-off equiv and rtl |
 | Four-state outputs after reset | none unknown | none unknown, broken copy caught | `make xcheck` |
 | Hand-off views | LEF, Liberty per corner, GDS, netlist, SPEF, SDC | built by `make views` from the final database; the committed LEF and models equal the rebuilt ones (sign-off rebuilt, 4 of 4); the LEF's 685 signal pins match the database, and the models' 1,256 arcs lie within 3.8 ps of the block's own port paths at each corner | `make views`, `make check-views` |
@@ -107,12 +109,28 @@ commits, their other checks were not run, and neither is a release.
 ## RTL freeze
 
 The RTL was frozen at commit 3e0a772. From there on an RTL change needs a reason
-from a report, a review finding or a failing test. One change has been made since:
-commit 65b20cc keeps a completion from cutting into a request TLP that holds the
-older egress token while that TLP's next beat is ready (two flops and one term in
-the order engine), because the workload run fell below 252 Gb/s of egress rate
-on three seeds; the bench, coverage, mutants and the latency run were run on it
-(doc/verification.rst). The outline follows from the synthesized netlist of the
+from a report, a review finding or a failing test. Two changes have been made since:
+
+- Commit 65b20cc keeps a completion from cutting into a request TLP that holds the
+  older egress token while that TLP's next beat is ready (two flops and one term in
+  the order engine), because the workload run fell below 252 Gb/s of egress rate
+  on three seeds; the bench, coverage, mutants and the latency run were run on it
+  (doc/verification.rst).
+- Commit 96b4a62 mends three faults seen at the ports, each with a run of the bench
+  that fails on the RTL before it and passes on it (doc/verification.rst). The
+  posted buffer refused a drain read whenever the ingress wrote the bank of the same
+  parity, and with header-only and data TLPs mixed the refusals recurred, so egress
+  fell to 229.8 to 245.0 Gb/s in the four mixes of the `rate_mix` run (256.0 to
+  255.8 Gb/s after); a one-beat hold register now takes the write instead
+  (the plan, Units and memories). A completion looked up in the two cycles around
+  its read's timeout decision was half applied; the decision now waits while one
+  for the head's tag is in the tag table's lookup or update register. And two
+  functions of the order engine read module registers that were not their
+  arguments, so an event-driven simulator hung a read completed after a posted
+  write; they take them as arguments. Synthesis gives 118,734 cells (115,865
+  before). The layout of release 1.1 is of the RTL before this change.
+
+The outline follows from the synthesized netlist of the
 frozen commit with scan flops (16,441.9 um2 of standard cells, 115,904 cells with
 the macros) and the 19,475.5 um2 of macros at 54% starting utilization and 3:2:
 
@@ -125,33 +143,44 @@ the macros) and the 19,475.5 um2 of macros at 54% starting utilization and 3:2:
 
 Release 1.1 is the final layout of run P16, signed off by the command at commit
 f1b156f but for electrical, with its views from `make views` (they equal release
-1.0's). Release 1.0 was run P15's layout at commit ad64204. Neither is signed off.
+1.0's). Release 1.0 was run P15's layout at commit ad64204. Neither is signed off,
+and both are layouts of the RTL before commit 96b4a62, so neither has the three
+mends of that commit or the finished bit of commit ecc1eb2 (RTL freeze, above).
 Open, in the order it is taken:
 
-- Release 1.2. Release 1.1 fails electrical (slew over 320 ps on 44 pins at SS,
-  63 at FF, one capacitance pin). The flow as it now stands passes it on run
-  P23 (three ECO rounds, the trim ECO and the capacitance ECO on run P19's
-  route; sign-off parasitics, slack and electrical only, setup +14.12 ps, hold
-  +4.87 ps). What is open is the release itself: `make signoff` on a fresh clone
-  into an empty build folder, all checks, then `--release`. With the ECO rounds
-  it is a run of about eleven hours, so it spans sessions and resumes from its
-  stamped stages; the capacitance ECO's list names one instance of run P21's
-  netlist and stops the stage if a rebuild differs (runs/p20_eco_rounds.rst).
+- The layout of the present RTL (commit ecc1eb2) and release 1.2 from it. Run P25
+  is `make signoff` on a fresh clone into an empty build folder, run a stage at a
+  time, each stage stamped by the content of its inputs so that the run resumes
+  across sessions; the stages it has passed and their figures are in
+  runs/p25_release.rst (run P24, the same on the RTL of 96b4a62, was stopped after
+  its route when the finished bit was added). With the three ECO rounds it takes about eleven hours. The
+  capacitance ECO starts with an empty list for this netlist (`CAP_DRIVERS`), so the
+  final stage takes the trim ECO's database unless sign-off reads a capacitance
+  miss that needs a buffer. Then `signoff run signoff/pcie_rxtl.toml --release` if
+  nothing is open. Electrical passed on run P23 (the flow as it stands, on the RTL
+  before 96b4a62, sign-off parasitics, slack and electrical only: setup +14.12 ps,
+  hold +4.87 ps), and no release has been made since release 1.1.
+- A read announced in the last lclk cycle before a tick boundary takes the next
+  tick, because the slot's tick is written an edge after the announce, so it
+  times out 1.25 *T* + 1 cycle after its announce, one cycle past the bound in the
+  Interface of pcie_rxtl, Completion timeout (seen in a simulation of the RTL at
+  every tick phase; the bench checks only the lower bound).
 - The lclk insertion delay, 395.8 ps against 350. Three attempts have missed
   the limit (run P7's own trees, run P13's channel branches, wide upper-level
   clock wires in trial R), and the best stays near run P13's 393.3 ps, limited
   by the 166 um trunk from the lclk port to the root mux and the depth of the gate
   clones in the bank channels (runs/lclk_tree.rst). Skew meets 80 ps.
 - The design is about twice the size estimate (the plan, Sizing parameter).
-- Three mutants survive. By our reading of the RTL none can be seen at the
-  ports (doc/verification.rst); for mutant 16 this rests on a bound of 14 cached
-  records read from the RTL and a scratch stress run, not on a proof.
+- Mutants survive. On the RTL of commit 96b4a62 with the present bench, sign-off
+  drew 54 mutants: 48 caught, 4 equivalent, and mutants 16 (`cache_at_head[10]`
+  stuck at 0) and 24 (`completion_load` stuck at 1) survived; the three survivors
+  of the frozen RTL are read as unseen at the ports in doc/verification.rst, for
+  mutant 16 on a bound of 14 cached records read from the RTL and a scratch stress
+  run, not on a proof.
 - The PDN-0195 warnings of the power grid stage are explained and removed in the
   flow (14 macro supply bars at the register-file seams had no via; see
   runs/p17_incremental_eco.rst). Run P19 routed the new grid with 0 violations,
   but no release has it yet, and its static IR has not been run.
-- The release run was made in the build folder that ran the flow, at a clean
-  commit, not on a fresh clone.
 - The timing ECO (`flow/eco.tcl`) passed its list of costly hold buffers to
   `remove_buffers` as one argument up to release 1.1; with more than one buffer
   in it, `get_cells` matches nothing and `remove_buffers` would take out every
@@ -160,7 +189,7 @@ Open, in the order it is taken:
   buffer there (their lists were empty), so the new form has not yet run on a
   list of buffers.
 
-Closed: specification and review table (rows R1 to R20), reference model and
+Closed: specification and review table (rows R1 to R28), reference model and
 Murphi models, RTL of every unit, self-checking testbench with twelve runs
 (including a test-mode phase), constraints for both modes, floorplan, power grid,
 placement, own clock trees kept within the macro channels, one
