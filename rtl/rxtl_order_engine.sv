@@ -597,7 +597,12 @@ module rxtl_order_engine
     alloc_write_tick <= tick_now;
   end
 
-  assign slot_map_enable = alloc_write_valid || done_event_valid || expire_valid || finish_event_valid || reset;
+  // The gate's enable has a register of its own, loaded from the inputs of the four
+  // event registers, so that it can be placed among the gate's clones. Those
+  // registers also feed the tag table and lie far from the slot map.
+  (* keep *) always_ff @(posedge clk) begin
+    slot_map_enable <= rst || (!reset && (alloc_valid || slot_done_valid || expire_now || finish_valid));
+  end
 
   rxtl_clock_gate u_slot_map_gate (
     .clk         (clk),

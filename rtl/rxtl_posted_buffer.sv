@@ -64,7 +64,7 @@ module rxtl_posted_buffer
                              && !read_hit[bank] && !hold_hit[bank];
     assign bank_write[bank] = hold_hit[bank] || write_hit[bank];
     assign bank_enable[bank] = bank_write[bank] || read_hit[bank];
-    assign bank_data[bank] = hold_hit[bank] ? hold_data : pb_wr_data;
+    assign bank_data[bank] = (hold_valid && (hold_address[0] == bank[0])) ? hold_data : pb_wr_data;
     assign row[bank] = hold_hit[bank] ? hold_address[8:1]
                      : (write_hit[bank] ? pb_wr_address[8:1] : pb_rd_address[8:1]);
   end

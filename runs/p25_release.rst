@@ -1,0 +1,72 @@
+Runs P24 and P25: layouts of the mended RTL from a fresh clone
+================================================================
+
+The RTL changed twice after release 1.1. Commit 96b4a62 gave the posted buffer a
+one-beat hold register, made the timeout decision wait for a completion in the
+tag table's lookup or update register, and passed the drain state to two functions
+of the order engine as arguments. Commit ecc1eb2 added a finished bit per slot, so
+that a read whose completion is still delivering its data is never timed out. The
+layout of release 1.1 therefore no longer matches the RTL, and the block is laid
+out again from synthesis.
+
+Both runs are ``make`` of the flow targets, a stage at a time, in a fresh clone of
+main with ``build/`` linked to an empty folder. Each stage is stamped by the content
+of its inputs and its command line, so a later session resumes from the last
+stamped stage after pulling newer commits that leave those inputs alone.
+
+Run P24: RTL of 96b4a62 (stopped after the route)
+-------------------------------------------------
+
+Flow of commit 96b4a62. Synthesis gave 118,734 cells (release 1.1: 115,865). The
+route was clean of overflow, and the detailed route ended with one violation after
+60 iterations (33 minutes at 12 threads). The review of the hold register and the
+timeout wait (rows R21 to R28 of the design review) then found that a finished
+read whose data is held back on ``rx_`` could time out, so the RTL changed again
+and the run was stopped there. Its figures remain as a reference for run P25.
+
+Run P25: RTL of ecc1eb2
+-----------------------
+
+Flow of commit ecc1eb2, which is the flow of commit 38a5039 (the final stage takes
+the trim ECO's database, and the capacitance ECO's list starts empty).
+Synthesis gave 119,691 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - P24 (96b4a62)
+     - P25 (ecc1eb2)
+   * - placement, setup before repair (ps)
+     - -230.6
+     - -304.2
+   * - repair after placement (ps)
+     - +58.3
+     - -3.2
+   * - clock trees with repair, setup / hold (ps)
+     - -1.27 / -0.07
+     - +0.02 / -0.03
+   * - hold buffers in the tree stage
+     - 1,758
+     - 1,601
+   * - global route before repair, setup / hold (ps)
+     - -299.6 / -48.2
+     - -97.1 / -31.0
+   * - global route after repair, setup / hold (ps)
+     - +10.05 / -1.93
+     - +12.50 / -4.92
+   * - overflow
+     - 0
+     - 0
+   * - stage times: synthesis, placement, repair, trees, global route (s)
+     - 164, 174, 194, 351, 1,535
+     - 144, 141, 215, 326, 1,081
+   * - detailed route
+     - 1 violation after 60 iterations (1,953 s)
+     - see below
+   * - flow's extraction of the route, setup / hold (ps)
+     - -60.43 / -4.83, 277 slew or capacitance lines
+     - see below
+
+The slack figures are the flow's reports at each stage (placement estimates, then
+global routes, then the extraction of the routed database), not sign-off's.
