@@ -24,12 +24,12 @@ timeout wait (rows R21 to R28 of the design review) then found that a finished
 read whose data is held back on ``rx_`` could time out, so the RTL changed again
 and the run was stopped there. Its figures remain as a reference for run P25.
 
-Run P25: RTL of ecc1eb2
------------------------
+Run P25: RTL of ecc1eb2 (stopped after the route)
+-------------------------------------------------
 
 Flow of commit ecc1eb2, which is the flow of commit 38a5039 (the final stage takes
 the trim ECO's database, and the capacitance ECO's list starts empty).
-Synthesis gave 119,691 cells.
+Synthesis gave 119,691 cells. The route is ``runs/route_p25.png`` (before fill).
 
 .. list-table::
    :header-rows: 1
@@ -63,10 +63,55 @@ Synthesis gave 119,691 cells.
      - 144, 141, 215, 326, 1,081
    * - detailed route
      - 1 violation after 60 iterations (1,953 s)
-     - see below
+     - 0 violations after 5 iterations (1,776 s)
    * - flow's extraction of the route, setup / hold (ps)
      - -60.43 / -4.83, 277 slew or capacitance lines
-     - see below
+     - -79.87 / -10.52, TNS -1.65 ns, 64 endpoints under 0
 
 The slack figures are the flow's reports at each stage (placement estimates, then
 global routes, then the extraction of the routed database), not sign-off's.
+
+The 64 setup misses of run P25's route fall in three groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst (ps)
+   * - ``u_order_engine.u_slot_map_gate`` and its clones, ``ENA``
+     - 20
+     - -79.87
+   * - ``u_cpl_buffer.g_bank[*].captured[*]``
+     - 26
+     - -51.17
+   * - ``u_order_engine.ring_data[*][*]``
+     - 14
+     - -15.92
+   * - ``u_posted_buffer.u_bank1_lo.u_macro/wd_in[*]``
+     - 4
+     - -22.59
+
+The first group is new. The slot map's gate enable was the OR of four event
+registers, and the worst path starts at ``expire_valid``, which also drives the
+tag table's 256 tag compares and was placed there::
+
+    u_order_engine.expire_valid$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)   87.5  435.5
+    wire5795/Y .. wire4599/Y (eight buffers)                                887.7
+    _149566_/Y (AND5x1_ASAP7_75t_SL)                                 76.9  964.6
+    _149567_/Y (INVx4_ASAP7_75t_SL), four buffers to 258 clones            1283.3
+    slack (VIOLATED)                                                       -79.9
+
+So 450 ps go in wire from the register to the gate, and 290 ps in the buffer
+tree to the clones. The posted buffer's path runs from ``hold_address[0]`` through
+the read refusal compare to the select of the 256-bit write data mux. Both are
+mended in the RTL of commit 6f2e789 with the same function: the enable has a
+register of its own, loaded from the inputs of the four event registers, and the
+write data select is the hold register's bank alone, since a bank that is read is
+not written. Run P25 was stopped there. The completion buffer's capture paths were
+also in the misses of runs P15 to P19, and the timing ECO mended them there.
+
+Run P26: RTL of 6f2e789
+-----------------------
+
+Flow of commit 6f2e789, in a fresh clone with an empty build folder. Under way.
