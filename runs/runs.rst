@@ -319,3 +319,25 @@ instances in the database, taps and fill cells included where placed.
      - not counted
      - not counted
      - p20_eco_rounds.rst
+   * - P24
+     - RTL of 96b4a62 (hold register, timeout wait, function arguments), flow of 38a5039, fresh clone and empty build folder; stopped after the route
+     - route and its extraction
+     - +10.05 on global routes; -60.43 (flow's extraction)
+     - -4.26 (flow's extraction)
+     - -4.83 ps (flow's extraction)
+     - 0
+     - 1 router violation after 60 iterations (33 minutes at 12 threads)
+     - not counted
+     - 118,734 synthesized
+     - p25_release.rst
+   * - P25
+     - RTL of ecc1eb2 (finished bit per slot), flow of 38a5039, fresh clone and empty build folder; stopped after the route
+     - route and its extraction
+     - +12.50 on global routes; -79.87 (flow's extraction, slot map gate enable)
+     - -1.65 (flow's extraction)
+     - -10.52 ps (flow's extraction)
+     - 0
+     - 0 router violations after 5 iterations (30 minutes at 12 threads)
+     - not counted
+     - 119,691 synthesized
+     - p25_release.rst

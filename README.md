@@ -21,10 +21,10 @@ column, egress register files east of bank 3. Supply straps are drawn over it.
 
 ## Targets and results
 
-**The block is not signed off.** Its present RTL (commit ecc1eb2) has not yet been
+**The block is not signed off.** Its present RTL (commit 6f2e789) has not yet been
 laid out to the end (State, below). The figures below come from run P16, release
-1.1, a layout of the RTL before commit 96b4a62, except where a row names the RTL
-of ecc1eb2: run P15's layout (the flow built from an empty build folder, synthesis to
+1.1, a layout of the RTL before commit 96b4a62, except where a row names a later
+RTL: run P15's layout (the flow built from an empty build folder, synthesis to
 the route at commit 0f5904c and the ECO stage at 6e7430c), with the trim ECO of
 commit 9ac49a6 on top, which swaps 71 cells for their SLVT twins of the same
 size and pins and changes no wire, and `make signoff` on its final database at
@@ -109,7 +109,7 @@ commits, their other checks were not run, and neither is a release.
 ## RTL freeze
 
 The RTL was frozen at commit 3e0a772. From there on an RTL change needs a reason
-from a report, a review finding or a failing test. Two changes have been made since:
+from a report, a review finding or a failing test. Four changes have been made since:
 
 - Commit 65b20cc keeps a completion from cutting into a request TLP that holds the
   older egress token while that TLP's next beat is ready (two flops and one term in
@@ -129,6 +129,16 @@ from a report, a review finding or a failing test. Two changes have been made si
   arguments, so an event-driven simulator hung a read completed after a posted
   write; they take them as arguments. Synthesis gives 118,734 cells (115,865
   before). The layout of release 1.1 is of the RTL before this change.
+- Commit ecc1eb2 keeps a read that a completion has finished from timing out while
+  that completion's last beats are held back on `rx_` (a finished bit per slot in
+  the slot map), a fault that the design review of the hold register and the
+  timeout wait found (doc/design_review.rst, R22); the bench's finish straddle
+  fails on the RTL before it and passes on it.
+- Commit 6f2e789 changes timing only: the slot map's clock gate takes its enable
+  from a register of its own, and the posted buffer's write data select reads the
+  hold register alone, because run P25's route missed setup by 79.9 ps and 22.6 ps
+  on those paths (runs/p25_release.rst). The bench and the four-state check pass
+  on it.
 
 The outline follows from the synthesized netlist of the
 frozen commit with scan flops (16,441.9 um2 of standard cells, 115,904 cells with
@@ -145,15 +155,15 @@ Release 1.1 is the final layout of run P16, signed off by the command at commit
 f1b156f but for electrical, with its views from `make views` (they equal release
 1.0's). Release 1.0 was run P15's layout at commit ad64204. Neither is signed off,
 and both are layouts of the RTL before commit 96b4a62, so neither has the three
-mends of that commit or the finished bit of commit ecc1eb2 (RTL freeze, above).
+mends of that commit or the changes after it (RTL freeze, above).
 Open, in the order it is taken:
 
-- The layout of the present RTL (commit ecc1eb2) and release 1.2 from it. Run P25
+- The layout of the present RTL (commit 6f2e789) and release 1.2 from it. Run P26
   is `make signoff` on a fresh clone into an empty build folder, run a stage at a
   time, each stage stamped by the content of its inputs so that the run resumes
   across sessions; the stages it has passed and their figures are in
-  runs/p25_release.rst (run P24, the same on the RTL of 96b4a62, was stopped after
-  its route when the finished bit was added). With the three ECO rounds it takes about eleven hours. The
+  runs/p25_release.rst (runs P24 and P25, the same on the RTL of 96b4a62 and
+  ecc1eb2, were stopped after their routes). With the three ECO rounds it takes about eleven hours. The
   capacitance ECO starts with an empty list for this netlist (`CAP_DRIVERS`), so the
   final stage takes the trim ECO's database unless sign-off reads a capacitance
   miss that needs a buffer. Then `signoff run signoff/pcie_rxtl.toml --release` if
