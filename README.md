@@ -56,9 +56,9 @@ causes; the electrical row was removed once run P23's layout passed electrical
 | Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | sign-off bench |
 | Size | about 50,000 cells (ceiling 100,000) | 115,865 synthesized (run P10: 115,882, of which 105,015 logic cells, buffers and ties aside, and 21,407 registers); 127,937 placed and routed without fill | sign-off size; `scripts/report_utilization.tcl` |
 | Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains; the shift simulation of the final netlist passes through every chain (1,025 bits compared in 1,400 sclk cycles) | `scripts/check_scan_shift.py` on the final netlist |
-| Bench runs | all pass | 12 of 12 on the RTL, and every run on the synthesized and final netlists (sign-off gatesim, 24 of 24); seeds 1 to 8 on the RTL of 65b20cc (108 runs). On the RTL of ecc1eb2 with the rate mixes, the timeout race and the finish straddling a timeout: 12 of 12, and seeds 1 to 8 (108 runs); not yet on a netlist | sign-off bench and gatesim; doc/verification.rst |
-| Coverage | 90% of lines and branches | 99.88% of lines (1,607 of 1,609), 99.44% of branches (705 of 709), 3 points excluded with reasons; on the RTL of ecc1eb2 99.88% (1,629 of 1,631) and 99.45% (717 of 721) | sign-off coverage (ecc1eb2: `--only lock,design,bench,coverage,mutants`) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20; the three survivors are read as unseen at the ports (doc/verification.rst); on the RTL of ecc1eb2 28 of 30 (4 more proved equivalent) and 20 of 20, survivors 16 and 24 | sign-off mutants |
+| Bench runs | all pass | 12 of 12 on the RTL, and every run on the synthesized and final netlists (sign-off gatesim, 24 of 24); seeds 1 to 8 on the RTL of 65b20cc (108 runs). On the RTL of ecc1eb2 with the rate mixes, the timeout race and the finish straddling a timeout: 12 of 12, and seeds 1 to 8 (108 runs); on 6f2e789 12 of 12 (sign-off bench); not yet on a netlist | sign-off bench and gatesim; doc/verification.rst |
+| Coverage | 90% of lines and branches | 99.88% of lines (1,607 of 1,609), 99.44% of branches (705 of 709), 3 points excluded with reasons; on the RTL of 6f2e789 99.88% (1,631 of 1,633) and 99.45% (717 of 721) | sign-off coverage (6f2e789: `--only lock,design,bench,coverage,mutants`) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20; the three survivors are read as unseen at the ports (doc/verification.rst); on the RTL of 6f2e789 28 of 30 (4 more proved equivalent) and 20 of 20, survivors 16 and 24 (the same on ecc1eb2) | sign-off mutants |
 | Equivalence, RTL to final netlist | equal | equal with scan_en and test_mode at 0 | sign-off equiv and rtl |
 | Four-state outputs after reset | none unknown | none unknown, broken copy caught | `make xcheck` |
 | Hand-off views | LEF, Liberty per corner, GDS, netlist, SPEF, SDC | built by `make views` from the final database; the committed LEF and models equal the rebuilt ones (sign-off rebuilt, 4 of 4); the LEF's 685 signal pins match the database, and the models' 1,256 arcs lie within 3.8 ps of the block's own port paths at each corner | `make views`, `make check-views` |
@@ -181,7 +181,7 @@ Open, in the order it is taken:
   by the 166 um trunk from the lclk port to the root mux and the depth of the gate
   clones in the bank channels (runs/lclk_tree.rst). Skew meets 80 ps.
 - The design is about twice the size estimate (the plan, Sizing parameter).
-- Mutants survive. On the RTL of commit 96b4a62 with the present bench, sign-off
+- Mutants survive. On the RTL of commit 6f2e789 with the present bench, sign-off
   drew 54 mutants: 48 caught, 4 equivalent, and mutants 16 (`cache_at_head[10]`
   stuck at 0) and 24 (`completion_load` stuck at 1) survived; the three survivors
   of the frozen RTL are read as unseen at the ports in doc/verification.rst, for
