@@ -114,4 +114,44 @@ also in the misses of runs P15 to P19, and the timing ECO mended them there.
 Run P26: RTL of 6f2e789
 -----------------------
 
-Flow of commit 6f2e789, in a fresh clone with an empty build folder. Under way.
+Flow of commit 6f2e789, in a fresh clone with an empty build folder. Synthesis
+gave 118,264 cells, and the route is ``runs/route_p26.png`` (before fill). Every stage up to the route's extraction has run; the timing
+ECO's first round was running when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - P26 (6f2e789)
+     - Time (s)
+   * - placement, setup before repair (ps)
+     - -252.9
+     - 130 (synthesis 135, floorplan 17, power grid 92)
+   * - repair after placement (ps)
+     - +35.8
+     - 190
+   * - clock trees with repair, setup / hold (ps); hold buffers
+     - +6.95 / 0.00; 1,919
+     - 355
+   * - global route before repair, setup / hold (ps)
+     - -163.7 / -13.2
+     -
+   * - global route after repair, setup / hold (ps); overflow
+     - +10.16 / -1.54; 0
+     - 1,659
+   * - detailed route
+     - 0 violations after 6 iterations
+     - 2,181 (12 threads), fill 127
+   * - flow's extraction of the route, setup / hold (ps)
+     - -75.06 / -3.20, TNS -3.10 ns, 167 endpoints under 0
+     - 243
+
+The slot map gate and the posted buffer's write data are gone from the misses.
+The 167 endpoints now lie in the order engine's fabric: 58 ``ring_data``, 44 of
+the slot map's read mux (``view_group``), 14 ``slot_tag``, 13 ``head_record``,
+8 completion buffer gate enables, 7 ``ef_wr_data`` and a few others; the worst is
+``fetch_valid`` (-75.06 ps, the walk's fetch decision), then ``ring_data[*][48]``
+(-53.0 ps) and ``view_group[5][5]`` (-50.5 ps). This is the scale that the three
+ECO rounds closed on run P19's route (-56.0 ps to +8.1 ps, runs/p20_eco_rounds.rst),
+and the flow goes on to them unchanged. The trim ECO, the final stage, the views
+and sign-off follow; none of them has run on this layout yet.

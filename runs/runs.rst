@@ -341,3 +341,14 @@ instances in the database, taps and fill cells included where placed.
      - not counted
      - 119,691 synthesized
      - p25_release.rst
+   * - P26
+     - RTL of 6f2e789 (slot map enable register, posted buffer write data select), flow of 38a5039, fresh clone and empty build folder; under way
+     - route and its extraction; timing ECO running
+     - +10.16 on global routes; -75.06 (flow's extraction, ``fetch_valid``)
+     - -3.10 (flow's extraction)
+     - -3.20 ps (flow's extraction)
+     - 0
+     - 0 router violations after 6 iterations (36 minutes at 12 threads)
+     - not counted
+     - 118,264 synthesized
+     - p25_release.rst

@@ -163,7 +163,12 @@ Open, in the order it is taken:
   time, each stage stamped by the content of its inputs so that the run resumes
   across sessions; the stages it has passed and their figures are in
   runs/p25_release.rst (runs P24 and P25, the same on the RTL of 96b4a62 and
-  ecc1eb2, were stopped after their routes). With the three ECO rounds it takes about eleven hours. The
+  ecc1eb2, were stopped after their routes). Run P26 has passed every stage up to
+  the route's extraction at commit 6f2e789's flow: 0 overflow, 0 router
+  violations, and on the flow's extraction setup -75.06 ps (167 endpoints in the
+  order engine, worst `fetch_valid`) and hold -3.20 ps, the scale that the three
+  ECO rounds closed on run P19's route (runs/route_p26.png). Its ECO rounds,
+  trim ECO, final stage, views and sign-off are still to run. With the three ECO rounds it takes about eleven hours. The
   capacitance ECO starts with an empty list for this netlist (`CAP_DRIVERS`), so the
   final stage takes the trim ECO's database unless sign-off reads a capacitance
   miss that needs a buffer. Then `signoff run signoff/pcie_rxtl.toml --release` if
