@@ -153,5 +153,8 @@ the slot map's read mux (``view_group``), 14 ``slot_tag``, 13 ``head_record``,
 ``fetch_valid`` (-75.06 ps, the walk's fetch decision), then ``ring_data[*][48]``
 (-53.0 ps) and ``view_group[5][5]`` (-50.5 ps). This is the scale that the three
 ECO rounds closed on run P19's route (-56.0 ps to +8.1 ps, runs/p20_eco_rounds.rst),
-and the flow goes on to them unchanged. The trim ECO, the final stage, the views
+and the flow goes on to them unchanged. The first round's repair changed 1,734
+cells and the pins of 3,426 nets, and its own estimate on the route's extraction
+was setup +16.61 ps and hold +5.01 ps; that estimate is not a routed figure, and
+the round's incremental route was running when this record was written. The trim ECO, the final stage, the views
 and sign-off follow; none of them has run on this layout yet.
