@@ -64,8 +64,9 @@ timing: route
 	EXTRACT_STAGE=7_route $(STAGE) 7_route_rc "flow/setup.tcl flow/extract.tcl" "7_route" $(OPENROAD) flow/extract.tcl
 
 # Timing ECO on the routed database: extracted parasitics, repair of slew, setup and hold
-# on them, and a new detailed route of only the nets whose pins changed (ECO_ROUTE=full
-# routes every signal net again), each attempt in an OpenROAD session of its own. It is
+# on them, and a new detailed route, in full (every signal net again from its global
+# route) or of only the nets whose pins changed, as ECO_ROUTE_1 to ECO_ROUTE_3 below set
+# each round, each attempt in an OpenROAD session of its own. It is
 # meant for the last few violations, once the route is close to timing. The final stage takes its database;
 # make final FINAL_SOURCE=7_route takes the route's instead.
 # Later rounds repair again on the previous round's own extraction, which is the first
@@ -74,26 +75,33 @@ timing: route
 # (ECO_SIZE_ONLY=1 in flow/eco.tcl), whose every change is timed on extracted wires.
 # ECO_ROUNDS=1 or 2 stops earlier.
 ECO_ROUNDS := 3
+# Each round's route mode (flow/eco.tcl), part of its repair stage's command line. Run P26's
+# first round (3,426 nets changed) stopped six times on pins without access point in its
+# incremental route, about 13 minutes an attempt; the first round routes in full.
+ECO_ROUTE_1 := full
+ECO_ROUTE_2 := incremental
+ECO_ROUTE_3 := incremental
 ECO_RESULT := $(if $(filter 1,$(ECO_ROUNDS)),7_eco,7_eco$(ECO_ROUNDS))
 export ECO_RESULT
-# eco_round SOURCE NAME ENVIRONMENT
+# eco_round SOURCE NAME ENVIRONMENT ROUTE_MODE
 define eco_round
 	ECO_SOURCE=$(1) ECO_NAME=$(2) $(3) ROUTE_THREADS=$(ROUTE_THREADS) \
-	  $(STAGE) $(2)_repair "flow/setup.tcl flow/eco.tcl" "$(1)_rc" $(OPENROAD) flow/eco.tcl
+	  $(STAGE) $(2)_repair "flow/setup.tcl flow/eco.tcl" "$(1)_rc" env ECO_ROUTE=$(4) $(OPENROAD) flow/eco.tcl
 	ECO_NAME=$(2) ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) $(2) \
 	  "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "$(2)_repair" scripts/eco_route.sh
 	EXTRACT_STAGE=$(2) $(STAGE) $(2)_rc "flow/setup.tcl flow/extract.tcl" "$(2)" $(OPENROAD) flow/extract.tcl
 endef
 eco: timing
-	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco_repair "flow/setup.tcl flow/eco.tcl" "7_route_rc" $(OPENROAD) flow/eco.tcl
+	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco_repair "flow/setup.tcl flow/eco.tcl" "7_route_rc" \
+	  env ECO_ROUTE=$(ECO_ROUTE_1) $(OPENROAD) flow/eco.tcl
 	ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_eco "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "7_eco_repair" \
 	  scripts/eco_route.sh
 	EXTRACT_STAGE=7_eco $(STAGE) 7_eco_rc "flow/setup.tcl flow/extract.tcl" "7_eco" $(OPENROAD) flow/extract.tcl
 ifneq ($(filter 2 3,$(ECO_ROUNDS)),)
-	$(call eco_round,7_eco,7_eco2,)
+	$(call eco_round,7_eco,7_eco2,,$(ECO_ROUTE_2))
 endif
 ifeq ($(ECO_ROUNDS),3)
-	$(call eco_round,7_eco2,7_eco3,ECO_SIZE_ONLY=1)
+	$(call eco_round,7_eco2,7_eco3,ECO_SIZE_ONLY=1,$(ECO_ROUTE_3))
 endif
 
 # Trim ECO on the timing ECO's database: setup and slew misses on that database's own

@@ -35,7 +35,9 @@ proc write_state {name text} {
 }
 
 set source [read_state source]
-set free [read_state free_nets]
+# One net name a line, read as text: a name such as u_order_engine.group_word\[60\] keeps
+# its escapes (read as a Tcl list, run P26's seventh attempt lost them and found no net)
+set free [lsearch -all -inline -not -exact [split [read_state free_nets] "\n"] ""]
 set round [read_state round]
 set attempt $::env(ECO_ATTEMPT)
 read_db $build/$source.odb
