@@ -56,7 +56,7 @@ causes; the electrical row was removed once run P23's layout passed electrical
 | Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | sign-off bench |
 | Size | about 50,000 cells (ceiling 100,000) | 115,865 synthesized (run P10: 115,882, of which 105,015 logic cells, buffers and ties aside, and 21,407 registers); 127,937 placed and routed without fill | sign-off size; `scripts/report_utilization.tcl` |
 | Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains; the shift simulation of the final netlist passes through every chain (1,025 bits compared in 1,400 sclk cycles) | `scripts/check_scan_shift.py` on the final netlist |
-| Bench runs | all pass | 12 of 12 on the RTL, and every run on the synthesized and final netlists (sign-off gatesim, 24 of 24); seeds 1 to 8 on the RTL of 65b20cc (108 runs). On the RTL of ecc1eb2 with the rate mixes, the timeout race and the finish straddling a timeout: 12 of 12, and seeds 1 to 8 (108 runs); on 6f2e789 12 of 12 (sign-off bench); not yet on a netlist | sign-off bench and gatesim; doc/verification.rst |
+| Bench runs | all pass | 12 of 12 on the RTL, and every run on the synthesized and final netlists (sign-off gatesim, 24 of 24); seeds 1 to 8 on the RTL of 65b20cc (108 runs). On the RTL of ecc1eb2 with the rate mixes, the timeout race and the finish straddling a timeout: 12 of 12, and seeds 1 to 8 (108 runs); on 6f2e789 12 of 12 (sign-off bench), and 12 of 12 on its synthesized netlist of run P26, each from four initial states (sign-off gatesim with `--only gatesim`, whose final-netlist item could not run before the final database existed and failed); not yet on a final netlist of that RTL | sign-off bench and gatesim; doc/verification.rst |
 | Coverage | 90% of lines and branches | 99.88% of lines (1,607 of 1,609), 99.44% of branches (705 of 709), 3 points excluded with reasons; on the RTL of 6f2e789 99.88% (1,631 of 1,633) and 99.45% (717 of 721) | sign-off coverage (6f2e789: `--only lock,design,bench,coverage,mutants`) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20; the three survivors are read as unseen at the ports (doc/verification.rst); on the RTL of 6f2e789 28 of 30 (4 more proved equivalent) and 20 of 20, survivors 16 and 24 (the same on ecc1eb2) | sign-off mutants |
 | Equivalence, RTL to final netlist | equal | equal with scan_en and test_mode at 0 | sign-off equiv and rtl |
