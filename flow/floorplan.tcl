@@ -30,13 +30,22 @@ set aspect 1.5
 set row_height 0.270
 set site_width 0.054
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set sized_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set sized_width [expr {round($sized_height * $aspect / $site_width) * $site_width}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, sized at %.0f%% and %.1f:1 to a core of %.3f x %.3f um" \
+  $cell_area $macro_area [expr {$utilization * 100}] $aspect $sized_width $sized_height]
+# The outline was fixed at the RTL freeze, as sized then (commit 3e0a772): later RTL
+# changes keep it. Sized anew from the RTL of 6f2e789, the core came out 317.520 x
+# 211.680 um and the die 69,517 um2, over the specification's outline (run P26).
+# CORE_WIDTH and CORE_HEIGHT override it for a trial only.
+set core_width 315.900
+set core_height 210.600
 if {[info exists ::env(CORE_WIDTH)]} {
   set core_width $::env(CORE_WIDTH)
   set core_height $::env(CORE_HEIGHT)
 }
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "outline: core %.3f x %.3f um, cells and macros %.1f%% of it" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set margin 2.16
 initialize_floorplan -site asap7sc7p5t \

@@ -155,6 +155,52 @@ the slot map's read mux (``view_group``), 14 ``slot_tag``, 13 ``head_record``,
 ECO rounds closed on run P19's route (-56.0 ps to +8.1 ps, runs/p20_eco_rounds.rst),
 and the flow goes on to them unchanged. The first round's repair changed 1,734
 cells and the pins of 3,426 nets, and its own estimate on the route's extraction
-was setup +16.61 ps and hold +5.01 ps; that estimate is not a routed figure, and
-the round's incremental route was running when this record was written. The trim ECO, the final stage, the views
-and sign-off follow; none of them has run on this layout yet.
+was setup +16.61 ps and hold +5.01 ps; that estimate is not a routed figure.
+
+ECO rounds
+----------
+
+The first round's incremental route (of the 3,426 nets) stopped six times on a pin
+without access point (``DRT-1231``: scan enable, scan input and data pins of flops
+that the repair did not touch, each stop in a later pass of the router than the one
+before, about 13 minutes an attempt), and the seventh attempt failed at once: the
+freed net ``u_order_engine.group_word\[60\]`` had been read back from the state file
+as a Tcl list, which drops the escapes, and was not found. Commit 22a5db5 reads that
+file one name a line and routes the first round in full (every signal net again from
+its global route, as on runs P14 to P16), with each round's route mode in its repair
+stage's stamp; the first round's repair was run again in that mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow of 22a5db5)
+     - Repair
+     - Route
+     - Flow's extraction, setup / hold (ps)
+   * - first round (``7_eco``), full route
+     - 478 slew buffers, 226 setup and 1,058 hold endpoints, 1,064 hold buffers; 1,734 cells, 3,426 nets; 344 s
+     - 130,820 nets, 0 violations in one attempt, 1,996 s
+     - -164.88 / -4.51, TNS -3.93 ns; worst slew 831.5 ps
+   * - second round (``7_eco2``), incremental
+     - 52 slew buffers, 152 setup and 101 hold endpoints, 100 hold buffers; 213 cells, 422 nets; 305 s
+     - 0 violations, one ``DRT-1231`` restart, 1,253 s
+     - -25.67 / +4.36, TNS -0.05 ns; worst slew 772.6 ps
+   * - third round (``7_eco3``), sizing only
+     - 193 slew drivers (93 sized up, 100 flops or gates of the largest size), 13 setup and 6 hold endpoints, 6 hold buffers; 114 cells, 267 nets; 229 s
+     - 0 violations in one attempt, 1,001 s
+     - +14.17 / +5.01, TNS 0; 29 pins over 320 ps (worst 406.9 ps)
+   * - trim ECO (``7_trim``)
+     - 42 drivers swapped to SLVT for slew, no setup miss to mend
+     - no wire changed
+     - +14.17 / +5.01; 2 pins over 320 ps: ``u_cpl_buffer.g_bank[2].incoming_data[48]$_DFF_P_/D`` 341.0 ps, ``gate_se_buffer_35/A`` 322.7 ps
+
+The first round's full route made the setup worse, as the incremental route of run
+P19's first round did (-157.1 ps): its worst net, ``net10099`` (a BUFx3 driving
+``incoming_data[168]`` of completion banks 1 and 3, pins 63 um apart), was routed with
+302 um of wire on M2 to M7, and ``net10263`` (71 um apart) with 212 um, three to
+five times their pins' span, in the completion bank area where run P19's first round
+drew the same detours. The guides of the nets that the repair makes come from the
+incremental global route, which routes around the congestion of that area; the
+second and third rounds then brought the layout back to +14.17 ps, as on run P19's
+rounds. That the flow's first round depends on two more rounds to undo its own
+detours is listed, not mended.
