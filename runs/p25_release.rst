@@ -204,3 +204,50 @@ incremental global route, which routes around the congestion of that area; the
 second and third rounds then brought the layout back to +14.17 ps, as on run P19's
 rounds. That the flow's first round depends on two more rounds to undo its own
 detours is listed, not mended.
+
+Final layout, partial sign-off and the outline
+----------------------------------------------
+
+The final stage took the trim ECO's database (``FINAL_SOURCE=7_trim``), and
+``make views`` built the views from it. Sign-off with ``--only
+parasitics,slack,electrical`` on that layout (checkout at 22a5db5, 1,239 s at 13 cores):
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 2 pins over; worst u_cpl_buffer.g_bank[2].incoming_data[48]$_DFF_P_/D 0.341 ns (at most 0.32), gate_se_buffer_35/A 0.3227 ns (at most 0.32)
+          fail slew/shift/SS: the same two pins
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    figures: period_ns=1 setup_slack_ns=0.014173 hold_slack_ns=0.005007
+
+Sign-off read the same setup (+14.17 ps), hold (+5.01 ps) and the same two slew
+pins as the flow's extraction of ``7_trim``. Worst paths: runs/p26_paths.txt. The
+two pins are at the far ends of long nets: ``line_data[48]``, an OA21x2 (the
+largest OA21) whose two loads stand 31 um apart, with 33.8 fF of wire (about five
+times that span); and the scan enable net ``net6523``, a BUFx24 with 51 loads and
+40.7 fF of wire, whose farthest load, the scan enable buffer of the bank 1 gate
+clones, sees 322.7 ps.
+
+The layout cannot be signed off for another reason: its outline. The floorplan
+stage sized the core from the synthesized area at 54% utilization, and the RTL of
+6f2e789 has more cells than the frozen RTL (16,844.6 um2 of cells with scan flops),
+so the core came out 317.520 x 211.680 um and the die 321.84 x 216 um (69,517 um2),
+over the specification's outline of 68,822 um2 (sign-off goals, and the own
+utilization check). The rebuilt LEF showed it (SIZE 321.84 BY 216). Runs P24 and
+P25 were sized the same way and were also over it (cores of 317.142 x 211.410 and
+317.952 x 211.950 um). Commit cfb90df keeps the outline as fixed at the RTL
+freeze (core 315.900 x 210.600 um, cells and macros 54.6% of it), and run P27
+lays out the same RTL again with it; run P26 goes no further.
+
+Run P27: the same RTL in the frozen outline
+-------------------------------------------
+
+Fresh clone of cfb90df into an empty build folder (``/var/cache`` link, 12 route
+threads), ``make final views``. Synthesis 142 s (the same netlist as run P26),
+floorplan 19 s with the core of 315.900 x 210.600 um, power grid 132 s. Placement
+read -319.0 ps before repair (run P26: -252.9), repair -2.33 ps (run P26: +35.8),
+the clock trees with their repair +2.95 / -0.05 ps with 1,710 hold buffers (run
+P26: +6.95 / 0.00, 1,919). The global route stage was running when this record was
+written; the route, the ECO rounds, the trim ECO, the final stage, the views and
+sign-off follow.

@@ -342,13 +342,24 @@ instances in the database, taps and fill cells included where placed.
      - 119,691 synthesized
      - p25_release.rst
    * - P26
-     - RTL of 6f2e789 (slot map enable register, posted buffer write data select), flow of 38a5039, fresh clone and empty build folder; under way
-     - route and its extraction; timing ECO running
-     - +10.16 on global routes; -75.06 (flow's extraction, ``fetch_valid``)
-     - -3.10 (flow's extraction)
-     - -3.20 ps (flow's extraction)
+     - RTL of 6f2e789 (slot map enable register, posted buffer write data select), flow of 38a5039 to the route and 22a5db5 from the ECO on, fresh clone and empty build folder; outline sized from the synthesized area (die 69,517 um2, over the specification's 68,822), so not carried to a full sign-off
+     - route, three ECO rounds (the first routed in full), trim ECO, final, views; sign-off parasitics, slack and electrical only
+     - +10.16 on global routes; -75.06 on the route, -164.88 / -25.67 / +14.17 after the ECO rounds (flow's extraction); sign-off +14.17 (slack 42 of 42 items)
+     - 0 after the third round
+     - +5.01 ps (flow's extraction and sign-off)
      - 0
-     - 0 router violations after 6 iterations (36 minutes at 12 threads)
+     - 0 router violations on the route and every ECO round; sign-off slew 2 pins over 320 ps at SS (341.0 and 322.7 ps), none at TT and FF
      - not counted
      - 118,264 synthesized
+     - p25_release.rst, p26_paths.txt
+   * - P27
+     - RTL of 6f2e789, flow of cfb90df (outline as fixed at the RTL freeze: core 315.900 x 210.600 um), fresh clone and empty build folder; under way
+     - clock trees; global route running
+     - -319.0 at placement, -2.33 after repair, +2.95 after the clock trees
+     - not counted
+     - -0.05 ps after the clock trees (1,710 hold buffers)
+     - not yet
+     - not yet
+     - not counted
+     - not counted
      - p25_release.rst
