@@ -22,7 +22,7 @@ column, egress register files east of bank 3. Supply straps are drawn over it.
 ## Targets and results
 
 **The block is not signed off.** Its present RTL (commit 6f2e789) has not yet been
-laid out to the end (State, below). The figures below come from run P16, release
+laid out in the specification's outline to the end (State, below). The figures below come from run P16, release
 1.1, a layout of the RTL before commit 96b4a62, except where a row names a later
 RTL: run P15's layout (the flow built from an empty build folder, synthesis to
 the route at commit 0f5904c and the ECO stage at 6e7430c), with the trim ECO of
@@ -76,7 +76,7 @@ four-state, utilization, cell shares, views, port margins) passed, except the
 clock tree report, which fails on lclk's insertion delay, so `make signoff`
 exits with an error.
 
-Since release 1.1 the flow has changed in four places, and no release has been
+Since release 1.1 the flow has changed in six places, and no release has been
 made with them, so the table above still describes release 1.1. The clock tree
 stage gives each group of up to 8 clock gate clones a scan enable buffer of its
 own (run P17: on the flow's extraction of the route, 118 slew and no capacitance
@@ -104,7 +104,14 @@ layout passed parasitics, slack (setup +14.12 ps, hold +4.87 ps) and every slew,
 capacitance and fanout item of electrical at SS, TT and FF in both modes, so the
 electrical pending row was removed (runs/p20_eco_rounds.rst, runs/p23_paths.txt).
 Runs P21 and P23 were made in run P19's build folder from databases of several
-commits, their other checks were not run, and neither is a release.
+commits, their other checks were not run, and neither is a release. Two more changes came with run P26 (runs/p25_release.rst). The first
+ECO round routes in full (every signal net again from its global route), since its
+incremental route of 3,426 changed nets on run P26 stopped six times on pins
+without access point, and the freed nets are read one a line, so that escaped
+names keep their backslashes (commit 22a5db5). And the floorplan keeps the
+outline as fixed at the RTL freeze (core 315.900 x 210.600 um) instead of sizing
+it from the synthesized area, which on the RTL of 6f2e789 had given a die of
+69,517 um2, over the specification's outline (commit cfb90df).
 
 ## RTL freeze
 
@@ -159,22 +166,28 @@ mends of that commit or the changes after it (RTL freeze, above).
 Open, in the order it is taken:
 
 - The layout of the present RTL (commit 6f2e789) and release 1.2 from it. Run P26
-  is `make signoff` on a fresh clone into an empty build folder, run a stage at a
-  time, each stage stamped by the content of its inputs so that the run resumes
-  across sessions; the stages it has passed and their figures are in
-  runs/p25_release.rst (runs P24 and P25, the same on the RTL of 96b4a62 and
-  ecc1eb2, were stopped after their routes). Run P26 has passed every stage up to
-  the route's extraction at commit 6f2e789's flow: 0 overflow, 0 router
-  violations, and on the flow's extraction setup -75.06 ps (167 endpoints in the
-  order engine, worst `fetch_valid`) and hold -3.20 ps, the scale that the three
-  ECO rounds closed on run P19's route (runs/route_p26.png). Its ECO rounds,
-  trim ECO, final stage, views and sign-off are still to run. With the three ECO rounds it takes about eleven hours. The
-  capacitance ECO starts with an empty list for this netlist (`CAP_DRIVERS`), so the
-  final stage takes the trim ECO's database unless sign-off reads a capacitance
-  miss that needs a buffer. Then `signoff run signoff/pcie_rxtl.toml --release` if
-  nothing is open. Electrical passed on run P23 (the flow as it stands, on the RTL
-  before 96b4a62, sign-off parasitics, slack and electrical only: setup +14.12 ps,
-  hold +4.87 ps), and no release has been made since release 1.1.
+  (fresh clone, empty build folder) went through the route, the three ECO rounds
+  (-164.88, -25.67 and +14.17 ps on the flow's extraction; the first round's
+  repaired nets were routed three to five times their pins' span in the
+  completion bank area, as on run P19), the trim ECO, the final stage and the
+  views, and sign-off with `--only parasitics,slack,electrical` on it passed
+  parasitics and slack (setup +14.17 ps, hold +5.01 ps, both modes, SS, TT and FF)
+  and failed electrical on two slew pins at SS (341.0 ps at
+  `u_cpl_buffer.g_bank[2].incoming_data[48]$_DFF_P_/D` and 322.7 ps at
+  `gate_se_buffer_35/A`, against 320; both at the far end of a long net whose
+  driver has no larger size). Its outline, though, was sized from the synthesized
+  area and came out over the specification's (die 69,517 um2 against 68,822, as
+  were runs P24 and P25), so run P26 goes no further. Run P27 lays out the same
+  RTL in the frozen outline at commit cfb90df, each stage stamped by the content of
+  its inputs so that the run resumes across sessions (`make final views`, then
+  `make signoff`): it has passed the clock trees (+2.95 / -0.05 ps) and was in
+  global route at this commit. Should sign-off read slew pins like run P26's, a
+  buffer beside their drivers (`make cap` with `CAP_DRIVERS`) or a split of the long
+  net is the next step; neither has been tried on such a pin. Then
+  `signoff run signoff/pcie_rxtl.toml --release` if nothing is open. The bench
+  runs pass on the synthesized netlist of run P26 (sign-off gatesim); no final
+  netlist of this RTL has been simulated, and no release has been made since
+  release 1.1.
 - A read announced in the last lclk cycle before a tick boundary takes the next
   tick, because the slot's tick is written an edge after the announce, so it
   times out 1.25 *T* + 1 cycle after its announce, one cycle past the bound in the
