@@ -248,6 +248,7 @@ threads), ``make final views``. Synthesis 142 s (the same netlist as run P26),
 floorplan 19 s with the core of 315.900 x 210.600 um, power grid 132 s. Placement
 read -319.0 ps before repair (run P26: -252.9), repair -2.33 ps (run P26: +35.8),
 the clock trees with their repair +2.95 / -0.05 ps with 1,710 hold buffers (run
-P26: +6.95 / 0.00, 1,919). The global route stage was running when this record was
-written; the route, the ECO rounds, the trim ECO, the final stage, the views and
-sign-off follow.
+P26: +6.95 / 0.00, 1,919). Global route with repair on its own parasitics: -45.85 /
+-6.45 ps before repair, +15.73 / -5.04 ps after, 0 overflow (1,242 s; run P26:
++10.16 / -1.54 ps). The detailed route was running when this record was written;
+the ECO rounds, the trim ECO, the final stage, the views and sign-off follow.

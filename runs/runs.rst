@@ -354,11 +354,11 @@ instances in the database, taps and fill cells included where placed.
      - p25_release.rst, p26_paths.txt
    * - P27
      - RTL of 6f2e789, flow of cfb90df (outline as fixed at the RTL freeze: core 315.900 x 210.600 um), fresh clone and empty build folder; under way
-     - clock trees; global route running
-     - -319.0 at placement, -2.33 after repair, +2.95 after the clock trees
+     - global route; detailed route running
+     - -319.0 at placement, -2.33 after repair, +2.95 after the clock trees, +15.73 after repair on global routes
      - not counted
-     - -0.05 ps after the clock trees (1,710 hold buffers)
-     - not yet
+     - -5.04 ps on global routes (-0.05 ps after the clock trees, 1,710 hold buffers)
+     - 0
      - not yet
      - not counted
      - not counted
