@@ -199,7 +199,8 @@ proc size_drivers_for_slew {limit} {
 # LISTED DRIVER BUFFERS (ECO_DRIVER_LIST, a file; no other repair)
 # Each line names a driver instance, its present master and a buffer cell, with the
 # reason after a '#': the buffer is put beside the driver and drives the driver's whole
-# net. It is for a pin that sign-off finds over its capacitance limit where the flow's
+# net. Load pins after the buffer cell make it a split instead: the buffer stands at
+# their centre and drives only them. It is for a pin that sign-off finds over its capacitance limit where the flow's
 # extraction reads it just under, and whose driver has no larger size (run P21:
 # _190842_/Y, an AOI21x1). The stage fails if a listed instance is missing or has
 # another master, so that a list cannot act on a changed netlist.
@@ -212,7 +213,8 @@ if {$driver_list ne ""} {
   foreach entry $entries {
     set entry [string trim [lindex [split $entry "#"] 0]]
     if {$entry eq ""} continue
-    if {[llength $entry] != 3} { error "eco: $driver_list: '$entry' is not: instance master buffer" }
+    if {[llength $entry] < 3} { error "eco: $driver_list: '$entry' is not: instance master buffer \[load pins\]" }
+    set load_names [lrange $entry 3 end]
     lassign $entry inst_name master buffer
     set cell [get_cells -quiet $inst_name]
     if {[llength $cell] != 1} { error "eco: $driver_list names $inst_name, which is not in the netlist" }
@@ -229,10 +231,40 @@ if {$driver_list ne ""} {
     set x [expr {double([$box xMax]) / $dbu}]
     set y [expr {double([$box yMin]) / $dbu}]
     report_net -digits 3 [get_full_name $net]
-    insert_buffer -buffer_cell $buffer -net [get_full_name $net] -location [list $x $y] \
-      -buffer_name eco_listed_buf_$listed -net_name eco_listed_net_$listed
+    if {[llength $load_names] == 0} {
+      insert_buffer -buffer_cell $buffer -net [get_full_name $net] -location [list $x $y] \
+        -buffer_name eco_listed_buf_$listed -net_name eco_listed_net_$listed
+      puts "eco: $inst_name ($master) buffered by $buffer beside ($x, $y), setup slack before [format %.1f $slack] ps"
+    } else {
+      # A split: the buffer drives the listed loads of the net from their centre, and
+      # the driver keeps the others. It is for a slew miss at the far end of a long net
+      # whose driver has no larger size (run P26: line_data[48], an OA21x2 with 33.8 fF
+      # of wire, and the scan enable net net6523 of a BUFx24). Tried once, in this stage
+      # only, on run P26's trim database with those two nets: the session's own report
+      # then read setup -1,016.16 ps, where the saved database read with the trim
+      # ECO's parasitics (new nets without wire) reads +14.17 ps in every path group.
+      # That reading is not explained, and no split has been routed yet.
+      set loads {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load_name $load_names {
+        set load [get_pins -quiet $load_name]
+        if {[llength $load] != 1} { error "eco: $driver_list names load $load_name, which is not a pin" }
+        if {[get_full_name [get_nets -of_objects $load]] ne [get_full_name $net]} {
+          error "eco: load $load_name is not on the net of $inst_name"
+        }
+        set load_box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+        set sum_x [expr {$sum_x + ([$load_box xMin] + [$load_box xMax]) / 2.0 / $dbu}]
+        set sum_y [expr {$sum_y + ([$load_box yMin] + [$load_box yMax]) / 2.0 / $dbu}]
+        lappend loads $load
+      }
+      set x [expr {$sum_x / [llength $loads]}]
+      set y [expr {$sum_y / [llength $loads]}]
+      insert_buffer -buffer_cell $buffer -net [get_full_name $net] -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_listed_buf_$listed -net_name eco_listed_net_$listed
+      puts "eco: $inst_name ($master) keeps all but [llength $loads] loads, which $buffer drives from ($x, $y), setup slack before [format %.1f $slack] ps"
+    }
     incr listed
-    puts "eco: $inst_name ($master) buffered by $buffer beside ($x, $y), setup slack before [format %.1f $slack] ps"
   }
   if {$listed == 0} { error "eco: $driver_list lists no driver" }
   report_worst_slack -max
