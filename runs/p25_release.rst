@@ -250,5 +250,11 @@ read -319.0 ps before repair (run P26: -252.9), repair -2.33 ps (run P26: +35.8)
 the clock trees with their repair +2.95 / -0.05 ps with 1,710 hold buffers (run
 P26: +6.95 / 0.00, 1,919). Global route with repair on its own parasitics: -45.85 /
 -6.45 ps before repair, +15.73 / -5.04 ps after, 0 overflow (1,242 s; run P26:
-+10.16 / -1.54 ps). The detailed route was running when this record was written;
-the ECO rounds, the trim ECO, the final stage, the views and sign-off follow.
++10.16 / -1.54 ps). Detailed route: 0 violations after 5 iterations (2,217 s at 12
+threads), fill 128 s (picture: runs/route_p27.png). The flow's extraction of the
+route: setup -40.67 ps at ``u_order_engine.ring_data[0][172]``, TNS -0.84 ns, hold
+-8.31 ps, 143 slew lines over 320 ps in its report (run P26: -75.06 ps, TNS -3.10 ns,
+-3.20 ps). The first ECO round's repair changed 1,485 cells and the pins of 2,898
+nets (estimate +15.35 / +5.01 ps, before its full route of 130,583 nets, which was
+running when this record was written); the second and third rounds, the trim ECO,
+the final stage, the views and sign-off follow.

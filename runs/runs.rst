@@ -354,12 +354,12 @@ instances in the database, taps and fill cells included where placed.
      - p25_release.rst, p26_paths.txt
    * - P27
      - RTL of 6f2e789, flow of cfb90df (outline as fixed at the RTL freeze: core 315.900 x 210.600 um), fresh clone and empty build folder; under way
-     - global route; detailed route running
-     - -319.0 at placement, -2.33 after repair, +2.95 after the clock trees, +15.73 after repair on global routes
-     - not counted
-     - -5.04 ps on global routes (-0.05 ps after the clock trees, 1,710 hold buffers)
+     - route and its extraction; first ECO round's full route running
+     - +15.73 on global routes; -40.67 (flow's extraction, ``ring_data[0][172]``)
+     - -0.84 (flow's extraction)
+     - -8.31 ps (flow's extraction)
      - 0
-     - not yet
+     - 0 router violations after 5 iterations (37 minutes at 12 threads)
      - not counted
      - not counted
-     - p25_release.rst
+     - p25_release.rst, route_p27.png
