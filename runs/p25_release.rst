@@ -255,6 +255,9 @@ threads), fill 128 s (picture: runs/route_p27.png). The flow's extraction of the
 route: setup -40.67 ps at ``u_order_engine.ring_data[0][172]``, TNS -0.84 ns, hold
 -8.31 ps, 143 slew lines over 320 ps in its report (run P26: -75.06 ps, TNS -3.10 ns,
 -3.20 ps). The first ECO round's repair changed 1,485 cells and the pins of 2,898
-nets (estimate +15.35 / +5.01 ps, before its full route of 130,583 nets, which was
-running when this record was written); the second and third rounds, the trim ECO,
-the final stage, the views and sign-off follow.
+nets (estimate +15.35 / +5.01 ps); its full route of 130,583 nets ended with 0
+violations in one attempt (2,317 s), and its extraction read -152.52 / -11.69 ps,
+TNS -2.05 ns, worst slew 705.5 ps at ``u_cpl_buffer.g_bank[3].incoming_data[128]``:
+the same fall as run P26's first round (-164.88 ps), in the same completion bank
+nets. The second round was running when this record was written; the third round,
+the trim ECO, the final stage, the views and sign-off follow.

@@ -354,8 +354,8 @@ instances in the database, taps and fill cells included where placed.
      - p25_release.rst, p26_paths.txt
    * - P27
      - RTL of 6f2e789, flow of cfb90df (outline as fixed at the RTL freeze: core 315.900 x 210.600 um), fresh clone and empty build folder; under way
-     - route and its extraction; first ECO round's full route running
-     - +15.73 on global routes; -40.67 (flow's extraction, ``ring_data[0][172]``)
+     - route, first ECO round and their extractions; second round running
+     - +15.73 on global routes; -40.67 on the route, -152.52 after the first ECO round (flow's extraction)
      - -0.84 (flow's extraction)
      - -8.31 ps (flow's extraction)
      - 0

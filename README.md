@@ -182,7 +182,8 @@ Open, in the order it is taken:
   its inputs so that the run resumes across sessions (`make final views`, then
   `make signoff`): it has passed the global route (+15.73 / -5.04 ps, 0 overflow)
   and the detailed route (0 violations; -40.67 / -8.31 ps on the flow's extraction,
-  runs/route_p27.png), and its first ECO round was routing at this commit. Should sign-off read slew pins like run P26's, a
+  runs/route_p27.png), and its first ECO round (-152.52 / -11.69 ps, the same
+  fall as run P26's first round); its second round was running at this commit. Should sign-off read slew pins like run P26's, a
   buffer beside their drivers (`make cap` with `CAP_DRIVERS`) or a split of the long
   net is the next step; neither has been tried on such a pin. Then
   `signoff run signoff/pcie_rxtl.toml --release` if nothing is open. The bench
