@@ -81,12 +81,27 @@ ECO_ROUNDS := 3
 ECO_ROUTE_1 := full
 ECO_ROUTE_2 := incremental
 ECO_ROUTE_3 := incremental
+# Nets that lose their wires in the third round before its route (ECO_FREE_NETS in
+# flow/eco.tcl, names as in the netlist, each escape doubled since the list is read as a
+# Tcl list), for a route that cannot clear a violation around the untouched wires. On run
+# P27 the third round's incremental route left one M3 spacing violation under the
+# completion bank 2 low macro in each of its three rounds of violation repair: net9458,
+# whose guide runs in the global route cell row astride the macro's lower edge, took a
+# via on the last M2 track under the macro, 13 nm from its M3 obstruction, since the
+# row's other M2 tracks there held fixed wires. The 22 other nets with M2 wires in that
+# row between x = 154.5 and 161.0 um (runs/p27_eco3.rst) are routed again with it. The
+# names belong to that layout; clear the list for another.
+ECO_FREE_NETS_3 := _001015_ _001017_ _001024_ _001452_ _019584_ _043747_ _044791_ \
+  _045440_ _045913_ _045942_ _089291_ _090012_ net1873 net2090 net8560 net9458 net9729 \
+  net9730 net9875 u_cpl_buffer.macro_write_data\\[646\\] u_cpl_buffer.macro_write_data\\[649\\] \
+  u_cpl_buffer.macro_write_data\\[654\\] u_cpl_buffer.u_bank3_lo.read_data\\[56\\]
 ECO_RESULT := $(if $(filter 1,$(ECO_ROUNDS)),7_eco,7_eco$(ECO_ROUNDS))
 export ECO_RESULT
 # eco_round SOURCE NAME ENVIRONMENT ROUTE_MODE
+# ENVIRONMENT stands in the repair stage's command line, so that it is part of its stamp
 define eco_round
-	ECO_SOURCE=$(1) ECO_NAME=$(2) $(3) ROUTE_THREADS=$(ROUTE_THREADS) \
-	  $(STAGE) $(2)_repair "flow/setup.tcl flow/eco.tcl" "$(1)_rc" env ECO_ROUTE=$(4) $(OPENROAD) flow/eco.tcl
+	ECO_SOURCE=$(1) ECO_NAME=$(2) ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(STAGE) $(2)_repair "flow/setup.tcl flow/eco.tcl" "$(1)_rc" env ECO_ROUTE=$(4) $(3) $(OPENROAD) flow/eco.tcl
 	ECO_NAME=$(2) ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) $(2) \
 	  "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "$(2)_repair" scripts/eco_route.sh
 	EXTRACT_STAGE=$(2) $(STAGE) $(2)_rc "flow/setup.tcl flow/extract.tcl" "$(2)" $(OPENROAD) flow/extract.tcl
@@ -101,7 +116,7 @@ ifneq ($(filter 2 3,$(ECO_ROUNDS)),)
 	$(call eco_round,7_eco,7_eco2,,$(ECO_ROUTE_2))
 endif
 ifeq ($(ECO_ROUNDS),3)
-	$(call eco_round,7_eco2,7_eco3,ECO_SIZE_ONLY=1,$(ECO_ROUTE_3))
+	$(call eco_round,7_eco2,7_eco3,ECO_SIZE_ONLY=1 'ECO_FREE_NETS=$(ECO_FREE_NETS_3)',$(ECO_ROUTE_3))
 endif
 
 # Trim ECO on the timing ECO's database: setup and slew misses on that database's own
