@@ -141,8 +141,11 @@ cap: trim
 	  "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "7_cap_repair" scripts/eco_route.sh
 	EXTRACT_STAGE=7_cap $(STAGE) 7_cap_rc "flow/setup.tcl flow/extract.tcl" "7_cap" $(OPENROAD) flow/extract.tcl
 
-# The final database, its DEF and netlist go where the flow's GDS step reads them
-FINAL_SOURCE := 7_trim
+# The final database, its DEF and netlist go where the flow's GDS step reads them. Run
+# P27 takes the capacitance ECO (one scan flop buffered, flow/eco_cap_drivers.txt), whose
+# list was written from the trim ECO's own extraction (which equalled sign-off's on run
+# P26); with an empty list, take 7_trim.
+FINAL_SOURCE := 7_cap
 export FINAL_SOURCE
 
 final: $(if $(filter 7_cap,$(FINAL_SOURCE)),cap,$(if $(filter 7_trim,$(FINAL_SOURCE)),trim,$(if $(filter 7_eco 7_eco2 7_eco3,$(FINAL_SOURCE)),eco,route)))
