@@ -353,13 +353,13 @@ instances in the database, taps and fill cells included where placed.
      - 118,264 synthesized
      - p25_release.rst, p26_paths.txt
    * - P27
-     - RTL of 6f2e789, flow of cfb90df (outline as fixed at the RTL freeze: core 315.900 x 210.600 um), fresh clone and empty build folder; under way
-     - route, first ECO round and their extractions; second round running
-     - +15.73 on global routes; -40.67 on the route, -152.52 after the first ECO round (flow's extraction)
-     - -0.84 (flow's extraction)
-     - -8.31 ps (flow's extraction)
+     - RTL of 6f2e789, flow of cfb90df (outline as fixed at the RTL freeze: core 315.900 x 210.600 um) to the second ECO round, 734291a for the third (23 nets freed before its route), 4507856 for the capacitance ECO; fresh clone and empty build folder; under way
+     - route, three ECO rounds, trim ECO and their extractions; capacitance ECO running
+     - +15.73 on global routes; -40.67 on the route, -152.52 / -27.36 / +11.59 after the ECO rounds, +11.59 after the trim ECO (flow's extraction)
+     - -0.84 on the route, 0 after the third round (flow's extraction)
+     - +4.59 ps after the third round and the trim ECO (flow's extraction)
      - 0
-     - 0 router violations after 5 iterations (37 minutes at 12 threads)
+     - 0 router violations on the route (5 iterations, 37 minutes at 12 threads) and the first two ECO rounds; the third round's first route left 1 M3 spacing violation at a macro edge through three repair rounds, clean with 23 nets freed (runs/p27_eco3.rst); 4 slew pins over 320 ps at SS after the trim ECO, on one scan flop's net
      - not counted
      - not counted
-     - p25_release.rst, route_p27.png
+     - p25_release.rst, p27_eco3.rst, route_p27.png

@@ -182,10 +182,15 @@ Open, in the order it is taken:
   its inputs so that the run resumes across sessions (`make final views`, then
   `make signoff`): it has passed the global route (+15.73 / -5.04 ps, 0 overflow)
   and the detailed route (0 violations; -40.67 / -8.31 ps on the flow's extraction,
-  runs/route_p27.png), and its first ECO round (-152.52 / -11.69 ps, the same
-  fall as run P26's first round); its second round was running at this commit. Should sign-off read slew pins like run P26's, a
-  buffer beside their drivers (`make cap` with `CAP_DRIVERS`) or a split of the long
-  net is the next step; neither has been tried on such a pin. Then
+  runs/route_p27.png), and its three ECO rounds (-152.52 / -11.69, -27.36 / -8.84
+  and +11.59 / +4.59 ps). The third round's incremental route had first left one M3
+  spacing violation under completion bank 2 through its three rounds of violation
+  repair; with 23 nets of that spot freed before it (`ECO_FREE_NETS_3`, commit 734291a,
+  runs/p27_eco3.rst) it routed clean in one attempt. The trim ECO kept +11.59 / +4.59
+  ps and left 4 slew pins over 320 ps at SS on the flow's extraction, all on one scan
+  flop's output net, so the final stage takes the capacitance ECO with a buffer beside
+  that flop (commit 4507856); that stage was running at this commit. Then `make
+  signoff`, and
   `signoff run signoff/pcie_rxtl.toml --release` if nothing is open. The bench
   runs pass on the synthesized netlist of run P26 (sign-off gatesim); no final
   netlist of this RTL has been simulated, and no release has been made since
