@@ -116,8 +116,8 @@ reason = "Each raw reset feeds only the two asynchronous stages of its reset syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_egress_fifo.token_published_gray", "u_egress_fifo.token_read_gray", "u_egress_fifo.token_read", "u_egress_fifo.read_gray*", "u_egress_fifo.read_pointer*"]
-reason = "Gray pointers of the egress FIFO: the published token pointer to fclk, the token and region read pointers back to lclk. Synthesis merges the top Gray bit of the read pointers with the top bit of their binary counts, so those binary registers are named too; the published token pointer keeps its own top Gray bit."
+from = ["u_egress_fifo.token_published_gray", "u_egress_fifo.token_published", "u_egress_fifo.token_read_gray", "u_egress_fifo.token_read", "u_egress_fifo.read_gray*", "u_egress_fifo.read_pointer*"]
+reason = "Gray pointers of the egress FIFO: the published token pointer to fclk, the token and region read pointers back to lclk. Synthesis merges the top Gray bit of a pointer with the top bit of its binary count, which is the same bit, so those binary registers are named too (on the netlist of run P27 the published token pointer's top bit, token_published[4], as well)."
 
 [[crossing]]
 scheme = "synchroniser"
