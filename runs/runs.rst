@@ -353,13 +353,13 @@ instances in the database, taps and fill cells included where placed.
      - 118,264 synthesized
      - p25_release.rst, p26_paths.txt
    * - P27
-     - RTL of 6f2e789, flow of cfb90df (outline as fixed at the RTL freeze: core 315.900 x 210.600 um) to the second ECO round, 734291a for the third (23 nets freed before its route), 4507856 for the capacitance ECO; fresh clone and empty build folder; under way
-     - route, three ECO rounds, trim ECO and their extractions; capacitance ECO running
-     - +15.73 on global routes; -40.67 on the route, -152.52 / -27.36 / +11.59 after the ECO rounds, +11.59 after the trim ECO (flow's extraction)
-     - -0.84 on the route, 0 after the third round (flow's extraction)
-     - +4.59 ps after the third round and the trim ECO (flow's extraction)
+     - RTL of 6f2e789, flow of cfb90df (outline as fixed at the RTL freeze: core 315.900 x 210.600 um) to the second ECO round, 734291a for the third (23 nets freed before its route), 4507856 for the capacitance ECO and final, views at cd9132b; fresh clone and empty build folder
+     - route, three ECO rounds, trim and capacitance ECO, final, views; full sign-off at cd9132b (SIGNOFF FAIL: 28 passed, crossings failed on one unlisted register; --only crossings with commit 0f5a71b's entry passes); own checks
+     - +15.73 on global routes; -40.67 on the route, -152.52 / -27.36 / +11.59 after the ECO rounds (flow's extraction); sign-off +11.6 at SS (slack 42 of 42 items)
+     - 0 after the third round (flow's extraction and sign-off)
+     - +1.8 ps (sign-off, shift at FF; func +4.6 at FF)
      - 0
-     - 0 router violations on the route (5 iterations, 37 minutes at 12 threads) and the first two ECO rounds; the third round's first route left 1 M3 spacing violation at a macro edge through three repair rounds, clean with 23 nets freed (runs/p27_eco3.rst); 4 slew pins over 320 ps at SS after the trim ECO, on one scan flop's net
-     - not counted
-     - not counted
-     - p25_release.rst, p27_eco3.rst, route_p27.png
+     - 0 router violations on the route and every ECO route (the third round's after 23 nets were freed, runs/p27_eco3.rst); sign-off electrical, drc, lvs, routing pass; own clock tree report: lclk skew 92.1 ps and insertion 423.7 ps, missed
+     - 18,762.1 (sign-off, final)
+     - 118,242 synthesized, 131,128 placed without fill
+     - p27_eco3.rst, p27_signoff.rst, p27_paths.txt, route_p27.png

@@ -9,75 +9,79 @@ relaxed-ordering and ID-based bypass. 22 SRAM macros hold the data, the headers,
 the tag table and the egress FIFO. APB on pclk gives the control and status
 registers, and 16 scan chains shift on sclk.
 
-![routed layout of run P15](runs/route.png)
+![routed layout of run P27](runs/route_p27.png)
 
-The picture is the routed database of run P15 before its ECO and fill; the ECO
-routed every net again from the same guides, so the release's wires differ in
-detail (see
-runs/runs.rst; run P10's is runs/route_p10.png):
+The picture is the routed database of run P27 before its ECO rounds and fill; the
+ECO rounds rerouted the nets that they changed (the first round every net, from the
+same guides), so the final wires differ in detail (earlier pictures in runs/):
 completion banks along the north edge with the monitor keep-out between banks 1
 and 2, posted banks on the south edge, tag table and header queues in the west
 column, egress register files east of bank 3. Supply straps are drawn over it.
 
 ## Targets and results
 
-**The block is not signed off.** Its present RTL (commit 6f2e789) has not yet been
-laid out in the specification's outline to the end (State, below). The figures below come from run P16, release
-1.1, a layout of the RTL before commit 96b4a62, except where a row names a later
-RTL: run P15's layout (the flow built from an empty build folder, synthesis to
-the route at commit 0f5904c and the ECO stage at 6e7430c), with the trim ECO of
-commit 9ac49a6 on top, which swaps 71 cells for their SLVT twins of the same
-size and pins and changes no wire, and `make signoff` on its final database at
-commit f1b156f, whose working tree was clean. That run ended `SIGNOFF OPEN pcie_rxtl (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record`.
-Setup and hold pass in both modes at SS, TT and FF. What stays open is slew on
-44 pins at SS (63 at FF) and one capacitance pin, and, among the own checks,
-the lclk insertion delay. The misses stood in `signoff/pending` with their
-causes; the electrical row was removed once run P23's layout passed electrical
-(below), so a new run on release 1.1 would read electrical as failed. Rows name their run where it is not run P16.
+The figures below come from run P27, the layout of the present RTL (commit 6f2e789)
+in the specification's outline, made from an empty build folder in a fresh clone:
+synthesis to the second ECO round at commit cfb90df, the third ECO round at commit
+734291a (23 nets freed before its route, runs/p27_eco3.rst), the capacitance ECO
+and the final stage at 4507856, the views at cd9132b. Its full sign-off,
+`signoff run signoff/pcie_rxtl.toml --record -j 13` at commit cd9132b with a clean
+working tree (the command that `make signoff` runs), ended
+`SIGNOFF FAIL pcie_rxtl (not signed off): 28 passed; failed: crossings; not applicable: frozen, antenna, levels, faults, record`:
+synthesis had merged the top Gray bit of the egress FIFO's published token pointer
+into its binary register `token_published[4]`, which the crossing list did not name.
+Commit 0f5a71b names it, and `--only crossings` on the same layout then passed 9 of
+9. A release run (`signoff run signoff/pcie_rxtl.toml --release`) of the same layout
+with that entry was running at this commit.
+The project's own checks were run on the same layout (`make own-checks`); the clock
+tree report and the view check fail (below). Rows name another run where they are
+not run P27's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | met: func +3.6 ps at SS (worst at the order engine's egress write data `ef_wr_data[73]`), +144.8 ps at TT, +196.3 ps at FF; shift +4,422.6 ps at SS (run P15: -16.3 ps; run P13: -44.2 ps; run P10: -606.4 ps) | sign-off slack; runs/p16_paths.txt |
-| Hold slack, SS/TT/FF, both modes | 0 at sign-off | met: func +17.0 / +10.0 / +3.1 ps at SS / TT / FF, shift +17.0 / +10.0 / +3.0 ps (run P13: -3.0 ps at FF; run P10: -78.7 ps) | sign-off slack; runs/p16_paths.txt |
-| Clock skew per domain | 80 ps | lclk 71.1 ps, fclk 15.2 ps, pclk 1.9 ps, in both modes (run P10: lclk 179.3 ps) | `scripts/report_clock_tree.tcl` with sign-off's SS parasitics |
-| Insertion delay, lclk and fclk | 350 ps | lclk 395.8 ps in func (missed by 45.8 ps; 381.4 ps through sclk in shift), fclk 182.1 ps in func (299.6 ps through sclk in shift) (run P13: lclk 393.3 ps; run P10: 523.7 ps). Three attempts have missed lclk's limit: run P7's own trees, run P13's channel branches, and wide upper-level clock wires (trial R: 341.6 ps on global routes but 401.5 ps routed, dropped) | as above; trial R with the flow's extraction, runs/lclk_tree.rst |
-| Clock slew | 60 ps | met on every clock pin at SS, TT and FF in both modes (sign-off clocks, 16 of 16 items) | sign-off clocks |
-| Port budgets, SS/TT/FF | met at every edge | least setup margin 29.7 ps (east inputs at SS), least hold margin 12.5 ps (south inputs at FF); every edge and corner in doc/integration.rst | `scripts/port_margins.py` on sign-off's timing facts |
-| SLVT share of cells | at most 35% | 14.8% (18,940 of 127,937 cells; run P15: 14.7%) | `scripts/report_cell_shares.tcl` on the final netlist |
-| Hold and delay buffers | under 10% of standard-cell area | 1.57% (lclk 0.92%, macro inputs 0.60%, fclk 0.05%, pclk 0.01%) | `scripts/report_cell_shares.tcl` on the final netlist |
-| Starting utilization, outline | 54%, outline fixed at freeze | outline as frozen (die 68,821.7 um2, goal at most 68,822); cells and macros 56.7% of the core | `scripts/report_utilization.tcl`; sign-off goals |
-| Power, workload run at TT | reported | 190.0 mW (sign-off power, workload activity; the macros at the specification's figures) | sign-off power |
-| Static IR drop per rail | 2% | met: VDD 1.26% (8.82 mV), VSS 0.95% (6.66 mV), with the register-file grid; estimates, since the macro powers are the specification's figures (run P10, before that grid: 4.07% and 4.71%) | sign-off ir |
-| Slew and capacitance | the kit's limits | slew over 320 ps on 44 pins at SS (worst 376.8 ps at `wire9391/A`), 44 at TT and 63 at FF (worst 379.0 ps); 60 of them are scan enable pins of clock gate clones, mostly the order engine's slot map gate; one pin at 24.3 fF against 23.04 (run P15: 100 pins at SS; run P13: 158; run P10: 4,526). Since then run P21, no release: none over 320 ps, one pin at 23.07 to 23.17 fF against 23.04; run P23, no release: met at every corner in both modes | sign-off electrical (runs P21 and P23: `--only parasitics,slack,electrical`) |
-| Global route overflow | 0 | 0, with repair of setup, hold and slew on the global routes' own parasitics | runs/p13_grt_repair.rst |
-| Detailed route, DRC, LVS | no violation | 0 router violations on the route (32 minutes at 14 threads) and on the ECO's full route (28 minutes), and the trim ECO changes no wire; sign-off drc, lvs, grid and routing pass | sign-off |
+| Setup slack, SS, 5% OCV, both modes | 0 at sign-off | met: func +11.6 ps at SS, +140.4 ps at TT, +199.9 ps at FF; shift +4,483.4 ps at SS (release 1.1: +3.6 ps) | sign-off slack; runs/p27_paths.txt |
+| Hold slack, SS/TT/FF, both modes | 0 at sign-off | met: func +20.1 / +11.5 / +4.6 ps at SS / TT / FF, shift +17.3 / +10.1 / +1.8 ps | sign-off slack; runs/p27_paths.txt |
+| Clock skew per domain | 80 ps | **missed on lclk**: 92.1 ps in both modes (the latest flops are completion bank 3's capture registers at up to 423.7 ps, the earliest order engine registers at 331.6 ps; release 1.1: 71.1 ps); fclk 27.7 ps, pclk 2.6 ps | `scripts/report_clock_tree.tcl` with sign-off's SS parasitics; runs/p27_signoff.rst |
+| Insertion delay, lclk and fclk | 350 ps | **missed on lclk**: 423.7 ps in func (410.8 ps through sclk in shift; release 1.1: 395.8 ps, run P13: 393.3 ps); fclk 181.9 ps in func (286.4 ps through sclk in shift). Three attempts have missed lclk's limit: run P7's own trees, run P13's channel branches, and wide upper-level clock wires (trial R) | as above; runs/lclk_tree.rst |
+| Clock slew | 60 ps | met on every clock pin in both modes (worst 46.6 ps at TT; sign-off clocks, 16 of 16 items) | sign-off clocks |
+| Port budgets, SS/TT/FF | met at every edge | least setup margin 26.7 ps (west outputs at SS), least hold margin 1.8 ps (south scan inputs at FF in shift mode); port registers within 17.8 ps of their domain's mean arrival (sign-off clocks) | `scripts/port_margins.py` on sign-off's timing facts |
+| SLVT share of cells | at most 35% | 16.1% (21,089 of 131,128 cells) | `scripts/report_cell_shares.tcl` on the final netlist |
+| Hold and delay buffers | under 10% of standard-cell area | 1.59% (lclk 0.95%, macro inputs 0.58%, fclk 0.05%, pclk under 0.01%) | `scripts/report_cell_shares.tcl` on the final netlist |
+| Starting utilization, outline | 54%, outline fixed at freeze | outline as frozen (die 68,821.7 um2, goal at most 68,822; core 315.900 x 210.600 um); cells and macros 57.5% of the core | `scripts/report_utilization.tcl`; sign-off goals |
+| Power, workload run at TT | reported | 190.7 mW (sign-off power, workload activity; the macros at the specification's figures, 144.6 mW of it) | sign-off power |
+| Static IR drop per rail | 2% | met: VDD 1.25% (8.74 mV), VSS 1.05% (7.33 mV), with the grid that gives every macro supply bar a via; estimates, since the macro powers are the specification's figures | sign-off ir |
+| Slew and capacitance | the kit's limits | met at SS, TT and FF in both modes: worst slew 303.8 ps at SS (`wire2173/A`, limit 320), worst load 21.47 to 21.58 fF (`_137191_/Y`, limit 23.04) | sign-off electrical, 13 of 13 items |
+| Global route overflow | 0 | 0 | run P27 global route |
+| Detailed route, DRC, LVS | no violation | 0 router violations on the route and on every ECO route; sign-off drc, lvs, grid and routing pass | sign-off |
 | Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench |
-| Egress rate, workload run | at least 252 Gb/s | 254.57 Gb/s on the default seed, 253.80 to 254.95 Gb/s on seeds 1 to 8; on the RTL of ecc1eb2 254.54 Gb/s, and 255.79 to 256.21 Gb/s in the four rate mixes of header-only and data TLPs (229.8 to 245.0 Gb/s before 96b4a62) | sign-off bench; bench on the RTL of 65b20cc and ecc1eb2, doc/verification.rst |
+| Egress rate, workload run | at least 252 Gb/s | 254.54 Gb/s; 255.79 to 256.21 Gb/s in the four rate mixes of header-only and data TLPs on the RTL of ecc1eb2 (229.8 to 245.0 Gb/s before 96b4a62) | sign-off bench; doc/verification.rst |
 | Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | sign-off bench |
-| Size | about 50,000 cells (ceiling 100,000) | 115,865 synthesized (run P10: 115,882, of which 105,015 logic cells, buffers and ties aside, and 21,407 registers); 127,937 placed and routed without fill | sign-off size; `scripts/report_utilization.tcl` |
-| Scan chains | 16, balanced within 10% | 16 chains of 1,335 to 1,336 flops, 3 lockup latches, one chain across all three domains; the shift simulation of the final netlist passes through every chain (1,025 bits compared in 1,400 sclk cycles) | `scripts/check_scan_shift.py` on the final netlist |
-| Bench runs | all pass | 12 of 12 on the RTL, and every run on the synthesized and final netlists (sign-off gatesim, 24 of 24); seeds 1 to 8 on the RTL of 65b20cc (108 runs). On the RTL of ecc1eb2 with the rate mixes, the timeout race and the finish straddling a timeout: 12 of 12, and seeds 1 to 8 (108 runs); on 6f2e789 12 of 12 (sign-off bench), and 12 of 12 on its synthesized netlist of run P26, each from four initial states (sign-off gatesim with `--only gatesim`, whose final-netlist item could not run before the final database existed and failed); not yet on a final netlist of that RTL | sign-off bench and gatesim; doc/verification.rst |
-| Coverage | 90% of lines and branches | 99.88% of lines (1,607 of 1,609), 99.44% of branches (705 of 709), 3 points excluded with reasons; on the RTL of 6f2e789 99.88% (1,631 of 1,633) and 99.45% (717 of 721) | sign-off coverage (6f2e789: `--only lock,design,bench,coverage,mutants`) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20; the three survivors are read as unseen at the ports (doc/verification.rst); on the RTL of 6f2e789 28 of 30 (4 more proved equivalent) and 20 of 20, survivors 16 and 24 (the same on ecc1eb2) | sign-off mutants |
-| Equivalence, RTL to final netlist | equal | equal with scan_en and test_mode at 0 | sign-off equiv and rtl |
+| Size | about 50,000 cells (ceiling 100,000) | 118,242 synthesized, of which 107,077 logic cells, buffers and ties aside, and 21,959 registers; 131,128 placed and routed without fill | sign-off size; `scripts/report_utilization.tcl` |
+| Scan chains | 16, balanced within 10% | 16 chains of 1,370 to 1,371 flops; the shift simulation of the final netlist passes through every chain (1,035 bits compared in 1,435 sclk cycles) | `scripts/check_scan_shift.py` on the final netlist |
+| Bench runs | all pass | 12 of 12 on the RTL, and every run on the synthesized and final netlists from four initial states each (sign-off gatesim, 24 of 24); seeds 1 to 8 on the RTL of ecc1eb2 with the rate mixes, the timeout race and the finish straddling a timeout (108 runs) | sign-off bench and gatesim; doc/verification.rst |
+| Coverage | 90% of lines and branches | 99.88% of lines (1,631 of 1,633), 99.45% of branches (717 of 721), 3 points excluded with reasons | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (4 more proved equivalent) and 20 of 20; survivors 16 and 24 (State, below) | sign-off mutants |
+| Equivalence, RTL to final netlist | equal | equal with scan_en and test_mode at 0 (21,959 registers, 313 outputs, 3,120 macro inputs) | sign-off equiv and rtl |
 | Four-state outputs after reset | none unknown | none unknown, broken copy caught | `make xcheck` |
-| Hand-off views | LEF, Liberty per corner, GDS, netlist, SPEF, SDC | built by `make views` from the final database; the committed LEF and models equal the rebuilt ones (sign-off rebuilt, 4 of 4); the LEF's 685 signal pins match the database, and the models' 1,256 arcs lie within 3.8 ps of the block's own port paths at each corner | `make views`, `make check-views` |
+| Hand-off views | LEF, Liberty per corner, GDS, netlist, SPEF, SDC | built by `make views` from the final database, one session a corner; the committed LEF and models equal the rebuilt ones (sign-off rebuilt, 4 of 4); the LEF's 685 signal pins match the database; the models' 1,256 arcs a corner lie within 3.4 ps (TT) and 2.5 ps (FF) of the block's own port paths, but **at SS two arcs miss** the check's 1% tolerance: `rx_ready`'s clock-to-output is 452.4 / 452.6 ps in the model against 457.2 / 457.9 ps in the block (fall / rise) | `make views`, `make check-views` |
 
-In that run lock, rebuilt, size, structure, design, bench, coverage, crossings,
-equiv, gatesim, mutants, lvs, drc, rtl, placement, power, grid, macros,
-parasitics, slack, corners, routing, exceptions, clocks, sdc, constrained, ir and
-goals passed, electrical stays open under its pending row, and frozen, antenna,
-levels, faults and record do not apply. The run's figures are in
-`runs/signoff.csv` (`signoff run --record`), and the worst setup and hold path of
-each mode and corner in `runs/p16_paths.txt` (cut from the sign-off timing
-reports by `scripts/path_excerpts.py`; run P15's are in `runs/p15_paths.txt`).
-The own checks that `make signoff` runs after the command (scan shift,
-four-state, utilization, cell shares, views, port margins) passed, except the
-clock tree report, which fails on lclk's insertion delay, so `make signoff`
-exits with an error.
+In the full sign-off run lock, rebuilt, size, design, structure, bench, coverage,
+equiv, grid, mutants, gatesim, rtl, placement, lvs, drc, macros, parasitics,
+electrical, slack, corners, power, clocks, exceptions, sdc, constrained, ir,
+routing and goals passed, crossings failed as said above, and frozen, antenna,
+levels, faults and record do not apply. The figures are in `runs/signoff.csv`
+(`signoff run --record`), and the worst setup and hold path of each mode and corner
+in `runs/p27_paths.txt` (cut from the sign-off timing reports by
+`scripts/path_excerpts.py`). Of the own checks, the scan shift, four-state,
+utilization, cell share, port margin and macro via checks and the LEF pin check
+passed; the clock tree report fails on lclk's skew and insertion delay and the
+model check on the two SS arcs, so `make signoff` exits with an error
+(runs/p27_signoff.rst).
 
-Since release 1.1 the flow has changed in six places, and no release has been
-made with them, so the table above still describes release 1.1. The clock tree
+Release 1.1 (run P16, commit f1b156f) is the layout of the RTL before commit
+96b4a62; its figures are in runs/runs.rst and runs/p16_paths.txt.
+
+Run P27's flow differs from release 1.1's in nine places. The clock tree
 stage gives each group of up to 8 clock gate clones a scan enable buffer of its
 own (run P17: on the flow's extraction of the route, 118 slew and no capacitance
 miss, none of them on a clone's scan enable pin, where run P15 had 158 and 1). The
@@ -111,7 +115,18 @@ without access point, and the freed nets are read one a line, so that escaped
 names keep their backslashes (commit 22a5db5). And the floorplan keeps the
 outline as fixed at the RTL freeze (core 315.900 x 210.600 um) instead of sizing
 it from the synthesized area, which on the RTL of 6f2e789 had given a die of
-69,517 um2, over the specification's outline (commit cfb90df).
+69,517 um2, over the specification's outline (commit cfb90df). Run P27 added three
+more. Its third ECO round's incremental route left one M3 spacing violation at the
+lower edge of a completion bank 2 macro through its three rounds of violation repair,
+so the 23 nets with M2 wires in that global route cell row lose their wires before
+the route (`ECO_FREE_NETS_3` in the Makefile, names of that layout, written by
+`scripts/nets_in_window.py`; commit 734291a, runs/p27_eco3.rst); a keep-out strip
+along the macro edge was tried first and did not help. The trim ECO left one scan
+flop's output net (29.9 fF of wire for loads within 20 um) at up to 367.2 ps of slew
+on the flow's extraction, so the final stage takes the capacitance ECO, with a
+BUFx4f beside that flop (`flow/eco_cap_drivers.txt`, `FINAL_SOURCE := 7_cap`, commit
+4507856). And the crossing list names the published token pointer's binary register
+(commit 0f5a71b).
 
 ## RTL freeze
 
@@ -158,53 +173,33 @@ the macros) and the 19,475.5 um2 of macros at 54% starting utilization and 3:2:
 
 ## State
 
-Release 1.1 is the final layout of run P16, signed off by the command at commit
-f1b156f but for electrical, with its views from `make views` (they equal release
-1.0's). Release 1.0 was run P15's layout at commit ad64204. Neither is signed off,
-and both are layouts of the RTL before commit 96b4a62, so neither has the three
-mends of that commit or the changes after it (RTL freeze, above).
-Open, in the order it is taken:
+Run P27 is the layout of the present RTL in the specification's outline; its full
+sign-off failed only on the crossing entry that commit 0f5a71b adds, and a release
+run with it was under way at this commit (Targets and results, above).
+Release 1.1 is the final layout of run P16 (commit f1b156f) and release 1.0 run
+P15's (commit ad64204); both are layouts of the RTL before commit 96b4a62, without
+the mends of that commit and the changes after it (RTL freeze, above), and neither
+is signed off. Open, in the order it is taken:
 
-- The layout of the present RTL (commit 6f2e789) and release 1.2 from it. Run P26
-  (fresh clone, empty build folder) went through the route, the three ECO rounds
-  (-164.88, -25.67 and +14.17 ps on the flow's extraction; the first round's
-  repaired nets were routed three to five times their pins' span in the
-  completion bank area, as on run P19), the trim ECO, the final stage and the
-  views, and sign-off with `--only parasitics,slack,electrical` on it passed
-  parasitics and slack (setup +14.17 ps, hold +5.01 ps, both modes, SS, TT and FF)
-  and failed electrical on two slew pins at SS (341.0 ps at
-  `u_cpl_buffer.g_bank[2].incoming_data[48]$_DFF_P_/D` and 322.7 ps at
-  `gate_se_buffer_35/A`, against 320; both at the far end of a long net whose
-  driver has no larger size). Its outline, though, was sized from the synthesized
-  area and came out over the specification's (die 69,517 um2 against 68,822, as
-  were runs P24 and P25), so run P26 goes no further. Run P27 lays out the same
-  RTL in the frozen outline at commit cfb90df, each stage stamped by the content of
-  its inputs so that the run resumes across sessions (`make final views`, then
-  `make signoff`): it has passed the global route (+15.73 / -5.04 ps, 0 overflow)
-  and the detailed route (0 violations; -40.67 / -8.31 ps on the flow's extraction,
-  runs/route_p27.png), and its three ECO rounds (-152.52 / -11.69, -27.36 / -8.84
-  and +11.59 / +4.59 ps). The third round's incremental route had first left one M3
-  spacing violation under completion bank 2 through its three rounds of violation
-  repair; with 23 nets of that spot freed before it (`ECO_FREE_NETS_3`, commit 734291a,
-  runs/p27_eco3.rst) it routed clean in one attempt. The trim ECO kept +11.59 / +4.59
-  ps and left 4 slew pins over 320 ps at SS on the flow's extraction, all on one scan
-  flop's output net, so the final stage takes the capacitance ECO with a buffer beside
-  that flop (commit 4507856); that stage was running at this commit. Then `make
-  signoff`, and
-  `signoff run signoff/pcie_rxtl.toml --release` if nothing is open. The bench
-  runs pass on the synthesized netlist of run P26 (sign-off gatesim); no final
-  netlist of this RTL has been simulated, and no release has been made since
-  release 1.1.
+- The lclk clock tree of run P27: skew 92.1 ps against 80 and insertion delay
+  423.7 ps against 350 (own clock tree report with sign-off's SS parasitics). The
+  latest flops are completion bank 3's capture registers (576 flops arrive after
+  400 ps), the earliest order engine registers (331.6 ps); on release 1.1 the same
+  report read 71.1 ps and 395.8 ps. The cause is not yet found; the next step is to
+  compare the tree of bank 3's capture clock with release 1.1's and with the other
+  banks' (runs/p27_signoff.rst). Three earlier attempts at the insertion delay have
+  missed it (run P7's own trees, run P13's channel branches, wide upper-level clock
+  wires in trial R), limited by the 166 um trunk from the lclk port to the root mux
+  and the depth of the gate clones in the bank channels (runs/lclk_tree.rst).
+- The SS timing model of run P27: `rx_ready`'s clock-to-output is 4.8 and 5.3 ps
+  (fall, rise) earlier in the model than in the block, over the view check's 1%
+  tolerance (`make check-views`); TT and FF are within 3.4 and 2.5 ps. Not yet
+  explained.
 - A read announced in the last lclk cycle before a tick boundary takes the next
   tick, because the slot's tick is written an edge after the announce, so it
   times out 1.25 *T* + 1 cycle after its announce, one cycle past the bound in the
   Interface of pcie_rxtl, Completion timeout (seen in a simulation of the RTL at
   every tick phase; the bench checks only the lower bound).
-- The lclk insertion delay, 395.8 ps against 350. Three attempts have missed
-  the limit (run P7's own trees, run P13's channel branches, wide upper-level
-  clock wires in trial R), and the best stays near run P13's 393.3 ps, limited
-  by the 166 um trunk from the lclk port to the root mux and the depth of the gate
-  clones in the bank channels (runs/lclk_tree.rst). Skew meets 80 ps.
 - The design is about twice the size estimate (the plan, Sizing parameter).
 - Mutants survive. On the RTL of commit 6f2e789 with the present bench, sign-off
   drew 54 mutants: 48 caught, 4 equivalent, and mutants 16 (`cache_at_head[10]`
@@ -212,17 +207,13 @@ Open, in the order it is taken:
   of the frozen RTL are read as unseen at the ports in doc/verification.rst, for
   mutant 16 on a bound of 14 cached records read from the RTL and a scratch stress
   run, not on a proof.
-- The PDN-0195 warnings of the power grid stage are explained and removed in the
-  flow (14 macro supply bars at the register-file seams had no via; see
-  runs/p17_incremental_eco.rst). Run P19 routed the new grid with 0 violations,
-  but no release has it yet, and its static IR has not been run.
 - The timing ECO (`flow/eco.tcl`) passed its list of costly hold buffers to
   `remove_buffers` as one argument up to release 1.1; with more than one buffer
   in it, `get_cells` matches nothing and `remove_buffers` would take out every
   buffer of the block (seen in a scratch session: a list of two cells matched
-  none). Each buffer is now its own argument. Runs P15, P16 and P17 removed no
-  buffer there (their lists were empty), so the new form has not yet run on a
-  list of buffers.
+  none). Each buffer is now its own argument. Runs P15 to P17 and the three ECO
+  rounds of run P27 removed no buffer there (their lists were empty), so the new
+  form has not yet run on a list of buffers.
 
 Closed: specification and review table (rows R1 to R28), reference model and
 Murphi models, RTL of every unit, self-checking testbench with twelve runs
@@ -234,7 +225,14 @@ folder (run P10), the scan shift simulation on the final netlist, the four-state
 check, the utilization and cell share checks, the egress rate on every seed 1 to 8,
 the slot free rate in the specification, model and bench (the `timeout` run passes
 on every seed), timing repair on the global routes with no overflow (run P13),
-the `rq_ready` port budget, the lclk skew, setup and hold in every mode and corner and static IR on run P16's final layout, an ECO stage whose route ends without violations, the trim ECO of threshold voltage swaps, the port margins measured at every edge and corner, the hand-off views with their own checks, the integration notes and the plan as built,
+the `rq_ready` port budget, the lclk skew on run P16's final layout (not on run
+P27's, above), setup, hold, slew, capacitance and static IR in every mode and
+corner on run P27's final layout with the power grid that gives every macro supply
+bar a via, the final netlist of the present RTL simulated by every bench run (sign-off
+gatesim), an ECO stage whose route ends without violations, the trim ECO of
+threshold voltage swaps, the port margins measured at every edge and corner, the
+hand-off views with their own checks (but for the two SS arcs above), the
+integration notes (of release 1.1) and the plan as built,
 and in the landing checks the sign-off of the sources with mutants, the model
 tests, the four-state check, coverage, the flow through placement, the floorplan
 check and the early sign-off of the placed database.
@@ -271,7 +269,7 @@ KLayout with its Python module (`PYTHON_EXE`), Python 3 with pytest, and rumur
 | `make test` | the landing checks (`.ci/run`): sign-off of lock, design, bench, coverage and mutants beside the flow through placement, model tests, four-state check, floorplan check, early sign-off of the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make cts`, `make grt`, `make route`, `make final` | one flow stage each, rerun only when its inputs' content changes; databases in `build/pcie_rxtl/`, the GDS from `make final` |
 | `make timing` | extracted timing of the routed database |
-| `make eco`, `make trim`, `make cap`, `make final` | timing ECO on the routed database in three rounds (`ECO_ROUNDS`), each repaired in one session on the previous stage's own extraction, the third by sizing alone, and each detailed route in a new session for each attempt, of only the nets whose pins changed (it fails if any violation is left; `ECO_ROUTE=full` routes every net again); the trim ECO of threshold voltage swaps on the last round's database (no wire changes); the capacitance ECO, a buffer beside each driver that `CAP_DRIVERS` lists (`flow/eco_cap_drivers.txt`, empty for the present netlist; run P23's list is `runs/p23_cap_drivers.txt`, for the netlist of run P21 at commit dfb46a8), routed incrementally; and the final database from the trim ECO's; `make final FINAL_SOURCE=7_cap`, `7_eco3` or `7_route` takes another database instead |
+| `make eco`, `make trim`, `make cap`, `make final` | timing ECO on the routed database in three rounds (`ECO_ROUNDS`), each repaired in one session on the previous stage's own extraction, the third by sizing alone, and each detailed route in a new session for each attempt, of only the nets whose pins changed (it fails if any violation is left; `ECO_ROUTE=full` routes every net again); the trim ECO of threshold voltage swaps on the last round's database (no wire changes); the capacitance ECO, a buffer beside each driver that `CAP_DRIVERS` lists (`flow/eco_cap_drivers.txt`, one scan flop of run P27's netlist; run P23's list is `runs/p23_cap_drivers.txt`, for the netlist of run P21 at commit dfb46a8), routed incrementally; and the final database from the capacitance ECO's; `make final FINAL_SOURCE=7_trim`, `7_eco3` or `7_route` takes another database instead (with an empty list, 7_trim). The third round frees the nets of `ECO_FREE_NETS_3` before its route, names of run P27's layout |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty per corner, both SDCs (`make check-views` checks the LEF and the models, `make check-views-broken` shows both checks failing on bad input) |
 | `make signoff` | the full flow and the views, `signoff run` and the project's own checks on the final layout (`make own-checks` alone: scan shift, four-state, utilization, clock tree, cell shares, view checks) |
 | `make xcheck` | four-state simulation after reset, with a broken copy that must fail |
