@@ -95,3 +95,15 @@ ps of skew and 395.8 ps of insertion with the same report. Why bank 3's capture
 registers arrive 28 ps later than release 1.1's latest has not been read yet: the
 next step is to compare that branch's buffers, wire and load with release 1.1's and
 with banks 0 to 2.
+
+A first look, with the flow's extraction of the capacitance ECO (``7_cap.spef``) and
+``report_checks -format full_clock_expanded`` at SS (one-off script, not kept): the
+capture clock of ``g_bank[3].captured[252]`` passes the same levels as that of the
+earliest flops (port trunk of three BUFx12f, the root mux, three tree levels of
+BUFx24, a branch and a bottom buffer, then the bank's capture gate clone, an ICGx5
+driving 24 flops). Early (derated) arrivals: 1,104.9 ps at the root mux output for
+both; then bank 3 reaches its gate clone's output at 1,360.7 ps and bank 2's
+``captured[252]`` at 1,336.9 ps, the difference mostly at the second tree level
+(``clktree_lclk_1_17`` 70.5 ps against ``clktree_lclk_1_12`` 56.0 ps) and the
+bottom buffer (43.4 against 51.6 ps, the other way). This is not yet a cause: the
+tree of release 1.1 has not been compared.
