@@ -16,9 +16,10 @@ the same size and pins, so its wires, clock trees and views are run P15's.
 Every timing and IR figure below is an estimate, because the SRAM macros have
 abstract models with typical timing only.
 
-Run P27 is the layout of the present RTL (commit 6f2e789) in the same outline with
-the same LEF (pins, obstructions and outline equal); its views replace release
-1.1's in ``views/``. Its figures (setup +11.6 ps and hold +1.8 ps at sign-off, no
+Release 1.2, run P27's final layout of the present RTL (commit 6f2e789), replaces
+it: same outline and the same LEF (pins, obstructions and outline equal), signed off
+by the command (``SIGNOFF PASS`` with ``--release`` at commit 99443e4); its views
+replace release 1.1's in ``views/``. Its figures (setup +11.6 ps and hold +1.8 ps at sign-off, no
 slew or capacitance miss, lclk insertion 423.7 ps and skew 92.1 ps, port margins
 of at least 26.7 ps of setup and 1.8 ps of hold) stand in the README and in
 runs/p27_signoff.rst; the figures below have not yet been brought up to it.

@@ -58,6 +58,18 @@ arrival at SS; IR drop VDD 1.25% (8.74 mV), VSS 1.05% (7.33 mV); power 190.7 mW 
 gatesim items, among them all twelve runs on the final netlist from four initial
 states each.
 
+Release run
+-----------
+
+With the entry and this run's record committed, ``signoff run signoff/pcie_rxtl.toml
+--release -j 14`` at commit 99443e4 (clean working tree, same build folder, 3,853 s)
+ended::
+
+    SIGNOFF PASS pcie_rxtl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+crossings 9 of 9, record 19 of 19 (every figure within the record), the other
+checks as in the full run. This layout is release 1.2.
+
 Own checks
 ----------
 

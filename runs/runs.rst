@@ -354,7 +354,7 @@ instances in the database, taps and fill cells included where placed.
      - p25_release.rst, p26_paths.txt
    * - P27
      - RTL of 6f2e789, flow of cfb90df (outline as fixed at the RTL freeze: core 315.900 x 210.600 um) to the second ECO round, 734291a for the third (23 nets freed before its route), 4507856 for the capacitance ECO and final, views at cd9132b; fresh clone and empty build folder
-     - route, three ECO rounds, trim and capacitance ECO, final, views; full sign-off at cd9132b (SIGNOFF FAIL: 28 passed, crossings failed on one unlisted register; --only crossings with commit 0f5a71b's entry passes); own checks
+     - route, three ECO rounds, trim and capacitance ECO, final, views; full sign-off at cd9132b (SIGNOFF FAIL: 28 passed, crossings failed on one unlisted register; --only crossings with commit 0f5a71b's entry passes); release run at 99443e4: SIGNOFF PASS, 30 passed (release 1.2); own checks
      - +15.73 on global routes; -40.67 on the route, -152.52 / -27.36 / +11.59 after the ECO rounds (flow's extraction); sign-off +11.6 at SS (slack 42 of 42 items)
      - 0 after the third round (flow's extraction and sign-off)
      - +1.8 ps (sign-off, shift at FF; func +4.6 at FF)

@@ -20,6 +20,10 @@ column, egress register files east of bank 3. Supply straps are drawn over it.
 
 ## Targets and results
 
+**Release 1.2 (run P27) is signed off by the command: `SIGNOFF PASS` with
+`--release`.** Of the project's own checks, the clock tree report misses lclk's skew
+and insertion delay, and the view check one arc of the SS timing model.
+
 The figures below come from run P27, the layout of the present RTL (commit 6f2e789)
 in the specification's outline, made from an empty build folder in a fresh clone:
 synthesis to the second ECO round at commit cfb90df, the third ECO round at commit
@@ -31,8 +35,14 @@ working tree (the command that `make signoff` runs), ended
 synthesis had merged the top Gray bit of the egress FIFO's published token pointer
 into its binary register `token_published[4]`, which the crossing list did not name.
 Commit 0f5a71b names it, and `--only crossings` on the same layout then passed 9 of
-9. A release run (`signoff run signoff/pcie_rxtl.toml --release`) of the same layout
-with that entry was running at this commit.
+9. The release run, `signoff run signoff/pcie_rxtl.toml --release -j 14` on the same
+layout at commit 99443e4 (the entry and the record of the full run committed, clean
+working tree, 3,853 s), ended
+`SIGNOFF PASS pcie_rxtl: 30 passed; not applicable: frozen, antenna, levels, faults`,
+with every figure within the record (record 19 of 19). That layout is release 1.2
+(tag v1.2). The specification's clock targets that the command does not judge are
+not all met, though: the own clock tree report reads lclk's skew and insertion delay
+over their limits, and the view check one SS arc over its tolerance (below).
 The project's own checks were run on the same layout (`make own-checks`); the clock
 tree report and the view check fail (below). Rows name another run where they are
 not run P27's.
@@ -173,9 +183,12 @@ the macros) and the 19,475.5 um2 of macros at 54% starting utilization and 3:2:
 
 ## State
 
-Run P27 is the layout of the present RTL in the specification's outline; its full
-sign-off failed only on the crossing entry that commit 0f5a71b adds, and a release
-run with it was under way at this commit (Targets and results, above).
+Release 1.2 is run P27's final layout of the present RTL (commit 6f2e789) in the
+specification's outline, signed off by the command (`SIGNOFF PASS` with `--release`
+at commit 99443e4), with its views from `make views`. It misses the lclk skew (92.1
+ps against 80) and insertion delay (423.7 ps against 350) of the own clock tree
+report, and one SS model arc is 4.8 ps off the block (Targets and results, above);
+these stand in `signoff/pending` as project rows.
 Release 1.1 is the final layout of run P16 (commit f1b156f) and release 1.0 run
 P15's (commit ad64204); both are layouts of the RTL before commit 96b4a62, without
 the mends of that commit and the changes after it (RTL freeze, above), and neither
