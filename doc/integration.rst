@@ -22,7 +22,8 @@ by the command (``SIGNOFF PASS`` with ``--release`` at commit 99443e4); its view
 replace release 1.1's in ``views/``. Its figures (setup +11.6 ps and hold +1.8 ps at sign-off, no
 slew or capacitance miss, lclk insertion 423.7 ps and skew 92.1 ps, port margins
 of at least 26.7 ps of setup and 1.8 ps of hold) stand in the README and in
-runs/p27_signoff.rst; the figures below have not yet been brought up to it.
+runs/p27_signoff.rst; of the figures below, the clock and port budget sections
+are run P27's, the others still run P16's where no run is named.
 
 Outline and pins
 ----------------
@@ -106,9 +107,10 @@ the far end of the port paths (``make port-margins``, ``scripts/port_margins.py`
      - 319.1 / 253.2 / 219.0
 
 Skew over each domain's flip-flops at SS (``scripts/report_clock_tree.tcl`` with
-sign-off's parasitics, run P16) is 71.1 ps on lclk, 15.2 ps on fclk and 1.9 ps
-on pclk, against 80 ps. lclk's insertion of 395.8 ps misses the 350 ps limit,
-so the chip must allow for it.
+sign-off's parasitics, run P27, release 1.2) is 92.1 ps on lclk, 27.7 ps on fclk
+and 2.6 ps on pclk, against 80 ps, so lclk misses it (run P16: 71.1, 15.2 and 1.9
+ps). lclk's insertion of 423.7 ps misses the 350 ps limit (run P16: 395.8 ps), so
+the chip must allow for it; fclk's is 181.9 ps.
 
 lclk, fclk and pclk are asynchronous to each other, and the block synchronizes
 every crossing. sclk is present in test mode only. It enters each domain at that
@@ -120,7 +122,7 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's port registers, so
 the chip times its side of each port against that arrival. Minimum delays are 0.
-The margins are sign-off's on run P16, the least slack over the endpoints whose
+The margins are sign-off's on run P27 (release 1.2), the least slack over the endpoints whose
 worst path starts or ends at a port of that edge, in functional mode, and in
 shift mode for the scan ports (``make port-margins``). The reset inputs are
 bounded by ``set_max_delay`` and left out.
@@ -139,34 +141,35 @@ bounded by ``set_max_delay`` and left out.
      - lclk
      - 400 ps
      - 450 ps
-     - in 221.4 / 51.6, out 56.9 / 145.5
-     - in 337.9 / 28.9, out 154.6 / 95.3
-     - in 397.0 / 12.8, out 207.6 / 66.1
+     - in 280.2 / 20.1, out 26.7 / 111.2
+     - in 370.3 / 14.3, out 140.4 / 72.8
+     - in 418.8 / 7.0, out 200.2 / 49.3
    * - east
      - fclk
      - 375 ps (``eg_ready``)
      - 420 ps
-     - in 29.7 / 71.4, out 174.1 / 99.9
-     - in 144.8 / 45.7, out 247.6 / 65.7
-     - in 196.3 / 27.2, out 289.9 / 46.6
+     - in 52.9 / 25.3, out 178.0 / 99.9
+     - in 157.1 / 15.0, out 246.8 / 65.4
+     - in 199.9 / 8.5, out 286.1 / 45.8
    * - south
      - pclk
      - 5 ns
      - 5 ns
-     - in 4,510.5 / 42.4, out 4,802.9 / 111.8
-     - in 4,654.6 / 22.7, out 4,856.5 / 74.6
-     - in 4,732.8 / 12.5, out 4,886.7 / 53.0
+     - in 4,522.5 / 48.4, out 4,780.1 / 109.7
+     - in 4,663.6 / 26.1, out 4,842.6 / 73.5
+     - in 4,739.6 / 13.6, out 4,877.6 / 52.5
    * - south, scan
      - sclk (shift)
      - 2 ns
      - 2 ns
-     - in 7,628.2 / 36.9, out 7,620.9 / 144.6
-     - in 7,698.1 / 24.9, out 7,705.3 / 99.1
-     - in 7,739.4 / 15.9, out 7,755.3 / 68.2
+     - in 7,624.6 / 17.3, out 7,484.9 / 155.6
+     - in 7,700.1 / 10.1, out 7,625.0 / 101.0
+     - in 7,740.6 / 1.8, out 7,697.4 / 69.6
 
-Each margin is setup / hold, on run P16. Every budget is met at SS, TT and FF.
-The least margins are on the east inputs at SS (29.7 ps of setup) and on the
-south inputs at FF (12.5 ps of hold). Run P10 missed two budgets at SS
+Each margin is setup / hold, on run P27. Every budget is met at SS, TT and FF.
+The least margins are on the west outputs at SS (26.7 ps of setup) and on the
+scan inputs at FF in shift mode (1.8 ps of hold); run P16's were 29.7 ps (east
+inputs, SS) and 12.5 ps (south inputs, FF). Run P10 missed two budgets at SS
 (``rq_ready`` by 63.8 ps, ``eg_ready`` by 0.4 ps).
 
 Resets
