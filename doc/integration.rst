@@ -6,8 +6,8 @@ what the chip must provide around it and what it can expect from it. Ports,
 registers and behaviour are in *Interface of pcie_rxtl*, and the floorplan and
 budgets behind these figures are derived in *Plan of pcie_rxtl*.
 
-The block is handed over as release 1.1, the final layout of run P16 (commit
-f1b156f), and it is not signed off: 44 pins at SS (63 at FF) exceed the slew
+The block is handed over as release 1.2 (below). Release 1.1, the final layout
+of run P16 (commit f1b156f), came before it and is not signed off: 44 pins at SS (63 at FF) exceed the slew
 limit, one pin its capacitance limit, and the lclk insertion delay is 395.8 ps
 against 350. Setup and hold pass in both modes at SS, TT and FF, and so does
 the static drop. The figures below are run P16's unless a run is named. Run
