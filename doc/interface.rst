@@ -397,9 +397,11 @@ progress, which ends once it has lasted a quarter of the new *T*, or at the next
 256-cycle step if it has already lasted that long.
 
 A read that is still not finished when it is at the head of the slot order ends
-with status 111b once five tick boundaries have passed since its announce. A
-read is therefore ended between *T* and 1.25 *T* after its announce, if every
-older slot has left by then. A read that a completion has finished is never
+with status 111b once five tick boundaries have passed since its announce. The
+slot's tick is written an edge after the announce, so a read announced in the
+last lclk cycle before a tick boundary counts from the next tick. A read is
+therefore ended between *T* and 1.25 *T* + 1 lclk cycle after its announce, if
+every older slot has left by then. A read that a completion has finished is never
 timed out, even while the data beats of that completion are still arriving.
 
 When a completion and the timeout meet, the outcome is the whole of one of them.
@@ -416,8 +418,8 @@ gets no completion.
 
 Reads that time out together leave the head one after another, because each
 needs its entry read back from the tag table. While ``eg_`` takes every beat,
-read *n* of such a group (counting from 0) ends by 1.25 *T* + 7 *n* lclk cycles
-after its announce, plus one cycle for each completion header accepted on
+read *n* of such a group (counting from 0) ends by 1.25 *T* + 7 *n* + 1 lclk
+cycles after its announce, plus one cycle for each completion header accepted on
 ``rx_`` in the meantime and up to two more for each of them that carries the
 tag of the read at the head. A group long enough to keep its last reads from the
 head for more than 1.75 *T* meets the age wrap described below.

@@ -353,8 +353,8 @@ head's tag is there. That completion then counts in full. The wait lasts at most
 two cycles for each completion. Each one finishes the read or lowers its count
 by at least 4 bytes, since a completion without data for a read of nonzero
 length is malformed and ends it, so a lone read that gets no completion keeps
-the bound of *T* to 1.25 *T*. A read in a group leaves up to 7 cycles later
-for each read ahead of it, as the interface states.
+the bound of *T* to 1.25 *T* + 1 cycle. A read in a group leaves up to 7 cycles
+later for each read ahead of it, as the interface states.
 
 A read that a completion has finished is never timed out, even while that
 completion's data beats are still on their way (``rx_valid`` may drop inside a

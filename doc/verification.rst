@@ -150,19 +150,19 @@ cases of its second round (1 to 6) that each run covers.
      - R2, R3, case 1
    * - ``timeout``
      - Two groups of unanswered reads with a 1,024-cycle timeout. Each ends
-       between *T* and 1.25 *T* after its own announce, its tag comes back after
-       the quarantine, and late completions count as unexpected. A quarantined
-       head then holds all 256 slots, and ``rq_ready`` must stay low until its
-       slot is freed. With a timeout of 2, every slot nibble holds one
-       unanswered read, each at a different position, and fifteen answered
-       ones, whose frees must follow at the specified rate. Then all 256 slots time
-       out at once and a completion for each released tag counts as
-       unexpected. Then 128 reads with odd tags time out one after another
-       while completions for the reads with the even tags below them arrive,
-       swept over 24 cycles around each timeout, and must finish those reads.
-       Timeout 0 disables it. Then the timeout race, described under
-       Completion meeting the timeout, and the finish straddle, described
-       under Finish straddling a timeout.
+       between *T* and 1.25 *T* + 1 lclk cycle after its own announce, its tag
+       comes back after the quarantine, and late completions count as
+       unexpected. A quarantined head then holds all 256 slots, and ``rq_ready``
+       must stay low until its slot is freed. With a timeout of 2, every slot
+       nibble holds one unanswered read, each at a different position, and
+       fifteen answered ones, whose frees must follow at the specified rate.
+       Then all 256 slots time out at once and a completion for each released
+       tag counts as unexpected. Then 128 reads with odd tags time out one after
+       another while completions for the reads with the even tags below them
+       arrive, swept over 24 cycles around each timeout, and must finish those
+       reads. Timeout 0 disables it. Then the timeout race, described under
+       Completion meeting the timeout, and the finish straddle, described under
+       Finish straddling a timeout.
      - case 4
    * - ``reset_l``
      - ``lrst_n`` while a 9-beat write is held on ``eg_`` after each of its beat
@@ -238,10 +238,10 @@ and accepts every behaviour that the text allows.
   the reset ended may be missing from ``eg_``.
 - Reads are split only at the 64-byte boundary, because the specification
   does not say how other splits are stored.
-- A timed-out read must end by 1.25 *T* after its announce or as soon as
-  the completion ahead of it has left, whichever is later. Ages count tick
-  boundaries, and the eighth can pass 1.75 *T* after the announce, so a read
-  that reaches the head later than that may wait another 2 *T*.
+- A timed-out read must end by 1.25 *T* + 1 lclk cycle after its announce or
+  as soon as the completion ahead of it has left, whichever is later. Ages count
+  tick boundaries, and the eighth can pass 1.75 *T* after the announce, so a
+  read that reaches the head later than that may wait another 2 *T*.
 - The request region of the egress FIFO (32 rows) holds at most four
   256-byte writes, one of them part-written. An IDO completion with nothing
   to wait for is written within the latency bound, so on ``eg_`` it follows

@@ -1137,8 +1137,8 @@ module rxtl_order_engine
                             || (lookup_seen_valid[1] && (lookup_seen_tag[1] == head_tag));
 
   // Ages count tick boundaries, so five of them mean at least four whole ticks
-  // and a read ends between T and 1.25 T after its announce. A finished head whose
-  // lines are still on their way is never timed out.
+  // and a read ends between T and 1.25 T + 1 cycle after its announce. A finished
+  // head whose lines are still on their way is never timed out.
   assign expire_now = timeout_enabled && head_exists && !head_record_valid && !head_expired
                       && head_view_valid && !head_done && !head_view_finished && !cache_hit
                       && !finish_to_current && !head_lookup_busy && (head_age >= 3'd5);

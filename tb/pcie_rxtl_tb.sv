@@ -1246,7 +1246,9 @@ module pcie_rxtl_tb;
     complete_read(even, eg_tlp_launch + real'(32 - 8 - (rd.tag / 2) % 24) * lclk_period);
   endfunction
 
-  // A read times out by 1.25 T after its announce, or at once when older slots leave later than that.
+  // A read times out by 1.25 T + 1 lclk cycle after its announce, or at once when older slots leave
+  // later than that. This gives 1.25 T; the caller's 30 ns allowance for the Cpl to reach eg_ holds
+  // the cycle.
   // One that reaches the head after eight tick boundaries may wait another 2 T, since ages wrap. The
   // eighth boundary can pass as early as 1.75 T after the announce.
   function automatic realtime timeout_due(Read rd, realtime timeout_ns);

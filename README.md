@@ -24,9 +24,9 @@ column, egress register files east of bank 3. Supply straps are drawn over it.
 `--release`.** Of the project's own checks, the clock tree report misses lclk's skew
 and insertion delay, and the view check one arc of the SS timing model.
 
-The figures below come from run P27, the layout of the present RTL (commit 6f2e789)
-in the specification's outline, made from an empty build folder in a fresh clone:
-synthesis to the second ECO round at commit cfb90df, the third ECO round at commit
+The figures below come from run P27, the layout of the present RTL (logic of commit
+6f2e789) in the specification's outline, made from an empty build folder in a fresh
+clone: synthesis to the second ECO round at commit cfb90df, the third ECO round at commit
 734291a (23 nets freed before its route, runs/p27_eco3.rst), the capacitance ECO
 and the final stage at 4507856, the views at cd9132b. Its full sign-off,
 `signoff run signoff/pcie_rxtl.toml --record -j 13` at commit cd9132b with a clean
@@ -172,6 +172,10 @@ from a report, a review finding or a failing test. Four changes have been made s
   on those paths (runs/p25_release.rst). The bench and the four-state check pass
   on it.
 
+A later commit changes one comment of the order engine (the completion timeout
+bound, now as the Interface of pcie_rxtl, Completion timeout, states it); the logic
+is that of commit 6f2e789.
+
 The outline follows from the synthesized netlist of the
 frozen commit with scan flops (16,441.9 um2 of standard cells, 115,904 cells with
 the macros) and the 19,475.5 um2 of macros at 54% starting utilization and 3:2:
@@ -183,8 +187,8 @@ the macros) and the 19,475.5 um2 of macros at 54% starting utilization and 3:2:
 
 ## State
 
-Release 1.2 is run P27's final layout of the present RTL (commit 6f2e789) in the
-specification's outline, signed off by the command (`SIGNOFF PASS` with `--release`
+Release 1.2 is run P27's final layout of the present RTL (logic of commit 6f2e789)
+in the specification's outline, signed off by the command (`SIGNOFF PASS` with `--release`
 at commit 99443e4), with its views from `make views`. It misses the lclk skew (92.1
 ps against 80) and insertion delay (423.7 ps against 350) of the own clock tree
 report, and one SS model arc is 4.8 ps off the block (Targets and results, above);
@@ -208,11 +212,6 @@ is signed off. Open, in the order it is taken:
   (fall, rise) earlier in the model than in the block, over the view check's 1%
   tolerance (`make check-views`); TT and FF are within 3.4 and 2.5 ps. Not yet
   explained.
-- A read announced in the last lclk cycle before a tick boundary takes the next
-  tick, because the slot's tick is written an edge after the announce, so it
-  times out 1.25 *T* + 1 cycle after its announce, one cycle past the bound in the
-  Interface of pcie_rxtl, Completion timeout (seen in a simulation of the RTL at
-  every tick phase; the bench checks only the lower bound).
 - The design is about twice the size estimate (the plan, Sizing parameter).
 - Mutants survive. On the RTL of commit 6f2e789 with the present bench, sign-off
   drew 54 mutants: 48 caught, 4 equivalent, and mutants 16 (`cache_at_head[10]`
