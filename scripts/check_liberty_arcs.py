@@ -148,6 +148,15 @@ def model_arcs(library):
             pins.extend(member for member in group["groups"] if member["kind"] == "pin")
     arcs = []
     for pin in pins:
+        # The top's timer counts an output pin's own capacitance into the total output
+        # net capacitance that indexes the pin's tables (write_timing_model puts the
+        # block's load on the port there), so the arc at no load of the top's own is read
+        # at that capacitance, not at 0 fF. Read at 0 fF, below the tables' first index,
+        # run P27's SS model gave rx_ready 452.6 ps against its 457.9 ps at the pin's 1.70
+        # fF, which OpenSTA also reported for a top holding the model, and the block 457.9 ps.
+        own_load = 0.0
+        if pin["attributes"].get("direction") == "output":
+            own_load = float(pin["attributes"].get("capacitance", 0.0))
         for timing in (group for group in pin["groups"] if group["kind"] == "timing"):
             kind = timing["attributes"].get("timing_type", "combinational")
             related = timing["attributes"].get("related_pin", "")
@@ -156,7 +165,8 @@ def model_arcs(library):
                     continue
                 arcs.append({"pin": pin["args"][0], "related": related, "type": kind,
                              "edge": "rise" if "rise" in table["kind"] else "fall",
-                             "table": table, "templates": templates, "scale": scale, "load_scale": load_scale})
+                             "table": table, "templates": templates, "scale": scale, "load_scale": load_scale,
+                             "own_load": own_load})
     return arcs
 
 
@@ -276,10 +286,12 @@ def main():
     # MODEL FIGURES
     # Inputs take the worse of the rise and fall constraints, since one search from a port
     # gives its worst path over both edges; outputs compare each edge at the SDC's load
+    # (--load) and the pin's own capacitance
     model = {}
     insertion = {}
     for arc in arcs:
-        value = table_value(arc["table"], arc["templates"], 0.0, args.load / arc["load_scale"]) * arc["scale"]
+        load = args.load / arc["load_scale"] + arc["own_load"]
+        value = table_value(arc["table"], arc["templates"], 0.0, load) * arc["scale"]
         if arc["type"] in ("setup_rising", "hold_rising"):
             key = (arc["pin"], arc["type"], arc["related"])
             model[key] = max(model.get(key, value), value)
