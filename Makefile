@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: all test ci synth floorplan pdn place repair cts grt route timing eco trim cap final signoff model lint clean check-floorplan own-checks views \
+.PHONY: all test ci synth floorplan pdn place repair cts grt route timing eco trim cap clock final signoff model lint clean check-floorplan own-checks views \
   view-physical check-views check-views-broken check-cell-shares-broken \
   port-margins port-margins-broken
 
@@ -141,14 +141,27 @@ cap: trim
 	  "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "7_cap_repair" scripts/eco_route.sh
 	EXTRACT_STAGE=7_cap $(STAGE) 7_cap_rc "flow/setup.tcl flow/extract.tcl" "7_cap" $(OPENROAD) flow/extract.tcl
 
-# The final database, its DEF and netlist go where the flow's GDS step reads them. Run
-# P27 takes the capacitance ECO (one scan flop buffered, flow/eco_cap_drivers.txt), whose
-# list was written from the trim ECO's own extraction (which equalled sign-off's on run
-# P26); with an empty list, take 7_trim.
-FINAL_SOURCE := 7_cap
+# Clock ECO on the capacitance ECO's database: a branch buffer of the clock trees whose
+# latest register arrives more than CLOCK_ECO_MARGIN ps after its domain's median, on that
+# database's own extraction, is moved one level up its tree (flow/eco_clock.tcl); the
+# nets that this changes are routed incrementally and the result extracted.
+CLOCK_ECO_MARGIN := 30
+clock: cap
+	ECO_SOURCE=7_cap ECO_NAME=7_clk $(STAGE) 7_clk_repair "flow/setup.tcl flow/eco_clock.tcl constraints/func.sdc" "7_cap_rc" \
+	  env CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) $(OPENROAD) flow/eco_clock.tcl
+	ECO_NAME=7_clk ROUTE_THREADS=$(ROUTE_THREADS) $(STAGE) 7_clk \
+	  "flow/setup.tcl flow/eco_route.tcl scripts/eco_route.sh" "7_clk_repair" scripts/eco_route.sh
+	EXTRACT_STAGE=7_clk $(STAGE) 7_clk_rc "flow/setup.tcl flow/extract.tcl" "7_clk" $(OPENROAD) flow/extract.tcl
+	$(call eco_round,7_clk,7_clk2,ECO_SIZE_ONLY=1,incremental)
+
+# The final database, its DEF and netlist go where the flow's GDS step reads them: the
+# clock ECO's; FINAL_SOURCE=7_cap takes the capacitance ECO's (run P27, release 1.2),
+# whose list was written from the trim ECO's own extraction (which equalled sign-off's on
+# run P26); with an empty list, take 7_trim.
+FINAL_SOURCE := 7_clk2
 export FINAL_SOURCE
 
-final: $(if $(filter 7_cap,$(FINAL_SOURCE)),cap,$(if $(filter 7_trim,$(FINAL_SOURCE)),trim,$(if $(filter 7_eco 7_eco2 7_eco3,$(FINAL_SOURCE)),eco,route)))
+final: $(if $(filter 7_clk 7_clk2,$(FINAL_SOURCE)),clock,$(if $(filter 7_cap,$(FINAL_SOURCE)),cap,$(if $(filter 7_trim,$(FINAL_SOURCE)),trim,$(if $(filter 7_eco 7_eco2 7_eco3,$(FINAL_SOURCE)),eco,route))))
 	$(STAGE) 6_final "flow/setup.tcl flow/final.tcl" "$(FINAL_SOURCE)" $(OPENROAD) flow/final.tcl
 	$(STAGE) gds "" "6_final" $(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/6_final.gds
