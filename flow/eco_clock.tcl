@@ -8,10 +8,10 @@ set_thread_count $::env(THREADS)
 # insertion and 92.1 ps of skew with sign-off's SS parasitics. Its latest registers all
 # hang below four branch buffers that stand at the mouths of the macro channels
 # (flow/cts.tcl puts a channel's branch buffer one micron outside its mouth): the
-# channels of completion banks 2 and 3 and of the egress register files in the north
-# row, and of the posted banks in the south row. Each such branch net runs 80 to 97 um
-# into its channel to bottom buffers that lie up to 70 um deep, and reads 11 to 32 ps
-# of wire delay where a branch in the open core reads 2 to 5 ps. The bank 3 channel's
+# channels between the two macros of completion banks 1, 2 and 3 and of posted bank 1.
+# Each such branch net runs 82 to 97 um into its channel to bottom buffers that lie up
+# to 70 um deep, and reads 20 to 32 ps of wire delay into the deepest, where the median
+# branch reads 3.5 ps (runs/p28_clock_eco.rst). The bank 3 channel's
 # branch also hangs on an upper buffer that stands among the east edge's branches, 56 um
 # away (15 ps of wire). The clock tree stage balanced the leaf drivers on placement
 # estimates, and the bank 3 gate clones there were already at the largest size

@@ -281,7 +281,7 @@ KLayout with its Python module (`PYTHON_EXE`), Python 3 with pytest, and rumur
 | `make test` | the landing checks (`.ci/run`): sign-off of lock, design, bench, coverage and mutants beside the flow through placement, model tests, four-state check, floorplan check, early sign-off of the placed database |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make cts`, `make grt`, `make route`, `make final` | one flow stage each, rerun only when its inputs' content changes; databases in `build/pcie_rxtl/`, the GDS from `make final` |
 | `make timing` | extracted timing of the routed database |
-| `make eco`, `make trim`, `make cap`, `make final` | timing ECO on the routed database in three rounds (`ECO_ROUNDS`), each repaired in one session on the previous stage's own extraction, the third by sizing alone, and each detailed route in a new session for each attempt, of only the nets whose pins changed (it fails if any violation is left; `ECO_ROUTE=full` routes every net again); the trim ECO of threshold voltage swaps on the last round's database (no wire changes); the capacitance ECO, a buffer beside each driver that `CAP_DRIVERS` lists (`flow/eco_cap_drivers.txt`, one scan flop of run P27's netlist; run P23's list is `runs/p23_cap_drivers.txt`, for the netlist of run P21 at commit dfb46a8), routed incrementally; and the final database from the capacitance ECO's; `make final FINAL_SOURCE=7_trim`, `7_eco3` or `7_route` takes another database instead (with an empty list, 7_trim). The third round frees the nets of `ECO_FREE_NETS_3` before its route, names of run P27's layout |
+| `make eco`, `make trim`, `make cap`, `make clock`, `make final` | timing ECO on the routed database in three rounds (`ECO_ROUNDS`), each repaired in one session on the previous stage's own extraction, the third by sizing alone, and each detailed route in a new session for each attempt, of only the nets whose pins changed (it fails if any violation is left; `ECO_ROUTE=full` routes every net again); the trim ECO of threshold voltage swaps on the last round's database (no wire changes); the capacitance ECO, a buffer beside each driver that `CAP_DRIVERS` lists (`flow/eco_cap_drivers.txt`, one scan flop of run P27's netlist; run P23's list is `runs/p23_cap_drivers.txt`, for the netlist of run P21 at commit dfb46a8), routed incrementally; the clock ECO (`flow/eco_clock.tcl`), which moves each clock tree branch buffer whose latest register arrives more than `CLOCK_ECO_MARGIN` (30 ps) after its domain's median one level up its tree, on the capacitance ECO's own extraction, routes the changed nets incrementally, and repairs setup by sizing and hold by buffers in one more ECO round (7_clk2); and the final database from that round's; `make final FINAL_SOURCE=7_cap`, `7_trim`, `7_eco3` or `7_route` takes another database instead (with an empty capacitance list, 7_trim). The third round frees the nets of `ECO_FREE_NETS_3` before its route, names of run P27's layout |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty per corner, both SDCs (`make check-views` checks the LEF and the models, `make check-views-broken` shows both checks failing on bad input) |
 | `make signoff` | the full flow and the views, `signoff run` and the project's own checks on the final layout (`make own-checks` alone: scan shift, four-state, utilization, clock tree, cell shares, view checks) |
 | `make xcheck` | four-state simulation after reset, with a broken copy that must fail |
