@@ -6,24 +6,14 @@ what the chip must provide around it and what it can expect from it. Ports,
 registers and behaviour are in *Interface of pcie_rxtl*, and the floorplan and
 budgets behind these figures are derived in *Plan of pcie_rxtl*.
 
-The block is handed over as release 1.2 (below). Release 1.1, the final layout
-of run P16 (commit f1b156f), came before it and is not signed off: 44 pins at SS (63 at FF) exceed the slew
-limit, one pin its capacitance limit, and the lclk insertion delay is 395.8 ps
-against 350. Setup and hold pass in both modes at SS, TT and FF, and so does
-the static drop. The figures below are run P16's unless a run is named. Run
-P16 is run P15's layout with 71 cells swapped for their SLVT twins, which have
-the same size and pins, so its wires, clock trees and views are run P15's.
-Every timing and IR figure below is an estimate, because the SRAM macros have
-abstract models with typical timing only.
-
-Release 1.2, run P27's final layout of the present RTL (commit 6f2e789), replaces
-it: same outline and the same LEF (pins, obstructions and outline equal), signed off
-by the command (``SIGNOFF PASS`` with ``--release`` at commit 99443e4); its views
-replace release 1.1's in ``views/``. Its figures (setup +11.6 ps and hold +1.8 ps at sign-off, no
-slew or capacitance miss, lclk insertion 423.7 ps and skew 92.1 ps, port margins
-of at least 26.7 ps of setup and 1.8 ps of hold) stand in the README and in
-runs/p27_signoff.rst; of the figures below, the clock and port budget sections
-are run P27's, the others still run P16's where no run is named.
+The block is handed over as release 1.3, the final layout of run P28, whose views
+are in ``views/``. **Release 1.3 is not signed off**: the command signs its layout
+off (``SIGNOFF PASS`` with ``--release`` at commit f843e97), but the project's own clock tree report reads lclk's insertion delay at 388.8 ps
+against the specification's 350 ps, so the chip must allow for it (Clocks, below).
+Release 1.3 is release 1.2's layout (run P27) after a clock ECO and a sizing and hold
+round, with the same outline and the same LEF (pins, obstructions and outline equal).
+The figures below are run P28's unless a run is named. Every timing and IR figure is
+an estimate, because the SRAM macros have abstract models with typical timing only.
 
 Outline and pins
 ----------------
@@ -83,34 +73,33 @@ the far end of the port paths (``make port-margins``, ``scripts/port_margins.py`
      - Mean at port registers SS / TT / FF (ps)
    * - ``lclk``
      - 1.0 ns
-     - 287.9 to 395.6
-     - 229.1 to 322.1
-     - 198.4 to 284.1
-     - 327.5 / 261.8 / 227.8
+     - 292.5 to 389.7
+     - 233.6 to 317.8
+     - 202.9 to 282.1
+     - 332.7 / 268.3 / 235.1
    * - ``fclk``
      - 833.3 ps
-     - 129.6 to 174.1
-     - 100.9 to 133.1
-     - 85.7 to 114.7
-     - 157.8 / 120.5 / 101.2
+     - 128.2 to 179.1
+     - 100.2 to 143.7
+     - 85.6 to 125.0
+     - 155.0 / 118.8 / 100.0
    * - ``pclk``
      - 10 ns
-     - 111.7 to 133.5
-     - 86.6 to 98.6
-     - 73.4 to 80.9
-     - 125.6 / 95.9 / 80.5
+     - 112.2 to 134.1
+     - 87.0 to 98.9
+     - 73.8 to 81.1
+     - 126.0 / 96.3 / 80.9
    * - ``sclk`` (shift)
      - 10 ns
      -
      -
      -
-     - 319.1 / 253.2 / 219.0
+     - 320.3 / 254.7 / 221.1
 
 Skew over each domain's flip-flops at SS (``scripts/report_clock_tree.tcl`` with
-sign-off's parasitics, run P27, release 1.2) is 92.1 ps on lclk, 27.7 ps on fclk
-and 2.6 ps on pclk, against 80 ps, so lclk misses it (run P16: 71.1, 15.2 and 1.9
-ps). lclk's insertion of 423.7 ps misses the 350 ps limit (run P16: 395.8 ps), so
-the chip must allow for it; fclk's is 181.9 ps.
+sign-off's parasitics) is 56.5 ps on lclk, 27.7 ps on fclk and 2.6 ps on pclk,
+within the 80 ps of the specification. lclk's insertion of 388.8 ps misses the 350 ps
+limit, so the chip must allow for it; fclk's is 181.9 ps.
 
 lclk, fclk and pclk are asynchronous to each other, and the block synchronizes
 every crossing. sclk is present in test mode only. It enters each domain at that
@@ -122,7 +111,7 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's port registers, so
 the chip times its side of each port against that arrival. Minimum delays are 0.
-The margins are sign-off's on run P27 (release 1.2), the least slack over the endpoints whose
+The margins are sign-off's, the least slack over the endpoints whose
 worst path starts or ends at a port of that edge, in functional mode, and in
 shift mode for the scan ports (``make port-margins``). The reset inputs are
 bounded by ``set_max_delay`` and left out.
@@ -141,14 +130,14 @@ bounded by ``set_max_delay`` and left out.
      - lclk
      - 400 ps
      - 450 ps
-     - in 280.2 / 20.1, out 26.7 / 111.2
-     - in 370.3 / 14.3, out 140.4 / 72.8
-     - in 418.8 / 7.0, out 200.2 / 49.3
+     - in 240.5 / 23.8, out 19.4 / 121.0
+     - in 353.3 / 18.7, out 133.2 / 81.4
+     - in 411.6 / 3.6, out 194.3 / 58.3
    * - east
      - fclk
      - 375 ps (``eg_ready``)
      - 420 ps
-     - in 52.9 / 25.3, out 178.0 / 99.9
+     - in 53.0 / 25.3, out 178.0 / 99.9
      - in 157.1 / 15.0, out 246.8 / 65.4
      - in 199.9 / 8.5, out 286.1 / 45.8
    * - south
@@ -162,15 +151,12 @@ bounded by ``set_max_delay`` and left out.
      - sclk (shift)
      - 2 ns
      - 2 ns
-     - in 7,624.6 / 17.3, out 7,484.9 / 155.6
-     - in 7,700.1 / 10.1, out 7,625.0 / 101.0
-     - in 7,740.6 / 1.8, out 7,697.4 / 69.6
+     - in 7,593.1 / 45.9, out 7,521.4 / 148.4
+     - in 7,697.6 / 33.5, out 7,656.0 / 98.7
+     - in 7,737.6 / 22.3, out 7,725.2 / 69.0
 
-Each margin is setup / hold, on run P27. Every budget is met at SS, TT and FF.
-The least margins are on the west outputs at SS (26.7 ps of setup) and on the
-scan inputs at FF in shift mode (1.8 ps of hold); run P16's were 29.7 ps (east
-inputs, SS) and 12.5 ps (south inputs, FF). Run P10 missed two budgets at SS
-(``rq_ready`` by 63.8 ps, ``eg_ready`` by 0.4 ps).
+Each margin is setup / hold. Every budget is met at SS, TT and FF. The least margins are on the west outputs at SS (19.4 ps of
+setup) and on the west inputs at FF (3.6 ps of hold).
 
 Resets
 ------
@@ -224,22 +210,21 @@ as well, every clock gate is open and 16 chains shift from ``scan_in[i]`` to
      - Lockup latches
      - Domains
    * - 0
-     - 1,335
+     - 1,370
      - 2
      - lclk, pclk, fclk
    * - 1
-     - 1,336
+     - 1,370
      - 1
      - fclk, lclk
    * - 2 to 15
-     - 1,335 to 1,336
+     - 1,370 to 1,371
      - 0
-     - one each
+     - lclk
 
 The chains invert, since ASAP7's scan flop has only QN, and the flow writes their
-order with the layout. The shift simulation of the final netlist of run P16
-passes through every chain (``scripts/check_scan_shift.py``, 1,025 bits compared
-in 1,400 sclk cycles).
+order with the layout. The shift simulation of the final netlist passes through
+every chain (``scripts/check_scan_shift.py``, 1,035 bits compared in 1,435 sclk cycles).
 
 Power
 -----
@@ -252,9 +237,9 @@ bumps along their whole length.
 
 The specification allows a static drop of 2% per rail (14 mV of 0.7 V). In a
 hierarchy the drops of the levels add, so the chip's own grid and bumps must
-leave the block its 2% within the chip's limit. On run P16, fed with ideal
-supplies over its M9 pins, the block drops 8.82 mV (1.26%) on VDD and 6.66 mV
-(0.95%) on VSS, within its share. The register files have their own M5 and M6
+leave the block its 2% within the chip's limit. Fed with ideal supplies over its M9
+pins, the block drops 8.74 mV (1.25%) on VDD and 7.33 mV (1.05%) on VSS, within its
+share (sign-off ir). The register files have their own M5 and M6
 grid, without which run P10 dropped 4.07% and 4.71% at the egress register file
 in the north-east corner. These figures rest on the macro powers of the
 specification and the workload's activity, and are estimates.
@@ -315,9 +300,12 @@ Notes for the chip:
   place, and their clock-to-output arcs came out 4 to 27 ps later than the
   block's own paths at SS. The arc check caught it.
 - Each output has one clock-to-output arc, the latest path of its corner. The
-  early paths to an output can be much earlier (up to 239.5 ps on ``rq_ready`` at
+  early paths to an output can be much earlier (up to 282.8 ps on ``rq_ready`` at
   SS), so hold at the chip on paths from the block's outputs must be judged by
   flat timing with the netlist and SPEF, not by the models.
+- Each output pin carries the block's own wire and pin load on that port as its
+  capacitance, which the chip's timer adds to the chip's own load on the net; the arc
+  tables are indexed by that total.
 - The reference registers in the SDC are the block's own pin names. For flat
   timing the chip prefixes them with the block's instance path.
 - ``scan_in`` and the raw resets are bounded by ``set_max_delay`` inside the
@@ -326,8 +314,8 @@ Notes for the chip:
 - VDD and VSS appear in the models as plain input pins, and the models' area is
   the area of the instances, not of the outline.
 
-The SPEF of run P10 equals sign-off's own extraction of that layout but for its
-date line (compared with ``cmp`` and ``diff``). Two own checks cover what sign-off does not judge in these views
+The SPEF equals sign-off's own extraction of the layout but for its date line
+(compared with ``diff``). Two own checks cover what sign-off does not judge in these views
 (``make check-views``, part of ``make signoff``), and each is seen to fail on a
 bad input (``make check-views-broken``):
 
@@ -336,11 +324,12 @@ bad input (``make check-views-broken``):
   M9 straps, and the obstructions to the outline less the keep-out. It fails on a
   LEF with ``rx_valid`` moved to M6.
 - ``scripts/check_liberty_arcs.py`` holds every setup, hold and clock-to-output
-  arc of a model to the block's own worst path through that port at its corner.
-  It fails on the FF model against the SS paths, the fault that several corners
-  in one session gave.
+  arc of a model to the block's own worst path through that port at its corner,
+  each output arc read at its pin's own capacitance, as the chip's timer reads it. It
+  fails on the FF model against the SS paths, the fault that several corners in one
+  session gave.
 
-Results on the views of run P16, which equal run P15's (``make views``, then the commands named; the broken inputs were last run on run P10's views):
+Results on the views of run P28 (``make views``, then the commands named):
 
 .. list-table::
    :header-rows: 1
@@ -355,18 +344,18 @@ Results on the views of run P16, which equal run P15's (``make views``, then the
        in the GDS
    * - model arcs, SS / TT / FF
      - ``make check-views``
-     - pass: 1,256 arcs each, worst difference 3.84 / 2.43 / 1.75 ps
+     - pass: 1,256 arcs each, worst difference 0.57 / 0.84 / 0.69 ps
    * - bad LEF
      - ``make check-views-broken``
      - fails as it must, on ``rx_valid: layer M6 in the LEF, M4 in the database``
    * - FF model against the SS paths
      - ``make check-views-broken``
-     - fails as it must, 1,248 of 1,256 arcs differ, by up to 241.4 ps
+     - fails as it must, 1,237 of 1,256 arcs differ, by up to 262.95 ps
    * - committed views against the rebuilt ones
-     - ``signoff run signoff/pcie_rxtl.toml --only rebuilt``
+     - ``signoff run signoff/pcie_rxtl.toml`` (rebuilt)
      - pass, 4 of 4
 
 The arc check leaves out the 35 ports that the SDC bounds by ``set_max_delay``
 (``scan_in``, ``scan_out`` and the raw resets) and the early output paths, which
 the models do not carry. The models are for functional mode only, and the scan
-ports are timed at the chip with the shift SDC. The views of run P16 were built by ``make views`` before its ``make signoff`` run, which found them unchanged.
+ports are timed at the chip with the shift SDC. The views of run P28 were built by ``make views`` before its sign-off run, which found the committed ones equal to them.

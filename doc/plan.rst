@@ -486,21 +486,25 @@ As built (``flow/cts.tcl``), the trees are our own rather than the tree builder'
   channel and the open core, stands outside the row, beyond the mouth; and each
   macro clock buffer stands outside the macro's edge on the pin's side and joins
   a bottom buffer of its own channel.
+- After the route, the clock ECO (``flow/eco_clock.tcl``) reads the routed layout's
+  own extraction and moves each branch buffer whose latest register comes more than
+  30 ps after its domain's median one level up the tree, onto its grandparent's net.
+  On run P28 it moved the branches of the channels inside completion banks 1, 2 and 3
+  and posted bank 1, whose nets run 82 to 97 um into the channel, and a sizing and
+  hold round followed (``runs/p28_clock_eco.rst``).
 
-The trunks and trees as built on run P15 (``flow/cts.tcl``, its clock tree
-stage's report):
+The trunks and trees as built on runs P27 and P28 (``flow/cts.tcl``, its clock tree
+stage's report on run P27; run P28 is that layout after the clock ECO):
 
-- lclk: 3 trunk buffers over 166 um from the west pin to the root mux at (150.3,
-  100.3) um; 646 leaf buffers, 747 clock gate clones, and 183 bottom, 47 branch
-  and 21 upper buffers, for 20,256 registers
-- fclk: 1 trunk buffer over 24 um to the root mux at (301.4, 128.1) um; 4 leaf
-  buffers, 70 gate clones, and 8 bottom, 2 branch and 1 upper buffer, for 1,109
+- lclk: 3 trunk buffers over 168 um from the west pin to the root mux at (152.1,
+  100.8) um; 640 leaf buffers, 791 clock gate clones, and 187 bottom, 48 branch
+  and 21 upper buffers, the root mux at the centroid of 20,806 registers
+- fclk: 1 trunk buffer over 27 um to the root mux at (295.3, 116.2) um; 10 leaf
+  buffers, 64 gate clones, and 8 bottom, 2 branch and 1 upper buffer, for 1,109
   registers
-- pclk: 1 trunk buffer over 6 um to the root mux at (158.6, 5.2) um; 4 leaf
+- pclk: 1 trunk buffer over 11 um to the root mux at (165.0, 4.2) um; 4 leaf
   buffers and 3 tree buffers for 66 registers
 - 32 macro clock pins, each with its own buffer
-
-Run P10 had 642 leaf buffers, 754 gate clones and 213 tree buffers on lclk.
 
 Insertion delay and skew at SS (``scripts/report_clock_tree.tcl``, func mode,
 from the port to the flip-flops):
@@ -511,28 +515,29 @@ from the port to the flip-flops):
    * - Domain
      - Run P10, clock tree stage, placement estimates
      - Run P10, routed, sign-off parasitics
-     - Run P15, routed, sign-off parasitics
+     - Run P28, routed, sign-off parasitics
      - Target
    * - lclk
      - 404.7 / 97.8 ps
      - 523.7 / 179.3 ps
-     - 395.8 / 71.1 ps
+     - 388.8 / 56.5 ps
      - 350 / 80 ps
    * - fclk
      - 182.8 / 24.4 ps
      - 183.8 / 27.3 ps
-     - 182.1 / 15.2 ps
+     - 181.9 / 27.7 ps
      - 350 / 80 ps
    * - pclk
      - 97.2 / 0.7 ps
      - 97.0 / 1.2 ps
-     - 136.6 / 1.9 ps
+     - 137.3 / 2.6 ps
      - 80 ps skew
 
-In shift mode, through sclk, run P15 reads 381.4 ps on lclk, 299.6 ps on fclk and
-139.5 ps on pclk, with the same skew.
+In shift mode, through sclk, run P28 reads 375.9 ps on lclk, 286.3 ps on fclk and
+143.5 ps on pclk, with the same skew.
 
-On run P15 lclk meets its skew target and misses its insertion limit by 45.8 ps.
+On run P28 (release 1.3) lclk meets its skew target and misses its insertion limit
+by 38.8 ps.
 The budget of the table above planned 50 ps for the trunk and 200 ps for the
 tree; as built, the west pin lies 166 um from the root mux, and the gate clones
 deep in the bank channels hang six levels below the mux. These are estimates,
@@ -555,7 +560,8 @@ estimates. The difference lies in wire length, not in the layers:
 
 The fixed levels with channel branches (``runs/lclk_tree.rst``) took lclk from
 523.7 to 393.3 ps routed on run P13 and 395.8 ps on run P15, and skew from 179.3
-to 71.1 ps. Wide wires on the trunks and upper tree levels (trial R) read
+to 71.1 ps, and the clock ECO to 388.8 ps and 56.5 ps on run P28. Wide wires on
+the trunks and upper tree levels (trial R) read
 341.6 ps on global routes but 401.5 ps routed, and were dropped.
 
 Hold at the macros

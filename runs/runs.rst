@@ -363,3 +363,14 @@ instances in the database, taps and fill cells included where placed.
      - 18,762.1 (sign-off, final)
      - 118,242 synthesized, 131,128 placed without fill
      - p27_eco3.rst, p27_signoff.rst, p27_paths.txt, route_p27.png
+   * - P28
+     - RTL of 6f2e789; run P27's capacitance ECO database carried on with the flow of f53eb91 (clock ECO and its sizing and hold round), final and views, in a copy of run P27's build folder; views committed at bd7ec3f
+     - clock ECO (four channel branch buffers moved one level up the lclk tree), sizing and hold ECO round, final, views; full sign-off at bd7ec3f (SIGNOFF PASS, 29 passed); release run at f843e97: SIGNOFF PASS, 30 passed (release 1.3); own checks
+     - -12.46 after the clock ECO, +13.87 after its ECO round (flow's extraction); sign-off +13.9 at SS (slack 42 of 42 items)
+     - 0 after the ECO round (flow's extraction and sign-off)
+     - +3.6 ps (sign-off, func at FF; shift +5.0 at FF)
+     - not run again (run P27's global route)
+     - 0 router violations on both ECO routes; sign-off electrical, drc, lvs, routing pass; own clock tree report: lclk skew 56.5 ps (met), insertion 388.8 ps (missed)
+     - 18,774.0 (sign-off, final)
+     - 118,242 synthesized (run P27's synthesis), 131,237 placed without fill
+     - p28_clock_eco.rst, p28_paths.txt
