@@ -97,12 +97,14 @@ with that pin's net freed. Three timing ECO rounds come first: the first routes 
 net again from its global route, the second only the nets whose pins changed, the
 third by sizing alone, after freeing the 23 nets of `ECO_FREE_NETS_3` (names of run
 P27's layout, runs/p27_eco3.rst); a pin swap or a new buffer is timed there without
-its wire, which is why the later rounds size only (runs/p20_eco_rounds.rst). Then the
+its wire, which is why the third round sizes only (runs/p20_eco_rounds.rst); each
+round buffers hold. Then the
 trim ECO swaps threshold voltages alone, the capacitance ECO puts a BUFx4f beside
 the one scan flop of `flow/eco_cap_drivers.txt` (runs/p25_release.rst,
 runs/p27_signoff.rst), and the clock ECO moves each clock tree branch buffer whose
 latest register comes more than 30 ps after its domain's median one level up its
-tree, followed by one more sizing round that also repairs hold (runs/p28_clock_eco.rst).
+tree, followed by one more round that sizes for slew and setup and buffers hold
+(runs/p28_clock_eco.rst).
 The clock tree stage gives each group of up to 8 clock gate clones a scan enable buffer
 of its own, and the power grid gives every M4 supply bar of every macro a via to M5
 (`scripts/check_macro_vias.tcl` checks it). The floorplan keeps the outline as fixed at
