@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all test ci synth floorplan pdn place repair cts grt route timing eco trim cap clock final signoff model lint clean check-floorplan own-checks views \
   view-physical check-views check-views-broken check-cell-shares-broken \
-  port-margins port-margins-broken
+  port-margins port-margins-broken check-cut-spacing-broken
 
 all: final
 
@@ -38,8 +38,14 @@ floorplan: synth
 	$(STAGE) 2_floorplan "flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/flow.sdc" "synth" \
 	  $(OPENROAD) flow/floorplan.tcl
 
+# The supply grid's cuts on V4 to V9 are measured against the kit's spacing over the whole
+# die (scripts/check_cut_spacing.py); the stage after it fails if any is too close
 pdn: floorplan
 	$(STAGE) 3_pdn "flow/setup.tcl flow/pdn.tcl" "2_floorplan" $(OPENROAD) flow/pdn.tcl
+	$(STAGE) 3_pdn_cuts "scripts/write_cuts.tcl scripts/check_cut_spacing.py" "3_pdn" \
+	  env CHECK_DB=build/pcie_rxtl/3_pdn.odb CUTS_OUT=build/pcie_rxtl/3_pdn_cuts.txt $(OPENROAD) scripts/write_cuts.tcl
+	python3 scripts/check_cut_spacing.py --cuts $(BUILD)/3_pdn_cuts.txt | tee $(BUILD)/logs/3_pdn_cut_spacing.log
+	grep -q '^check_cut_spacing: PASS' $(BUILD)/logs/3_pdn_cut_spacing.log
 
 place: pdn
 	$(STAGE) 4_place "flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl" "3_pdn" $(OPENROAD) flow/place.tcl
@@ -271,7 +277,18 @@ own-checks:
 	$(MAKE) --no-print-directory port-margins || status=1; \
 	CHECK_DB=$(FINAL_ODB) openroad -no_init -exit scripts/check_macro_vias.tcl 2>&1 | tee $(BUILD)/logs/macro_vias.log \
 	  | grep -E '^(bar without|check_macro_vias)'; grep -q 'check_macro_vias: PASS' $(BUILD)/logs/macro_vias.log || status=1; \
+	$(PYTHON_EXE) scripts/check_cut_spacing.py --gds $(BUILD)/6_final.gds 2>&1 | tee $(BUILD)/logs/cut_spacing.log; \
+	  grep -q '^check_cut_spacing: PASS' $(BUILD)/logs/cut_spacing.log || status=1; \
 	exit $$status
+
+# The cut spacing check must fail on one V7 cut planted 44 nm from another, in the final
+# GDS and in the supply grid's list
+check-cut-spacing-broken:
+	! $(PYTHON_EXE) scripts/check_cut_spacing.py --gds $(BUILD)/6_final.gds --plant V7 > $(BUILD)/logs/cut_spacing_broken.log 2>&1
+	grep -x '  V7 44.0 nm between .*' $(BUILD)/logs/cut_spacing_broken.log
+	grep -x 'check_cut_spacing: FAIL: 1 faults' $(BUILD)/logs/cut_spacing_broken.log
+	! python3 scripts/check_cut_spacing.py --cuts $(BUILD)/3_pdn_cuts.txt --plant V7 > $(BUILD)/logs/pdn_cut_spacing_broken.log 2>&1
+	grep -x 'check_cut_spacing: FAIL: 1 faults' $(BUILD)/logs/pdn_cut_spacing_broken.log
 
 # Port margins by edge and the mean clock arrival at the port registers, read from the
 # sign-off run's timing facts, for the integration notes

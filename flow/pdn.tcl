@@ -62,6 +62,157 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# DOUBLE VIA ARRAYS
+# Where a core M7 strap ends at the top edge of the header queue's register files, inside
+# the M6 strap that runs along that edge, the core grid and the register files' grid each
+# put an M6 to M7 and an M7 to M8 array on the same crossing, 2 to 4 nm apart in y. Their
+# cuts overlap, and the merged V7 cuts stand 44 nm apart against the kit's 45 (V7.S.1-2-3;
+# scripts/check_cut_spacing.py). Of two arrays of one net whose cuts overlap, one is
+# removed and the other stays, so every crossing keeps its connection: the one whose metal
+# reaches out of the net's straps on its layers goes (the M6 to M7 array whose M7 reaches
+# 4 nm below the strap's end); where both fit, the one with the higher origin.
+proc net_layer_boxes {net} {
+  set shapes [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Metal boxes of a via array, {layer x0 y0 x1 y1} each, and its cut boxes
+proc via_boxes {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  lassign [$box getViaXY] x y
+  set metal {}
+  set cuts {}
+  foreach shape [$via getBoxes] {
+    set layer [$shape getTechLayer]
+    set entry [list [$layer getName] [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+      [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+    if {[$layer getType] eq "CUT"} {
+      lappend cuts $entry
+    } else {
+      lappend metal $entry
+    }
+  }
+  return [list $metal $cuts]
+}
+
+proc inside_straps {metal straps} {
+  foreach entry $metal {
+    lassign $entry layer x0 y0 x1 y1
+    set held 0
+    if {[dict exists $straps $layer]} {
+      foreach strap [dict get $straps $layer] {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$x0 >= $sx0 && $y0 >= $sy0 && $x1 <= $sx1 && $y1 <= $sy1} {
+          set held 1
+          break
+        }
+      }
+    }
+    if {!$held} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc cuts_overlap {cuts_a cuts_b} {
+  foreach a $cuts_a {
+    lassign $a la ax0 ay0 ax1 ay1
+    foreach b $cuts_b {
+      lassign $b lb bx0 by0 bx1 by1
+      if {$la eq $lb && $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1 && $a ne $b} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set removed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  set straps [net_layer_boxes $net]
+  # Via arrays of one layer pair whose outlines overlap, found through a 2 um bucket grid
+  # (coordinates are positive: the die starts at the origin)
+  set buckets [dict create]
+  set arrays {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      set index [llength $arrays]
+      lappend arrays [list $box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set bx [expr {[$box xMin] / 2000}]} {$bx <= [$box xMax] / 2000} {incr bx} {
+        for {set by [expr {[$box yMin] / 2000}]} {$by <= [$box yMax] / 2000} {incr by} {
+          dict lappend buckets "$bottom $bx $by" $index
+        }
+      }
+    }
+  }
+  set pairs [dict create]
+  dict for {key members} $buckets {
+    set count [llength $members]
+    for {set m 0} {$m < $count} {incr m} {
+      lassign [lindex $arrays [lindex $members $m]] a ax0 ay0 ax1 ay1
+      for {set n [expr {$m + 1}]} {$n < $count} {incr n} {
+        lassign [lindex $arrays [lindex $members $n]] b bx0 by0 bx1 by1
+        if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+          dict set pairs "[lindex $members $m] [lindex $members $n]" 1
+        }
+      }
+    }
+  }
+  set doomed [dict create]
+  foreach pair [dict keys $pairs] {
+    lassign $pair i j
+    set a [lindex $arrays $i 0]
+    set b [lindex $arrays $j 0]
+    lassign [via_boxes $a] metal_a cuts_a
+    lassign [via_boxes $b] metal_b cuts_b
+    if {![cuts_overlap $cuts_a $cuts_b]} {
+      continue
+    }
+    set in_a [inside_straps $metal_a $straps]
+    set in_b [inside_straps $metal_b $straps]
+    if {$in_a != $in_b} {
+      set loser [expr {$in_a ? $b : $a}]
+    } else {
+      # Both fit or neither does: the one with the higher origin goes, then the one further right
+      lassign [$a getViaXY] xa ya
+      lassign [$b getViaXY] xb yb
+      if {$ya == $yb && $xa == $xb} {
+        error "double via arrays of [$net getName] at one origin $xa $ya"
+      }
+      set loser [expr {($ya > $yb || ($ya == $yb && $xa > $xb)) ? $a : $b}]
+    }
+    dict set doomed $loser "[$net getName] at [$loser getViaXY]"
+  }
+  dict for {box where} $doomed {
+    puts "removed double via array of $where"
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+}
+puts "double via arrays removed: $removed"
+
 # Every supply pin must reach the grid; check_power_grid stops the stage otherwise
 global_connect
 foreach net {VDD VSS} {
