@@ -913,6 +913,18 @@ files*).
 On the final layout of run P16 sign-off's ir reads 8.82 mV (1.26%) on VDD and
 6.66 mV (0.95%) on VSS, within the 14 mV of the limit.
 
+Where a core M7 strap ends at the top edge of the header queue's register files, it
+ends inside the M6 VSS strap that runs along that edge, and both the core grid and the
+register files' grid connect the crossing: pdngen puts two M6 to M7 and two M7 to M8
+arrays there, 4 and 2 nm apart in y, whose merged V7 cuts stand 44 nm apart against the
+kit's 45 (V7.S.1-2-3). This happens on the two VSS straps at x = 3.9 and 25.8 um. The
+power grid stage (``flow/pdn.tcl``) removes one array of each such pair, the one whose
+metal reaches out of the straps, else the one with the higher origin, so that each
+crossing keeps one. ``scripts/check_cut_spacing.py`` measures every two cuts of V4 to
+V9 over the whole die, corner to corner where they do not face each other, and counts
+overlapping cuts as faults: on the supply grid after the power grid stage
+(``make pdn``) and on the final GDS (``make own-checks``).
+
 Routing tracks
 ~~~~~~~~~~~~~~
 
