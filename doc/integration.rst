@@ -12,6 +12,14 @@ off (``SIGNOFF PASS`` with ``--release`` at commit f843e97), but the project's o
 against the specification's 350 ps, so the chip must allow for it (Clocks, below).
 Release 1.3 is release 1.2's layout (run P27) after a clock ECO and a sizing and hold
 round, with the same outline and the same LEF (pins, obstructions and outline equal).
+**The GDS of releases 1.2 and 1.3 breaks the kit's V7 spacing rule** (V7.S.1-2-3, 45 nm)
+at two places of the supply grid, which sign-off's drc did not report: at (3.9, 69.4)
+and (25.8, 69.4) um, where two VSS M7 straps end over the top edge of the header
+queue's register files, two M6 to M7 and two M7 to M8 via arrays stand 4 and 2 nm
+apart, so their V6 cuts overlap and their merged V7 cuts stand 44 nm apart. Both lie
+under the block's own M8 straps, inside the outline, and a top cannot mend them. The
+power grid stage removes the doubled arrays from commit 8ce656d on; no release has yet
+been made from it.
 The figures below are run P28's unless a run is named. Every timing and IR figure is
 an estimate, because the SRAM macros have abstract models with typical timing only.
 

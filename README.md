@@ -22,9 +22,13 @@ column, egress register files east of bank 3. Supply straps are drawn over it.
 ## Targets and results
 
 **Release 1.3 (run P28) is not signed off.** The command signs its layout off
-(`SIGNOFF PASS`, below), but one of the project's own checks fails: the clock tree
-report reads lclk's insertion delay at 388.8 ps against the specification's 350 ps.
-lclk's skew (56.5 ps) is within its 80 ps, and every other own check passes.
+(`SIGNOFF PASS`, below), but its GDS breaks the kit's V7 spacing rule at two doubled
+via stacks of the supply grid, which sign-off's drc did not report (Detailed route,
+DRC, LVS, below), and the project's own clock tree report reads lclk's insertion
+delay at 388.8 ps against the specification's 350 ps. lclk's skew (56.5 ps) is
+within its 80 ps. The power grid stage removes the doubled via arrays from commit
+8ce656d on; the layout of that flow (run P29) has not reached its final stage
+(State, below).
 
 Run P28 is run P27's layout of the present RTL (logic of commit 6f2e789) in the
 specification's outline, carried on from its capacitance ECO by the clock ECO and a
@@ -61,7 +65,7 @@ P28's.
 | Static IR drop per rail | 2% | met: VDD 1.25% (8.74 mV), VSS 1.05% (7.33 mV), with the grid that gives every macro supply bar a via; estimates, since the macro powers are the specification's figures | sign-off ir |
 | Slew and capacitance | the kit's limits | met at SS, TT and FF in both modes: worst slew 299.9 ps at SS (`_157968_/B`, limit 320), worst load 21.47 to 21.58 fF (`_137191_/Y`, limit 23.04) | sign-off electrical, 13 of 13 items |
 | Global route overflow | 0 | 0 | run P27 global route |
-| Detailed route, DRC, LVS | no violation | 0 router violations on the route and on every ECO route (runs P27 and P28); sign-off drc, lvs, grid and routing pass | sign-off |
+| Detailed route, DRC, LVS | no violation | **missed**: the GDS breaks V7.S.1-2-3 (45 nm) at (3.9, 69.4) and (25.8, 69.4) um, where two VSS M7 straps end over the header queue's top edge and the core grid and the register files' grid each put an M6-M7 and an M7-M8 array on the crossing, 4 and 2 nm apart: V6 cuts overlap, merged V7 cuts stand 44 nm apart (`scripts/check_cut_spacing.py` on the power grid stage of the same flow, rerun at commit 8ce656d's parent: 14 V6 and 42 V7 groups of overlapping cuts; that stage of commit 8ce656d: PASS, 590,463 cuts). Sign-off's drc, lvs, grid and routing pass; its drc reads windows of the die (`signoff/pending`, row cut_spacing). 0 router violations on the route and on every ECO route (runs P27 and P28) | sign-off; `scripts/check_cut_spacing.py` |
 | Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench |
 | Egress rate, workload run | at least 252 Gb/s | 254.54 Gb/s; 255.79 to 256.21 Gb/s in the four rate mixes of header-only and data TLPs on the RTL of ecc1eb2 (229.8 to 245.0 Gb/s before 96b4a62) | sign-off bench; doc/verification.rst |
 | Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | sign-off bench |
@@ -84,7 +88,9 @@ sign-off timing reports by `scripts/path_excerpts.py`). Of the own checks, the s
 utilization, cell share, port margin and macro via checks, the LEF pin check and the
 model check at SS, TT and FF passed;
 the clock tree report fails on lclk's insertion delay, so `make signoff` exits with
-an error.
+an error. The cut spacing check (`scripts/check_cut_spacing.py`, now part of
+`make own-checks`) was not run on run P28's GDS, whose build folder is no longer at
+hand; its figures above are from the power grid stage, which the final layout keeps.
 
 Release 1.2 is run P27's final layout (commit 99443e4), and release 1.1 run P16's
 (commit f1b156f), a layout of the RTL before commit 96b4a62; their figures are in
@@ -161,13 +167,24 @@ the macros) and the 19,475.5 um2 of macros at 54% starting utilization and 3:2:
 
 Release 1.3 is run P28's final layout of the present RTL (logic of commit 6f2e789)
 in the specification's outline, with its views from `make views`. The command signs
-it off (Targets and results, above), but it is **not signed off**: the own clock
+it off (Targets and results, above), but it is **not signed off**: its GDS breaks
+the kit's V7 spacing at two doubled via stacks of the supply grid, and the own clock
 tree report reads lclk's insertion delay at 388.8 ps against 350, which stands in
 `signoff/pending` as a project row. Release 1.2 (run P27, commit 99443e4) is the
 same layout before the clock ECO; release 1.1 (run P16, commit f1b156f) and release
 1.0 (run P15, commit ad64204) are layouts of the RTL before commit 96b4a62. None of
 them is signed off. Open, in the order it is taken:
 
+- A layout without the doubled via stacks. The power grid stage of commit 8ce656d
+  removes them (cut spacing PASS on that stage). Run P29 rebuilds the layout with it
+  from an empty build folder (flow of commit 8ce656d); its placement, repair and clock
+  tree stages equal run P27's figures (-319.04 ps placed, -2.33 ps repaired, +2.95 /
+  -0.05 ps with 1,710 hold buffers after the clock trees), and the stages from the
+  global route on have not been run to their end. Its final layout, views, full
+  sign-off and own checks (the cut spacing check on the final GDS among them) make
+  the next release. `make pdn` measures the supply grid's cuts and `make own-checks`
+  the final GDS's; sign-off's drc reads windows of the die, which is listed in
+  `signoff/pending` (row cut_spacing, a 'tool:' row).
 - lclk's insertion delay, 388.8 ps against 350. The earliest lclk registers arrive at
   about 332 ps through the 166 um trunk from the lclk port to the root mux and six
   buffer levels below it, so the limit asks for a shallower tree than the clock tree
@@ -226,7 +243,7 @@ check and the early sign-off of the placed database.
 | `model/` | Python reference model with its tests, and the Murphi models |
 | `constraints/` | functional and shift SDC, and the flow's SDC |
 | `flow/` | synthesis settings and the Tcl stages: floorplan, scan, power grid, placement, clock tree, routing |
-| `scripts/` | own checks and reports (floorplan, scan shift, utilization, clock tree, cell shares, path excerpts of the sign-off timing reports) |
+| `scripts/` | own checks and reports (floorplan, scan shift, utilization, clock tree, cell shares, macro vias, cut spacing, path excerpts of the sign-off timing reports) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | plan, interface, units, design review, verification and integration notes |
 | `runs/` | table of runs, records of the runs that decided something, pictures |
@@ -244,12 +261,12 @@ KLayout with its Python module (`PYTHON_EXE`), Python 3 with pytest, and rumur
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks (`.ci/run`): sign-off of lock, design, bench, coverage and mutants beside the flow through placement, model tests, four-state check, floorplan check, early sign-off of the placed database |
-| `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make cts`, `make grt`, `make route`, `make final` | one flow stage each, rerun only when its inputs' content changes; databases in `build/pcie_rxtl/`, the GDS from `make final` |
+| `make test` | the landing checks (`.ci/run`): sign-off of lock, design, bench, coverage and mutants beside the flow through placement, model tests, four-state check, floorplan check, the cut spacing check failing on a planted cut, early sign-off of the placed database |
+| `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make cts`, `make grt`, `make route`, `make final` | one flow stage each, rerun only when its inputs' content changes; databases in `build/pcie_rxtl/`, the GDS from `make final`; `make pdn` also measures the supply grid's V4 to V9 cuts (`scripts/check_cut_spacing.py`) and fails on any too close |
 | `make timing` | extracted timing of the routed database |
 | `make eco`, `make trim`, `make cap`, `make clock`, `make final` | timing ECO on the routed database in three rounds (`ECO_ROUNDS`), each repaired in one session on the previous stage's own extraction, the third by sizing alone, and each detailed route in a new session for each attempt, of only the nets whose pins changed (it fails if any violation is left; `ECO_ROUTE=full` routes every net again); the trim ECO of threshold voltage swaps on the last round's database (no wire changes); the capacitance ECO, a buffer beside each driver that `CAP_DRIVERS` lists (`flow/eco_cap_drivers.txt`, one scan flop of run P27's netlist; run P23's list is `runs/p23_cap_drivers.txt`, for the netlist of run P21 at commit dfb46a8), routed incrementally; the clock ECO (`flow/eco_clock.tcl`), which moves each clock tree branch buffer whose latest register arrives more than `CLOCK_ECO_MARGIN` (30 ps) after its domain's median one level up its tree, on the capacitance ECO's own extraction, routes the changed nets incrementally, and repairs setup by sizing and hold by buffers in one more ECO round (7_clk2); and the final database from that round's; `make final FINAL_SOURCE=7_cap`, `7_trim`, `7_eco3` or `7_route` takes another database instead (with an empty capacitance list, 7_trim). The third round frees the nets of `ECO_FREE_NETS_3` before its route, names of run P27's layout |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty per corner, both SDCs (`make check-views` checks the LEF and the models, `make check-views-broken` shows both checks failing on bad input) |
-| `make signoff` | the full flow and the views, `signoff run` and the project's own checks on the final layout (`make own-checks` alone: scan shift, four-state, utilization, clock tree, cell shares, view checks) |
+| `make signoff` | the full flow and the views, `signoff run` and the project's own checks on the final layout (`make own-checks` alone: scan shift, four-state, utilization, clock tree, cell shares, view checks, port margins, macro vias, cut spacing of the final GDS; `make check-cut-spacing-broken` shows the cut spacing check failing on a planted cut) |
 | `make xcheck` | four-state simulation after reset, with a broken copy that must fail |
 | `make model` | both Murphi models (outside CI) |
 | `make lint` | Verilator lint of the RTL |
