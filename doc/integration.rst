@@ -18,7 +18,8 @@ and (25.8, 69.4) um, where two VSS M7 straps end over the top edge of the header
 queue's register files, two M6 to M7 and two M7 to M8 via arrays stand 4 and 2 nm
 apart, so their V6 cuts overlap and their merged V7 cuts stand 44 nm apart. Both lie
 under the block's own M8 straps, inside the outline, and a top cannot mend them. The
-power grid stage removes the doubled arrays from commit 8ce656d on; no release has yet
+power grid stage removes the doubled arrays from commit 8ce656d on, and the final GDS
+of run P29, made with it, passes the project's cut spacing check; no release has yet
 been made from it.
 The figures below are run P28's unless a run is named. Every timing and IR figure is
 an estimate, because the SRAM macros have abstract models with typical timing only.

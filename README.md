@@ -27,8 +27,10 @@ via stacks of the supply grid, which sign-off's drc did not report (Detailed rou
 DRC, LVS, below), and the project's own clock tree report reads lclk's insertion
 delay at 388.8 ps against the specification's 350 ps. lclk's skew (56.5 ps) is
 within its 80 ps. The power grid stage removes the doubled via arrays from commit
-8ce656d on; the layout of that flow (run P29) has not reached its final stage
-(State, below).
+8ce656d on. Run P29, that flow from an empty build folder, has reached its final
+layout, whose GDS passes the cut spacing check, with every stage's timing equal to
+runs P27 and P28 on the flow's extraction; its full sign-off has not been run, so it
+is no release yet (State, below).
 
 Run P28 is run P27's layout of the present RTL (logic of commit 6f2e789) in the
 specification's outline, carried on from its capacitance ECO by the clock ECO and a
@@ -65,7 +67,7 @@ P28's.
 | Static IR drop per rail | 2% | met: VDD 1.25% (8.74 mV), VSS 1.05% (7.33 mV), with the grid that gives every macro supply bar a via; estimates, since the macro powers are the specification's figures | sign-off ir |
 | Slew and capacitance | the kit's limits | met at SS, TT and FF in both modes: worst slew 299.9 ps at SS (`_157968_/B`, limit 320), worst load 21.47 to 21.58 fF (`_137191_/Y`, limit 23.04) | sign-off electrical, 13 of 13 items |
 | Global route overflow | 0 | 0 | run P27 global route |
-| Detailed route, DRC, LVS | no violation | **missed**: the GDS breaks V7.S.1-2-3 (45 nm) at (3.9, 69.4) and (25.8, 69.4) um, where two VSS M7 straps end over the header queue's top edge and the core grid and the register files' grid each put an M6-M7 and an M7-M8 array on the crossing, 4 and 2 nm apart: V6 cuts overlap, merged V7 cuts stand 44 nm apart (`scripts/check_cut_spacing.py` on the power grid stage of the same flow, rerun at commit 8ce656d's parent: 14 V6 and 42 V7 groups of overlapping cuts; that stage of commit 8ce656d: PASS, 590,463 cuts). Sign-off's drc, lvs, grid and routing pass; its drc reads windows of the die (`signoff/pending`, row cut_spacing). 0 router violations on the route and on every ECO route (runs P27 and P28) | sign-off; `scripts/check_cut_spacing.py` |
+| Detailed route, DRC, LVS | no violation | **missed**: the GDS breaks V7.S.1-2-3 (45 nm) at (3.9, 69.4) and (25.8, 69.4) um, where two VSS M7 straps end over the header queue's top edge and the core grid and the register files' grid each put an M6-M7 and an M7-M8 array on the crossing, 4 and 2 nm apart: V6 cuts overlap, merged V7 cuts stand 44 nm apart (`scripts/check_cut_spacing.py` on the power grid stage of the same flow, rerun at commit 8ce656d's parent: 14 V6 and 42 V7 groups of overlapping cuts; that stage of commit 8ce656d: PASS, 590,463 cuts; run P29's final GDS: PASS, 693,253 cuts, runs/p29_cut_spacing.txt). Sign-off's drc, lvs, grid and routing pass; its drc reads windows of the die (`signoff/pending`, row cut_spacing). 0 router violations on the route and on every ECO route (runs P27 and P28) | sign-off; `scripts/check_cut_spacing.py` |
 | Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench |
 | Egress rate, workload run | at least 252 Gb/s | 254.54 Gb/s; 255.79 to 256.21 Gb/s in the four rate mixes of header-only and data TLPs on the RTL of ecc1eb2 (229.8 to 245.0 Gb/s before 96b4a62) | sign-off bench; doc/verification.rst |
 | Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | sign-off bench |
@@ -175,14 +177,19 @@ same layout before the clock ECO; release 1.1 (run P16, commit f1b156f) and rele
 1.0 (run P15, commit ad64204) are layouts of the RTL before commit 96b4a62. None of
 them is signed off. Open, in the order it is taken:
 
-- A layout without the doubled via stacks. The power grid stage of commit 8ce656d
-  removes them (cut spacing PASS on that stage). Run P29 rebuilds the layout with it
-  from an empty build folder (flow of commit 8ce656d); its placement, repair and clock
-  tree stages equal run P27's figures (-319.04 ps placed, -2.33 ps repaired, +2.95 /
-  -0.05 ps with 1,710 hold buffers after the clock trees), and the stages from the
-  global route on have not been run to their end. Its final layout, views, full
-  sign-off and own checks (the cut spacing check on the final GDS among them) make
-  the next release. `make pdn` measures the supply grid's cuts and `make own-checks`
+- A signed-off layout without the doubled via stacks. The power grid stage of
+  commit 8ce656d removes them (cut spacing PASS on that stage). Run P29 rebuilt the
+  layout with it from an empty build folder in a fresh checkout, synthesis to the
+  final stage and GDS: every stage's figure on the flow's extraction equals runs P27
+  and P28 (-319.04 ps placed, +15.73 ps on global routes, -40.67 ps on the route,
+  +11.59 ps after the third ECO round, +13.87 / +5.00 ps after the clock ECO's
+  round), 0 router violations on every route, and its GDS passes the cut spacing
+  check (693,253 cuts on V4 to V9, runs/p29_cut_spacing.txt). `signoff run
+  signoff/pcie_rxtl.toml --only drc --seed 14` on it passed (146 of the die's 726
+  windows, 911 s), and its views are byte for byte run P28's (LEF and the three
+  timing models). Its full sign-off,
+  the own checks other than the cut spacing check, and a release run have not been
+  made; they make the next release. `make pdn` measures the supply grid's cuts and `make own-checks`
   the final GDS's; sign-off's drc reads windows of the die, which is listed in
   `signoff/pending` (row cut_spacing, a 'tool:' row).
 - lclk's insertion delay, 388.8 ps against 350. The earliest lclk registers arrive at
