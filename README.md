@@ -186,7 +186,8 @@ them is signed off. Open, in the order it is taken:
   round), 0 router violations on every route, and its GDS passes the cut spacing
   check (693,253 cuts on V4 to V9, runs/p29_cut_spacing.txt). `signoff run
   signoff/pcie_rxtl.toml --only drc --seed 14` on it passed (146 of the die's 726
-  windows, 911 s), and its views are byte for byte run P28's (LEF and the three
+  windows, 911 s), as did `--only grid,lvs,routing` (7, 7 and 6 items), and its
+  views are byte for byte run P28's (LEF and the three
   timing models). Its full sign-off,
   the own checks other than the cut spacing check, and a release run have not been
   made; they make the next release. `make pdn` measures the supply grid's cuts and `make own-checks`
