@@ -6,22 +6,23 @@ what the chip must provide around it and what it can expect from it. Ports,
 registers and behaviour are in *Interface of pcie_rxtl*, and the floorplan and
 budgets behind these figures are derived in *Plan of pcie_rxtl*.
 
-The block is handed over as release 1.3, the final layout of run P28, whose views
-are in ``views/``. **Release 1.3 is not signed off**: the command signs its layout
-off (``SIGNOFF PASS`` with ``--release`` at commit f843e97), but the project's own clock tree report reads lclk's insertion delay at 388.8 ps
-against the specification's 350 ps, so the chip must allow for it (Clocks, below).
-Release 1.3 is release 1.2's layout (run P27) after a clock ECO and a sizing and hold
-round, with the same outline and the same LEF (pins, obstructions and outline equal).
-**The GDS of releases 1.2 and 1.3 breaks the kit's V7 spacing rule** (V7.S.1-2-3, 45 nm)
-at two places of the supply grid, which sign-off's drc did not report: at (3.9, 69.4)
-and (25.8, 69.4) um, where two VSS M7 straps end over the top edge of the header
-queue's register files, two M6 to M7 and two M7 to M8 via arrays stand 4 and 2 nm
-apart, so their V6 cuts overlap and their merged V7 cuts stand 44 nm apart. Both lie
-under the block's own M8 straps, inside the outline, and a top cannot mend them. The
-power grid stage removes the doubled arrays from commit 8ce656d on, and the final GDS
-of run P29, made with it, passes the project's cut spacing check; no release has yet
-been made from it.
-The figures below are run P28's unless a run is named. Every timing and IR figure is
+The block is handed over as release 1.4, the final layout of run P29, whose views
+are in ``views/``. **Release 1.4 is not signed off**: the command signs its layout
+off (``SIGNOFF PASS`` with ``--release`` at commit 4486b00), but the project's own
+clock tree report reads lclk's insertion delay at 388.8 ps against the
+specification's 350 ps, so the chip must allow for it (Clocks, below).
+Release 1.4 is release 1.3's layout (run P28) made again from an empty build folder
+with a power grid stage that takes out four doubled via arrays; every timing figure,
+the LEF (pins, obstructions and outline) and the three timing models are equal to
+release 1.3's. **The GDS of releases 1.2 and 1.3 breaks the kit's V7 spacing rule**
+(V7.S.1-2-3, 45 nm) at two places of the supply grid, which sign-off's drc did not
+report: at (3.9, 69.4) and (25.8, 69.4) um, where two VSS M7 straps end over the top
+edge of the header queue's register files, two M6 to M7 and two M7 to M8 via arrays
+stand 4 and 2 nm apart, so their V6 cuts overlap and their merged V7 cuts stand
+44 nm apart. Both lie under the block's own M8 straps, inside the outline, and a top
+cannot mend them: use release 1.4's GDS, which passes the project's cut spacing
+check over the whole die (V4 to V9, 693,253 cuts).
+The figures below are run P29's, equal to run P28's, unless a run is named. Every timing and IR figure is
 an estimate, because the SRAM macros have abstract models with typical timing only.
 
 Outline and pins
@@ -338,7 +339,7 @@ bad input (``make check-views-broken``):
   fails on the FF model against the SS paths, the fault that several corners in one
   session gave.
 
-Results on the views of run P28 (``make views``, then the commands named):
+Results on the views of run P29 (``make views``, then the commands named):
 
 .. list-table::
    :header-rows: 1
@@ -367,4 +368,4 @@ Results on the views of run P28 (``make views``, then the commands named):
 The arc check leaves out the 35 ports that the SDC bounds by ``set_max_delay``
 (``scan_in``, ``scan_out`` and the raw resets) and the early output paths, which
 the models do not carry. The models are for functional mode only, and the scan
-ports are timed at the chip with the shift SDC. The views of run P28 were built by ``make views`` before its sign-off run, which found the committed ones equal to them.
+ports are timed at the chip with the shift SDC. The views of run P29 were built by ``make views`` before its sign-off run, which found the committed ones (run P28's) equal to them.

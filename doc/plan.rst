@@ -536,8 +536,8 @@ from the port to the flip-flops):
 In shift mode, through sclk, run P28 reads 375.9 ps on lclk, 286.3 ps on fclk and
 143.5 ps on pclk, with the same skew.
 
-On run P28 (release 1.3) lclk meets its skew target and misses its insertion limit
-by 38.8 ps.
+On run P28 (release 1.3) and on run P29 (release 1.4), whose clock trees read the
+same, lclk meets its skew target and misses its insertion limit by 38.8 ps.
 The budget of the table above planned 50 ps for the trunk and 200 ps for the
 tree; as built, the west pin lies 166 um from the root mux, and the gate clones
 deep in the bank channels hang six levels below the mux. These are estimates,

@@ -376,12 +376,12 @@ instances in the database, taps and fill cells included where placed.
      - p28_clock_eco.rst, p28_paths.txt
    * - P29
      - RTL of 6f2e789, flow of 8ce656d (the power grid stage removes the doubled via arrays at the header queue's top edge); fresh checkout and empty build folder
-     - synthesis to the clock ECO's round, final, GDS and views; own cut spacing check on the final GDS; sign-off drc with the window seed 14, grid, lvs and routing; no full sign-off
-     - -319.04 placed, -2.33 repaired, +2.95 after the clock trees, +15.73 on global routes; -40.67 on the route, -152.52 / -27.36 / +11.59 after the ECO rounds, +13.87 after the clock ECO's round (flow's extraction), each equal to runs P27 and P28
-     - -0.84 on the route (flow's extraction)
-     - +5.00 ps after the clock ECO's round (flow's extraction)
+     - synthesis to the clock ECO's round, final, GDS and views; full sign-off at 4486b00 (SIGNOFF PASS, 29 passed, the same 17 figures as run P28's); release run at 4486b00: SIGNOFF PASS, 30 passed, record 19 of 19 (release 1.4); own checks
+     - -319.04 placed, -2.33 repaired, +2.95 after the clock trees, +15.73 on global routes; -40.67 on the route, -152.52 / -27.36 / +11.59 after the ECO rounds, +13.87 after the clock ECO's round (flow's extraction), each equal to runs P27 and P28; sign-off +13.9 at SS (slack 42 of 42 items), worst path excerpts equal to runs/p28_paths.txt
+     - -0.84 on the route (flow's extraction); 0 after the clock ECO's round (sign-off)
+     - +3.6 ps (sign-off, func at FF; shift +5.0 at FF)
      - 0
-     - 0 router violations on the route and every ECO route (the clock ECO round's after one DRT-1231 restart); cut spacing of V4 to V9 on the final GDS: PASS, 693,253 cuts, none closer than the kit's rule and none overlapping (on the power grid stage before the change: 14 V6 and 42 V7 groups of overlapping cuts); sign-off --only drc --seed 14: PASS, 3 of 3 items, 146 of the die's 726 windows (911 s); sign-off --only grid,lvs,routing: PASS (7, 7 and 6 items); views: LEF and the SS, TT and FF models equal to run P28's, byte for byte
-     - not counted
-     - not counted
-     - p29_cut_spacing.txt
+     - 0 router violations on the route and every ECO route (the clock ECO round's after one DRT-1231 restart); cut spacing of V4 to V9 on the final GDS: PASS, 693,253 cuts, none closer than the kit's rule and none overlapping (on the power grid stage before the change: 14 V6 and 42 V7 groups of overlapping cuts); sign-off drc (146 of the die's 726 windows), lvs, grid and routing pass, and --only drc --seed 14 (the windows over the first reported place) passes too; own clock tree report: lclk skew 56.5 ps (met), insertion 388.8 ps (missed); views: LEF and the SS, TT and FF models equal to run P28's, byte for byte
+     - 18,774.0 (sign-off, final)
+     - 118,242 synthesized, 131,237 placed without fill
+     - p29_cut_spacing.txt, p29_signoff.txt

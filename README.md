@@ -12,45 +12,45 @@ registers, and 16 scan chains shift on sclk.
 ![routed layout of run P27](runs/route_p27.png)
 
 The picture is the routed database of run P27 before its ECO rounds and fill. Run
-P28, release 1.3, is that layout after the ECO rounds of runs P27 and P28, which
-rerouted the nets that they changed (the first round every net, from the same
-guides), so the final wires differ in detail (earlier pictures in runs/):
-completion banks along the north edge with the monitor keep-out between banks 1
-and 2, posted banks on the south edge, tag table and header queues in the west
-column, egress register files east of bank 3. Supply straps are drawn over it.
+P29, release 1.4, is that layout made again from an empty build folder with the power
+grid stage that takes out two doubled via stacks, through the same ECO rounds as run
+P27 and the clock ECO of run P28; the ECO rounds rerouted the nets that they changed
+(the first round every net, from the same guides), so the final wires differ in detail
+(earlier pictures in runs/): completion banks along the north edge with the monitor
+keep-out between banks 1 and 2, posted banks on the south edge, tag table and header
+queues in the west column, egress register files east of bank 3. Supply straps are
+drawn over it.
 
 ## Targets and results
 
-**Release 1.3 (run P28) is not signed off.** The command signs its layout off
-(`SIGNOFF PASS`, below), but its GDS breaks the kit's V7 spacing rule at two doubled
-via stacks of the supply grid, which sign-off's drc did not report (Detailed route,
-DRC, LVS, below), and the project's own clock tree report reads lclk's insertion
-delay at 388.8 ps against the specification's 350 ps. lclk's skew (56.5 ps) is
-within its 80 ps. The power grid stage removes the doubled via arrays from commit
-8ce656d on. Run P29, that flow from an empty build folder, has reached its final
-layout, whose GDS passes the cut spacing check, with every stage's timing equal to
-runs P27 and P28 on the flow's extraction; its full sign-off has not been run, so it
-is no release yet (State, below).
+**Release 1.4 (run P29) is not signed off.** The command signs its layout off
+(`SIGNOFF PASS`, below), but the project's own clock tree report reads lclk's
+insertion delay at 388.8 ps against the specification's 350 ps. lclk's skew (56.5 ps)
+is within its 80 ps. Its GDS passes the project's cut spacing check over the whole
+die; the GDS of releases 1.2 and 1.3 fails it at two doubled via stacks of the supply
+grid, which sign-off's drc, reading windows of the die, did not report (Detailed
+route, DRC, LVS, below).
 
-Run P28 is run P27's layout of the present RTL (logic of commit 6f2e789) in the
-specification's outline, carried on from its capacitance ECO by the clock ECO and a
-sizing and hold ECO round (flow of commit f53eb91), then the final stage and the views
-(views committed at bd7ec3f); runs/p28_clock_eco.rst says why and how. Run P27 was
-made from an empty build folder in a fresh clone (synthesis to the second ECO round at
-commit cfb90df, the third ECO round at 734291a, the capacitance ECO and final stage at
-4507856), and run P28 in a copy of that build folder, since a rebuild at the present
-commits starts again from synthesis. Its full sign-off, `signoff run
-signoff/pcie_rxtl.toml --record -j 14` at commit bd7ec3f with a clean working tree (the
-command that `make signoff` runs), ended
-`SIGNOFF PASS pcie_rxtl: 29 passed; not applicable: frozen, antenna, levels, faults, record`.
+Run P29 is the layout of the present RTL (logic of commit 6f2e789) in the
+specification's outline, made with the flow of commit 8ce656d from an empty build
+folder in a fresh checkout, synthesis to the final stage and the views. It differs
+from run P28 (release 1.3, run P27's layout carried on by the clock ECO;
+runs/p28_clock_eco.rst says why and how) in the four supply grid via arrays that the
+power grid stage now takes out: every stage's timing on the flow's extraction equals
+runs P27 and P28, and its sign-off figures, its worst paths and its views (LEF and
+the three timing models, byte for byte) equal run P28's. Its full sign-off,
+`signoff run signoff/pcie_rxtl.toml --record -j 14` at commit 4486b00 with a clean
+working tree (the command that `make signoff` runs, 4,483 s), ended
+`SIGNOFF PASS pcie_rxtl: 29 passed; not applicable: frozen, antenna, levels, faults, record`,
+and wrote to runs/signoff.csv the same 17 figures as run P28's full run.
 The release run, `signoff run signoff/pcie_rxtl.toml --release -j 14` on the same
-layout at commit f843e97 (the record of the full run committed, clean working tree,
-4,092 s), ended `SIGNOFF PASS pcie_rxtl: 30 passed; not applicable: frozen, antenna, levels, faults`,
-with every figure within the record (record 19 of 19). That layout is release 1.3
-(tag v1.3).
-The project's own checks were run on the same layout (`make own-checks`, with that
-run's parasitics and timing facts). Rows name another run where they are not run
-P28's.
+layout at the same commit (clean working tree, 4,785 s), ended
+`SIGNOFF PASS pcie_rxtl: 30 passed; not applicable: frozen, antenna, levels, faults`,
+with every figure within the record (record 19 of 19). That layout is release 1.4
+(tag v1.4 on commit 4486b00; runs/p29_signoff.txt).
+The project's own checks were run on the same layout (`make own-checks`, with the
+full run's parasitics and timing facts). Rows name another run where they are not
+run P29's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -66,8 +66,8 @@ P28's.
 | Power, workload run at TT | reported | 190.7 mW (sign-off power, workload activity; the macros at the specification's figures, 144.6 mW of it) | sign-off power |
 | Static IR drop per rail | 2% | met: VDD 1.25% (8.74 mV), VSS 1.05% (7.33 mV), with the grid that gives every macro supply bar a via; estimates, since the macro powers are the specification's figures | sign-off ir |
 | Slew and capacitance | the kit's limits | met at SS, TT and FF in both modes: worst slew 299.9 ps at SS (`_157968_/B`, limit 320), worst load 21.47 to 21.58 fF (`_137191_/Y`, limit 23.04) | sign-off electrical, 13 of 13 items |
-| Global route overflow | 0 | 0 | run P27 global route |
-| Detailed route, DRC, LVS | no violation | **missed**: the GDS breaks V7.S.1-2-3 (45 nm) at (3.9, 69.4) and (25.8, 69.4) um, where two VSS M7 straps end over the header queue's top edge and the core grid and the register files' grid each put an M6-M7 and an M7-M8 array on the crossing, 4 and 2 nm apart: V6 cuts overlap, merged V7 cuts stand 44 nm apart (`scripts/check_cut_spacing.py` on the power grid stage of the same flow, rerun at commit 8ce656d's parent: 14 V6 and 42 V7 groups of overlapping cuts; that stage of commit 8ce656d: PASS, 590,463 cuts; run P29's final GDS: PASS, 693,253 cuts, runs/p29_cut_spacing.txt). Sign-off's drc, lvs, grid and routing pass; its drc reads windows of the die (`signoff/pending`, row cut_spacing). 0 router violations on the route and on every ECO route (runs P27 and P28) | sign-off; `scripts/check_cut_spacing.py` |
+| Global route overflow | 0 | 0 | run P29 global route |
+| Detailed route, DRC, LVS | no violation | none found: 0 router violations on the route and on every ECO route; sign-off drc, lvs, grid and routing pass, its drc on 146 of the die's 726 windows; over the whole die the cut spacing check passes (693,253 cuts on V4 to V9, runs/p29_cut_spacing.txt), and the deck's other rules are not run outside sign-off's windows (`signoff/pending`, row cut_spacing). The GDS of releases 1.2 and 1.3 breaks V7.S.1-2-3 (45 nm) at (3.9, 69.4) and (25.8, 69.4) um, where two VSS M7 straps end over the header queue's top edge and the core grid and the register files' grid each put an M6-M7 and an M7-M8 array on the crossing, 4 and 2 nm apart: V6 cuts overlap, merged V7 cuts stand 44 nm apart (the cut spacing check on the power grid stage of that flow, rerun at commit 8ce656d's parent: 14 V6 and 42 V7 groups of overlapping cuts) | sign-off; `scripts/check_cut_spacing.py` |
 | Ingress rate, workload run | at least 252 Gb/s | 255.18 Gb/s | sign-off bench |
 | Egress rate, workload run | at least 252 Gb/s | 254.54 Gb/s; 255.79 to 256.21 Gb/s in the four rate mixes of header-only and data TLPs on the RTL of ecc1eb2 (229.8 to 245.0 Gb/s before 96b4a62) | sign-off bench; doc/verification.rst |
 | Completion to eg_, idle port | 13 lclk + 5 fclk periods (17.17 ns) | 15.96 ns worst | sign-off bench |
@@ -86,17 +86,20 @@ electrical, slack, corners, power, clocks, exceptions, sdc, constrained, crossin
 ir, routing and goals passed, and frozen, antenna, levels, faults and record do not
 apply. The figures are in `runs/signoff.csv` (`signoff run --record`), and the worst
 setup and hold path of each mode and corner in `runs/p28_paths.txt` (cut from the
-sign-off timing reports by `scripts/path_excerpts.py`). Of the own checks, the scan shift, four-state,
-utilization, cell share, port margin and macro via checks, the LEF pin check and the
-model check at SS, TT and FF passed;
-the clock tree report fails on lclk's insertion delay, so `make signoff` exits with
-an error. The cut spacing check (`scripts/check_cut_spacing.py`, now part of
-`make own-checks`) was not run on run P28's GDS, whose build folder is no longer at
-hand; its figures above are from the power grid stage, which the final layout keeps.
+sign-off timing reports by `scripts/path_excerpts.py`; run P29's reports give the
+same excerpts, byte for byte). Of the own checks, the scan shift, four-state,
+utilization, cell share, port margin, macro via and cut spacing checks, the LEF pin
+check and the model check at SS, TT and FF passed; the clock tree report fails on
+lclk's insertion delay, so `make signoff` exits with an error.
+`make check-cut-spacing-broken` fails, as it must, on run P29's GDS with one V7 cut
+planted 44 nm from another.
 
-Release 1.2 is run P27's final layout (commit 99443e4), and release 1.1 run P16's
-(commit f1b156f), a layout of the RTL before commit 96b4a62; their figures are in
-runs/runs.rst, runs/p27_signoff.rst and runs/p16_paths.txt.
+Release 1.3 is run P28's final layout (commit f843e97), release 1.2 run P27's
+(commit 99443e4), and release 1.1 run P16's (commit f1b156f), a layout of the RTL
+before commit 96b4a62; their figures are in runs/runs.rst, runs/p28_clock_eco.rst,
+runs/p27_signoff.rst and runs/p16_paths.txt. The GDS of releases 1.2 and 1.3 breaks
+the kit's V7 spacing at the two doubled via stacks; that of release 1.1 was not
+measured by the cut spacing check.
 
 After the route, the flow repairs the layout in stages, each on the previous stage's
 own extraction and each routed in a new OpenROAD session for each attempt
@@ -167,32 +170,20 @@ the macros) and the 19,475.5 um2 of macros at 54% starting utilization and 3:2:
 
 ## State
 
-Release 1.3 is run P28's final layout of the present RTL (logic of commit 6f2e789)
+Release 1.4 is run P29's final layout of the present RTL (logic of commit 6f2e789)
 in the specification's outline, with its views from `make views`. The command signs
-it off (Targets and results, above), but it is **not signed off**: its GDS breaks
-the kit's V7 spacing at two doubled via stacks of the supply grid, and the own clock
-tree report reads lclk's insertion delay at 388.8 ps against 350, which stands in
-`signoff/pending` as a project row. Release 1.2 (run P27, commit 99443e4) is the
-same layout before the clock ECO; release 1.1 (run P16, commit f1b156f) and release
-1.0 (run P15, commit ad64204) are layouts of the RTL before commit 96b4a62. None of
-them is signed off. Open, in the order it is taken:
+it off (Targets and results, above), but it is **not signed off**: the own clock tree
+report reads lclk's insertion delay at 388.8 ps against 350, which stands in
+`signoff/pending` as a project row. Its GDS passes the cut spacing check over the
+whole die; sign-off's drc reads windows of the die, which stands in `signoff/pending`
+as row cut_spacing, a 'tool:' row, with `make pdn` measuring the supply grid's cuts
+and `make own-checks` the final GDS's in its place. Release 1.3 (run P28, commit
+f843e97) and release 1.2 (run P27, commit 99443e4) are the same layout with the two
+doubled via stacks that break the kit's V7 spacing, 1.2 before the clock ECO;
+release 1.1 (run P16, commit f1b156f) and release 1.0 (run P15, commit ad64204) are
+layouts of the RTL before commit 96b4a62. None of them is signed off. Open, in the
+order it is taken:
 
-- A signed-off layout without the doubled via stacks. The power grid stage of
-  commit 8ce656d removes them (cut spacing PASS on that stage). Run P29 rebuilt the
-  layout with it from an empty build folder in a fresh checkout, synthesis to the
-  final stage and GDS: every stage's figure on the flow's extraction equals runs P27
-  and P28 (-319.04 ps placed, +15.73 ps on global routes, -40.67 ps on the route,
-  +11.59 ps after the third ECO round, +13.87 / +5.00 ps after the clock ECO's
-  round), 0 router violations on every route, and its GDS passes the cut spacing
-  check (693,253 cuts on V4 to V9, runs/p29_cut_spacing.txt). `signoff run
-  signoff/pcie_rxtl.toml --only drc --seed 14` on it passed (146 of the die's 726
-  windows, 911 s), as did `--only grid,lvs,routing` (7, 7 and 6 items), and its
-  views are byte for byte run P28's (LEF and the three
-  timing models). Its full sign-off,
-  the own checks other than the cut spacing check, and a release run have not been
-  made; they make the next release. `make pdn` measures the supply grid's cuts and `make own-checks`
-  the final GDS's; sign-off's drc reads windows of the die, which is listed in
-  `signoff/pending` (row cut_spacing, a 'tool:' row).
 - lclk's insertion delay, 388.8 ps against 350. The earliest lclk registers arrive at
   about 332 ps through the 166 um trunk from the lclk port to the root mux and six
   buffer levels below it, so the limit asks for a shallower tree than the clock tree
@@ -215,7 +206,7 @@ them is signed off. Open, in the order it is taken:
 - The timing ECO (`flow/eco.tcl`) passes its list of costly hold buffers to
   `remove_buffers` one buffer an argument (one argument for the whole list, as up to
   release 1.1, matched no cell in a scratch session, so `remove_buffers` would have
-  taken out every buffer of the block). No ECO round since, the last being run P28's,
+  taken out every buffer of the block). No ECO round since, the last being run P29's,
   has found a hold buffer to remove, so this form has not yet run on a list of
   buffers.
 
@@ -229,13 +220,14 @@ folder (run P10), the scan shift simulation on the final netlist, the four-state
 check, the utilization and cell share checks, the egress rate on every seed 1 to 8,
 the slot free rate in the specification, model and bench (the `timeout` run passes
 on every seed), timing repair on the global routes with no overflow (run P13),
-the `rq_ready` port budget, the lclk skew (run P28, by the clock ECO), setup, hold,
-slew, capacitance and static IR in every mode and corner on run P28's final layout
-with the power grid that gives every macro supply bar a via, the final netlist of
+the `rq_ready` port budget, the lclk skew (runs P28 and P29, by the clock ECO), setup, hold,
+slew, capacitance and static IR in every mode and corner on run P29's final layout
+with the power grid that gives every macro supply bar a via, the supply grid without
+doubled via arrays and its V4 to V9 cut spacing measured over the whole die (run P29), the final netlist of
 the present RTL simulated by every bench run (sign-off gatesim), the ECO stages
 whose routes end without violations, the trim ECO of threshold voltage swaps, the
 port margins measured at every edge and corner, the hand-off views with their own
-checks at SS, TT and FF, the integration notes of release 1.3 and the plan as built,
+checks at SS, TT and FF, the integration notes of release 1.4 and the plan as built,
 and in the landing checks the sign-off of the sources with mutants, the model
 tests, the four-state check, coverage, the flow through placement, the floorplan
 check and the early sign-off of the placed database.
